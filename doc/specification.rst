@@ -1,0 +1,446 @@
+Changde-BBRX specification
+==========================
+
+Changde-BBRX is the receive baseband of a DSRC chip. It serves ``CHANNELS`` radios (default 2, range 1 to 3), each with two antennas sampled at 20 MS/s. For each channel it finds 802.11p packets, keeps correlating during a packet so that it can restart on a later packet that is stronger by a programmable margin, and delivers the 52 used subcarriers of every OFDM symbol to the demapper, combined over both antennas by maximal-ratio combining. The block is hardened flat in IHP SG13G2 at 160 MHz with four SRAM macros per channel.
+
+This document is the specification that the reference model (``model/bbrx_model_pkg.sv``), the RTL and the testbench are written from. Ports and registers are in the interface specification (``doc/interface.rst``). Design-review findings and the runs that cover them are in ``doc/design_review.rst``.
+
+Notation
+--------
+
+All arithmetic is on two's complement integers. You will see these operators throughout.
+
+============================  ==============================================================
+Operator                      Meaning
+============================  ==============================================================
+``rnd(x, k)``                 ``floor((x + 2^(k-1)) / 2^k)`` for ``k > 0``, and ``x`` for ``k = 0`` (round half up)
+``sat_n(x)``                  ``x`` clamped to ``[-2^(n-1), 2^(n-1)-1]``
+``usat_n(x)``                 ``x`` clamped to ``[0, 2^n-1]``
+``x >>> k``                   ``floor(x / 2^k)`` (arithmetic shift)
+``mag(a, b)``                 ``max(|a|,|b|) + (min(|a|,|b|) >>> 1)``
+``lg(v)``                     log metric of an unsigned ``v``: 0 for ``v = 0``, else ``8e + f`` where ``e = floor(log2 v)`` and ``f`` is the three bits below the leading one (missing bits read 0)
+``conj(x)``                   complex conjugate
+============================  ==============================================================
+
+Every rounding in the data path is ``rnd`` followed by saturation to the stated width. A complex value is rounded and saturated part by part. One ``lg`` unit is 1/8 octave.
+
+Clocking and resets
+-------------------
+
+``clk_core`` runs at 160 MHz (6.25 ns) and clocks the whole receive path. ``hclk`` runs at 80 MHz (12.5 ns), is asynchronous to ``clk_core``, and clocks the AHB-Lite slave and the register file. In the scan shift mode both clocks run at 25 MHz.
+
+The receive path runs on sample enables, not on derived clocks. Each register group is clocked through a ``bbrx_clock_gate`` whose enable is its stage's sample enable. A register that the capture decision loads or clears has a gate enable of its sample enable OR the decision, so that no decision is lost between two samples.
+
+``rst_core_n`` is asserted asynchronously and released through a two-flop synchronizer on ``clk_core``. It resets the whole core domain: the receive pipeline of every channel, the core side of both crossings, the BIST registers and the core copy of the configuration, which takes the register file's reset values. While it is asserted the ADC inputs are ignored, ``dm_valid`` and ``mac_event_valid`` are low, and AHB accesses to channel registers end with an ERROR response (see the interface specification). After it ends the register file sends its whole configuration again.
+
+``hresetn`` is released on an ``hclk`` edge by the chip and resets the AHB slave and register file directly, so the slave answers the first transfer after release. Its copy through a two-flop synchronizer on ``hclk`` resets the fabric side of the crossings. A fabric reset returns the register file to its reset values, and these are then sent to the core. The core keeps running on its last configuration until that transfer arrives.
+
+==============  ===================================  ==================================================================
+Reset           Minimum assertion                    Reason
+==============  ===================================  ==================================================================
+``rst_core_n``  50 ns (4 ``hclk`` or 8 core cycles)  The fabric side must sample the core reset through its synchronizer (two ``hclk`` edges plus one for the asynchronous arrival) to raise the ERROR responses and queue the configuration resend; the core side clears asynchronously.
+``hresetn``     4 ``hclk`` cycles                    AMBA minimum is one cycle; the synchronized copy needs two edges to assert and one more to reach the crossing's request register.
+==============  ===================================  ==================================================================
+
+A shorter reset is outside the specification. Both resets may overlap in any order.
+
+In ``scan_mode`` both reset synchronizers pass the raw reset pin through, so the tester controls reset.
+
+Formats and word lengths
+------------------------
+
+=================================  ===========================  =============================================
+Signal                             Format                       Where it is narrowed
+=================================  ===========================  =============================================
+ADC sample                         12-bit I and Q               input
+DC-removal accumulator             28-bit signed                mean fed back as ``sat12(rnd(acc, k))``
+DC-removed sample                  12-bit                       ``sat12``
+Decimated sample                   14-bit I and Q               ``sat14(rnd(sum, 7))``
+Gain tag                           4-bit unsigned (0 to 14)     exponent of the larger magnitude
+Buffer half-word                   {tag[3:0], Q[13:0], I[13:0]}
+Autocorrelator input               10-bit                       ``sat10(rnd(z, 4))``
+Lag-16 product                     21-bit complex
+Power term                         20-bit unsigned
+Correlation sum ``C``              26-bit complex               32-term window
+Power sum ``P``                    25-bit unsigned              32-term window
+Candidate metric                   8-bit ``lg`` units           ``lg(mag(C))``
+Phase step                         16-bit signed, 2π/2^20 per sample
+Sample index                       17-bit unsigned              never wraps in a packet
+Derotator phase                    16-bit, 2π/2^16
+Derotated sample                   14-bit                       ``sat14``
+Cross-correlator input             8-bit                        ``sat8(rnd(v, 6))``
+Cross-correlator output            16-bit complex
+Summed magnitude ``M``             17-bit unsigned
+Delayed magnitude ``Mn``           14-bit unsigned              ``M >>> 3``
+Timing score                       15-bit unsigned
+FFT data                           16-bit complex               ``rnd(·, 1)`` after every butterfly
+Twiddle                            16-bit, Q14
+Channel estimate                   16-bit complex
+Combiner output                    16-bit I and Q               ``sat16(rnd(·, out_shift))``
+Combiner weight                    12-bit unsigned              ``usat12(rnd(·, weight_shift))``
+=================================  ===========================  =============================================
+
+Normal operation
+----------------
+
+This section follows one sample of one antenna. Both antennas of a channel run in lockstep from the channel's ``adc_valid``.
+
+Sample acceptance
+~~~~~~~~~~~~~~~~~
+
+``adc_data`` and ``adc_valid`` are registered at the west edge. A registered valid is accepted when at least 8 cycles have passed since the last accepted one (the gap counter resets to "ready"). A valid that comes sooner is dropped, and the channel's overrun counter (status) counts it. Call the cycle in which the port register holds an accepted sample ``a``.
+
+DC removal
+~~~~~~~~~~
+
+Each of I and Q has its own 28-bit accumulator ``acc`` (reset 0) and the programmed shift ``k`` (``dc_shift``, 1 to 15). For input ``x``::
+
+    m   = sat12(rnd(acc, k))
+    y   = sat12(x - m)
+    acc = sat28(acc + y)
+
+The mean is narrowed to 12 bits before it is fed back. The time constant is 2^k input samples. With ``dc_shift = 0`` the stage passes ``x`` and holds ``acc`` at 0.
+
+Halfband decimator
+~~~~~~~~~~~~~~~~~~
+
+The decimator is an 11-tap halfband filter with coefficients ``h = 3, 0, -25, 0, 150, 256, 150, 0, -25, 0, 3`` (DC gain 512). Accepted samples are numbered ``j = 0, 1, 2, ...`` from the end of the core reset. For every odd ``j``::
+
+    z_j = sat14(rnd(sum over i = 0..10 of h_i * y_(j-i), 7))
+
+with ``y`` taken as 0 before the first sample. The output is 14-bit I and Q at 10 MS/s, in units of a quarter of an input LSB. Call the cycle in which the decimator output register holds ``z`` the live strobe ``s``. ``s = a + 4``, where ``a`` is the cycle of the odd sample.
+
+Gain tag and write packer
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gain tag is ``0`` for ``max(|zI|, |zQ|) = 0`` and ``1 + floor(log2(max(|zI|, |zQ|)))`` otherwise (0 to 14).
+
+Decimated samples are numbered by a 9-bit live position ``p`` that starts at 0 after reset and wraps at 512. Sample ``p`` goes into word ``p[8:1]`` of the antenna's preamble buffer, bits [31:0] for even ``p`` and [63:32] for odd ``p``, as ``{tag[3:0], Q[13:0], I[13:0]}``. The word is written once, with every mask bit set, when its odd sample arrives: the write request is loaded into the wrapper's staging register at ``s + 2``, so the buffer is written once every 32 cycles. The buffer holds the last 512 samples (51.2 us).
+
+Short-training autocorrelator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each antenna narrows the decimated sample to ``u = sat10(rnd(z, 4))`` and keeps the last 48 values of ``u`` in a delay line, which is reset to 0 by the core reset and never cleared otherwise. For the sample ``n``::
+
+    c_n  = u_n * conj(u_(n-16))            lag-16 product, 21-bit complex
+    q_n  = |u_n|^2                          power, 20-bit
+    c_o  = u_(n-32) * conj(u_(n-48))        product leaving the window
+    q_o  = |u_(n-32)|^2
+
+The window sums ``C`` (26-bit complex) and ``P`` (25-bit) and the fill counter ``f`` (0 to 32) are updated on every sample. While ``f < 32`` the sample adds ``c_n`` and ``q_n`` and ``f`` counts up. At ``f = 32`` the sample adds ``c_n - c_o`` and ``q_n - q_o``. The capture decision clears ``C``, ``P`` and ``f`` before the next sample, so the window restarts from the sample after the decision. The products leaving the window are recomputed from the delay line, which costs two multipliers and saves a 32-deep delay line of products.
+
+After the update the antenna registers its candidate at ``s + 6``::
+
+    full          = (f = 32)
+    plateau       = 16 * mag(C) >= plateau_level * P
+    cand_valid    = full and plateau
+    cand_metric   = lg(mag(C))
+
+``plateau_level`` is programmed (default 12, so the normalized correlation must reach 0.75). The decision clears ``cand_valid`` together with the sums. The antenna also keeps ``C`` and ``P`` of the last update for the carrier-offset estimator and the end-of-packet test.
+
+Capture controller
+~~~~~~~~~~~~~~~~~~
+
+Each channel has one capture controller with three states: IDLE, SYNC (after a start or restart, until the long-training peak) and RECEIVE. It keeps two registered values: the threshold ``thr`` (8-bit), which is ``det_thr`` in IDLE and the current packet's metric plus ``margin`` otherwise, and the current metric ``cur``.
+
+The decision is evaluated only in cycle ``s + 6``, when both antennas' candidates are fresh::
+
+    decide = enable and not bist_active and
+             ((cand_valid0 and cand_metric0 > thr) or (cand_valid1 and cand_metric1 > thr))
+
+It can occur in every state. In the cycle of the decision, at the clock edge that ends it, the controller:
+
+1. loads ``cur`` with the larger valid candidate (antenna 0 on a tie) and ``thr`` with ``min(255, cur + margin)``;
+2. clears both antennas' ``C``, ``P``, ``f`` and ``cand_valid``;
+3. loads both preamble-buffer read pointers with ``p_d - backoff`` (mod 512), where ``p_d`` is the live position of the sample whose candidate decided, and clears the 17-bit sample index;
+4. clears the long-training search, resets the symbol framer, the FFT counters and the reorder counters, drops any partial frame and any pending end, sets the phase step to 0 and arms the carrier-offset estimator;
+5. enters SYNC and sends START (from IDLE) or RESTART (from SYNC or RECEIVE), with ``cur`` as the event metric.
+
+The decision is one cycle: registered metrics and threshold, one compare each, an OR, and the loads. It has no multicycle path. The compare may be duplicated on each side of the channel from the same registered inputs.
+
+``backoff`` is programmed from 4 to 127 samples (values below 4 act as 4, default 32).
+
+Carrier-offset estimator
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+After a decision the estimator waits for the first full window after the clear, which is the 32nd live sample after the decision (``f`` reaches 32 on both antennas together). At that sample's ``s + 6`` it takes ``S = C0 + C1`` and computes its angle ``theta`` (16-bit, 2π/2^16 units) with the vectoring CORDIC below. ``theta`` is the rotation over 16 samples, so in units of 2π/2^20 it is the phase step per sample, and the step register loads ``theta`` directly at the edge that ends cycle ``s + 20``. A restarted packet's offset is therefore never measured over an earlier packet's short training. The estimate is visible in status register ``STATUS3``.
+
+Vectoring CORDIC. Let ``L`` be the bit length of ``max(|Sr|, |Si|)`` and ``n = max(0, L - 14)``. Then ``X = Sr >>> n`` and ``Y = Si >>> n``. If ``X < 0`` the vector is negated and ``z`` starts at ``-32768``, otherwise at 0. For ``i = 0`` to 15, with ``d = +1`` for ``Y >= 0`` and ``-1`` otherwise::
+
+    X' = X + d * (Y >>> i)
+    Y' = Y - d * (X >>> i)
+    z' = z + d * A_i
+
+with ``A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0`` (``round(65536/2π · atan 2^-i)``). ``theta`` is ``z`` modulo 2^16 as a signed value. For ``S = 0`` the estimate is 0.
+
+Preamble-buffer replay
+~~~~~~~~~~~~~~~~~~~~~~
+
+In SYNC and RECEIVE each antenna's buffer is read once per live strobe, in cycle ``r = s + 7``, at the read pointer, which then advances by one sample; the sample index advances with it. The first read after a decision is in the cycle after the decision. The read data is in the wrapper's read register at ``r + 2``, and the selected half, with its tag, is in the replay register at ``r + 3``: from the decision in cycle ``d`` to the first buffered sample at the derotator takes 4 cycles (at most 5 allowed). A read has priority over a staged write, which waits one cycle. In steady operation writes (``s + 2``) and reads (``s + 7``) never meet.
+
+The replay lags the live stream by ``backoff`` samples in SYNC and by ``backoff`` plus the rewind in RECEIVE (see Derived sizes). A read position is always one that was written after the decision, so the contents from before a reset or from BIST never reach an output.
+
+Derotator
+~~~~~~~~~
+
+Each antenna rotates its replay sample ``x`` (sample index ``i``) by ``-phi``, where::
+
+    phi = ((step * i) >>> 4) mod 2^16
+
+``step`` is the phase step in force at cycle ``r + 2`` of the read. After a decision it is 0 until the estimator loads it: the samples with index 0 to 32 are rotated with step 0 and index 33 onwards with the estimate. Because the phase follows the sample index and the index moves back with every backward move of the read pointer, a sample read twice gets the same rotation, and the 512-sample wrap of the buffer address never sets the phase.
+
+Rotation CORDIC. Let ``t = (-phi)`` as a 16-bit signed value. If ``t > 16384`` the sample is multiplied by ``j`` (``(I, Q) -> (-Q, I)``) and ``t -= 16384``; if ``t < -16384`` it is multiplied by ``-j`` (``(I, Q) -> (Q, -I)``) and ``t += 16384``. ``X = 4 I`` and ``Y = 4 Q`` (18-bit). For ``i = 0`` to 13, with ``d = +1`` for ``t >= 0`` and ``-1`` otherwise::
+
+    X' = X - d * (Y >>> i)
+    Y' = Y + d * (X >>> i)
+    t' = t - d * A_i
+
+The output is ``sat14(rnd(X * 19898, 17))`` and ``sat14(rnd(Y * 19898, 17))`` (19898 = ``round(2^15 K)`` with ``K = 0.6072529`` for 14 iterations). The derotated sample is registered at ``r + 20``.
+
+Long-training cross-correlator and timing search
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each antenna narrows the derotated sample to ``w = sat8(rnd(v, 6))`` and correlates the last 64 values with the signs of the long training sequence::
+
+    corr(i) = sum over m = 0..63 of conj(cr_m + j ci_m) * w_(i-63+m)
+
+where ``cr_m = 1 - 2 R[m]`` and ``ci_m = 1 - 2 I[m]`` are the signs of the real and imaginary parts of time-domain long-training sample ``m`` (the 64-point inverse FFT of the 802.11 long training symbol, IEEE 802.11 clause 17 (OFDM PHY), long training field; sign of zero is +). As bit ``m`` of a 64-bit word::
+
+    R = 0x862467d937cc48c2        I = 0x3084fc1e0f81bde6
+
+The 64-deep delay line of ``w`` is reset to 0 by the core reset only. The channel sums both antennas' magnitudes, ``M(i) = mag(corr_0(i)) + mag(corr_1(i))``, keeps ``Mn = M >>> 3`` in a 64-deep delay line, and scores each index by::
+
+    score(i) = Mn(i) + Mn(i - 64)
+
+The two long-training symbols give equal correlation peaks 64 samples apart. The score peaks only at the second one, where both terms are peaks, so noise cannot swap the two and the rewind is counted from a known peak. The 64-deep magnitude delay line (896 flip-flops per channel) is the price of that.
+
+The search takes the indices ``i`` from ``backoff + 136`` to ``backoff + 295`` (the window) and keeps the largest score (the first one on a tie), its index and its buffer position. Earlier replayed samples, which after a restart can carry the earlier packet's long training, are ignored. The score of index ``i`` is known at ``r_i + 29``, and the window is evaluated in cycle ``r_w + 31``, where ``r_w`` is the read of the window's last index. The threshold is scaled from the new current metric::
+
+    sync = lg(best) >= usat8((cur >>> 1) + lts_offset)
+
+with ``lts_offset`` signed (default -4). On sync the controller enters RECEIVE, sends SYNC with ``lg(best)`` as its metric, and, at the edge that ends the evaluation cycle, moves the read pointers back to ``best_pos - 130`` and the sample index to ``best_index - 130``. The first read after the evaluation cycle is the first sample of the first long-training window. At the nominal rate that is the second read after ``r_w``, and the read in between is discarded.
+
+If the window closes without a score above the threshold, the capture has failed: the controller sends END with code NOSYNC, returns to IDLE and restores ``thr`` to ``det_thr``. A packet whose long training never comes, or an interferer that only correlates at lag 16, therefore cannot hold the channel in SYNC.
+
+A decision in the evaluation cycle wins, and the evaluation is dropped.
+
+Symbol framer
+~~~~~~~~~~~~~
+
+Counting rewound samples ``j' = 0, 1, 2, ...`` from ``best_pos - 130``, frame 0 is samples 0 to 63 and frame 1 is 64 to 127 (the two long-training symbols, three samples inside the guard interval, back to back). For ``j' >= 128``, with ``t = j' - 128``, frame ``k = 2 + t div 80`` takes the samples with ``t mod 80 >= 16``; the others are guard interval. Frame 2 is SIGNAL and later frames are data symbols.
+
+Each framed sample gives two FFT slots, antenna 0 in cycle ``r + 21`` and antenna 1 in cycle ``r + 29``. Framed samples are numbered ``J = 0, 1, 2, ...`` over the frames only.
+
+A frame ``k >= 2`` starts only if no end is pending for it (see Packet end). Otherwise, at that frame's first sample, the framer starts the flush instead: two frames of zero slots, at one framed sample per live strobe and with no guard interval.
+
+FFT
+~~~
+
+Each channel has one 64-point radix-2² single-path delay-feedback FFT, shared by both antennas, which are interleaved slot by slot. Its delay lines hold 64, 32, 16, 8, 4 and 2 slots (126 complex words), its butterflies and twiddle control step every second slot, and every stage takes one slot every 8 cycles. The input is ``4 v`` (16-bit). Its result, frame by frame and antenna by antenna, equals this block computation on the array ``x[0..63]``, for stage pairs ``p = 0, 1, 2`` on blocks of ``N_p = 64, 16, 4`` with ``h = N_p/2`` and ``q = N_p/4``:
+
+1. BF2I, in each block: for ``m < h``, ``(x[m], x[m+h]) = (rnd(a+b, 1), rnd(a-b, 1))`` with ``a = x[m]``, ``b = x[m+h]``.
+2. BF2II, in each half of each block, starting at ``H``: for ``m < q``, with ``a = x[H+m]`` and ``b = x[H+m+q]``, where ``b`` is first multiplied by ``-j`` (``(re, im) -> (im, -re)``) in the second half: ``(x[H+m], x[H+m+q]) = (rnd(a+b, 1), rnd(a-b, 1))``.
+3. For ``p < 2``, element ``m`` of each block (quarter ``G = m div q``, ``n = m mod q``) is multiplied by ``W_64^(n e(G) 64/N_p)`` with ``e = 0, 2, 1, 3``. ``W_64^k = wr(k) + j wi(k)`` with ``wr(k) = round(16384 cos(2πk/64))`` and ``wi(k) = round(-16384 sin(2πk/64))``. The product is ``sat16(rnd(xr wr - xi wi, 14))`` and ``sat16(rnd(xr wi + xi wr, 14))``.
+
+The output ``x[m]`` is bin ``bitrev6(m)``. The total scale is 1/64, so a butterfly never overflows. The FFT's output for bin pair ``m`` (output order) of frame ``f`` leaves with the slots of framed sample ``J = 64 f + 63 + m``, and is in the FFT output register 10 cycles after the slot.
+
+Reorder buffer
+~~~~~~~~~~~~~~
+
+``u_fftbuf`` holds one word per bin, ``{antenna 1, antenna 0}``, each ``{Q[15:0], I[15:0]}``. For FFT output ``m`` of frame ``f`` (frames counted from the sync, zero frames included) the address is ``m`` for odd ``f`` and ``bitrev6(m)`` for even ``f``. The buffer reads that address (cycle ``r + 32``) before writing the new word to it (cycle ``r + 40``), and the word read is bin ``m`` of frame ``f - 1`` in natural order. So bin ``m`` of frame ``g`` comes out with framed sample ``J = 64 g + 127 + m``. The reads during frames 0 and 1 return data from before the sync and are not used.
+
+Channel estimation
+~~~~~~~~~~~~~~~~~~
+
+The used bins are ``U = 1..26`` (carriers +1 to +26) and ``38..63`` (carriers -26 to -1). For each antenna and used bin ``m`` the raw estimate is::
+
+    R[m] = s_m * rnd(T1[m] + T2[m], 1)
+
+where ``T1`` and ``T2`` are frames 0 and 1 and ``s_m`` is the sign of the long training symbol at that carrier (a negated -32768 saturates to 32767). The smoothed estimate averages over three neighbours in the order of used carriers (-26 to -1, then +1 to +26, so -1 and +1 are neighbours)::
+
+    S[m] = sat16(rnd(21845 (R[a] + R[m] + R[b]), 16))     inside
+    S[m] = rnd(R[m] + R[neighbour], 1)                     at carriers -26 and +26
+
+``u_chest`` is addressed ``{bank, kind, bin}`` (kind 0 raw, 1 smoothed) with words ``{antenna 1, antenna 0}``. Each sync writes a new estimate into the bank not in use (the capture candidate's) and makes it current once all smoothed entries are written, which is before the first bin of frame 2 comes out of the reorder buffer.
+
+Maximal-ratio combining
+~~~~~~~~~~~~~~~~~~~~~~~
+
+For every used bin of a real frame ``g >= 2``, with ``Y_a`` from the reorder buffer and ``H_a = S_a`` from the current bank::
+
+    Z      = sum over a of conj(H_a) Y_a
+    W      = sum over a of |H_a|^2
+    dm_i   = sat16(rnd(Re Z, out_shift))
+    dm_q   = sat16(rnd(Im Z, out_shift))
+    dm_weight = usat12(rnd(W, weight_shift))
+
+``dm_carrier`` is the carrier index (6-bit two's complement, -26 to +26 without 0) and ``dm_last`` marks bin 63 (carrier -1), the last output of a symbol. Outputs leave in bin order, carriers +1 to +26 and then -26 to -1. The outputs for bin ``m`` of frame ``g`` are on the ports in cycle ``r + 48`` of framed sample ``J = 64 g + 127 + m``. Between outputs the ``dm_`` data ports hold their last values, and ``dm_valid`` is high for one cycle per output.
+
+A symbol's 52 outputs leave within one symbol time (80 live strobes, 1,280 cycles at the nominal rate), and the first outputs of consecutive symbols of one packet are exactly 80 live strobes apart.
+
+Packet end
+----------
+
+A packet in RECEIVE ends in one of three ways. Whichever becomes pending first is reported.
+
+Power
+    On each live strobe the controller compares ``lg(P0 + P1)`` with ``end_thr``. After ``end_time`` consecutive samples below it, it records the end position ``end_pos = p - end_time + 1``, the live position of the first low sample. The live stream is ahead of the replay by the buffer lag, so the framer keeps running until the read pointer reaches ``end_pos``: a frame whose first sample is at or past ``end_pos`` (counted along the read direction from the read position when the end was recorded) is not started.
+Symbol limit
+    With ``max_symbols`` nonzero, frames 2 to ``max_symbols + 1`` are framed and the next frame is not started.
+Abort
+    Software's abort command (interface specification) ends the packet: the next frame is not started.
+
+A frame that has started is always completed. In place of the first frame not started, the framer feeds the two zero frames, which flush the FFT and the reorder buffer. The zero frames' own outputs have ``dm_valid`` low. The channel enters IDLE and restores ``thr`` at cycle ``r + 48`` of the second zero frame's last sample, and sends END with the code of the cause. Every symbol that was framed therefore reaches ``dm_`` before the end event.
+
+In SYNC an abort ends the capture at once with END/ABORT, and a missed long training ends it with END/NOSYNC. In IDLE an abort does nothing.
+
+A decision always wins. A restart during the flush drops the remaining outputs of the old packet, and the old packet gets no END event. ``enable = 0`` blocks new decisions and lets an active packet run to its end.
+
+Events
+------
+
+Each channel has one event port. An event is generated in an internal cycle and is on ``mac_event_*`` two cycles later, for one cycle. At most one event is generated per channel per cycle, because a decision has priority over an evaluation or an end in the same cycle. ``mac_event_code`` and ``mac_event_metric`` hold their last values between events.
+
+======  ================  ==============================================
+Code    Name              Metric
+======  ================  ==============================================
+0       END, NOSYNC       0
+1       START             ``cur``
+2       RESTART           ``cur``
+3       SYNC              ``lg(best)``
+4       END, POWER        frames 2 onwards framed, saturated at 255
+5       END, LIMIT        as for POWER
+6       END, ABORT        as for POWER
+7       END, CUT          as for POWER (0 in SYNC)
+======  ================  ==============================================
+
+Special cases
+-------------
+
+BIST
+~~~~
+
+While the registered ``bist_en`` is high at the memories, every channel is held in IDLE: a packet in SYNC or RECEIVE is cut in the first such cycle with END/CUT, and no decision is taken. The live path keeps running, and its buffer writes are dropped. On leaving BIST the channel starts from IDLE, and the buffers refill within 512 samples. The BIST path, its fixed 5-cycle latency, and the rule that no macro access happens in the cycle before or after ``A_BIST_EN`` changes, are in the interface specification.
+
+Collisions
+~~~~~~~~~~
+
+The outcome of every collision on a memory port or address:
+
+* A read and a staged write in the same cycle: the read goes first and the write one cycle later. A restart's first read is one of these.
+* A second write request while one is staged: the newer replaces the older, and a sticky flag is set (it cannot happen within the specification's rates).
+* A read of the word still being packed, or of data older than 512 samples: cannot happen, because the buffer lag stays within 4 to 418 samples (Derived sizes). If it did, the read would return the word's last written contents.
+* ``u_fftbuf``: each address is read before it is written for every bin, in different cycles.
+* ``u_chest``: estimation writes only the candidate bank and combining reads only the current bank, so they never share an address.
+
+Derived sizes and margins
+-------------------------
+
+Decision time. A packet starting at live sample ``s0`` has its short training up to ``s0 + 159``. The earliest full window with the plateau (24 of 32 products on the signal) ends at ``s0 + 39``, and the latest ends at ``s0 + 167``. The second long-training peak is at ``s0 + 319``, so it lies 152 to 280 samples after the decision.
+
+Search window. The index of a live sample is its distance from the decision plus ``backoff``, so the peak's index lies between ``backoff + 152`` and ``backoff + 280``. The window ``backoff + 136`` to ``backoff + 295`` covers that with 16 and 15 samples to spare, and it starts after every sample from before the decision, so the score's delayed term ``Mn(i - 64)`` and all 64 correlator inputs of the first scored index are also from after the decision.
+
+Buffer lag. In SYNC the replay reads ``backoff`` samples behind the live position. The rewind is read two strobes after the window's last index, ``backoff + 297``, and goes back to at least ``backoff + 6``, so it adds at most 291. The largest lag is 127 + 291 = 418 samples, below the 510 that the buffer holds clear of the word being packed. The smallest backoff, 4, keeps the replay two samples behind a staged write.
+
+Restart. The pointer loads at the decision's edge, the read goes out in the next cycle with priority over any write, and the read register and sample select fill two more cycles, so the first sample is at the derotator 4 cycles after the decision, against the limit of 5.
+
+Capture margin. A window that decides holds at least 24 signal products of 32. A later window of the same short training holds at most 32, so its metric is at most ``8 log2(32/24) = 3.3`` units higher, and the approximation ``mag`` varies by at most 0.9 units with the phase of ``C``. A margin of at least 5 is therefore needed so that a packet cannot restart on its own short training, and 6 is the smallest value recommended with noise. The default of 16 is 2 octaves of ``|C|``, a packet 6 dB stronger.
+
+Throughput. A symbol is 80 samples, 1,280 cycles, and gives 64 framed samples and 52 outputs. Inside a frame the framer gives one slot every 8 cycles, and the two long-training frames come back to back (256 slots in 2,048 cycles), so every FFT stage is budgeted at one slot every 8 cycles.
+
+Sample index. The longest packet (4,095 bytes at 3 Mb/s) is about 109,700 samples, and the index counts at most that plus 418, within 17 bits.
+
+Timing summary
+--------------
+
+Cycles relative to the accepted ADC sample ``a``, the live strobe ``s`` and the replay read ``r = s + 7``. The model and the testbench depend only on the rows marked *port* and on the internal cycles that decide what reaches a port (candidate, decision, evaluation, step). The other rows are the RTL's plan.
+
+==========================================  ===================  ========
+Event                                       Cycle                Kind
+==========================================  ===================  ========
+ADC port register holds the sample          ``a``                port
+DC-removal output                           ``a + 1``            plan
+Decimated sample (live strobe)              ``s = a + 4``        fixed
+Write request staged                        ``s + 2``            fixed
+Candidate registers                         ``s + 6``            fixed
+Decision (loads at the cycle's edge)        ``s + 6``            fixed
+Step register loaded by the estimator       ``s + 20``           fixed (in force from sample index 33)
+Buffer read                                 ``r = s + 7``        fixed
+Replay register                             ``r + 3``            fixed
+Derotated sample                            ``r + 20``           plan
+FFT slots, antenna 0 and 1                  ``r + 21``, ``r + 29``  plan
+Score known                                 ``r + 29``           plan
+Window evaluation                           ``r_w + 31``         fixed
+Reorder read, write                         ``r + 32``, ``r + 40``  plan
+``dm_`` outputs                             ``r + 48``           port
+Event generated, on ``mac_event_*``         ``e``, ``e + 2``     port
+==========================================  ===================  ========
+
+Configuration and status crossings
+----------------------------------
+
+The register file keeps the configuration on ``hclk``. A transfer copies every channel's ``CFG0`` to ``CFG2``, with each channel's abort flag, into a holding register, which is never reset, and raises a request. A transfer starts only while the request is low and the synchronized acknowledge is low, so the holding register never changes while the core may load it, and a reset in mid-transfer never loads a partial word. Status goes the other way in a continuous loop of the same kind. At register level, with ``sync(x)`` the output of a ``bbrx_sync2`` in the receiving domain:
+
+=====================  ==========================================================================================
+Side and edge          Rule (evaluated at every edge of the side's clock, in this order)
+=====================  ==========================================================================================
+fabric, ``hclk``       if ``queue`` and not ``req`` and not ``sync(ack)``: ``hold <= configuration and abort flags``, ``req <= 1``, ``queue <= 0``, abort flags ``<= 0``; else if ``req`` and ``sync(ack)``: ``req <= 0``
+core, ``clk_core``     if ``sync(req)`` and not ``ack``: core configuration ``<= hold``, ``ack <= 1``, abort pulse of each flagged channel in the next cycle; else if not ``sync(req)`` and ``ack``: ``ack <= 0``
+fabric, ``hclk``       if not ``sreq`` and not ``sync(sack)``: ``sreq <= 1``; else if ``sreq`` and ``sync(sack)``: status registers ``<= shold``, ``sreq <= 0``
+core, ``clk_core``     if ``sync(sreq)`` and not ``sack``: ``shold <= status snapshot``, ``sack <= 1``; else if not ``sync(sreq)`` and ``sack``: ``sack <= 0``
+=====================  ==========================================================================================
+
+``queue`` is set by every configuration write and abort command (at the register write), by the release of the fabric side's reset (its reset value is 1), and when ``GSTATUS[0]`` falls (the fabric side has seen the core reset end). A write in the same edge as a transfer's start is carried by the next transfer. The fabric side of both crossings (``queue``, ``req``, ``sreq``, the fabric synchronizers and the status registers) is reset by the synchronized copy of ``hresetn``. The core side (``ack``, ``sack``, the core synchronizers and the core configuration, which resets to the register file's reset values) is reset by the core reset. The status snapshot is the core's status values in the cycle of the load.
+
+The holding registers' paths into the other domain are bounded by ``set_max_delay -ignore_clock_latency`` of 6.25 ns. The handshake guarantees at least two destination cycles between a change of a holding register and its capture.
+
+Floorplan and clocking plan
+---------------------------
+
+The outline is a rectangle of 1.6:1, sized for a starting utilization of 62% of the synthesized cells and the macros. Channel 0 fills the north band and channel 1 the south band. The AHB slave, the register file and the BIST mux sit along the south edge near its center. In each band the data flow runs west to east:
+
+1. the ADC input registers, DC removal and decimators against the west edge, antenna 0 in the upper half of the band and antenna 1 in the lower half;
+2. the preamble strip, ``u_pbuf0`` mirrored with its pins facing north to antenna 0, and ``u_pbuf1`` below it with its pins facing south to antenna 1;
+3. the capture controller at the strip's west end, between the two autocorrelators, so the capture loop runs around the strip's end;
+4. the derotators and long-training correlators along the strip on their antenna's side;
+5. the FFT east of the preamble strip at the band's middle;
+6. the second strip with ``u_fftbuf`` and ``u_chest``, the estimator and combiner beside their pins;
+7. the output registers against the east edge.
+
+The macros block Metal1 to Metal4 and Metal5 runs horizontally, so no signal crosses a strip from north to south. The ends of each strip are left clear for the traffic between its sides, and narrow channels between macros get soft placement blockages.
+
+``clk_core`` enters on the north edge next to the north-east corner. A trunk of ``sg13g2_buf_16`` on Metal4 and Metal5 carries it to the center of the registers' bounding box, and an H-tree with buffers about 1 mm apart continues to 8 or 16 sub-taps. The tree builder balances only below each sub-tap. Each macro's clock pin hangs one buffer level above its wrapper's registers, about 0.35 ns early, which raises the one-cycle read margin from 0.23 ns to about 0.55 ns and cuts the hold that the macro inputs need. A flow check holds every ``A_CLK`` no later than each of its read registers. ``hclk`` enters on the south edge beside the AHB pins. Insertion delay is limited to 2.7 ns and skew to 0.6 ns at every corner, and registers on port paths to 500 ps of the mean arrival.
+
+Scan uses 16 chains, 15 on ``clk_core`` and one on ``hclk``, stitched by placement after the first global placement. No chain mixes clocks or ends on a synchronizer's first stage, and ``scan_en`` is buffered as a tree.
+
+The power grid uses Metal1 rails, Metal5 horizontal stripes and TopMetal1 vertical stripes, with Metal5 stripes crossing each macro to reach its ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins on Metal4. The block's supply pins are the TopMetal1 stripes. The chip feeds them from TopMetal2 straps, and sign-off takes feed points at the crossings of an assumed TopMetal2 strap pitch of 100 um. Static drop is limited to 3% per rail.
+
+Verification
+------------
+
+The reference model ``model/bbrx_model_pkg.sv`` is a bit-exact, cycle-exact model of both clock domains, written from this document and the interface specification. The self-checking testbench ``tb/bbrx_tb.sv`` drives packets with a carrier offset, noise and a two-antenna channel, and compares every output port with the model in every cycle. A model that copied a fault of this document would still pass such a bench, so two runs also check the outputs against bounds derived here from the signal itself.
+
+Constellation error. With 30 dB SNR per antenna, flat independent antenna gains and QPSK data, the combined output's error vector after removing each symbol's common phase with its four pilots (carriers ±7 and ±21) is bounded by these terms: noise after combining, about -33 dB; the channel estimate, averaged over two training symbols and three carriers, about -31 dB; inter-carrier interference from a residual offset of 3 kHz, about -29 dB; fixed-point rounding of the 16-bit FFT and the combiner, below -45 dB. Their sum is about -26 dB. Every data symbol must therefore stay within **-18 dB** of RMS constellation error. A phase jump at a buffer wrap at 200 kHz (86 degrees inside a window) alone gives worse than -12 dB, so the bound shows the fault of review finding R1.
+
+Carrier-offset error. The estimate uses 32 lag-16 products of two antennas. At 20 dB SNR the angle's standard deviation is about ``1/sqrt(2 * 64 * 100) = 0.009`` rad over 16 samples, 0.9 kHz, and the quantization of the step (9.5 Hz) and the CORDIC (below 0.1 kHz) add little. The estimate read from ``STATUS3`` (``f = step * 10 MHz / 2^20``) must be within **3 kHz** of the offset of the packet being received. After a restart, an estimate taken over the earlier packet's short training would be tens of kHz off (review finding R5).
+
+The testbench runs, each ending in ``BENCH PASS``:
+
+===================  ======================================================================================
+Run                  What it checks
+===================  ======================================================================================
+``workload``         both channels continuously loaded; prints ``FIGURE symbol_cycles N``, the longest interval between the first outputs of consecutive symbols of one packet (limit 1,280)
+``long_offset``      a packet over three buffer wraps at 200 kHz; the constellation-error bound
+``restart``          a packet 6 dB stronger 10, 20 and 30 us into another, with different offsets; restart and sync checked to the cycle; the carrier-offset bound on the second packet (inputs in ``tests/cases/``)
+``ends``             end by power, by symbol limit and by abort; every framed symbol reaches ``dm_`` before the end event
+``nosync``           a tone that correlates at lag 16 starts a capture with no long training; END/NOSYNC, then a weaker packet is received
+``noisy_timing``     noisy packets whose two long-training peaks are equal; the timing search and the constellation-error bound
+``reset_core``       core reset alone in mid-traffic, with an AHB access and ADC samples in the first cycle after it ends
+``reset_fabric``     fabric reset alone in mid-traffic, with AHB accesses in the first cycle after it ends
+``reset_min``        both resets at their minimum length, alone and together, from random traffic states, and in each cycle of a configuration transfer; the configuration signature equals what a read returns
+``overrun``          ADC valids closer than 8 cycles
+``ahb``              AHB accesses of every size, misaligned, unmapped, IDLE and BUSY between transfers, back-to-back read after write, ERROR during a core reset
+``bist``             BIST entry and exit while packets flow, at every phase of the 32-cycle write slot; END/CUT; BIST write and read-back through ``bist_dout``
+===================  ======================================================================================
+
+An assertion in each memory wrapper fails if a macro enable is high in the cycle before or after ``A_BIST_EN`` changes.
