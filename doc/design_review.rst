@@ -1,0 +1,89 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and again later by reading the plan alone. Each row below is a fault that was shown with a concrete case, the change that the specification makes for it, and the testbench run or flow check that covers it. Severity is high where the design would miss a requirement or target, and medium where it would cost much rework.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The derotator phase followed the buffer address, which wraps every 512 samples, so every packet longer than 51.2 us got a phase jump (43 degrees at 100 kHz) inside most FFT windows.
+     - high
+     - Phase is the step times a 17-bit sample index from the decision, moved back with every backward move of the read pointer (specification, Derotator).
+     - ``long_offset``: three wraps at 200 kHz, constellation error against the specification's bound, and the model compare
+   * - R2
+     - The end was taken on live power, 100 to 200 samples ahead of the replay, so the last symbols never left the FFT and reorder buffer, and after a restart the FFT counters were mid-frame.
+     - high
+     - The framer runs until the read pointer reaches the recorded end position, two zero frames flush the FFT and reorder buffer, and a restart resets the framer, FFT and reorder counters (specification, Packet end).
+     - ``ends`` (power, limit, abort) and ``restart``
+   * - R3
+     - An FFT shared at an average of 10 cycles a slot fell behind in back-to-back long-training windows, and a 32-slot first delay paired the wrong samples of interleaved antennas.
+     - medium
+     - Every stage takes one slot every 8 cycles, and the delays are 64, 32, 16, 8, 4 and 2 slots (specification, FFT).
+     - every run's model compare of ``dm_`` (both long-training frames feed the estimate), ``workload`` figure ``symbol_cycles``
+   * - R4
+     - After a restart 10 us into a packet, the replay still carried the old packet's two long-training peaks ahead of the new one, 64 samples apart like a real pair.
+     - high
+     - The search window is placed from the decision, spans both new peaks, takes the best score, ignores earlier replayed samples, and scales its threshold from the new current metric.
+     - ``restart`` at 10, 20 and 30 us, SYNC event checked to the cycle
+   * - R5
+     - A restarted packet's carrier offset was measured over a window still mostly in the first packet's short training (21 kHz off for +100 and -50 kHz).
+     - high
+     - The estimator uses the first full window after the decision's clear (specification, Carrier-offset estimator).
+     - ``restart`` with different offsets, ``STATUS3`` against the 3 kHz bound
+   * - R6
+     - A ``bist_en`` edge in the cycle before or after a functional access broke the macro's rule, and BIST entered mid-packet mixed pattern data into the packet.
+     - medium
+     - The wrapper holds both enables low for a cycle on each side of the switch, and BIST holds every channel idle and ends a cut packet with END/CUT.
+     - ``bist`` at every phase of the write slot, with the wrapper's assertion on the macro pins
+   * - R7
+     - A fabric reset during a configuration transfer cleared the data lines while the core loaded them.
+     - medium
+     - The holding registers are not reset, a transfer starts only with the request and the synchronized acknowledge both low, and either reset queues a full resend (specification, Configuration and status crossings).
+     - ``reset_min`` at each cycle of a transfer, signature against reads
+   * - R8
+     - With the AHB slave behind a synchronizer, a transfer in the first two cycles after ``hresetn`` was answered OKAY and lost.
+     - high
+     - ``hresetn``, released on an ``hclk`` edge by the chip, resets the slave directly; only the crossings use its synchronized copy.
+     - ``reset_fabric``, write and read in the first cycle after release
+   * - R9
+     - 110,000 cells with about 20,600 scan flip-flops and 0.66 mm² of macros did not fit a 3.9 mm² outline at 62%.
+     - medium
+     - The first outline is sized from the first synthesis for 62%, and delay lines in flip-flops are justified in the specification.
+     - the first synthesis' run record in ``runs/``
+   * - R10
+     - The one-cycle SRAM read had 0.23 ns of margin with ideal clocks, and a macro clocked late by a quarter of the skew limit failed; balanced clocks also left the macro inputs short of hold.
+     - medium
+     - Every macro clock pin hangs one buffer level above its wrapper's registers, and a flow check holds each ``A_CLK`` no later than its read registers.
+     - the flow's clock check on every clock tree, and the ``A_DOUT`` paths in each run record
+   * - R11
+     - One clock tap near the centroid and a balanced tree put every register behind about 4,500 um of clock path, about 3.2 ns of insertion.
+     - high
+     - A designed trunk to the center of the registers' bounding box and an H-tree of ``sg13g2_buf_16`` to 8 or 16 sub-taps, with the tree builder only below them.
+     - the project's clock script on every clock tree, at every corner
+   * - R12
+     - The capture decision's clears were lost behind clock gates that open only on the sample enable.
+     - high
+     - Every register that the decision loads or clears has a gate enable of its sample enable OR the decision, and the gate enable is timed as part of the loop.
+     - ``restart`` to the cycle against the model, and the capture loop's timing report
+   * - R13
+     - With every input registered before any logic, ``ahb_hreadyout`` could not know of the transfer whose address phase just ended.
+     - high
+     - The address-phase inputs are decoded in the address phase into the registered ``ahb_hreadyout``, ``ahb_hresp`` and read data.
+     - ``ahb`` with back-to-back reads and writes, IDLE and BUSY between them, and ERROR during a core reset
+   * - S1
+     - The two long-training peaks are equal, so taking the largest correlation let noise pick either; a rewind counted from the wrong one put SIGNAL's guard interval into the estimate, and RTL and model agreed.
+     - high
+     - Each index is scored by its magnitude plus the magnitude 64 samples earlier, which peaks only at the second peak, and the rewind is counted from it (specification, Long-training cross-correlator and timing search).
+     - ``noisy_timing`` against the constellation-error bound
+   * - S2
+     - A tone that correlates at lag 16 started a capture with no long training; the channel stayed in sync, since sync ended only at a peak, and ignored receivable packets.
+     - high
+     - When the search window closes without a score above threshold, the channel sends END/NOSYNC and returns to idle with the detection threshold.
+     - ``nosync``
