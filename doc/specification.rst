@@ -163,7 +163,7 @@ The decision is one cycle: registered metrics and threshold, one compare each, a
 Carrier-offset estimator
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-After a decision the estimator waits for the first full window after the clear, which is the 32nd live sample after the decision (``f`` reaches 32 on both antennas together). At that sample's ``s + 6`` it takes ``S = C0 + C1`` and computes its angle ``theta`` (16-bit, 2π/2^16 units) with the vectoring CORDIC below. ``theta`` is the rotation over 16 samples, so in units of 2π/2^20 it is the phase step per sample, and the step register loads ``theta`` directly at the edge that ends cycle ``s + 20``. A restarted packet's offset is therefore never measured over an earlier packet's short training. The estimate is visible in status register ``STATUS3``.
+After a decision the estimator waits for the first full window after the clear, which is the 32nd live sample after the decision (``f`` reaches 32 on both antennas together). At that sample's ``s + 6`` it takes ``S = C0 + C1`` and computes its angle ``theta`` (16-bit, 2π/2^16 units) with the vectoring CORDIC below. ``theta`` is the rotation over 16 samples, so in units of 2π/2^20 it is the phase step per sample, and the step register loads ``theta`` directly at the edge that ends cycle ``s + 20``. A restarted packet's offset is therefore never measured over an earlier packet's short training. A decision in the cycle that takes ``S``, or before the step loads, cancels that estimate, and the new decision's estimate follows its own first full window. The estimate is visible in status register ``STATUS3``.
 
 Vectoring CORDIC. Let ``L`` be the bit length of ``max(|Sr|, |Si|)`` and ``n = max(0, L - 14)``. Then ``X = Sr >>> n`` and ``Y = Si >>> n``. If ``X < 0`` the vector is negated and ``z`` starts at ``-32768``, otherwise at 0. For ``i = 0`` to 15, with ``d = +1`` for ``Y >= 0`` and ``-1`` otherwise::
 
@@ -214,9 +214,9 @@ The 64-deep delay line of ``w`` is reset to 0 by the core reset only. The channe
 
 The two long-training symbols give equal correlation peaks 64 samples apart. The score peaks only at the second one, where both terms are peaks, so noise cannot swap the two and the rewind is counted from a known peak. The 64-deep magnitude delay line (896 flip-flops per channel) is the price of that.
 
-The search takes the indices ``i`` from ``backoff + 136`` to ``backoff + 295`` (the window) and keeps the largest score (the first one on a tie), its index and its buffer position. Earlier replayed samples, which after a restart can carry the earlier packet's long training, are ignored. The score of index ``i`` is known at ``r_i + 29``, and the window is evaluated in cycle ``r_w + 31``, where ``r_w`` is the read of the window's last index. The threshold is scaled from the new current metric::
+The search takes the indices ``i`` from ``backoff + 136`` to ``backoff + 295`` (the window) and keeps the largest score, its index and its buffer position. The best starts at 0 and only a score above it is taken, so the first of equal scores wins, and a window of zero scores has no peak. Earlier replayed samples, which after a restart can carry the earlier packet's long training, are ignored. The score of index ``i`` is known at ``r_i + 29``, and the window is evaluated in cycle ``r_w + 31``, where ``r_w`` is the read of the window's last index. The threshold is scaled from the new current metric::
 
-    sync = lg(best) >= usat8((cur >>> 1) + lts_offset)
+    sync = best > 0 and lg(best) >= usat8((cur >>> 1) + lts_offset)
 
 with ``lts_offset`` signed (default -4). On sync the controller enters RECEIVE, sends SYNC with ``lg(best)`` as its metric, and, at the edge that ends the evaluation cycle, moves the read pointers back to ``best_pos - 130`` and the sample index to ``best_index - 130``. The first read after the evaluation cycle is the first sample of the first long-training window. At the nominal rate that is the second read after ``r_w``, and the read in between is discarded.
 
@@ -284,7 +284,7 @@ Packet end
 A packet in RECEIVE ends in one of three ways. Whichever becomes pending first is reported.
 
 Power
-    On each live strobe the controller compares ``lg(P0 + P1)`` with ``end_thr``. After ``end_time`` consecutive samples below it, it records the end position ``end_pos = p - end_time + 1``, the live position of the first low sample. The live stream is ahead of the replay by the buffer lag, so the framer keeps running until the read pointer reaches ``end_pos``: a frame whose first sample is at or past ``end_pos`` (counted along the read direction from the read position when the end was recorded) is not started.
+    On each live strobe the controller compares ``lg(P0 + P1)`` with ``end_thr``. After ``end_time`` consecutive samples below it (the comparison is made in cycle ``s + 6``), it records the end position ``end_pos = p - end_time + 1``, the live position of the first low sample. The live stream is ahead of the replay by the buffer lag, so the framer keeps running until the read pointer reaches ``end_pos``. With ``rptr`` the position that the next read (``s + 7``) will read, the end lies ``d = max(0, ((p - rptr) mod 512) - end_time + 1)`` reads ahead. Numbering the reads from that one as 0, 1, 2, ..., a frame whose first sample is read ``d`` or more reads later is not started. The power test runs only in RECEIVE, and ``lg(P0 + P1)`` is taken of the 26-bit sum.
 Symbol limit
     With ``max_symbols`` nonzero, frames 2 to ``max_symbols + 1`` are framed and the next frame is not started.
 Abort
