@@ -1,0 +1,103 @@
+// FFT butterfly, first kind
+
+module bbrx_fft_bf2i #(
+  parameter int SLOTS = 64
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+  input  logic               cancel,
+  input  logic               in_valid,
+  input  logic signed [15:0] in_re,
+  input  logic signed [15:0] in_im,
+  input  logic        [5:0]  in_index,
+  input  logic               in_antenna,
+  output logic               out_valid,
+  output logic signed [15:0] out_re,
+  output logic signed [15:0] out_im,
+  output logic        [5:0]  out_index,
+  output logic               out_antenna
+);
+
+  // Both antennas share the line, so SLOTS slots delay each antenna by SLOTS/2 samples
+  localparam int SPAN = SLOTS / 2;
+  localparam int SPAN_BIT = $clog2(SPAN);
+
+  logic               gclk;
+  logic signed [15:0] line_re [SLOTS];
+  logic signed [15:0] line_im [SLOTS];
+  logic signed [15:0] head_re;
+  logic signed [15:0] head_im;
+  logic               combine;
+  logic signed [15:0] feed_re;
+  logic signed [15:0] feed_im;
+  logic signed [15:0] result_re;
+  logic signed [15:0] result_im;
+
+  // Halving each operand first keeps rnd(a + b, 1) within 16 bits
+  function automatic logic signed [15:0] half_sum(input logic signed [15:0] a, input logic signed [15:0] b);
+    logic signed [15:0] carry;
+    carry = $signed({15'd0, a[0] | b[0]});
+    return (a >>> 1) + (b >>> 1) + carry;
+  endfunction
+
+  // Saturate the difference, the only result that can pass 32767 (32767 less -32768)
+  function automatic logic signed [15:0] half_difference(input logic signed [15:0] a, input logic signed [15:0] b);
+    logic signed [16:0] carry;
+    logic signed [16:0] difference;
+    carry = $signed({16'd0, a[0] & ~b[0]});
+    difference = 17'(a >>> 1) - 17'(b >>> 1) + carry;
+    return (difference > 17'sd32767) ? 16'sh7fff : difference[15:0];
+  endfunction
+
+  // Gate the stage on its slot strobe
+  bbrx_clock_gate u_gate (
+    .clk     (clk),
+    .enable  (in_valid),
+    .scan_en (scan_en),
+    .gclk    (gclk)
+  );
+
+  // Select pass or butterfly
+  assign head_re = line_re[SLOTS-1];
+  assign head_im = line_im[SLOTS-1];
+  assign combine = in_index[SPAN_BIT];
+  assign result_re = combine ? half_sum(head_re, in_re) : head_re;
+  assign result_im = combine ? half_sum(head_im, in_im) : head_im;
+  assign feed_re = combine ? half_difference(head_re, in_re) : in_re;
+  assign feed_im = combine ? half_difference(head_im, in_im) : in_im;
+
+  // Shift the delay line and load the output
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        line_re[slot] <= '0;
+        line_im[slot] <= '0;
+      end
+      out_re <= '0;
+      out_im <= '0;
+      out_index <= '0;
+      out_antenna <= 1'b0;
+    end else begin
+      line_re[0] <= feed_re;
+      line_im[0] <= feed_im;
+      for (int slot = 1; slot < SLOTS; slot++) begin
+        line_re[slot] <= line_re[slot-1];
+        line_im[slot] <= line_im[slot-1];
+      end
+      out_re <= result_re;
+      out_im <= result_im;
+      out_index <= in_index - 6'(SPAN);
+      out_antenna <= in_antenna;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= in_valid & ~cancel;
+    end
+  end
+
+endmodule
