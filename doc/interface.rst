@@ -72,7 +72,7 @@ Address             Name         Access  Reset         Contents
 ==================  ===========  ======  ============  =============================================
 0x000               ``ID``       RO      0x42525831    block identifier
 0x004               ``PARAM``    RO      CHANNELS      [1:0] number of channels
-0x008               ``GSTATUS``  RO      0x1           [0] core in reset (as seen on ``hclk``), [1] configuration transfer queued or in flight
+0x008               ``GSTATUS``  RO      0x2           [0] core in reset (as seen on ``hclk``), [1] configuration transfer queued or in flight
 0x100 (c+1) + 0x00  ``CFG0``     RW      0x40200C14    [0] enable, [4:1] dc_shift, [11:8] plateau_level, [22:16] backoff, [31:24] det_thr
 0x100 (c+1) + 0x04  ``CFG1``     RW      0x2864FC10    [4:0] margin, [15:8] lts_offset (signed), [23:16] end_thr, [31:24] end_time
 0x100 (c+1) + 0x08  ``CFG2``     RW      0x0A080000    [10:0] max_symbols, [19:16] out_shift, [28:24] weight_shift
@@ -83,11 +83,11 @@ Address             Name         Access  Reset         Contents
 0x100 (c+1) + 0x1C  ``STATUS3``  RO      0             [15:0] phase step (signed, 2π/2^20 per sample), [23:16] last SYNC metric, [31:24] clip count
 ==================  ===========  ======  ============  =============================================
 
-Channel registers exist for ``c < CHANNELS``. Counters wrap at 2^16, and they and the state reset with the core. ``end_time`` of 0 acts as 1, and ``backoff`` below 4 acts as 4. The clip count counts, from each SYNC on, framed samples of either antenna whose gain tag is 13 or 14 (within 6 dB of full scale), saturating at 255.
+Channel registers exist for ``c < CHANNELS``. Counters wrap at 2^16, and they and the state reset with the core. ``end_time`` of 0 acts as 1, and ``backoff`` below 4 acts as 4. The clip count counts, from the first framed sample of each packet, antenna samples whose gain tag is 13 or 14 (within 6 dB of full scale), saturating at 255.
 
 The configuration signature is the XOR of the six 16-bit halves of ``CFG0``, ``CFG1`` and ``CFG2`` as the core holds them, with reserved bits 0. It equals the XOR of the values that a read of the three registers returns once the transfer has reached the core, so you can check that the core runs on what a read returns.
 
-Writes to RO registers are ignored and answered OKAY. Status registers show the core's last snapshot, which the status crossing renews at least every 400 ns.
+Writes to RO registers are ignored and answered OKAY. Every OKAY write, to any register and with any lanes, is followed by the one wait state of a read in its data phase, and an ERROR response takes precedence over that wait state. Every OKAY write to ``CFG0`` to ``CFG2`` or ``CMD`` queues a transfer, whatever its lanes, and ``GSTATUS[1]`` is the queue flag OR the request. Status registers show the core's last snapshot, which the status crossing renews at least every 400 ns.
 
 Configuration and commands
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -118,7 +118,7 @@ An ERROR response is two cycles: ``ahb_hreadyout`` low with ``ahb_hresp`` high, 
 
 Byte and halfword writes change only their lanes (byte at ``haddr[1:0]`` on ``hwdata[8 haddr[1:0] + 7 : 8 haddr[1:0]]``). A ``CMD`` byte write to lane 0 with bit 0 set aborts, and other lanes do nothing.
 
-Core reset as seen from AHB. ``GSTATUS[0]`` follows the core's synchronized reset through a two-flop synchronizer on ``hclk``, so it rises two or three ``hclk`` edges after ``rst_core_n`` falls and falls two or three ``hclk`` edges after the core's reset releases (two ``clk_core`` edges after ``rst_core_n`` rises). Channel accesses whose address phase sees it set get ERROR. A configuration write accepted before it was set is kept in the register file and sent after the core reset ends.
+Core reset as seen from AHB. ``GSTATUS[0]`` follows the core's synchronized reset through a two-flop synchronizer on ``hclk``, which the fabric reset sets to "running" so that a channel access in the first cycle after ``hresetn`` is answered. It rises two or three ``hclk`` edges after ``rst_core_n`` falls and falls two or three ``hclk`` edges after the core's reset releases (two ``clk_core`` edges after ``rst_core_n`` rises). Channel accesses whose address phase sees it set get ERROR. A configuration write accepted before it was set is kept in the register file and sent after the core reset ends.
 
 BIST
 ----

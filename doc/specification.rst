@@ -62,7 +62,7 @@ Autocorrelator input               10-bit                       ``sat10(rnd(z, 4
 Lag-16 product                     21-bit complex
 Power term                         20-bit unsigned
 Correlation sum ``C``              26-bit complex               32-term window
-Power sum ``P``                    25-bit unsigned              32-term window
+Power sums ``P``, ``Pd``           25-bit unsigned              32-term window
 Candidate metric                   8-bit ``lg`` units           ``lg(mag(C))``
 Phase step                         16-bit signed, 2π/2^20 per sample
 Sample index                       17-bit unsigned              never wraps in a packet
@@ -115,7 +115,7 @@ Gain tag and write packer
 
 The gain tag is ``0`` for ``max(|zI|, |zQ|) = 0`` and ``1 + floor(log2(max(|zI|, |zQ|)))`` otherwise (0 to 14).
 
-Decimated samples are numbered by a 9-bit live position ``p`` that starts at 0 after reset and wraps at 512. Sample ``p`` goes into word ``p[8:1]`` of the antenna's preamble buffer, bits [31:0] for even ``p`` and [63:32] for odd ``p``, as ``{tag[3:0], Q[13:0], I[13:0]}``. The word is written once, with every mask bit set, when its odd sample arrives: the write request is loaded into the wrapper's staging register at ``s + 2``, so the buffer is written once every 32 cycles. The buffer holds the last 512 samples (51.2 us).
+Decimated samples are numbered by a 9-bit live position ``p`` that starts at 0 after reset and wraps at 512. Sample ``p`` goes into word ``p[8:1]`` of the antenna's preamble buffer, bits [31:0] for even ``p`` and [63:32] for odd ``p``, as ``{tag[3:0], Q[13:0], I[13:0]}``. The word is written once, with every mask bit set, when its odd sample arrives: the write request is in cycle ``s + 2``, the wrapper stages it at that cycle's edge, and it reaches the macro in the next free cycle (``s + 3`` in steady operation), so the buffer is written once every 32 cycles. The buffer holds the last 512 samples (51.2 us).
 
 Short-training autocorrelator
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -126,17 +126,19 @@ Each antenna narrows the decimated sample to ``u = sat10(rnd(z, 4))`` and keeps 
     q_n  = |u_n|^2                          power, 20-bit
     c_o  = u_(n-32) * conj(u_(n-48))        product leaving the window
     q_o  = |u_(n-32)|^2
+    d_n  = |u_(n-16)|^2                     power of the lagged sample
+    d_o  = |u_(n-48)|^2
 
-The window sums ``C`` (26-bit complex) and ``P`` (25-bit) and the fill counter ``f`` (0 to 32) are updated on every sample. While ``f < 32`` the sample adds ``c_n`` and ``q_n`` and ``f`` counts up. At ``f = 32`` the sample adds ``c_n - c_o`` and ``q_n - q_o``. The capture decision clears ``C``, ``P`` and ``f`` before the next sample, so the window restarts from the sample after the decision. The products leaving the window are recomputed from the delay line, which costs two multipliers and saves a 32-deep delay line of products.
+The window sums ``C`` (26-bit complex), ``P`` and ``Pd`` (25-bit each) and the fill counter ``f`` (0 to 32) are updated on every sample. While ``f < 32`` the sample adds ``c_n``, ``q_n`` and ``d_n`` and ``f`` counts up. At ``f = 32`` the sample adds ``c_n - c_o``, ``q_n - q_o`` and ``d_n - d_o``. The capture decision clears ``C``, ``P``, ``Pd`` and ``f`` before the next sample, so the window restarts from the sample after the decision. The products leaving the window are recomputed from the delay line, which saves a 32-deep delay line of products.
 
 After the update the antenna registers its candidate at ``s + 6``::
 
     full          = (f = 32)
-    plateau       = 16 * mag(C) >= plateau_level * P
+    plateau       = 16 * mag(C) >= plateau_level * max(P, Pd)
     cand_valid    = full and plateau
     cand_metric   = lg(mag(C))
 
-``plateau_level`` is programmed (default 12, so the normalized correlation must reach 0.75). The decision clears ``cand_valid`` together with the sums. The antenna also keeps ``C`` and ``P`` of the last update for the carrier-offset estimator and the end-of-packet test.
+``plateau_level`` is programmed (default 12, so the normalized correlation must reach 0.75). The test normalizes by the larger of the two halves' powers: with the newer half's power alone, the falling edge of every packet (noise against the packet's own samples 16 earlier) would pass the plateau and start a false capture on the packet's tail. The decision clears ``cand_valid`` together with the sums. The antenna also keeps ``C`` and ``P`` of the last update for the carrier-offset estimator and the end-of-packet test.
 
 Capture controller
 ~~~~~~~~~~~~~~~~~~
@@ -163,7 +165,7 @@ The decision is one cycle: registered metrics and threshold, one compare each, a
 Carrier-offset estimator
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-After a decision the estimator waits for the first full window after the clear, which is the 32nd live sample after the decision (``f`` reaches 32 on both antennas together). At that sample's ``s + 6`` it takes ``S = C0 + C1`` and computes its angle ``theta`` (16-bit, 2π/2^16 units) with the vectoring CORDIC below. ``theta`` is the rotation over 16 samples, so in units of 2π/2^20 it is the phase step per sample, and the step register loads ``theta`` directly at the edge that ends cycle ``s + 20``. A restarted packet's offset is therefore never measured over an earlier packet's short training. A decision in the cycle that takes ``S``, or before the step loads, cancels that estimate, and the new decision's estimate follows its own first full window. The estimate is visible in status register ``STATUS3``.
+After a decision the estimator waits for the second full window after the clear, which ends at the 64th live sample after the decision (the window of the 33rd to 64th). At that sample's ``s + 6`` it takes ``S = C0 + C1`` and computes its angle ``theta`` (16-bit, 2π/2^16 units) with the vectoring CORDIC below. ``theta`` is the rotation over 16 samples, so in units of 2π/2^20 it is the phase step per sample, and the step register loads ``theta`` directly at the edge that ends cycle ``s + 20``. A restarted packet's offset is therefore never measured over an earlier packet's short training. The first full window is not used because after a restart 10 us into a packet (decided about 40 samples into the new one) the earlier packet's short training still runs up to 20 samples past the decision, and with offsets of +30 and -40 kHz it moved the estimate by 17 kHz. The second window's lagged samples start 17 samples after the decision and end by the 64th, which lies inside the new short training for every decision up to 95 samples into it. A decision in the cycle that takes ``S``, or before the step loads, cancels that estimate, and the new decision's estimate follows its own first full window. The estimate is visible in status register ``STATUS3``.
 
 Vectoring CORDIC. Let ``L`` be the bit length of ``max(|Sr|, |Si|)`` and ``n = max(0, L - 14)``. Then ``X = Sr >>> n`` and ``Y = Si >>> n``. If ``X < 0`` the vector is negated and ``z`` starts at ``-32768``, otherwise at 0. For ``i = 0`` to 15, with ``d = +1`` for ``Y >= 0`` and ``-1`` otherwise::
 
@@ -187,7 +189,7 @@ Each antenna rotates its replay sample ``x`` (sample index ``i``) by ``-phi``, w
 
     phi = ((step * i) >>> 4) mod 2^16
 
-``step`` is the phase step in force at cycle ``r + 2`` of the read. After a decision it is 0 until the estimator loads it: the samples with index 0 to 32 are rotated with step 0 and index 33 onwards with the estimate. Because the phase follows the sample index and the index moves back with every backward move of the read pointer, a sample read twice gets the same rotation, and the 512-sample wrap of the buffer address never sets the phase.
+``step`` is the phase step in force at cycle ``r + 2`` of the read. After a decision it is 0 until the estimator loads it: the samples with index 0 to 64 are rotated with step 0 and index 65 onwards with the estimate. Because the phase follows the sample index and the index moves back with every backward move of the read pointer, a sample read twice gets the same rotation, and the 512-sample wrap of the buffer address never sets the phase.
 
 Rotation CORDIC. Let ``t = (-phi)`` as a 16-bit signed value. If ``t > 16384`` the sample is multiplied by ``j`` (``(I, Q) -> (-Q, I)``) and ``t -= 16384``; if ``t < -16384`` it is multiplied by ``-j`` (``(I, Q) -> (Q, -I)``) and ``t += 16384``. ``X = 4 I`` and ``Y = 4 Q`` (18-bit). For ``i = 0`` to 13, with ``d = +1`` for ``t >= 0`` and ``-1`` otherwise::
 
@@ -242,7 +244,7 @@ Each channel has one 64-point radix-2² single-path delay-feedback FFT, shared b
 2. BF2II, in each half of each block, starting at ``H``: for ``m < q``, with ``a = x[H+m]`` and ``b = x[H+m+q]``, where ``b`` is first multiplied by ``-j`` (``(re, im) -> (im, -re)``) in the second half: ``(x[H+m], x[H+m+q]) = (rnd(a+b, 1), rnd(a-b, 1))``.
 3. For ``p < 2``, element ``m`` of each block (quarter ``G = m div q``, ``n = m mod q``) is multiplied by ``W_64^(n e(G) 64/N_p)`` with ``e = 0, 2, 1, 3``. ``W_64^k = wr(k) + j wi(k)`` with ``wr(k) = round(16384 cos(2πk/64))`` and ``wi(k) = round(-16384 sin(2πk/64))``. The product is ``sat16(rnd(xr wr - xi wi, 14))`` and ``sat16(rnd(xr wi + xi wr, 14))``.
 
-The output ``x[m]`` is bin ``bitrev6(m)``. The total scale is 1/64, so a butterfly never overflows. The FFT's output for bin pair ``m`` (output order) of frame ``f`` leaves with the slots of framed sample ``J = 64 f + 63 + m``, and is in the FFT output register 10 cycles after the slot.
+The output ``x[m]`` is bin ``bitrev6(m)``. The total scale is 1/64. Every butterfly result is ``sat16(rnd(a ± b, 1))``: the sum of two 16-bit values can round to +32768 only after a twiddle product has saturated, and then it saturates too. The FFT's output for bin pair ``m`` (output order) of frame ``f`` leaves with the slots of framed sample ``J = 64 f + 63 + m``, and is in the FFT output register 10 cycles after the slot.
 
 Reorder buffer
 ~~~~~~~~~~~~~~
@@ -276,7 +278,7 @@ For every used bin of a real frame ``g >= 2``, with ``Y_a`` from the reorder buf
 
 ``dm_carrier`` is the carrier index (6-bit two's complement, -26 to +26 without 0) and ``dm_last`` marks bin 63 (carrier -1), the last output of a symbol. Outputs leave in bin order, carriers +1 to +26 and then -26 to -1. The outputs for bin ``m`` of frame ``g`` are on the ports in cycle ``r + 48`` of framed sample ``J = 64 g + 127 + m``. Between outputs the ``dm_`` data ports hold their last values, and ``dm_valid`` is high for one cycle per output.
 
-A symbol's 52 outputs leave within one symbol time (80 live strobes, 1,280 cycles at the nominal rate), and the first outputs of consecutive symbols of one packet are exactly 80 live strobes apart.
+A symbol's 52 outputs leave within one symbol time (80 live strobes, 1,280 cycles at the nominal rate). The first outputs of consecutive symbols of one packet are 80 live strobes apart, except that the last symbol's come 64 strobes after the one before, because the flush frames that push it out have no guard interval.
 
 Packet end
 ----------
@@ -284,7 +286,7 @@ Packet end
 A packet in RECEIVE ends in one of three ways. Whichever becomes pending first is reported.
 
 Power
-    On each live strobe the controller compares ``lg(P0 + P1)`` with ``end_thr``. After ``end_time`` consecutive samples below it (the comparison is made in cycle ``s + 6``), it records the end position ``end_pos = p - end_time + 1``, the live position of the first low sample. The live stream is ahead of the replay by the buffer lag, so the framer keeps running until the read pointer reaches ``end_pos``. With ``rptr`` the position that the next read (``s + 7``) will read, the end lies ``d = max(0, ((p - rptr) mod 512) - end_time + 1)`` reads ahead. Numbering the reads from that one as 0, 1, 2, ..., a frame whose first sample is read ``d`` or more reads later is not started. The power test runs only in RECEIVE, and ``lg(P0 + P1)`` is taken of the 26-bit sum.
+    On each live strobe the controller compares ``lg(P0 + P1)`` with ``end_thr``. After ``end_time`` consecutive samples below it (the comparison is made in cycle ``s + 6``), it records the end position ``end_pos = p - end_time + 1 - 32``, the live position of the first low sample less the window length. The window power falls below the threshold only once about half of its 32 samples are past the packet, so the first low sample lies about 16 samples after the packet's last, and taking off the window length keeps the frame that would start after the packet, on noise, from being framed. The live stream is ahead of the replay by the buffer lag, so the framer keeps running until the read pointer reaches ``end_pos``. With ``rptr`` the position that the next read (``s + 7``) will read, the end lies ``d = max(0, ((p - rptr) mod 512) - end_time + 1 - 32)`` reads ahead. Numbering the reads from that one as 0, 1, 2, ..., a frame whose first sample is read ``d`` or more reads later is not started. The power test runs only in RECEIVE, and ``lg(P0 + P1)`` is taken of the 26-bit sum.
 Symbol limit
     With ``max_symbols`` nonzero, frames 2 to ``max_symbols + 1`` are framed and the next frame is not started.
 Abort
@@ -350,6 +352,27 @@ Throughput. A symbol is 80 samples, 1,280 cycles, and gives 64 framed samples an
 
 Sample index. The longest packet (4,095 bytes at 3 Mb/s) is about 109,700 samples, and the index counts at most that plus 418, within 17 bits.
 
+Control priority and configuration timing
+-----------------------------------------
+
+A channel takes at most one control action per cycle, in this order: a decision, a BIST cut, the end after a flush, an abort in SYNC, the window evaluation. A later one in the same cycle is dropped (the abort in SYNC is then dropped, because the decision starts a new capture). Only a decision arms or cancels the carrier-offset estimator, so an end does not stop an estimate in progress from loading the step. State, counters and the last SYNC metric change at the edge that ends the event's cycle. If two end causes arrive in the same cycle, power is recorded before the limit and the limit before an abort. The limit becomes pending when frame ``max_symbols + 1`` starts, and an abort stops every frame whose first sample is read after the cycle of the abort command. After a decision or a cut in cycle ``d``, outputs already on their way to ``dm_`` leave up to cycle ``d + 1`` and later ones are dropped. In IDLE the decision compares against ``det_thr`` as currently configured.
+
+A configuration field is taken in the cycle where it is used, so a change in mid-packet takes effect from there:
+
+==================================================  ===============================
+Field                                               Taken in
+==================================================  ===============================
+``dc_shift``                                        ``a``
+``plateau_level``                                   ``s + 5``
+``enable``, ``det_thr``, ``margin``, ``backoff`` (pointer load), ``end_thr``, ``end_time``  ``s + 6``
+``backoff`` (window bounds)                         ``r + 29`` of each scored index
+``max_symbols``                                     ``r + 20`` of a frame's first sample
+``lts_offset``                                      ``r_w + 31``
+``out_shift``, ``weight_shift``                     ``r + 47``
+==================================================  ===============================
+
+The clip count restarts at the first sample of frame 0 of each packet and counts, in cycle ``r + 20``, each antenna sample of frames 0 onwards whose gain tag is 13 or 14, so a framed sample adds 0, 1 or 2. Zero frames add nothing.
+
 Timing summary
 --------------
 
@@ -364,7 +387,7 @@ Decimated sample (live strobe)              ``s = a + 4``        fixed
 Write request staged                        ``s + 2``            fixed
 Candidate registers                         ``s + 6``            fixed
 Decision (loads at the cycle's edge)        ``s + 6``            fixed
-Step register loaded by the estimator       ``s + 20``           fixed (in force from sample index 33)
+Step register loaded by the estimator       ``s + 20``           fixed (in force from sample index 65)
 Buffer read                                 ``r = s + 7``        fixed
 Replay register                             ``r + 3``            fixed
 Derotated sample                            ``r + 20``           plan
