@@ -43,26 +43,33 @@ module bbrx_sts_autocorr (
   logic signed [20:0] product_re;
   logic signed [20:0] product_im;
   logic        [19:0] product_pow;
+  logic        [19:0] product_lag_pow;
 
   logic signed [20:0] new_re_q;
   logic signed [20:0] new_im_q;
   logic        [19:0] new_pow_q;
+  logic        [19:0] new_lag_pow_q;
   logic signed [20:0] old_re_q;
   logic signed [20:0] old_im_q;
   logic        [19:0] old_pow_q;
+  logic        [19:0] old_lag_pow_q;
 
   logic signed [25:0] leave_re;
   logic signed [25:0] leave_im;
   logic        [24:0] leave_pow;
+  logic        [24:0] leave_lag_pow;
   logic signed [25:0] sum_re;
   logic signed [25:0] sum_im;
   logic        [24:0] sum_pow;
+  logic        [24:0] sum_lag_pow;
 
   logic [24:0] abs_re_q;
   logic [24:0] abs_im_q;
   logic        neg_re_q;
   logic        neg_im_q;
   logic [24:0] window_pow_q;
+  logic [24:0] window_lag_pow_q;
+  logic [24:0] plateau_power;
 
   logic [24:0] larger;
   logic [24:0] smaller;
@@ -80,6 +87,7 @@ module bbrx_sts_autocorr (
   logic [25:0] corr_re_q;
   logic [25:0] corr_im_q;
   logic [24:0] power_q;
+  logic [24:0] lag_power_q;
   logic [5:0]  fill_q;
   logic        cand_valid_q;
   logic [7:0]  cand_metric_q;
@@ -161,6 +169,7 @@ module bbrx_sts_autocorr (
   assign product_re  = operand_a_re_q * operand_b_re_q + operand_a_im_q * operand_b_im_q;
   assign product_im  = operand_a_im_q * operand_b_re_q - operand_a_re_q * operand_b_im_q;
   assign product_pow = operand_a_re_q * operand_a_re_q + operand_a_im_q * operand_a_im_q;
+  assign product_lag_pow = operand_b_re_q * operand_b_re_q + operand_b_im_q * operand_b_im_q;
 
   // Hold the entering terms
   bbrx_clock_gate u_new_gate (
@@ -175,10 +184,12 @@ module bbrx_sts_autocorr (
       new_re_q  <= '0;
       new_im_q  <= '0;
       new_pow_q <= '0;
+      new_lag_pow_q <= '0;
     end else begin
       new_re_q  <= product_re;
       new_im_q  <= product_im;
       new_pow_q <= product_pow;
+      new_lag_pow_q <= product_lag_pow;
     end
   end
 
@@ -186,11 +197,13 @@ module bbrx_sts_autocorr (
   assign leave_re  = fill_q[5] ? 26'(old_re_q) : 26'sd0;
   assign leave_im  = fill_q[5] ? 26'(old_im_q) : 26'sd0;
   assign leave_pow = fill_q[5] ? 25'(old_pow_q) : 25'd0;
+  assign leave_lag_pow = fill_q[5] ? 25'(old_lag_pow_q) : 25'd0;
 
   // The sums hold at most 32 products, so they cannot overflow their width
   assign sum_re  = $signed(corr_re_q) + 26'(new_re_q) - leave_re;
   assign sum_im  = $signed(corr_im_q) + 26'(new_im_q) - leave_im;
   assign sum_pow = power_q + 25'(new_pow_q) - leave_pow;
+  assign sum_lag_pow = lag_power_q + 25'(new_lag_pow_q) - leave_lag_pow;
 
   // Split the sums into sign and magnitude, which is at most 2^24
   bbrx_clock_gate u_old_gate (
@@ -205,20 +218,24 @@ module bbrx_sts_autocorr (
       old_re_q     <= '0;
       old_im_q     <= '0;
       old_pow_q    <= '0;
+      old_lag_pow_q <= '0;
       abs_re_q     <= '0;
       abs_im_q     <= '0;
       neg_re_q     <= 1'b0;
       neg_im_q     <= 1'b0;
       window_pow_q <= '0;
+      window_lag_pow_q <= '0;
     end else begin
       old_re_q     <= product_re;
       old_im_q     <= product_im;
       old_pow_q    <= product_pow;
+      old_lag_pow_q <= product_lag_pow;
       abs_re_q     <= sum_re[25] ? 25'(-sum_re) : sum_re[24:0];
       abs_im_q     <= sum_im[25] ? 25'(-sum_im) : sum_im[24:0];
       neg_re_q     <= sum_re[25];
       neg_im_q     <= sum_im[25];
       window_pow_q <= sum_pow;
+      window_lag_pow_q <= sum_lag_pow;
     end
   end
 
@@ -249,7 +266,9 @@ module bbrx_sts_autocorr (
   );
 
   assign scaled_magnitude = {magnitude_q, 4'b0};
-  assign scaled_power     = {4'b0, window_pow_q} * {25'b0, plateau_level};
+  // Normalize by the larger half, or a packet's falling edge passes the plateau
+  assign plateau_power    = (window_pow_q >= window_lag_pow_q) ? window_pow_q : window_lag_pow_q;
+  assign scaled_power     = {4'b0, plateau_power} * {25'b0, plateau_level};
   assign plateau          = scaled_magnitude >= scaled_power;
   assign fill_next        = fill_q[5] ? fill_q : fill_q + 6'd1;
   assign corr_re_next     = neg_re_q ? 26'(-{1'b0, abs_re_q}) : {1'b0, abs_re_q};
@@ -287,18 +306,21 @@ module bbrx_sts_autocorr (
       corr_re_q    <= '0;
       corr_im_q    <= '0;
       power_q      <= '0;
+      lag_power_q  <= '0;
       fill_q       <= '0;
       cand_valid_q <= 1'b0;
     end else if (step_q[5]) begin
       corr_re_q    <= corr_re_next;
       corr_im_q    <= corr_im_next;
       power_q      <= window_pow_q;
+      lag_power_q  <= window_lag_pow_q;
       fill_q       <= fill_next;
       cand_valid_q <= fill_next[5] & plateau;
     end else begin
       corr_re_q    <= '0;
       corr_im_q    <= '0;
       power_q      <= '0;
+      lag_power_q  <= '0;
       fill_q       <= '0;
       cand_valid_q <= 1'b0;
     end
