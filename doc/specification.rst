@@ -365,7 +365,7 @@ Field                                               Taken in
 ``dc_shift``                                        ``a``
 ``plateau_level``                                   ``s + 5``
 ``enable``, ``det_thr``, ``margin``, ``backoff`` (pointer load), ``end_thr``, ``end_time``  ``s + 6``
-``backoff`` (window bounds)                         ``r + 29`` of each scored index
+``backoff`` (window bounds)                         ``s + 6`` of the decision, held for the capture
 ``max_symbols``                                     ``r + 20`` of a frame's first sample
 ``lts_offset``                                      ``r_w + 31``
 ``out_shift``, ``weight_shift``                     ``r + 47``

@@ -605,6 +605,7 @@ package bbrx_model_pkg;
     longint power [2];
     longint lag_power [2];
     int     estimator_count;
+    int     window_backoff;
     int     fill;
     bit     fill_completed;
     bit     cand_valid [2];
@@ -748,6 +749,7 @@ package bbrx_model_pkg;
       fill = 0;
       fill_completed = 0;
       estimator_count = 0;
+      window_backoff = 4;
       threshold = 0;
       current = 0;
       generation = 0;
@@ -1098,8 +1100,8 @@ package bbrx_model_pkg;
       int last_index;
       if (scored.generation != generation || state != STATE_SYNC)
         return;
-      first_index = cfg_backoff() + 136;
-      last_index = cfg_backoff() + 295;
+      first_index = window_backoff + 136;
+      last_index = window_backoff + 295;
       if (scored.index < first_index || scored.index > last_index)
         return;
       if (scored.score > best_score) begin
@@ -1444,6 +1446,7 @@ package bbrx_model_pkg;
         fill = 0;
         estimator_count = 0;
         read_pointer = (strobe_position - cfg_backoff() + 512) % 512;
+        window_backoff = cfg_backoff();
         sample_index = 0;
         generation++;
         rewind_first = 0;

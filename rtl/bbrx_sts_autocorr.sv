@@ -19,8 +19,7 @@ module bbrx_sts_autocorr (
   output logic [7:0]  cand_metric,
   output logic [25:0] corr_re,
   output logic [25:0] corr_im,
-  output logic [24:0] power,
-  output logic        window_full
+  output logic [24:0] power
 );
 
   localparam int DEPTH = 48;
@@ -327,7 +326,7 @@ module bbrx_sts_autocorr (
   end
 
   // Check that a decision never falls on a window load
-  decision_apart_from_load: assert property (@(posedge clk) !(clear && step_q[5]));
+  decision_apart_from_load: assert property (@(posedge clk) disable iff (!rst_n) !(clear && step_q[5]));
 
   assign cand_fresh  = step_q[6];
   assign cand_valid  = cand_valid_q;
@@ -335,6 +334,5 @@ module bbrx_sts_autocorr (
   assign corr_re     = corr_re_q;
   assign corr_im     = corr_im_q;
   assign power       = power_q;
-  assign window_full = fill_q[5];
 
 endmodule
