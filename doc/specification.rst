@@ -1,7 +1,7 @@
 Changde-BBRX specification
 ==========================
 
-Changde-BBRX is the receive baseband of a DSRC chip. It serves ``CHANNELS`` radios (default 2, range 1 to 3), each with two antennas sampled at 20 MS/s. For each channel it finds 802.11p packets, keeps correlating during a packet so that it can restart on a later packet that is stronger by a programmable margin, and delivers the 52 used subcarriers of every OFDM symbol to the demapper, combined over both antennas by maximal-ratio combining. The block is hardened flat in IHP SG13G2 at 160 MHz with four SRAM macros per channel.
+Changde-BBRX is the receive baseband of a DSRC chip. It serves ``CHANNELS`` radios (range 1 to 3), each with two antennas sampled at 20 MS/s. The block is built with ``CHANNELS`` = 1, the value whose first synthesis came nearest to the planned 110,000 cells (about 76,000 cells and four macros); two channels synthesized to about 151,000. For each channel it finds 802.11p packets, keeps correlating during a packet so that it can restart on a later packet that is stronger by a programmable margin, and delivers the 52 used subcarriers of every OFDM symbol to the demapper, combined over both antennas by maximal-ratio combining. The block is hardened flat in IHP SG13G2 at 160 MHz with four SRAM macros per channel.
 
 This document is the specification that the reference model (``model/bbrx_model_pkg.sv``), the RTL and the testbench are written from. Ports and registers are in the interface specification (``doc/interface.rst``). Design-review findings and the runs that cover them are in ``doc/design_review.rst``.
 

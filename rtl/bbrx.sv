@@ -1,7 +1,7 @@
 // Changde-BBRX receive baseband
 
 module bbrx #(
-  parameter int CHANNELS = 2
+  parameter int CHANNELS = 1
 ) (
   input  logic                   clk_core,
   input  logic                   rst_core_n,
