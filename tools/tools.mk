@@ -1,0 +1,23 @@
+# Tool command lines, included by the Makefile
+
+# Synthesis
+SYNTHESIZE = gatesyn tools/synth.tcl
+SYNTH_EFFORT ?= high
+DONT_USE_CELLS ?= sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dly* sg13g2_antennanp
+
+# Place and route, one Tcl script a stage
+LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
+
+# Simulation and equivalence
+SIMULATE = poppy sim
+PROVE = eqcheck --config
+
+# Versions for the record
+TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --version
+
+# Fail early where a tool of the flow is missing
+.PHONY: check-tools
+check-tools:
+	@for command in gatesyn laypnr poppy eqcheck openroad signoff; do \
+	    command -v $$command >/dev/null 2>&1 || { echo "check-tools: $$command is not installed"; exit 1; }; \
+	done
