@@ -1,0 +1,150 @@
+# Build of bbrx
+
+TOP := bbrx
+THREADS := 8
+BUILD ?= build/flow
+FILE_LIST ?= rtl/files.f
+export TOP THREADS
+
+include tools/tools.mk
+export DONT_USE_CELLS SYNTH_EFFORT
+
+SYNTH_DIR := $(BUILD)/synth
+RESULTS := $(BUILD)/results
+REPORTS := $(BUILD)/reports
+LOGS := $(BUILD)/logs
+STAMPS := $(BUILD)/stamps
+
+# Kit views, as the flow's platform gives them to sign-off
+FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+export TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export CELL_LIB_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export MACRO_LIBS_SLOW := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export CLOCK_GATE_CELL := sg13g2_slgcp_1
+export SIGNOFF_SDC_DIR := /opt/signoff
+
+# Constraints: sign-off modes in bbrx_func.sdc and bbrx_shift.sdc, the layout's own in bbrx_flow.sdc
+export FLOW_SDC := constraints/bbrx_flow.sdc
+SDC_FILES := $(wildcard constraints/*.sdc)
+
+# RTL from the file list, whose paths count from the repository or from the list's folder
+RTL_WORDS := $(shell sed -e 's://.*::' -e 's:\#.*::' $(FILE_LIST) 2>/dev/null)
+RTL_FILES := $(foreach file,$(RTL_WORDS),$(if $(wildcard $(file)),$(file),$(dir $(FILE_LIST))$(file)))
+
+export SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+export FLOW_RESULTS := $(RESULTS)
+export FLOW_REPORTS := $(REPORTS)
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC_FILES)
+KIT_VIEWS := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)
+
+.PHONY: signoff_sources all synth floorplan scan_swap pdn place_global scan_stitch place_detail place timing_placed cts \
+	early check_layout check_layout_fails design ci clean FORCE
+
+all: place timing_placed check_layout
+
+# Write the digest of a stage's inputs, touching the stamp only when the digest changes
+define stamp
+@mkdir -p $(STAMPS)
+@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(1) changed"; fi
+endef
+
+# Synthesis
+synth: $(SYNTH_NETLIST)
+$(STAMPS)/synth: FORCE
+	$(call stamp,synth,$(FILE_LIST) $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC_FILES),$(SYNTHESIZE) $(DONT_USE_CELLS) $(SYNTH_EFFORT) $(KIT_VIEWS))
+$(SYNTH_NETLIST): $(STAMPS)/synth
+	@mkdir -p $(LOGS)
+	@echo "Synthesizing $(TOP) from $(FILE_LIST)"
+	SYNTH_OUT=$(SYNTH_DIR) SYNTH_FILE_LIST=$(FILE_LIST) SYNTH_SDC=$(FLOW_SDC) $(SYNTHESIZE) > $(LOGS)/synth.log 2>&1 \
+		|| { tail -30 $(LOGS)/synth.log; exit 1; }
+	@cat $(SYNTH_DIR)/counts.rpt
+
+# Layout stages, each from the checkpoint of the one before
+floorplan: $(RESULTS)/floorplan.odb
+scan_swap: $(RESULTS)/scan_swap.odb
+pdn: $(RESULTS)/pdn.odb
+place_global: $(RESULTS)/place_global.odb
+scan_stitch: $(RESULTS)/scan_stitch.odb
+place_detail: $(RESULTS)/place_detail.odb
+place: place_detail
+cts: $(RESULTS)/cts.odb
+
+# Run one layout stage on the checkpoint or netlist that it reads
+define layout_stage
+$(STAMPS)/$(1): $(2) FORCE
+	$$(call stamp,$(1),flow/$(1).tcl $(FLOW_COMMON) $(2),$$(LAYOUT) $$(KIT_VIEWS))
+$(RESULTS)/$(1).odb: $(STAMPS)/$(1)
+	@mkdir -p $(LOGS)
+	@echo "Running $(1)"
+	$$(LAYOUT) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; exit 1; }
+	@grep -E "^(Die|Placed|Soft|Scan|Chain|Swapped|Stage)" $(LOGS)/$(1).log || true
+endef
+$(eval $(call layout_stage,floorplan,$(SYNTH_NETLIST)))
+$(eval $(call layout_stage,scan_swap,$(RESULTS)/floorplan.odb))
+$(eval $(call layout_stage,pdn,$(RESULTS)/scan_swap.odb))
+$(eval $(call layout_stage,place_global,$(RESULTS)/pdn.odb))
+$(eval $(call layout_stage,scan_stitch,$(RESULTS)/place_global.odb))
+$(eval $(call layout_stage,place_detail,$(RESULTS)/scan_stitch.odb))
+$(eval $(call layout_stage,cts,$(RESULTS)/place_detail.odb))
+
+# Timing of the placed design
+timing_placed: $(REPORTS)/timing_placed.rpt
+$(STAMPS)/timing_placed: $(RESULTS)/place_detail.odb FORCE
+	$(call stamp,timing_placed,flow/timing_placed.tcl $(FLOW_COMMON) $(RESULTS)/place_detail.odb,$(LAYOUT) $(KIT_VIEWS))
+$(REPORTS)/timing_placed.rpt: $(STAMPS)/timing_placed
+	@mkdir -p $(LOGS)
+	@echo "Timing the placed design"
+	$(LAYOUT) flow/timing_placed.tcl > $(LOGS)/timing_placed.log 2>&1 || { tail -30 $(LOGS)/timing_placed.log; exit 1; }
+	@grep -E "^(WNS|TNS|Capture|Unconstrained|Check)" $(REPORTS)/timing_placed.rpt || true
+
+# Sign-off's early checks on the placed DEF
+early: $(RESULTS)/place_detail.odb
+	signoff run signoff/bbrx.toml --early $(RESULTS)/place_detail.def --out $(BUILD)/signoff-early
+
+# Floorplan and scan targets on the placed design
+CHECK_LAYOUT = openroad -no_splash -exit scripts/check_layout.tcl
+check_layout: $(RESULTS)/place_detail.odb
+	@mkdir -p $(LOGS)
+	CHECK_DEF=$(RESULTS)/place_detail.def CHECK_START_DEF=$(RESULTS)/scan_swap.def $(CHECK_LAYOUT) > $(LOGS)/check_layout.log 2>&1 \
+		|| { grep -E "^(PASS|FAIL|check_layout|Error)" $(LOGS)/check_layout.log; exit 1; }
+	@grep -E "^(PASS|FAIL|check_layout)" $(LOGS)/check_layout.log
+
+# The same check must fail on a deliberately bad floorplan
+BAD_FLOORPLAN := tests/cases/check_layout/bad_floorplan.def
+check_layout_fails:
+	@mkdir -p $(LOGS)
+	@echo "Checking that a bad floorplan fails"
+	@if CHECK_DEF=$(BAD_FLOORPLAN) CHECK_START_DEF=$(BAD_FLOORPLAN) $(CHECK_LAYOUT) > $(LOGS)/check_layout_fails.log 2>&1; then \
+		echo "check_layout passed a bad floorplan"; exit 1; fi
+	@for item in outline macros pins port_layers supply_pins chains; do \
+		grep -q "^FAIL $$item " $(LOGS)/check_layout_fails.log || { echo "check_layout missed the bad $$item"; exit 1; }; done
+	@grep -E "^(FAIL|check_layout:)" $(LOGS)/check_layout_fails.log
+	@echo "check_layout failed the bad floorplan as expected"
+
+# Design description: the RTL file list follows rtl/files.f
+design:
+	python3 scripts/design_files.py design.json $(FILE_LIST)
+
+# Continuous integration: sign-off's source checks, the flow through detailed placement, early sign-off, layout checks
+CI_STEPS := signoff_sources place timing_placed early check_layout check_layout_fails
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		echo "ci: $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff_sources:
+	signoff run signoff/bbrx.toml --only lock,design,bench --out build/signoff-ci
+
+clean:
+	rm -rf $(BUILD)/synth $(RESULTS) $(REPORTS) $(LOGS) $(STAMPS)
+
+FORCE:

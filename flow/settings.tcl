@@ -1,0 +1,57 @@
+# Layout settings of bbrx, by stage
+
+# Floorplan
+set utilization 0.62
+set aspect_ratio 1.6
+set core_margin 10.0
+set site CoreSite
+set signal_layers Metal1-Metal5
+set clock_layers Metal2-Metal5
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set macro_halo_x 10.0
+set macro_halo_y 3.78
+set strip_gap 15.12
+set estimator_channel 120.96
+set narrow_channel 60.0
+set west_share 0.35
+set middle_share 0.40
+set clock_pin_offset 60.0
+
+# Power grid
+set rail_width 0.44
+set metal5_width 1.0
+set metal5_pitch 37.8
+set topmetal1_width 2.2
+set topmetal1_pitch 75.6
+set topmetal1_offset 13.6
+set macro_metal5_width 1.8
+set macro_metal5_pitch 12.0
+set macro_metal5_offset 2.0
+
+# Scan
+set scan_twins {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set core_chains 15
+set fabric_chain 15
+set scan_buffer sg13g2_buf_4
+set scan_fanout 8
+
+# Placement
+set read_register rd_data_q
+set placement_density 0.68
+set placement_seed 1
+
+# Clock tree
+set trunk_buffer sg13g2_buf_16
+set trunk_layers Metal4-Metal5
+set trunk_spacing 700.0
+set sub_taps 16
+set tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set leaf_cluster 8
+set tree_max_skew 0.15
+set hold_margin 0.1
