@@ -20,6 +20,7 @@ module bbrx_capture_ctrl (
   input  logic [7:0]  cand_metric0,
   input  logic        cand_valid1,
   input  logic [7:0]  cand_metric1,
+  input  logic        power_strobe,
   input  logic [24:0] power0,
   input  logic [24:0] power1,
   input  logic [8:0]  live_pos,
@@ -264,6 +265,8 @@ module bbrx_capture_ctrl (
 
   // Test the power of the live stream
   logic [31:0] power_sum;
+  logic [31:0] power_sum_q;
+  logic        power_sum_clk;
   logic [7:0]  power_level;
   logic        low_clk;
   logic        low_q;
@@ -276,10 +279,26 @@ module bbrx_capture_ctrl (
   logic        power_pending_q;
   logic        end_clear;
 
+  // Add the antennas' window powers in s+5, so s+6 holds only the metric and the compare
   assign power_sum = {7'd0, power0} + {7'd0, power1};
 
+  bbrx_clock_gate u_power_sum_gate (
+    .clk     (clk),
+    .enable  (power_strobe),
+    .scan_en (scan_en),
+    .gclk    (power_sum_clk)
+  );
+
+  always_ff @(posedge power_sum_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      power_sum_q <= 32'd0;
+    end else begin
+      power_sum_q <= power_sum;
+    end
+  end
+
   bbrx_log_metric u_power_log (
-    .value  (power_sum),
+    .value  (power_sum_q),
     .metric (power_level)
   );
 

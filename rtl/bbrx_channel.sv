@@ -140,7 +140,8 @@ module bbrx_channel (
   logic [7:0]  cand_metric [ANTENNAS];
   logic [25:0] corr_re [ANTENNAS];
   logic [25:0] corr_im [ANTENNAS];
-  logic [24:0] power [ANTENNAS];
+  logic [24:0] power_early [ANTENNAS];
+  logic        power_early_valid [ANTENNAS];
   logic        rd_req [ANTENNAS];
   logic [7:0]  rd_addr [ANTENNAS];
   logic [63:0] rd_data [ANTENNAS];
@@ -231,7 +232,8 @@ module bbrx_channel (
       .cand_metric   (cand_metric[a]),
       .corr_re       (corr_re[a]),
       .corr_im       (corr_im[a]),
-      .power         (power[a])
+      .power_early   (power_early[a]),
+      .power_early_valid (power_early_valid[a])
     );
 
     bbrx_replay u_replay (
@@ -355,8 +357,9 @@ module bbrx_channel (
     .cand_metric0     (cand_metric[0]),
     .cand_valid1      (cand_valid[1]),
     .cand_metric1     (cand_metric[1]),
-    .power0           (power[0]),
-    .power1           (power[1]),
+    .power_strobe     (power_early_valid[0]),
+    .power0           (power_early[0]),
+    .power1           (power_early[1]),
     .live_pos         (live_pos[0]),
     .read_pos         (read_pos[0]),
     .step_load        (step_load),

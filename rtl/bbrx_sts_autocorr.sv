@@ -19,7 +19,8 @@ module bbrx_sts_autocorr (
   output logic [7:0]  cand_metric,
   output logic [25:0] corr_re,
   output logic [25:0] corr_im,
-  output logic [24:0] power
+  output logic [24:0] power_early,
+  output logic        power_early_valid
 );
 
   localparam int DEPTH = 48;
@@ -333,6 +334,9 @@ module bbrx_sts_autocorr (
   assign cand_metric = cand_metric_q;
   assign corr_re     = corr_re_q;
   assign corr_im     = corr_im_q;
-  assign power       = power_q;
+
+  // The window power a cycle ahead of the candidate, for the end test's adder
+  assign power_early       = window_pow_q;
+  assign power_early_valid = step_q[5];
 
 endmodule
