@@ -82,13 +82,15 @@ if {$free_width < 150.0} {
 }
 set preamble_x [expr {$margin_x + [snap [expr {$west_share * $free_width}] $site_width]}]
 set second_x [expr {$margin_x + [snap [expr {($west_share + $middle_share) * $free_width + $strip_width}] $site_width]}]
-set band_height [expr {$core_height / 2.0}]
+# One band a channel, channel 0 to the north
+set channels [expr {[llength $macros] / 4}]
+set band_height [expr {$core_height / $channels}]
 foreach inst $macros {
     set name [$inst getName]
     if {![regexp {g_chan\\?\[(\d+)\\?\]} $name -> channel] || ![regexp {\.(u_pbuf0|u_pbuf1|u_fftbuf|u_chest)\.} $name -> role]} {
         error "macro $name is not one of a channel's four memories"
     }
-    set middle [expr {(1 - $channel) * $band_height + $band_height / 2.0}]
+    set middle [expr {($channels - 1 - $channel) * $band_height + $band_height / 2.0}]
     set preamble_y [snap [expr {$middle - $strip_gap / 2.0 - $big_height}] $row_height]
     set second_y [snap [expr {$middle - $estimator_channel / 2.0 - $small_height}] $row_height]
     switch $role {
@@ -139,8 +141,7 @@ proc port_bits {port first last} {
 }
 
 # ADC samples on the west edge, channel 0 in the north band, antenna 0 in each band's upper half
-set channels [llength [get_ports adc_valid*]]
-set quarter [expr {$die_height / 4.0}]
+set quarter [expr {$die_height / $channels / 2.0}]
 for {set channel 0} {$channel < $channels} {incr channel} {
     set top [expr {$die_height - $channel * 2.0 * $quarter}]
     set_io_pin_constraint -pin_names [concat [port_bits adc_data [expr {48 * $channel}] [expr {48 * $channel + 23}]] "adc_valid\[$channel\]"] \

@@ -84,6 +84,11 @@ foreach macro [$block getInsts] {
 }
 puts "Read registers: $fixed fixed along the memories' pin edges"
 
+# Keep each synchronizer's first stage wired straight to its second, which placement's buffering would break
+set sync_nets [get_nets -hierarchical *stage1_q]
+puts "Synchronizer nets held: [llength $sync_nets]"
+set_dont_touch $sync_nets
+
 global_placement -timing_driven -density $placement_density -random_seed $placement_seed
 
 # Free the read registers again for repair and legalization

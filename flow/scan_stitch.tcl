@@ -108,6 +108,15 @@ proc stitch {index order} {
 }
 set scan_port_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
 
+# Free the synchronizer nets, held since placement, while their scan inputs are rewired
+set held_nets {}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        lappend held_nets $net
+    }
+}
+
 # Sort the scan flops by clock
 set domains [dict create]
 foreach clock {clk_core hclk} {
@@ -138,6 +147,9 @@ foreach port $ports order $chains {
     stitch [lindex $port 0] $order
 }
 stitch $fabric_chain [lindex [order_chains [dict get $domains hclk] 1] 0]
+
+# Hold the synchronizer nets again for repair
+foreach net $held_nets { $net setDoNotTouch 1 }
 
 # Drive the scan enable pins through a tree of buffers, at most a few pins a buffer
 # Loads are split in halves by location into groups of at most the fanout limit, each group gets a buffer at its
