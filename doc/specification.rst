@@ -413,7 +413,7 @@ fabric, ``hclk``       if not ``sreq`` and not ``sync(sack)``: ``sreq <= 1``; el
 core, ``clk_core``     if ``sync(sreq)`` and not ``sack``: ``shold <= status snapshot``, ``sack <= 1``; else if not ``sync(sreq)`` and ``sack``: ``sack <= 0``
 =====================  ==========================================================================================
 
-``queue`` is set by every configuration write and abort command (at the register write), by the release of the fabric side's reset (its reset value is 1), and when ``GSTATUS[0]`` falls (the fabric side has seen the core reset end). A write in the same edge as a transfer's start is carried by the next transfer. The fabric side of both crossings (``queue``, ``req``, ``sreq``, the fabric synchronizers and the status registers) is reset by the synchronized copy of ``hresetn``. The core side (``ack``, ``sack``, the core synchronizers and the core configuration, which resets to the register file's reset values) is reset by the core reset. The status snapshot is the core's status values in the cycle of the load.
+``queue`` is set by every configuration write and abort command (at the register write), by the release of the fabric side's reset (its reset value is 1), and at the ``hclk`` edge after the one where ``GSTATUS[0]`` falls (the fabric side has seen the core reset end). A write in the same edge as a transfer's start is carried by the next transfer. The fabric side of both crossings (``queue``, ``req``, ``sreq``, the fabric synchronizers and the status registers) is reset by the synchronized copy of ``hresetn``. The core side (``ack``, ``sack``, the core synchronizers and the core configuration, which resets to the register file's reset values) is reset by the core reset. The status snapshot is the core's status values in the cycle of the load.
 
 The holding registers' paths into the other domain are bounded by ``set_max_delay -ignore_clock_latency`` of 6.25 ns. The handshake guarantees at least two destination cycles between a change of a holding register and its capture.
 

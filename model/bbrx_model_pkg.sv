@@ -1587,6 +1587,7 @@ package bbrx_model_pkg;
     bit [31:0] status_reg [CHANNELS][4];
     bit        core_reset_flag_stage1;
     bit        core_reset_flag_stage2;
+    bit        core_reset_flag_previous;
 
     function new();
       for (int c = 0; c < CHANNELS; c++)
@@ -1655,6 +1656,7 @@ package bbrx_model_pkg;
       sack_stage2 = 0;
       core_reset_flag_stage1 = 0;
       core_reset_flag_stage2 = 0;
+      core_reset_flag_previous = 0;
       for (int c = 0; c < CHANNELS; c++)
         for (int k = 0; k < 4; k++)
           status_reg[c][k] = '0;
@@ -1996,7 +1998,8 @@ package bbrx_model_pkg;
       end
 
       // configuration crossing, fabric side (before this edge's register write)
-      core_reset_fall_seen = core_reset_flag_stage2 && !core_reset_flag_stage1;
+      // the queue is set at the edge after the flag falls
+      core_reset_fall_seen = core_reset_flag_previous && !core_reset_flag_stage2;
       if (crossing_running) begin
         if (queue && !req && !ack_stage2) begin
           for (int ch = 0; ch < CHANNELS; ch++) begin
@@ -2056,6 +2059,7 @@ package bbrx_model_pkg;
         ack_stage1 = ack;
         sack_stage2 = sack_stage1;
         sack_stage1 = sack;
+        core_reset_flag_previous = core_reset_flag_stage2;
         core_reset_flag_stage2 = core_reset_flag_stage1;
         core_reset_flag_stage1 = !core_running;
       end else begin
