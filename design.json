@@ -67,15 +67,28 @@
     "top": "bbrx_tb",
     "files": [
       "model/bbrx_model_pkg.sv",
-      "tb/bbrx_tb_pkg.sv",
+      "tb/bbrx_signal_pkg.sv",
       "tb/bbrx_ahb_master.sv",
       "tb/bbrx_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/restart.memh"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=placeholder"
+      "+test=workload",
+      "+test=long_offset",
+      "+test=restart",
+      "+test=ends",
+      "+test=nosync",
+      "+test=noisy_timing",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=reset_min +seed=1",
+      "+test=overrun",
+      "+test=ahb",
+      "+test=bist"
     ]
   },
   "spec": "doc/specification.rst",
