@@ -16,3 +16,43 @@ One row per run that decided something. Figures are the run's own reports; a das
      - DRC
      - Cell area (um²)
      - Record
+   * - first synthesis, CHANNELS 1 to 3
+     - e6dac00
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 1,356,512 (one channel)
+     - synth-channels.rst
+   * - first placement, two channels
+     - working tree before e62b53e
+     - detailed placement
+     - -1.190
+     - -66.6
+     - -
+     - -
+     - -
+     - 2,619,000
+     - place-1ch.rst
+   * - placement, one channel
+     - e62b53e
+     - detailed placement
+     - -0.062
+     - -0.514
+     - -
+     - -
+     - -
+     - -
+     - place-1ch.rst
+   * - placement, one channel, power sum a cycle earlier
+     - c8e32e5, 3fda3f6
+     - detailed placement
+     - -0.019
+     - -0.205
+     - -
+     - -
+     - -
+     - 1,586,312 with scan
+     - place-1ch.rst
