@@ -49,6 +49,8 @@ In ``scan_mode`` both reset synchronizers pass the raw reset pin through, so the
 Formats and word lengths
 ------------------------
 
+Each signal is sized from its range, as the bachelor's thesis on a configurable fixed-point HIL plant model sets out in section 3.2.2 (*Modelo en coma fija del puente en H*): a sum takes one integer bit more than its widest operand, a product the integer bits of both operands plus one, and the fraction is cut to what the next stage uses. A wide accumulator that is fed back is narrowed first, so the DC-removal loop feeds back a 12-bit mean rather than its 28-bit accumulator, and the timing search keeps 14-bit magnitudes in its delay line rather than 17-bit ones.
+
 =================================  ===========================  =============================================
 Signal                             Format                       Where it is narrowed
 =================================  ===========================  =============================================
