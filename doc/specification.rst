@@ -445,7 +445,7 @@ Verification
 
 The reference model ``model/bbrx_model_pkg.sv`` is a bit-exact, cycle-exact model of both clock domains, written from this document and the interface specification. The self-checking testbench ``tb/bbrx_tb.sv`` drives packets with a carrier offset, noise and a two-antenna channel, and compares every output port with the model in every cycle. A model that copied a fault of this document would still pass such a bench, so two runs also check the outputs against bounds derived here from the signal itself.
 
-Constellation error. With 30 dB SNR per antenna, flat independent antenna gains and QPSK data, the combined output's error vector after removing each symbol's common phase with its four pilots (carriers ±7 and ±21) is bounded by these terms: noise after combining, about -33 dB; the channel estimate, averaged over two training symbols and three carriers, about -31 dB; inter-carrier interference from a residual offset of 3 kHz, about -29 dB; fixed-point rounding of the 16-bit FFT and the combiner, below -45 dB. Their sum is about -26 dB. Every data symbol must therefore stay within **-18 dB** of RMS constellation error. A phase jump at a buffer wrap at 200 kHz (86 degrees inside a window) alone gives worse than -12 dB, so the bound shows the fault of review finding R1.
+Constellation error. With 30 dB SNR per antenna, flat independent antenna gains and QPSK data, the combined output's error vector after removing each symbol's common phase with its four pilots (carriers ±7 and ±21) is bounded by these terms: noise after combining, about -33 dB; the channel estimate's noise, averaged over two training symbols and three carriers, about -31 dB; the bias of smoothing over three carriers while the window starts three samples early (a phase slope across carriers), about -24 dB; inter-carrier interference from a residual offset of 3 kHz, about -29 dB; the DC-removal loop's wander, which a large offset moves onto carrier +1 (about -12 dB on that carrier, -29 dB over the 48 data carriers); fixed-point rounding of the 16-bit FFT and the combiner, below -45 dB. Their sum is about -21 dB. Every data symbol must therefore stay within **-18 dB** of RMS constellation error, a margin of about 3 dB, which the bench's worst symbols (-20 to -24 dB) confirm. A phase jump at a buffer wrap at 200 kHz (86 degrees inside a window) alone gives worse than -12 dB, so the bound shows the fault of review finding R1.
 
 Carrier-offset error. The estimate uses 32 lag-16 products of two antennas. At 20 dB SNR the angle's standard deviation is about ``1/sqrt(2 * 64 * 100) = 0.009`` rad over 16 samples, 0.9 kHz, and the quantization of the step (9.5 Hz) and the CORDIC (below 0.1 kHz) add little. The estimate read from ``STATUS3`` (``f = step * 10 MHz / 2^20``) must be within **3 kHz** of the offset of the packet being received. After a restart, an estimate taken over the earlier packet's short training would be tens of kHz off (review finding R5).
 
