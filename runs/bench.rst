@@ -1,0 +1,42 @@
+Testbench on the RTL
+====================
+
+Run: the twelve bench runs in the simulator, built once from ``rtl/files.f``, the model and ``tb/``, on the RTL and model of commit 94c23dc, and the same runs under ``signoff run signoff/bbrx.toml --only lock,design,bench``: lock and design pass, and all 16 bench items pass in 33 s, with ``bench_symbol_cycles`` 1280. Coverage, run by the sign-off command over all runs, passes (lines and branches of every module over 90%).
+
+The first integration of RTL, model and bench failed three runs (``restart``, ``reset_core``, ``reset_min``) on one mismatch: a ``GSTATUS`` read one ``hclk`` cycle after a core reset returned 0x0 where the model expected 0x2. The register file queues the configuration resend from its registered copy of the core-reset flag, an edge after the flag falls, and the model set it on the same edge. The specification now names the edge and the model follows it; all twelve runs pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Own check beside the model
+   * - ``workload``
+     - BENCH PASS
+     - ``FIGURE symbol_cycles 1280``
+   * - ``long_offset``
+     - BENCH PASS
+     - worst constellation error -23.6 dB over 15 symbols, three buffer wraps at 200 kHz (bound -18 dB)
+   * - ``restart``
+     - BENCH PASS
+     - estimates -49.2, -30.2, 141.7 kHz and more for offsets of -50, -30, 140 kHz (bound 3 kHz)
+   * - ``ends``, ``nosync``, ``noisy_timing``
+     - BENCH PASS
+     - every framed symbol before its END; END/NOSYNC on the lag-16 tone; -23.6 dB
+   * - ``reset_core``, ``reset_fabric``, ``reset_min``
+     - BENCH PASS
+     - configuration signature equals the reads after every reset
+   * - ``overrun``, ``ahb``, ``bist``
+     - BENCH PASS
+     - overrun count, every AHB response, BIST read-back
+
+Weaknesses that the runs leave, found while writing and running them:
+
+* Only channel 0 exists at ``CHANNELS`` = 1, so the two-channel block is not simulated by this bench.
+* ``scan_en`` and ``scan_in`` are held low; ``scan_mode`` is raised only for one core reset with the bus quiet.
+* ``hclk`` runs at exactly half the core clock's frequency with a fixed phase offset.
+* Only flat channels are generated, and SIGNAL carries random BPSK.
+* The carrier-offset bound is checked with the first packet cut where the second arrives; with the first still on air 6 dB below, the estimate's spread would be about 9 kHz.
+* The vectoring CORDIC only scales a vector down, so for very weak windows (``|S|`` below 2^13) its angle error reaches 1.5 degrees.
+* Twiddle products can saturate on full-scale inputs (1 to 3 frames in 300 random ones), as the specification allows.
+* Registers behind a gated clock take their asynchronous reset only on a falling reset edge in a two-state simulator, so the bench releases and asserts both resets at power-up.
