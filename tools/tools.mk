@@ -21,3 +21,6 @@ check-tools:
 	@for command in gatesyn laypnr poppy eqcheck openroad signoff; do \
 	    command -v $$command >/dev/null 2>&1 || { echo "check-tools: $$command is not installed"; exit 1; }; \
 	done
+
+# Four-state simulation that checks the control outputs after reset
+XCHECK = poppy sim --seed 1 -DFUNCTIONAL --top bbrx_xcheck_tb
