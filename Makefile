@@ -134,12 +134,35 @@ picture: $(RESULTS)/place_detail.odb
 		PICTURE_PNG=$(PICTURE_PNG) PICTURE_RESOLUTION=3.5 openroad -no_splash flow/picture.tcl > $(LOGS)/picture.log 2>&1
 	@test -s $(PICTURE_PNG) || { tail -5 $(LOGS)/picture.log; exit 1; }
 
+# Four-state simulation: no control output is unknown after reset, with the kit's cell and memory models
+PDK_ROOT ?= /opt/pdk
+KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+XCHECK_SOURCES := -f $(FILE_LIST) $(KIT_MODELS) tests/xcheck/bbrx_xcheck_tb.sv
+xcheck:
+	@mkdir -p $(LOGS)
+	@echo "Checking the control outputs after reset in four states"
+	$(XCHECK) $(XCHECK_SOURCES) > $(LOGS)/xcheck.log 2>&1 || { tail -20 $(LOGS)/xcheck.log; exit 1; }
+	@grep "^xcheck:" $(LOGS)/xcheck.log
+
+# The same check must fail where it looks before any reset
+xcheck_fails:
+	@mkdir -p $(LOGS)
+	@echo "Checking that unknown outputs before reset fail"
+	@if $(XCHECK) $(XCHECK_SOURCES) +before_reset > $(LOGS)/xcheck_fails.log 2>&1; then \
+		echo "xcheck passed unknown outputs"; exit 1; fi
+	@grep -q "unknown before reset" $(LOGS)/xcheck_fails.log || { tail -20 $(LOGS)/xcheck_fails.log; exit 1; }
+	@echo "xcheck failed before reset as expected"
+
 # Design description: the RTL file list follows rtl/files.f
 design:
 	python3 scripts/design_files.py design.json $(FILE_LIST)
 
 # Continuous integration: sign-off's source checks, the flow through detailed placement, early sign-off, layout checks
-CI_STEPS := signoff_sources place timing_placed early check_layout check_layout_fails
+CI_STEPS := signoff_sources xcheck xcheck_fails place timing_placed early check_layout check_layout_fails
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -196,8 +196,8 @@ module bbrx_fft_twiddle (
       second_out_valid <= product_second & ~cancel;
 
       // Check that the pairs never ask in the same cycle, which slots 8 or more cycles apart guarantee
-      assert (!(first_valid && second_valid));
-      assert (!(first_lookup && second_lookup));
+      assert (!(first_valid === 1'b1 && second_valid === 1'b1));
+      assert (!(first_lookup === 1'b1 && second_lookup === 1'b1));
     end
   end
 

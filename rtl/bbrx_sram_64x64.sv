@@ -175,8 +175,8 @@ module bbrx_sram_64x64 (
   // Check the macro's rule around an A_BIST_EN change
   // The checks stop during reset, which Verilator reports as a synchronous use of the reset.
   /* verilator lint_off SYNCASYNCNET */
-  assert property (@(posedge clk) disable iff (!rst_n) !(macro_men | macro_bist_men) || bist_en_q == $past(bist_en_q));
-  assert property (@(posedge clk) disable iff (!rst_n) !$past(macro_men | macro_bist_men) || bist_en_q == $past(bist_en_q));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(macro_men | macro_bist_men) || bist_en_q == $past(bist_en_q));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !$past(macro_men | macro_bist_men) || bist_en_q == $past(bist_en_q));
   /* verilator lint_on SYNCASYNCNET */
 
   assign rd_data     = rd_data_q;

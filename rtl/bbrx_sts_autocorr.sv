@@ -327,7 +327,7 @@ module bbrx_sts_autocorr (
   end
 
   // Check that a decision never falls on a window load
-  decision_apart_from_load: assert property (@(posedge clk) disable iff (!rst_n) !(clear && step_q[5]));
+  decision_apart_from_load: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(clear && step_q[5]));
 
   assign cand_fresh  = step_q[6];
   assign cand_valid  = cand_valid_q;
