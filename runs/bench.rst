@@ -40,3 +40,14 @@ Weaknesses that the runs leave, found while writing and running them:
 * The vectoring CORDIC only scales a vector down, so for very weak windows (``|S|`` below 2^13) its angle error reaches 1.5 degrees.
 * Twiddle products can saturate on full-scale inputs (1 to 3 frames in 300 random ones), as the specification allows.
 * Registers behind a gated clock take their asynchronous reset only on a falling reset edge in a two-state simulator, so the bench releases and asserts both resets at power-up.
+
+Mutants and coverage
+--------------------
+
+Run: ``signoff run signoff/bbrx.toml --only mutants,coverage`` on the RTL and bench of commit 94c23dc (206 s for the mutants, 33 s for coverage). Coverage passes. The mutants pass their bars: 28 of 30 caught in the draw over all modules (two more proved equivalent and replaced) and 17 of 20 in control logic (one proved equivalent). The survivors, which get better tests:
+
+* 19: the DC-removal output's saturation (``~raw[12]`` stuck at 0): no run drives ``x - m`` past 12 bits with DC removal on.
+* 28: the configuration crossing's acknowledge synchronizer without its reset (``u_ack_sync.stage1_q``).
+* 94: the derotator's ``out_valid`` without its reset.
+* 98: the estimator's sample counter without its reset.
+* 107: bit 9 of the END counter stuck at 0, which needs 512 ends: a long counter that no short run reaches.

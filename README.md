@@ -17,6 +17,9 @@ Each figure names the run that gave it and the commit of the scripts and RTL it 
 | Capture loop single-cycle | 6.25 ns | +0.383 ns from the controller, +0.240 ns into it, placed | placed timing, 3fda3f6 |
 | Throughput | `symbol_cycles` <= 1280 | 1280 | bench `workload`, a38c27c |
 | Bench | every run BENCH PASS | 12 of 12 pass | bench, 94c23dc |
+| Coverage | 90% of lines and branches | passes (every module over 90%) | sign-off coverage, 94c23dc |
+| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 17 of 20; survivors listed in `runs/bench.rst` | sign-off mutants, 94c23dc |
+| Control outputs known after reset | none unknown | none unknown in 2,000 cycles | `make xcheck`, 2de851b |
 | Constellation error, three buffer wraps at 200 kHz | <= -18 dB | -23.6 dB worst symbol | bench `long_offset`, a38c27c |
 | Cells | about 110,000 (planned) | 75,998 (74,851 without buffers and ties) | synthesis, e6dac00 |
 | Outline | 1.6:1, 62% starting utilization | 2251.68 x 1406.16 um (3.166 mm²), 62.1% at start, 64.0% placed | floorplan, 3fda3f6 |
@@ -36,7 +39,7 @@ You need the tools named in `tools/README.rst` (synthesis, place and route, simu
 
     make ci
 
-It runs `signoff run signoff/bbrx.toml --only lock,design,bench`, the flow at full size through detailed placement (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed DEF, and the layout check against the floorplan and scan targets together with its run on a bad floorplan that must fail. `.ci/run` installs what it needs and calls it.
+It runs `signoff run signoff/bbrx.toml --only lock,design,bench,coverage,mutants`, the four-state check that no control output is unknown after reset (and its run before reset, which must fail), the flow at full size through detailed placement (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed DEF, and the layout check against the floorplan and scan targets together with its run on a bad floorplan that must fail. `.ci/run` installs what it needs and calls it. A clean run took about 20 minutes on this machine with other work beside it.
 
 | Target | What it makes |
 |---|---|
