@@ -42,7 +42,7 @@ FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC_FILES)
 KIT_VIEWS := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)
 
 .PHONY: signoff_sources all synth floorplan scan_swap pdn place_global scan_stitch place_detail place timing_placed cts \
-	early check_layout check_layout_fails design ci clean FORCE
+	route_global route gds check_clocks check_clocks_fails early check_layout check_layout_fails design ci clean FORCE
 
 all: place timing_placed check_layout
 
@@ -73,16 +73,19 @@ scan_stitch: $(RESULTS)/scan_stitch.odb
 place_detail: $(RESULTS)/place_detail.odb
 place: place_detail
 cts: $(RESULTS)/cts.odb
+route_global: $(RESULTS)/route_global.odb
+route: $(RESULTS)/route_detail.odb
 
-# Run one layout stage on the checkpoint or netlist that it reads
+# Run one layout stage on the checkpoint or netlist that it reads, with the layout tool or the one given third
 define layout_stage
 $(STAMPS)/$(1): $(2) FORCE
-	$$(call stamp,$(1),flow/$(1).tcl $(FLOW_COMMON) $(2),$$(LAYOUT) $$(KIT_VIEWS))
+	$$(call stamp,$(1),flow/$(1).tcl $(FLOW_COMMON) $(2),$$(or $(3),$$(LAYOUT)) $$(KIT_VIEWS))
 $(RESULTS)/$(1).odb: $(STAMPS)/$(1)
 	@mkdir -p $(LOGS)
 	@echo "Running $(1)"
-	$$(LAYOUT) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; exit 1; }
-	@grep -E "^(Die|Placed|Soft|Scan|Chain|Swapped|Stage)" $(LOGS)/$(1).log || true
+	$$(or $(3),$$(LAYOUT)) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; exit 1; }
+	@grep -E "^(Die|Placed|Soft|Scan|Chain|Swapped|Stage|Pass|Antenna|\[INFO GRT-0096\]|\[INFO DRT-0199\])" $(LOGS)/$(1).log || true
+	@cat $(REPORTS)/$(1).rpt 2>/dev/null || true
 endef
 $(eval $(call layout_stage,floorplan,$(SYNTH_NETLIST)))
 $(eval $(call layout_stage,scan_swap,$(RESULTS)/floorplan.odb))
@@ -91,6 +94,19 @@ $(eval $(call layout_stage,place_global,$(RESULTS)/pdn.odb))
 $(eval $(call layout_stage,scan_stitch,$(RESULTS)/place_global.odb))
 $(eval $(call layout_stage,place_detail,$(RESULTS)/scan_stitch.odb))
 $(eval $(call layout_stage,cts,$(RESULTS)/place_detail.odb))
+$(eval $(call layout_stage,route_global,$(RESULTS)/cts.odb,$$(ROUTE)))
+$(eval $(call layout_stage,route_detail,$(RESULTS)/route_global.odb,$$(ROUTE)))
+
+# Merge the routed DEF with the cells' and memories' layouts
+MERGE_GDS = klayout -b -r flow/merge_gds.py
+GDS_FILES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(PLATFORM_DIR)/gds/$(macro).gds)
+gds: $(RESULTS)/final.gds
+$(RESULTS)/final.gds: $(RESULTS)/route_detail.odb flow/merge_gds.py
+	@echo "Merging $(RESULTS)/route_detail.def into $@"
+	$(MERGE_GDS) -rd routed=$(RESULTS)/route_detail.def -rd output=$@ -rd top=$(TOP) \
+		-rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" -rd layouts="$(GDS_FILES)" \
+		-rd layer_map=$(PLATFORM_DIR)/sg13g2.map > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
+	@grep -E "^(Cells|Wrote|Missing)" $(LOGS)/gds.log || true
 
 # Timing of the placed design
 timing_placed: $(REPORTS)/timing_placed.rpt
@@ -173,7 +189,7 @@ ci:
 	test $$failed -eq 0
 
 signoff_sources:
-	signoff run signoff/bbrx.toml --only lock,design,bench --out build/signoff-ci
+	signoff run signoff/bbrx.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 clean:
 	rm -rf $(BUILD)/synth $(RESULTS) $(REPORTS) $(LOGS) $(STAMPS)

@@ -8,6 +8,10 @@ DONT_USE_CELLS ?= sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2
 # Place and route, one Tcl script a stage
 LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
 
+# Routing stages, pinned to as many cores as they have threads
+ROUTE_CPUS ?= 0-$(shell echo $$(($(THREADS) - 1)))
+ROUTE = taskset -c $(ROUTE_CPUS) $(LAYOUT)
+
 # Simulation and equivalence
 SIMULATE = poppy sim
 PROVE = eqcheck --config
