@@ -422,7 +422,7 @@ The holding registers' paths into the other domain are bounded by ``set_max_dela
 Floorplan and clocking plan
 ---------------------------
 
-The outline is a rectangle of 1.6:1, sized for a starting utilization of 62% of the synthesized cells and the macros. At one channel, synthesis gives 1,356,512 um² of cells, which become 1,586,312 um² once every flip-flop is its scan twin, and the four macros take 330,031 um². At 62% the core needs 3,090,876 um², and with a 10 um margin on each side the die is 2251.68 um by 1406.16 um (3,166,248 um²), the core 2231.52 um by 1383.48 um. The flow derives these numbers from each synthesis, so they move with the RTL until it is frozen. Channel 0 fills the north band and channel 1 the south band. The AHB slave, the register file and the BIST mux sit along the south edge near its center. In each band the data flow runs west to east:
+The outline is a rectangle of 1.6:1, sized for a starting utilization of 62% of the synthesized cells and the macros. At one channel, synthesis gives 1,356,512 um² of cells, which become 1,586,312 um² once every flip-flop is its scan twin, and the four macros take 330,031 um². At 62% the core needs 3,090,876 um², and with a 10 um margin on each side the die is 2251.68 um by 1406.16 um (3,166,222 um²), the core 2231.52 um by 1383.48 um. The flow derives these numbers from each synthesis, so they move with the RTL until it is frozen. Channel 0 fills the north band and channel 1 the south band. The AHB slave, the register file and the BIST mux sit along the south edge near its center. In each band the data flow runs west to east:
 
 1. the ADC input registers, DC removal and decimators against the west edge, antenna 0 in the upper half of the band and antenna 1 in the lower half;
 2. the preamble strip, ``u_pbuf0`` mirrored with its pins facing north to antenna 0, and ``u_pbuf1`` below it with its pins facing south to antenna 1;
