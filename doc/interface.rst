@@ -47,7 +47,7 @@ Port                    Dir    Width             Clock      Edge    Function
 ``scan_en``             in     1                 both       south   scan shift enable
 ``scan_mode``           in     1                 both       south   test mode: reset synchronizers bypassed
 ``scan_in``             in     16                both       south   chains 0 to 14 on ``clk_core``, chain 15 on ``hclk``
-``scan_out``            out    16                both       south   chain outputs (0 in the RTL; the chains are stitched in layout)
+``scan_out``            out    16                both       south   chain outputs (0 in the RTL; in the layout each shows its chain's last flip-flop)
 ======================  =====  ================  =========  ======  ===============================================================
 
 Port timing budgets count from the mean clock arrival at the port registers: ADC inputs 3.1 ns of input delay, demapper outputs 2.2 ns and MAC outputs 2.8 ns of output delay, AHB 5.0 ns each way. BIST and scan ports have 40% of their clock's period each way.
