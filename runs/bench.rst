@@ -51,3 +51,10 @@ Run: ``signoff run signoff/bbrx.toml --only mutants,coverage`` on the RTL and be
 * 94: the derotator's ``out_valid`` without its reset.
 * 98: the estimator's sample counter without its reset.
 * 107: bit 9 of the END counter stuck at 0, which needs 512 ends: a long counter that no short run reaches.
+
+After the better test for survivor 19 (the ``ends`` run's clipped packet now comes with a 16-sample DC time constant), the mutation check catches 29 of 30 and 17 of 20 (182 s). The other survivors were studied and kept: with the reset taken off, 28's synchronizer stage still samples the acknowledge, which the core drops within three core cycles of a fabric reset, well inside the fabric reset's minimum length; 94's ``out_valid`` loads 0 at the first clock edge in reset, and the correlator it feeds is held in reset meanwhile; 98's counter is read only while the estimator is armed, and the decision that arms it also clears the counter. A throwaway run with all three mutants on and 17 core resets, one at each core-cycle phase after a decision, passed. No in-specification stimulus was found that shows them at a port, so they stay as survivors, and 107 as a long counter.
+
+Gate-level simulation
+---------------------
+
+Run: ``signoff run signoff/bbrx.toml --only gatesim,structure,crossings,size`` on the synthesized and placed netlists. All twelve runs passed on the synthesized netlist from three random starts and from all ones. On the placed netlist every run failed on ``scan_out``: with the chains stitched it shows each chain's last flip-flop, where the RTL ties it to 0, and the bench compared it with the model. The bench now checks only that ``scan_out`` is known. Structure failed on ``ahb_htrans[0]``, which the slave does not read (only ``htrans[1]`` tells a transfer from IDLE and BUSY); it is now listed as allowed with that reason. Crossings and size passed (74,619 cells of the 220,000 ceiling).
