@@ -38,7 +38,7 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name == $::env(CLOCK_GATE_C
 
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
 
-synthesize -effort $::env(SYNTH_EFFORT)
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
 write_netlist $out/$::env(TOP).v
 report_results > $out/results.rpt

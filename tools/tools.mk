@@ -28,3 +28,9 @@ check-tools:
 
 # Four-state simulation that checks the control outputs after reset
 XCHECK = poppy sim --seed 1 -DFUNCTIONAL --top bbrx_xcheck_tb
+
+# Gate-level simulation of a shift through every scan chain
+SCAN_SIM = poppy sim --seed 1 -DFUNCTIONAL --top scan_shift_tb
+
+# Equivalence of the layout's netlist with the RTL
+PROVE_LAYOUT = tools/equiv.sh
