@@ -24,6 +24,8 @@ export CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 export MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 export CELL_LIB_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export MACRO_LIBS_SLOW := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export CELL_LIB_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export MACRO_LIBS_FAST := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
 export CLOCK_GATE_CELL := sg13g2_slgcp_1
 export SIGNOFF_SDC_DIR := /opt/signoff
 
@@ -38,7 +40,7 @@ RTL_FILES := $(foreach file,$(RTL_WORDS),$(if $(wildcard $(file)),$(file),$(dir 
 export SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 export FLOW_RESULTS := $(RESULTS)
 export FLOW_REPORTS := $(REPORTS)
-FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC_FILES)
+FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/clock_balance.tcl $(SDC_FILES)
 KIT_VIEWS := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)
 
 .PHONY: signoff_sources all synth floorplan scan_swap pdn place_global scan_stitch place_detail place timing_placed cts \
@@ -84,7 +86,7 @@ $(RESULTS)/$(1).odb: $(STAMPS)/$(1)
 	@mkdir -p $(LOGS)
 	@echo "Running $(1)"
 	$$(or $(3),$$(LAYOUT)) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; exit 1; }
-	@grep -E "^(Die|Placed|Soft|Scan|Chain|Swapped|Stage|Pass|Antenna|\[INFO GRT-0096\]|\[INFO DRT-0199\])" $(LOGS)/$(1).log || true
+	@grep -E "^(Die|Placed|Soft|Scan|Chain|Swapped|Stage|Pass [0-9]+: .*ungated|Antenna|\[INFO GRT-9010\]|\[INFO DRT-0199\])" $(LOGS)/$(1).log || true
 	@cat $(REPORTS)/$(1).rpt 2>/dev/null || true
 endef
 $(eval $(call layout_stage,floorplan,$(SYNTH_NETLIST)))
@@ -96,6 +98,10 @@ $(eval $(call layout_stage,place_detail,$(RESULTS)/scan_stitch.odb))
 $(eval $(call layout_stage,cts,$(RESULTS)/place_detail.odb))
 $(eval $(call layout_stage,route_global,$(RESULTS)/cts.odb,$$(ROUTE)))
 $(eval $(call layout_stage,route_detail,$(RESULTS)/route_global.odb,$$(ROUTE)))
+
+# Every stage writes its DEF beside its checkpoint
+$(RESULTS)/%.def: $(RESULTS)/%.odb
+	@test -f $@ || { echo "$@ was not written with $<"; exit 1; }
 
 # Merge the routed DEF with the cells' and memories' layouts
 MERGE_GDS = klayout -b -r flow/merge_gds.py
@@ -117,6 +123,27 @@ $(REPORTS)/timing_placed.rpt: $(STAMPS)/timing_placed
 	@echo "Timing the placed design"
 	$(LAYOUT) flow/timing_placed.tcl > $(LOGS)/timing_placed.log 2>&1 || { tail -30 $(LOGS)/timing_placed.log; exit 1; }
 	@grep -E "^(WNS|TNS|Capture|Unconstrained|Check)" $(REPORTS)/timing_placed.rpt || true
+
+# Clock insertion, skew, port registers and memory clocks at the slow and fast corners, on the routed layout
+CLOCK_DEF ?= $(RESULTS)/route_detail.def
+CHECK_CLOCKS = openroad -no_splash -exit scripts/check_clocks.tcl
+check_clocks: $(CLOCK_DEF)
+	@mkdir -p $(LOGS)
+	@status=0; for corner in slow fast; do \
+		CLOCK_DEF=$(CLOCK_DEF) CLOCK_CORNER=$$corner $(CHECK_CLOCKS) > $(LOGS)/check_clocks_$$corner.log 2>&1 || status=1; \
+		grep -E "^(PASS|FAIL|check_clocks|Error)" $(LOGS)/check_clocks_$$corner.log; \
+	done; exit $$status
+
+# The same check must fail where the limits are set tighter than the layout meets
+check_clocks_fails: $(CLOCK_DEF)
+	@mkdir -p $(LOGS)
+	@echo "Checking that limits set too tight fail"
+	@if CLOCK_DEF=$(CLOCK_DEF) CLOCK_CORNER=slow CLOCK_MAX_INSERTION=1.0 CLOCK_MAX_SKEW=0.05 CLOCK_PORT_WINDOW=0.01 CLOCK_MEMORY_LEAD=1.0 \
+		$(CHECK_CLOCKS) > $(LOGS)/check_clocks_fails.log 2>&1; then echo "check_clocks passed limits set too tight"; exit 1; fi
+	@for item in insertion skew ports memories; do \
+		grep -q "^FAIL $$item " $(LOGS)/check_clocks_fails.log || { echo "check_clocks missed the tight $$item limit"; exit 1; }; done
+	@grep -E "^(FAIL|check_clocks:)" $(LOGS)/check_clocks_fails.log
+	@echo "check_clocks failed the tight limits as expected"
 
 # Sign-off's early checks on the placed DEF
 early: $(RESULTS)/place_detail.odb
@@ -178,7 +205,7 @@ design:
 	python3 scripts/design_files.py design.json $(FILE_LIST)
 
 # Continuous integration: sign-off's source checks, the flow through detailed placement, early sign-off, layout checks
-CI_STEPS := signoff_sources xcheck xcheck_fails place timing_placed early check_layout check_layout_fails
+CI_STEPS := signoff_sources xcheck xcheck_fails place timing_placed early check_layout check_layout_fails scan_shift scan_shift_fails equiv
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -195,3 +222,28 @@ clean:
 	rm -rf $(BUILD)/synth $(RESULTS) $(REPORTS) $(LOGS) $(STAMPS)
 
 FORCE:
+
+# Scan shift: trace every chain of the placed netlist and shift a pattern through all of them in simulation
+SCAN_DIR := $(BUILD)/scan
+scan_shift: $(RESULTS)/place_detail.odb
+	@mkdir -p $(SCAN_DIR) $(LOGS)
+	NETLIST_DEF=$(RESULTS)/place_detail.def NETLIST_OUT=$(SCAN_DIR)/placed.v openroad -no_splash scripts/write_netlist.tcl > $(LOGS)/scan_netlist.log 2>&1
+	python3 scripts/scan_shift.py $(SCAN_DIR)/placed.v $(SCAN_DIR)/scan_shift_tb.sv
+	$(SCAN_SIM) $(KIT_MODELS) $(SCAN_DIR)/placed.v $(SCAN_DIR)/scan_shift_tb.sv > $(LOGS)/scan_shift.log 2>&1 || { grep "scan_shift" $(LOGS)/scan_shift.log | tail -20; exit 1; }
+	@grep "mismatches over" $(LOGS)/scan_shift.log
+
+# The same check must fail where it expects two flops of a chain in the wrong order
+scan_shift_fails: $(RESULTS)/place_detail.odb scan_shift
+	python3 scripts/scan_shift.py --swap $(SCAN_DIR)/placed.v $(SCAN_DIR)/scan_shift_bad_tb.sv
+	@if $(SCAN_SIM) $(KIT_MODELS) $(SCAN_DIR)/placed.v $(SCAN_DIR)/scan_shift_bad_tb.sv > $(LOGS)/scan_shift_fails.log 2>&1; then \
+		echo "scan_shift passed a mis-ordered chain"; exit 1; fi
+	@grep -q "holds" $(LOGS)/scan_shift_fails.log || { tail -20 $(LOGS)/scan_shift_fails.log; exit 1; }
+	@grep "mismatches over" $(LOGS)/scan_shift_fails.log
+	@echo "scan_shift failed the mis-ordered chain as expected"
+
+# Equivalence of the placed netlist, scan included, with the RTL in functional mode
+equiv: scan_shift
+	@mkdir -p $(LOGS)
+	$(PROVE_LAYOUT) $(FILE_LIST) $(SCAN_DIR)/placed.v $(SYNTH_DIR)/stages $(BUILD)/equiv \
+		$(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW) > $(LOGS)/equiv.log 2>&1 || { tail -5 $(LOGS)/equiv.log; exit 1; }
+	@tail -1 $(LOGS)/equiv.log

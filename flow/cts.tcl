@@ -1,6 +1,7 @@
 # Clock tree of bbrx
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
 open_stage place_detail
 
 set db [ord::get_db]
@@ -22,15 +23,6 @@ proc trunk_buffer {x y name} {
     return $inst
 }
 
-# Join a buffer's input to a net and return its output net
-proc drive {inst net name} {
-    [$inst findITerm A] connect $net
-    set output [odb::dbNet_create $::block $name]
-    [$inst findITerm X] connect $output
-    $output setSigType CLOCK
-    return $output
-}
-
 # Clock pins on the core clock's port: registers, clock gates and memories
 set root [[$block findBTerm clk_core] getNet]
 set registers {}
@@ -48,7 +40,7 @@ foreach iterm [$root getITerms] {
 }
 puts "Clock clk_core: [llength $registers] register and gate pins, [llength $memories] memory pins"
 
-# Hang the memories' clock pins off the tree for now; they join it above their read registers afterwards
+# Take the memories' clock pins off the port; each gets a buffer of its own once the tree is built
 foreach iterm $memories { $iterm disconnect }
 
 # Find the centre of the registers' bounding box
@@ -88,7 +80,7 @@ foreach point $points {
 puts "Trunk: [llength $points] buffers from the pin to the centre"
 
 # Split the registers' box in halves at the median register, alternately across x and y, down to the sub-taps
-# Halves of equal area held from 3 to 311 registers, because the macros and the gated groups leave some of them
+# Halves of equal area held from 3 to 311 registers, because the memories and the gated groups leave some of them
 # nearly empty, so the trees under the sub-taps ranged from one to three levels. Halves of equal count even them out.
 # Each level's buffers sit at the centres of their halves and drive the two halves below.
 set points {}
@@ -134,38 +126,48 @@ set sub_tap_levels [expr {int(round(log($sub_taps) / log(2)))}]
 set taps [htree $box $net $sub_tap_levels clk_core_tap]
 puts "H-tree: [llength $taps] sub-taps, $buffer_count trunk and tree buffers"
 
-# Delay each sub-tap by a short chain of buffers
-# The largest gated groups need about 1.6 ns from their gate to their registers, so even with their gate on the trunk
-# they arrive some 0.6 ns after the registers under the sub-taps. The chains hold the ungated registers back to meet
-# them, and their nets give the smaller gates places to hang at the time that each needs.
-set delay_master [$db findMaster $tap_delay_buffer]
-set delayed {}
+# Chain buffers from a net, beside its driver, and return the chain's nets
+set chain_master [$db findMaster $chain_buffer]
+proc chain {net stages name {cell ""}} {
+    set master [expr {$cell eq "" ? $::chain_master : [$::db findMaster $cell]}]
+    lassign [[driver_of $net] getLocation] x y
+    set nets {}
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set inst [odb::dbInst_create $::block $master ${name}_$stage]
+        $inst setLocation [expr {$x + ($stage + 1) * [$master getWidth]}] $y
+        $inst setPlacementStatus PLACED
+        set net [drive $inst $net ${name}_${stage}_net]
+        lappend nets $net
+    }
+    return $nets
+}
+
+# Give each sub-tap a chain for its registers and one for its gates
+# The largest gated groups need about 1.5 ns from their gate to their registers, so even with the gate near the trunk
+# they arrive some 0.7 ns after registers that hang straight on a sub-tap. The register chain holds those registers
+# back to meet them. The gate chain offers the region's gates a place to hang at the time that each needs, without
+# loading the registers' own tree.
+set regions {}
 foreach tap $taps {
     lassign $tap tap_box tap_net
-    set driver [[lindex [lmap iterm [$tap_net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
-    lassign [$driver getLocation] x y
-    for {set stage 0} {$stage < $tap_delay_stages} {incr stage} {
-        set name [$driver getName]_delay_$stage
-        set inst [odb::dbInst_create $block $delay_master $name]
-        $inst setLocation [expr {$x + ($stage + 1) * [$delay_master getWidth]}] $y
-        $inst setPlacementStatus PLACED
-        set tap_net [drive $inst $tap_net ${name}_net]
-    }
-    lappend delayed [list $tap_box $tap_net]
+    set name [[driver_of $tap_net] getName]
+    set register_chain [chain $tap_net $register_stages ${name}_delay]
+    set gate_chain [chain $tap_net $gate_stages ${name}_gates $gate_chain_buffer]
+    lappend regions [list $tap_box [lindex $register_chain end] [lindex $gate_chain end]]
 }
-set taps $delayed
 
-# Move each register and gate clock pin onto the sub-tap of its part of the box
+# Move each register clock pin onto the register chain of its region, and each gate onto the gate chain
 foreach iterm $registers {
     set inst [$iterm getInst]
     set bbox [$inst getBBox]
     set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
     set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
-    foreach tap $taps {
-        lassign [lindex $tap 0] a0 b0 a1 b1
+    foreach region $regions {
+        lassign $region region_box register_end gate_end
+        lassign $region_box a0 b0 a1 b1
         if {$x >= $a0 && $x <= $a1 && $y >= $b0 && $y <= $b1} {
             $iterm disconnect
-            $iterm connect [lindex $tap 1]
+            $iterm connect [expr {[[$inst getMaster] getName] eq $::env(CLOCK_GATE_CELL) ? $gate_end : $register_end}]
             break
         }
     }
@@ -176,8 +178,8 @@ foreach inst [$block getInsts] {
     if {[string match clk_core_t* [$inst getName]]} { set_dont_touch [$inst getName] }
 }
 
-# Build the tree under each sub-tap, each clock gate and the fabric clock
-set clock_nets [lmap tap $taps {[lindex $tap 1] getName}]
+# Build the tree under each register chain, each clock gate and the fabric clock
+set clock_nets [lmap region $regions {[lindex $region 1] getName}]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $::env(CLOCK_GATE_CELL)} {
         lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
@@ -188,277 +190,60 @@ set_routing_layers -signal $signal_layers -clock $trunk_layers
 clock_tree_synthesis -clk_nets $clock_nets -buf_list $tree_buffers -sink_clustering_enable \
     -sink_clustering_size $leaf_cluster -max_skew $tree_max_skew -balance_levels
 
-# Output net of a cell, and whether it is a buffer of the tree
-proc output_net {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
-    }
-    return "NULL"
-}
-proc is_buffer {inst} {
-    regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]
-}
-proc is_gate {inst} {
-    expr {[[$inst getMaster] getName] eq $::env(CLOCK_GATE_CELL)}
-}
-
-# Late clock arrival at a pin
-proc arrival {iterm} {
-    get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise
-}
-proc mean {values} {
-    expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}
-}
-
-# Register clock pins below a net, through buffers and gates
-proc sinks_below {net} {
-    set sinks {}
-    set queue [list $net]
-    while {[llength $queue]} {
-        set queue [lassign $queue net]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            if {[is_buffer $inst] || [is_gate $inst]} {
-                lappend queue [output_net $inst]
-            } elseif {![[$inst getMaster] isBlock]} {
-                lappend sinks $iterm
-            }
-        }
-    }
-    return $sinks
-}
-
-# Nets of the ungated tree from a net down, with the gates and registers that hang on them
-proc tree_nets {net} {
-    set nets {}
-    set queue [list $net]
-    while {[llength $queue]} {
-        set queue [lassign $queue net]
-        lappend nets $net
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} { lappend queue [output_net [$iterm getInst]] }
-        }
-    }
-    return $nets
-}
-
 # Time the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Hang each clock gate where its registers arrive with the ungated ones
-# The tree builder puts the gates at the leaves beside the plain registers, but the tree behind a gate takes from
-# 0.1 to 1.6 ns, so its registers came up to 0.9 ns late or early. Each gate's clock pin is moved to the net of the
-# ungated tree whose arrival, plus an estimate of the new wire, comes nearest to the mean arrival of the ungated
-# registers less the gate's own insertion delay. The largest trees go first, since they have the fewest choices,
-# and each net keeps to the fanout limit. A second pass corrects for the load that the first one moved.
-set gates {}
-foreach inst [$block getInsts] {
-    if {[is_gate $inst]} { lappend gates $inst }
-}
-set max_fanout 8
-set short_stub 200.0
-set long_stub 1500.0
-set gate_buffers 0
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-    }
-    return "NULL"
-}
-# Registers below a net through buffers alone
-proc plain_below {net} {
-    set sinks {}
-    set queue [list $net]
-    while {[llength $queue]} {
-        set queue [lassign $queue net]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            if {[is_buffer $inst]} {
-                lappend queue [output_net $inst]
-            } elseif {![is_gate $inst] && ![[$inst getMaster] isBlock]} {
-                lappend sinks $iterm
-            }
-        }
-    }
-    return $sinks
-}
+# Even out the regions by their register chains
+estimate_parasitics -placement
+set evened [even_regions [lmap region $regions {lindex $region 1}]]
 
-# Move every load of a net onto another
-proc move_loads {from to} {
-    foreach iterm [$from getITerms] {
-        if {[$iterm isInputSignal]} {
-            $iterm disconnect
-            $iterm connect $to
-        }
-    }
+# Hang each memory and each clock gate through a buffer of its own, at the time that each needs
+# A memory's clock pins go macro_lead ahead of the earliest of its read registers, so the one-cycle read gains the
+# lead. The lead is set above the plan's 0.35 ns because it shrinks at the fast corner and on routed wires. The tree
+# behind a gate takes from 0.1 to 1.5 ns, so a gate goes where its registers arrive with the ungated ones. Each
+# buffer goes on a designed net (trunk, H-tree or a gate chain) at the time that its load needs, with the buffer
+# and its wire estimated. The largest gated trees go first, since they have the fewest choices.
+estimate_parasitics -placement
+set target [ungated_arrival $evened]
+set candidates {}
+foreach net [designed_nets] {
+    dict set candidates [$net getName] [list $net {*}[net_timing $net]]
 }
-
-# Even out the sub-taps by a stage of their delay chains, taken off or added at the end of the chain
-proc even_taps {} {
-    set means {}
-    foreach end $::tap_ends {
-        lappend means [mean [lmap sink [plain_below $end] {arrival $sink}]]
-    }
-    set middle [lindex [lsort -real $means] [expr {[llength $means] / 2}]]
-    set ends {}
-    foreach end $::tap_ends tap_mean $means {
-        set stages [expr {int(round(($tap_mean - $middle) / $::tap_stage_delay))}]
-        while {$stages > 0} {
-            set driver [driver_of $end]
-            if {![string match *_delay_* [$driver getName]]} break
-            set input [[$driver findITerm A] getNet]
-            move_loads $end $input
-            $driver setDoNotTouch 0
-            odb::dbInst_destroy $driver
-            odb::dbNet_destroy $end
-            set end $input
-            incr stages -1
-        }
-        while {$stages < 0} {
-            set driver [driver_of $end]
-            set inst [odb::dbInst_create $::block $::delay_master [$driver getName]_more]
-            $inst setLocation {*}[$driver getLocation]
-            $inst setPlacementStatus PLACED
-            set output [odb::dbNet_create $::block [$driver getName]_more_net]
-            $output setSigType CLOCK
-            move_loads $end $output
-            [$inst findITerm A] connect $end
-            [$inst findITerm X] connect $output
-            $inst setDoNotTouch 1
-            set end $output
-            incr stages
-        }
-        lappend ends $end
-        puts [format "Sub-tap %s: registers at %.3f ns, median %.3f ns" [$end getName] $tap_mean $middle]
-    }
-    set ::tap_ends $ends
-}
-set tap_ends [lmap tap $taps {lindex $tap 1}]
-
-for {set pass 1} {$pass <= 3} {incr pass} {
-    estimate_parasitics -placement
-    if {$pass == 2} {
-        even_taps
-        estimate_parasitics -placement
-    }
-    set plain {}
-    set candidates {}
-    foreach net [tree_nets $root] {
-        set loads {}
-        set points {}
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            if {[is_buffer $inst] || [[$inst getMaster] isBlock]} {
-                lappend loads [arrival $iterm]
-            } elseif {![is_gate $inst]} {
-                lappend plain [arrival $iterm]
-                lappend loads [arrival $iterm]
-            }
-            lappend points [$inst getLocation]
-        }
-        if {[llength $loads] == 0} continue
-        dict set candidates [$net getName] [list $net [mean $loads] $points [llength $points]]
-    }
-    set target [mean $plain]
-    puts [format "Pass %d: %d ungated registers arrive at %.3f ns on average" $pass [llength $plain] $target]
-
-    # Time behind each gate, and how far its registers now miss the target
-    set order {}
-    foreach gate $gates {
-        set clock [$gate findITerm CLK]
-        if {[$clock getNet] eq "NULL"} continue
-        set sinks [sinks_below [output_net $gate]]
-        if {[llength $sinks] == 0} continue
-        set arrived [mean [lmap sink $sinks {arrival $sink}]]
-        lappend order [list $gate [expr {$arrived - [arrival $clock]}] [expr {$arrived - $target}]]
-    }
-
-    foreach entry [lsort -real -decreasing -index 1 $order] {
-        lassign $entry gate behind late
-        set clock [$gate findITerm CLK]
-        set feeder [driver_of [$clock getNet]]
-        set fed [string match clk_core_tgate* [$feeder getName]]
-        # The first pass gives each gate a buffer of its own on the chosen net, at the net's nearest point, so that
-        # the wire to the gate loads that buffer and not the tree. The second moves a buffer that is still off by
-        # what it missed, to a net close by.
-        if {$pass == 1} {
-            set wanted [expr {$target - $behind}]
-            lassign [$gate getLocation] from_x from_y
-            set reach $long_stub
-        } elseif {$fed && abs($late) > $gate_tolerance} {
-            # Later passes move a buffer that is still off by what it missed, to a net close by
-            set input [$feeder findITerm A]
-            set wanted [expr {[arrival $input] - $late}]
-            lassign [$feeder getLocation] from_x from_y
-            set reach $short_stub
-        } else {
-            continue
-        }
-        set best ""
-        set best_error 1e30
-        dict for {name candidate} $candidates {
-            lassign $candidate net at points fanout
-            if {$fanout >= $max_fanout} continue
-            set distance 1e30
-            foreach point $points {
-                lassign $point x y
-                set here [expr {abs($x - $from_x) + abs($y - $from_y)}]
-                if {$here < $distance} { set distance $here; set nearest $point }
-            }
-            set microns [expr {double($distance) / $dbu}]
-            if {$microns > $reach} continue
-            set millimetres [expr {$microns / 1000.0}]
-            set wire [expr {$pass == 1 ? $gate_buffer_delay + 0.15 * $millimetres + 0.1 * $millimetres * $millimetres : 0.0}]
-            set error [expr {abs($at + $wire - $wanted)}]
-            if {$error < $best_error} { set best_error $error; set best $name; set best_point $nearest }
-        }
-        if {$best eq ""} continue
-        lassign [dict get $candidates $best] net at points fanout
-        dict set candidates $best [list $net $at $points [expr {$fanout + 1}]]
-        if {$pass == 1} {
-            set buffer [odb::dbInst_create $block [$db findMaster $gate_buffer] clk_core_tgate_[incr gate_buffers]]
-            $buffer setLocation {*}$best_point
-            $buffer setPlacementStatus PLACED
-            $clock disconnect
-            $clock connect [drive $buffer $net clk_core_tgate_${gate_buffers}_net]
-        } else {
-            set input [$feeder findITerm A]
-            $input disconnect
-            $input connect $net
-        }
-        puts [format "Pass %d: gate %s, %.3f ns behind it, %.3f ns late, onto %s at %.3f ns" $pass [$gate getName] $behind $late $best $at]
-    }
-}
-
-# Hang each memory's clock pins one buffer level above its read registers
-# A memory's read registers are its wrapper's read data flops, found by name; the net that feeds
-# the leaf buffer (or clock gate) of the first of them is the level above. That clocks the memory about one buffer delay early.
+puts [format "Pass 1: %d regions, ungated registers arrive at %.3f ns on average" [llength $evened] $target]
+set buffers 0
 foreach iterm $memories {
-    set macro [$iterm getInst]
-    set wrapper [regsub {\.u_macro$} [$macro getName] {}]
-    set leaf ""
-    foreach inst [$block getInsts] {
-        if {[string first "$wrapper.$read_register" [$inst getName]] == 0 && [$inst findITerm CLK] ne "NULL"} {
-            set leaf [$inst findITerm CLK]
-            break
-        }
-    }
-    if {$leaf eq ""} { error "no read register found for [$macro getName]" }
-    set driver ""
-    foreach pin [[$leaf getNet] getITerms] {
-        if {[$pin isOutputSignal]} { set driver [$pin getInst] }
-    }
-    if {$driver eq ""} { error "the read registers of [$macro getName] have no clock driver" }
-    set above [$driver findITerm A]
-    if {$above eq "NULL"} { set above [$driver findITerm CLK] }
-    $iterm connect [$above getNet]
-    puts "Memory [$macro getName]/[[$iterm getMTerm] getName] on [[$above getNet] getName], above [$driver getName]"
+    dict lappend memory_pins [$iterm getInst] $iterm
+}
+dict for {macro pins} $memory_pins {
+    set box [[$macro findITerm A_CLK] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set chosen [hang $pins $x $y [memory_wanted $macro] clk_core_tmem_[incr buffers] 0]
+    puts "Pass 1: memory [$macro getName] onto $chosen"
+}
+set order {}
+foreach inst [$block getInsts] {
+    if {![is_gate $inst]} continue
+    set sinks [sinks_below [output_net $inst]]
+    if {[llength $sinks] == 0} continue
+    lappend order [list $inst [expr {[mean [lmap sink $sinks {arrival $sink}]] - [arrival [$inst findITerm CLK]]}]]
+}
+foreach entry [lsort -real -decreasing -index 1 $order] {
+    lassign $entry gate behind
+    lassign [$gate getLocation] x y
+    set chosen [hang [list [$gate findITerm CLK]] $x $y [expr {$target - $behind}] clk_core_tgate_[incr buffers] 1]
+    puts [format "Pass 1: gate %s, %.3f ns behind it, onto %s" [$gate getName] $behind $chosen]
+}
+
+# Correct the buffers that are still off
+for {set pass 2} {$pass <= $gate_passes} {incr pass} {
+    estimate_parasitics -placement
+    set target [ungated_arrival $evened]
+    puts [format "Pass %d: ungated registers arrive at %.3f ns on average" $pass $target]
+    correct_buffers $target $pass
 }
 
 # Repair hold and setup with the built tree
@@ -468,7 +253,7 @@ repair_timing -setup
 detailed_placement
 check_placement
 
-# Report latency and skew of both clocks, and each memory against its read registers
+# Report latency and skew of both clocks
 estimate_parasitics -placement
 report_clock_skew > $reports/cts_skew.rpt
 report_clock_latency -clock clk_core > $reports/cts_latency.rpt

@@ -51,15 +51,23 @@ set trunk_buffer sg13g2_buf_16
 set trunk_layers Metal4-Metal5
 set trunk_spacing 700.0
 set sub_taps 16
-set tap_delay_buffer sg13g2_buf_4
-set tap_delay_stages 4
-set gate_tolerance 0.08
-set tap_stage_delay 0.18
-set gate_buffer sg13g2_buf_8
-set gate_buffer_delay 0.15
+set chain_buffer sg13g2_buf_4
+set register_stages 4
+set gate_stages 6
+set gate_chain_buffer sg13g2_buf_16
+set tap_stage_delay 0.2
 set tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set leaf_cluster 8
 set tree_max_skew 0.15
+set max_fanout 8
+set gate_buffer sg13g2_buf_8
+set gate_buffer_delay 0.15
+set gate_reach 1500.0
+set gate_correction_reach 300.0
+set gate_tolerance 0.06
+set gate_passes 4
+set gate_damping 0.7
+set macro_lead 0.5
 set hold_margin 0.1
 
 # Routing
@@ -68,4 +76,5 @@ set metal3_adjustment 0.5
 set upper_adjustment 0.15
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30
+set routed_hold_margin 0.2
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,269 @@
+# Clock balancing of bbrx, shared by the clock tree and the routing stages
+
+# Join a buffer's input to a net and return its output net
+proc drive {inst net name} {
+    [$inst findITerm A] connect $net
+    set output [odb::dbNet_create $::block $name]
+    [$inst findITerm X] connect $output
+    $output setSigType CLOCK
+    return $output
+}
+
+# Output net of a cell, driver of a net
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+    }
+    return "NULL"
+}
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return "NULL"
+}
+
+# Kinds of cell in the tree
+proc is_buffer {inst} {
+    regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]
+}
+proc is_gate {inst} {
+    expr {[[$inst getMaster] getName] eq $::env(CLOCK_GATE_CELL)}
+}
+
+# Late clock arrival at a pin
+proc arrival {iterm} {
+    get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise
+}
+proc mean {values} {
+    expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}
+}
+
+# Register clock pins below a net, through buffers, and through gates too if asked
+proc sinks_below {net {through_gates 1}} {
+    set sinks {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_buffer $inst] || ($through_gates && [is_gate $inst])} {
+                lappend queue [output_net $inst]
+            } elseif {![is_gate $inst] && ![[$inst getMaster] isBlock]} {
+                lappend sinks $iterm
+            }
+        }
+    }
+    return $sinks
+}
+
+# Mean arrival at a net's loads, its load count and the places of its loads
+proc net_timing {net} {
+    set loads {}
+    set places {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lappend places [[$iterm getInst] getLocation]
+        if {![is_gate [$iterm getInst]]} { lappend loads [arrival $iterm] }
+    }
+    return [list [mean $loads] [llength $places] $places]
+}
+
+# Nearest of a list of places to a point, and its distance in microns
+proc nearest {places x y} {
+    set best 1e30
+    set found [list $x $y]
+    foreach place $places {
+        lassign $place a b
+        set distance [expr {abs($a - $x) + abs($b - $y)}]
+        if {$distance < $best} { set best $distance; set found $place }
+    }
+    return [list $found [expr {double($best) / $::dbu}]]
+}
+
+# Move every load of a net onto another
+proc move_loads {from to} {
+    foreach iterm [$from getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $to
+        }
+    }
+}
+
+# Pick the designed net that comes nearest to a time within reach of a point
+# Where a new buffer will hang on it, the buffer's delay and an estimate of its wire to the point count too.
+proc choose {x y wanted reach estimate} {
+    set best ""
+    set best_error 1e30
+    dict for {name candidate} $::candidates {
+        lassign $candidate net at fanout places
+        if {$fanout >= $::max_fanout} continue
+        lassign [nearest $places $x $y] place microns
+        if {$microns > $reach} continue
+        set millimetres [expr {$microns / 1000.0}]
+        set delay [expr {$estimate ? $::gate_buffer_delay + 0.15 * $millimetres + 0.1 * $millimetres * $millimetres : 0.0}]
+        set error [expr {abs($at + $delay - $wanted)}]
+        if {$error < $best_error} { set best_error $error; set best [list $name $place] }
+    }
+    return $best
+}
+
+# Count one more load on a designed net
+proc load_net {name} {
+    lassign [dict get $::candidates $name] net at fanout places
+    dict set ::candidates $name [list $net $at [expr {$fanout + 1}] $places]
+    return $net
+}
+
+# Hang clock pins on a buffer of their own, placed at the chosen net's nearest point or beside the pins
+# At the net, the wire to the pins loads the buffer and not the tree. A memory's buffer goes beside its pins,
+# since the memory blocks the lower layers and a wire round it broke the slew limit at its clock pin.
+proc hang {pins x y wanted name at_net} {
+    set choice [choose $x $y $wanted $::gate_reach 1]
+    if {$choice eq ""} { error "no net of the tree within reach for $name" }
+    lassign $choice chosen place
+    set buffer [odb::dbInst_create $::block [$::db findMaster $::gate_buffer] $name]
+    $buffer setLocation {*}[expr {$at_net ? $place : [list $x $y]}]
+    $buffer setPlacementStatus PLACED
+    foreach pin $pins { $pin disconnect }
+    set output [drive $buffer [load_net $chosen] ${name}_net]
+    foreach pin $pins { $pin connect $output }
+    $buffer setDoNotTouch 1
+    return $chosen
+}
+
+# Move a buffer's input to the net close by that comes nearest to a time
+proc rehang {buffer wanted} {
+    lassign [$buffer getLocation] x y
+    set choice [choose $x $y $wanted $::gate_correction_reach 0]
+    if {$choice eq ""} { return "" }
+    set chosen [lindex $choice 0]
+    set input [$buffer findITerm A]
+    if {$chosen eq [[$input getNet] getName]} { return $chosen }
+    $buffer setDoNotTouch 0
+    $input disconnect
+    $input connect [load_net $chosen]
+    $buffer setDoNotTouch 1
+    return $chosen
+}
+
+# Designed nets of the core clock: the port, trunk, H-tree and gate chains, not the register chains
+proc designed_nets {} {
+    set nets [list [[$::block findBTerm clk_core] getNet]]
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {[regexp {^clk_core_(trunk|tap)_} $name] && ![string match *_delay_* $name]} { lappend nets [output_net $inst] }
+    }
+    return $nets
+}
+
+# Ends of the register chains, each the root of its region's tree
+proc region_ends {} {
+    set ends {}
+    foreach inst [$::block getInsts] {
+        if {![string match clk_core_tap_*_delay_* [$inst getName]]} continue
+        set net [output_net $inst]
+        set last 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [string match clk_core_tap_*_delay_* [[$iterm getInst] getName]]} { set last 0 }
+        }
+        if {$last} { lappend ends $net }
+    }
+    return $ends
+}
+
+# Mean arrival of the ungated registers under the regions
+proc ungated_arrival {ends} {
+    set plain {}
+    foreach end $ends {
+        foreach sink [sinks_below $end 0] { lappend plain [arrival $sink] }
+    }
+    return [mean $plain]
+}
+
+# Even out the regions by taking stages off the end of the late ones' register chains or adding to the early ones'
+# The trees under the chains differ by up to 0.15 ns, and a chain stage takes about tap_stage_delay. On a routed
+# design stages are only taken off, since a new one would need a place in the filled rows.
+proc even_regions {ends {add 1}} {
+    set means [lmap end $ends {mean [lmap sink [sinks_below $end 0] {arrival $sink}]}]
+    set target [lindex [lsort -real $means] [expr {[llength $means] / 2}]]
+    set evened {}
+    set master [$::db findMaster $::chain_buffer]
+    foreach end $ends region_mean $means {
+        set region [$end getName]
+        set stages [expr {int(round(($region_mean - $target) / $::tap_stage_delay))}]
+        while {$stages > 0 && [string match *_delay_* [[driver_of $end] getName]]} {
+            set driver [driver_of $end]
+            set input [[$driver findITerm A] getNet]
+            move_loads $end $input
+            $driver setDoNotTouch 0
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $end
+            set end $input
+            incr stages -1
+        }
+        while {$add && $stages < 0} {
+            set driver [driver_of $end]
+            set inst [odb::dbInst_create $::block $master [$driver getName]_more]
+            $inst setLocation {*}[$driver getLocation]
+            $inst setPlacementStatus PLACED
+            set output [odb::dbNet_create $::block [$driver getName]_more_net]
+            $output setSigType CLOCK
+            move_loads $end $output
+            [$inst findITerm A] connect $end
+            [$inst findITerm X] connect $output
+            $inst setDoNotTouch 1
+            set end $output
+            incr stages
+        }
+        lappend evened $end
+        puts [format "Region %s: registers at %.3f ns against %.3f ns, now on %s" $region $region_mean $target [$end getName]]
+    }
+    return $evened
+}
+
+# Arrival at a memory's clock pin that puts it macro_lead ahead of the earliest of its read registers
+# The read registers are the wrapper's read data flops, found by name.
+proc memory_wanted {macro} {
+    set wrapper [regsub {\.u_macro$} [$macro getName] {}]
+    set readers {}
+    foreach inst [$::block getInsts] {
+        if {[string first "$wrapper.$::read_register" [$inst getName]] == 0 && [$inst findITerm CLK] ne "NULL"} {
+            lappend readers [arrival [$inst findITerm CLK]]
+        }
+    }
+    if {[llength $readers] == 0} { error "no read register found for [$macro getName]" }
+    return [expr {[tcl::mathfunc::min {*}$readers] - $::macro_lead}]
+}
+
+# Move each gate's and memory's own buffer that is still off, by part of what it missed
+# The buffers that move together load their new nets, so each moves by gate_damping of its miss.
+proc correct_buffers {target pass} {
+    set ::candidates {}
+    foreach net [designed_nets] {
+        dict set ::candidates [$net getName] [list $net {*}[net_timing $net]]
+    }
+    set moved 0
+    foreach buffer [$::block getInsts] {
+        if {![regexp {^clk_core_t(gate|mem)_} [$buffer getName] -> kind]} continue
+        set load ""
+        foreach iterm [[output_net $buffer] getITerms] {
+            if {[$iterm isInputSignal]} { set load [$iterm getInst]; break }
+        }
+        if {$load eq ""} continue
+        if {$kind eq "gate"} {
+            set sinks [sinks_below [output_net $load]]
+            if {[llength $sinks] == 0} continue
+            set late [expr {[mean [lmap sink $sinks {arrival $sink}]] - $target}]
+        } else {
+            set late [expr {[arrival [$load findITerm A_CLK]] - [memory_wanted $load]}]
+        }
+        if {abs($late) <= $::gate_tolerance} continue
+        set chosen [rehang $buffer [expr {[arrival [$buffer findITerm A]] - $::gate_damping * $late}]]
+        incr moved
+        puts [format "Pass %d: %s for %s, %.3f ns off, onto %s" $pass [$buffer getName] [$load getName] $late $chosen]
+    }
+    return $moved
+}
