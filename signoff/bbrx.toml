@@ -2,10 +2,10 @@
 include = "signoff/bbrx.limits.toml"
 design = "design.json"
 
-# The flow ends at detailed placement for now, so the layout is the placed DEF and there is no GDS yet
+# The routed DEF and its merged GDS
 [files]
 synth = "build/flow/synth/bbrx.v"
-def = "build/flow/results/place_detail.def"
+def = "build/flow/results/route_detail.def"
 gds = "build/flow/results/final.gds"
 
 # Modes: functional, and scan shift at 25 MHz
@@ -107,3 +107,14 @@ scheme = "reset"
 modes = ["func"]
 from = ["u_core_reset.stage2_q"]
 reason = "the synchronized core reset reaches the fabric side only through the configuration crossing's own reset synchronizer"
+
+# AHB-Lite inputs that the slave does not need
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "only htrans[1] tells a transfer (NONSEQ, SEQ) from IDLE and BUSY, which the slave answers alike"
+
+# Memory outputs whose Liberty limit no load meets
+[[timing.macro_pin]]
+name = ["g_chan*.u_channel.u_*.u_macro/A_DOUT*"]
+reason = "the memories' Liberty sets max_capacitance 6.4e-14 on A_DOUT in a library whose unit is pF, which no load meets; their delay tables reach 0.064 pF, the limit that was meant, and the flow keeps each read register beside its pin"
