@@ -434,7 +434,9 @@ The outline is a rectangle of 1.6:1, sized for a starting utilization of 62% of 
 
 The macros block Metal1 to Metal4 and Metal5 runs horizontally, so no signal crosses a strip from north to south. The ends of each strip are left clear for the traffic between its sides, and narrow channels between macros get soft placement blockages.
 
-``clk_core`` enters on the north edge next to the north-east corner. A trunk of ``sg13g2_buf_16`` on Metal4 and Metal5 carries it to the center of the registers' bounding box, and an H-tree with buffers about 1 mm apart continues to 8 or 16 sub-taps. The tree builder balances only below each sub-tap. Each macro's clock pin hangs one buffer level above its wrapper's registers, about 0.35 ns early, which raises the one-cycle read margin from 0.23 ns to about 0.55 ns and cuts the hold that the macro inputs need. A flow check holds every ``A_CLK`` no later than each of its read registers. ``hclk`` enters on the south edge beside the AHB pins. Insertion delay is limited to 2.7 ns and skew to 0.6 ns at every corner, and registers on port paths to 500 ps of the mean arrival.
+``clk_core`` enters on the north edge next to the north-east corner. A trunk of ``sg13g2_buf_16`` on Metal4 and Metal5 carries it to the center of the registers' bounding box, and an H-tree with buffers about 1 mm apart continues to 16 sub-taps. Each level of the H-tree splits its half at the median register, so every sub-tap serves about the same number of ungated registers. The tree builder balances only below each sub-tap.
+
+Most registers sit behind clock gates, and the tree behind the largest gates takes up to 1.5 ns, against 0.3 ns under a sub-tap. Each sub-tap therefore drives two short chains of buffers. The register chain holds the ungated registers back until the largest gated groups can meet them, and its length is trimmed region by region. The gate chain gives the region's gates and macros places to hang at the time that each needs. Every gate and every macro hangs on its own ``sg13g2_buf_8``, on the trunk, the H-tree or a gate chain, so that its wire loads that buffer and not the tree. A gate's buffer is chosen so that its registers arrive with the ungated ones. A macro's buffer is chosen so that its clock pin arrives 0.5 ns ahead of the earliest of its read registers, which raises the one-cycle read margin from 0.23 ns and cuts the hold that the macro inputs need. The flow balances the tree again on the global routes and on the extracted detailed routes, by the same rules. A flow check holds every ``A_CLK`` no later than each of its read registers. ``hclk`` enters on the south edge beside the AHB pins. Insertion delay is limited to 2.7 ns and skew to 0.6 ns at every corner, and registers on port paths to 500 ps of the mean arrival.
 
 Scan uses 16 chains, 15 on ``clk_core`` and one on ``hclk``, stitched by placement after the first global placement. No chain mixes clocks or ends on a synchronizer's first stage, and ``scan_en`` is buffered as a tree.
 

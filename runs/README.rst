@@ -56,3 +56,23 @@ One row per run that decided something. Figures are the run's own reports; a das
      - -
      - 1,586,312 with scan
      - place-1ch.rst
+   * - tree and global routing, one channel
+     - 2de851b with the working tree's flow
+     - global routing
+     - -3.155 (estimated)
+     - -38.283
+     - -0.224
+     - 0
+     - -
+     - -
+     - clock-route-1ch.rst
+   * - detailed routing, one channel
+     - 2de851b with the working tree's flow
+     - detailed routing
+     - +0.013 (extracted)
+     - 0.000
+     - +0.162 (sign-off: hold met at every corner)
+     - -
+     - 0
+     - -
+     - clock-route-1ch.rst
