@@ -76,3 +76,13 @@ One row per run that decided something. Figures are the run's own reports; a das
      - 0
      - -
      - clock-route-1ch.rst
+   * - whole sign-off, routed, one channel
+     - d49c712
+     - GDS, whole sign-off
+     - -0.344
+     - -2.739
+     - +0.064
+     - 0
+     - 0
+     - 1,870,799
+     - signoff-first.rst
