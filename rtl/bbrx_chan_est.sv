@@ -34,7 +34,9 @@ module bbrx_chan_est (
   logic               job_second;
   logic               job_symbol;
   logic        [5:0]  job_bin;
-  logic               job_gclk;
+  logic               job_first_next;
+  logic               job_second_next;
+  logic        [3:0]  phase_next;
   logic               window_gclk;
   logic               window_load;
   logic        [63:0] raw_new;
@@ -44,6 +46,8 @@ module bbrx_chan_est (
   logic        [63:0] raw_bin1;
   logic        [63:0] raw_bin2;
   logic               raw_write;
+  logic               raw_write_next;
+  logic               raw_from_bin;
 
   // Smoothing pipeline: issue, sum, times 85, times 257 with rounding
   logic               issue;
@@ -102,21 +106,20 @@ module bbrx_chan_est (
   assign used = ((bin >= 6'd1) & (bin <= 6'd26)) | (bin >= 6'd38);
 
   // Take the jobs of used bins: store frame 0, combine with frame 1, or read for combining
-  bbrx_clock_gate u_job_gate (
-    .clk     (clk),
-    .enable  (bin_read),
-    .scan_en (scan_en),
-    .gclk    (job_gclk)
-  );
+  // The job registers take their enable at the data input on the free clock. Behind a clock gate they were clocked
+  // 0.67 ns after the chest staging registers that they feed, which sign-off's slow corner counted against the
+  // write data path (setup -0.344 ns at the first whole run).
+  assign job_first_next = bin_read ? (bin_training[0] & used) : job_first;
+  assign job_second_next = bin_read ? (bin_training[1] & used) : job_second;
 
-  always_ff @(posedge job_gclk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       job_first <= 1'b0;
       job_second <= 1'b0;
       job_symbol <= 1'b0;
       job_bin <= '0;
       chest_rd_addr <= '0;
-    end else begin
+    end else if (bin_read) begin
       job_first <= bin_training[0] & used;
       job_second <= bin_training[1] & used;
       job_symbol <= bin_symbol & used;
@@ -126,22 +129,35 @@ module bbrx_chan_est (
   end
 
   // Sequence one bin over 11 cycles, with the estimate read one cycle after the buffer read
+  always_comb begin
+    if (cancel) begin
+      phase_next = '0;
+    end else if (bin_read & used & (bin_training != 2'b00 | bin_symbol)) begin
+      phase_next = 4'd1;
+    end else if (phase == 4'd11) begin
+      phase_next = '0;
+    end else if (phase != 4'd0) begin
+      phase_next = phase + 4'd1;
+    end else begin
+      phase_next = phase;
+    end
+  end
+
+  // The raw write and its data select are registered from the next phase and job, so that the 64-bit write-data
+  // select starts at a register rather than behind the phase decode
+  assign raw_write_next = ((phase_next == 4'd3) & job_first_next) | ((phase_next == 4'd4) & job_second_next);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= '0;
       chest_rd_req <= 1'b0;
-    end else if (cancel) begin
-      phase <= '0;
-      chest_rd_req <= 1'b0;
+      raw_write <= 1'b0;
+      raw_from_bin <= 1'b0;
     end else begin
-      chest_rd_req <= bin_read & used & (bin_training[1] | bin_symbol);
-      if (bin_read & used & (bin_training != 2'b00 | bin_symbol)) begin
-        phase <= 4'd1;
-      end else if (phase == 4'd11) begin
-        phase <= '0;
-      end else if (phase != 4'd0) begin
-        phase <= phase + 4'd1;
-      end
+      phase <= phase_next;
+      chest_rd_req <= ~cancel & bin_read & used & (bin_training[1] | bin_symbol);
+      raw_write <= raw_write_next;
+      raw_from_bin <= raw_write_next & job_first_next;
     end
   end
 
@@ -314,10 +330,9 @@ module bbrx_chan_est (
   end
 
   // Write raw values and smoothed entries into the candidate bank, two cycles apart
-  assign raw_write = ((phase == 4'd3) & job_first) | ((phase == 4'd4) & job_second);
   assign chest_wr_req = raw_write | smooth_valid;
   assign chest_wr_addr = raw_write ? {candidate_bank, 1'b0, job_bin} : {candidate_bank, 1'b1, smooth_bin};
-  assign chest_wr_data = (raw_write & job_first) ? bin_data : (raw_write ? raw_current : smooth_result);
+  assign chest_wr_data = raw_from_bin ? bin_data : (raw_write ? raw_current : smooth_result);
   assign chest_wr_mask = '1;
 
   // Make the new estimate current after the last smoothed entry, carrier +1
