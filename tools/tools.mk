@@ -34,3 +34,6 @@ SCAN_SIM = poppy sim --seed 1 -DFUNCTIONAL --top scan_shift_tb
 
 # Equivalence of the layout's netlist with the RTL
 PROVE_LAYOUT = tools/equiv.sh
+
+# Layout hooks: steps that use the layout tool's own commands
+export ROUTED_REPAIR := tools/hooks/routed_repair.tcl
