@@ -40,11 +40,11 @@ RTL_FILES := $(foreach file,$(RTL_WORDS),$(if $(wildcard $(file)),$(file),$(dir 
 export SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 export FLOW_RESULTS := $(RESULTS)
 export FLOW_REPORTS := $(REPORTS)
-FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/clock_balance.tcl $(SDC_FILES)
+FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/clock_balance.tcl $(SDC_FILES) $(wildcard tools/hooks/*.tcl)
 KIT_VIEWS := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)
 
 .PHONY: signoff_sources all synth floorplan scan_swap pdn place_global scan_stitch place_detail place timing_placed cts \
-	route_global route gds check_clocks check_clocks_fails early check_layout check_layout_fails design ci clean FORCE
+	route_global route timing_routed gds check_clocks check_clocks_fails early check_layout check_layout_fails design ci clean FORCE
 
 all: place timing_placed check_layout
 
@@ -117,12 +117,22 @@ $(RESULTS)/final.gds: $(RESULTS)/route_detail.odb flow/merge_gds.py
 # Timing of the placed design
 timing_placed: $(REPORTS)/timing_placed.rpt
 $(STAMPS)/timing_placed: $(RESULTS)/place_detail.odb FORCE
-	$(call stamp,timing_placed,flow/timing_placed.tcl $(FLOW_COMMON) $(RESULTS)/place_detail.odb,$(LAYOUT) $(KIT_VIEWS))
+	$(call stamp,timing_placed,flow/timing_placed.tcl flow/capture_loop.tcl $(FLOW_COMMON) $(RESULTS)/place_detail.odb,$(LAYOUT) $(KIT_VIEWS))
 $(REPORTS)/timing_placed.rpt: $(STAMPS)/timing_placed
 	@mkdir -p $(LOGS)
 	@echo "Timing the placed design"
 	$(LAYOUT) flow/timing_placed.tcl > $(LOGS)/timing_placed.log 2>&1 || { tail -30 $(LOGS)/timing_placed.log; exit 1; }
 	@grep -E "^(WNS|TNS|Capture|Unconstrained|Check)" $(REPORTS)/timing_placed.rpt || true
+
+# Timing of the routed design at the slow and fast corners, capture loop included
+timing_routed: $(REPORTS)/timing_routed.rpt
+$(STAMPS)/timing_routed: $(RESULTS)/route_detail.odb FORCE
+	$(call stamp,timing_routed,flow/timing_routed.tcl flow/capture_loop.tcl $(FLOW_COMMON) $(RESULTS)/route_detail.odb,$(LAYOUT) $(KIT_VIEWS))
+$(REPORTS)/timing_routed.rpt: $(STAMPS)/timing_routed
+	@mkdir -p $(LOGS)
+	@echo "Timing the routed design"
+	$(LAYOUT) flow/timing_routed.tcl > $(LOGS)/timing_routed.log 2>&1 || { tail -30 $(LOGS)/timing_routed.log; exit 1; }
+	@grep -E "^(slow|fast|Capture)" $(REPORTS)/timing_routed.rpt
 
 # Clock insertion, skew, port registers and memory clocks at the slow and fast corners, on the routed layout
 CLOCK_DEF ?= $(RESULTS)/route_detail.def

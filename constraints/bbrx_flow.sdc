@@ -15,6 +15,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
+# Layout-only slew limits, tighter than the cells' 2.5 ns: a long data wire is cut before its slew slows the path
+# (the first whole run missed setup through nets of 1.5 to 2 ns slew), and the tree aims under sign-off's 150 ps
+# clock-pin limit at typical with room for the slow corner's extraction.
+set_max_transition 0.75 [current_design]
+set_max_transition 0.15 -clock_path [all_clocks]
+
 # Scan controls
 # scan_en stays free, unlike in the sign-off modes, so that repair sees the shift paths and pads their hold.
 # The layout times the functional reset path through the synchronizers, so the bypass is held low.

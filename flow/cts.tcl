@@ -188,7 +188,7 @@ foreach inst [$block getInsts] {
 lappend clock_nets [[[$block findBTerm hclk] getNet] getName]
 set_routing_layers -signal $signal_layers -clock $trunk_layers
 clock_tree_synthesis -clk_nets $clock_nets -buf_list $tree_buffers -sink_clustering_enable \
-    -sink_clustering_size $leaf_cluster -max_skew $tree_max_skew -balance_levels
+    -sink_clustering_size $leaf_cluster -sink_clustering_max_diameter $leaf_diameter -max_skew $tree_max_skew -balance_levels
 
 # Time the built tree
 set ::clock_tree_built 1
@@ -249,7 +249,7 @@ for {set pass 2} {$pass <= $gate_passes} {incr pass} {
 # Repair hold and setup with the built tree
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
-repair_timing -setup
+repair_timing -setup -setup_margin $placed_setup_margin
 detailed_placement
 check_placement
 

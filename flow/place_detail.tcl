@@ -7,11 +7,14 @@ open_stage scan_stitch
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 
+# Buffer every input port, so that no port meets logic directly
+buffer_ports -inputs
+
 # Repair slew, load and fanout, then setup on the placed wires, then the slews that setup repair left
 estimate_parasitics -placement
-repair_design
-repair_timing -setup
-repair_design
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin
+repair_timing -setup -setup_margin $placed_setup_margin
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 
 detailed_placement
 check_placement

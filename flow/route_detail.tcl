@@ -43,8 +43,8 @@ for {set pass 2} {$pass <= $gate_passes} {incr pass} {
 }
 filler_placement $filler_cells
 
-# Repair hold and setup on extracted wires, routing again what the repairs change
-repair_routed_timing -hold_margin $routed_hold_margin -extract_args "-ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules"
+# Repair limits, setup and hold on extracted wires, routing again what the repairs change (the routed-repair hook)
+source $::env(ROUTED_REPAIR)
 
 # Count the router's violations and the antenna violations left
 detailed_route -check_only -output_drc $reports/route_drc.rpt

@@ -43,8 +43,8 @@ puts "Antenna diodes: $diodes"
 
 # Repair setup, then hold, on the global routes' wires
 estimate_parasitics -global_routing
-repair_design
-repair_timing -setup
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin
+repair_timing -setup -setup_margin $routed_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

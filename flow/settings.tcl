@@ -41,6 +41,16 @@ set fabric_chain 15
 set scan_buffer sg13g2_buf_4
 set scan_fanout 8
 
+# Repair margins
+# Sign-off reads 1.12 times the extracted capacitance at the slow corner and 0.88 times at the fast one (the
+# SPEF headers of the first whole run), so the flow keeps 20% of each capacitance and slew limit in hand, and aims
+# setup above zero by the time that the larger capacitance cost the worst paths of that run (0.36 ns).
+set cap_margin 20
+set slew_margin 20
+set placed_setup_margin 0.3
+set routed_setup_margin 0.3
+set signoff_cap_scale {slow 1.12 fast 0.88}
+
 # Placement
 set read_register rd_data_q
 set placement_density 0.68
@@ -69,6 +79,7 @@ set gate_passes 4
 set gate_damping 0.7
 set macro_lead 0.5
 set hold_margin 0.1
+set leaf_diameter 60.0
 
 # Routing
 set metal2_adjustment 0.65

@@ -23,18 +23,9 @@ foreach clock {clk_core hclk} {
 }
 
 # Capture loop: the controller's registers and what they load in the antenna paths
-set capture {}
-set antenna {}
-foreach register [all_registers -cells] {
-    set name [get_full_name $register]
-    if {[string match *u_capture* $name]} { lappend capture $register }
-    if {[string match *g_ant* $name]} { lappend antenna $register }
-}
-proc worst {paths} {
-    set slack 1e30
-    foreach path $paths { set slack [expr {min($slack, [get_property $path slack])}] }
-    return $slack
-}
+source [file join [file dirname [info script]] capture_loop.tcl]
+lassign [capture_loop_registers] capture antenna
+proc worst {paths} { worst_slack $paths }
 puts $handle [format "Capture loop %8.3f ns from the %d controller registers" \
     [worst [find_timing_paths -from $capture -path_delay max -group_path_count 1]] [llength $capture]]
 puts $handle [format "Capture loop %8.3f ns into the controller registers" \

@@ -1,0 +1,61 @@
+# Timing of the routed bbrx, on extracted wires scaled as sign-off reads them at the slow and fast corners
+
+set both_corners 1
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] capture_loop.tcl]
+
+set ::clock_tree_built 1
+read_db $results/route_detail.odb
+read_sdc $::env(FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Extract once with the kit's rules, then load a copy of the wires for each corner with sign-off's capacitance factor
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set nominal $results/route_detail.spef
+write_spef $nominal
+foreach {corner scale} $signoff_cap_scale {
+    set scaled $results/route_detail_$corner.spef
+    exec sed -E "s/^\\*C_UNIT +\[0-9.eE+-\]+ +PF/*C_UNIT $scale PF/" $nominal > $scaled
+    if {[catch {exec grep -c "^\\*C_UNIT $scale PF" $scaled}]} { error "the $corner copy of the wires has no C_UNIT of $scale PF" }
+    read_spef -corner $corner $scaled
+}
+
+set report $reports/timing_routed.rpt
+set handle [open $report w]
+puts $handle "Routed timing, wires extracted and scaled by corner: $signoff_cap_scale"
+
+# Worst and total negative slack of each check at each corner
+foreach corner {slow fast} {
+    foreach {check delay} {Setup max Hold min} {
+        set worst [worst_slack [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1]]
+        set failing [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+        set tns 0.0
+        foreach path $failing { set tns [expr {$tns + [get_property $path slack]}] }
+        puts $handle [format "%-5s %-5s WNS %8.3f ns  TNS %10.3f ns  %d failing endpoints" $corner $check $worst $tns [llength $failing]]
+    }
+}
+
+# Capture loop alone: setup and hold of every path from, into and within the controller, at each corner
+lassign [capture_loop_registers] capture antenna
+puts $handle [format "Capture loop: %d controller registers, %d antenna-path registers, clock period 6.250 ns" \
+    [llength $capture] [llength $antenna]]
+foreach corner {slow fast} {
+    foreach {check delay} {setup max hold min} {
+        puts $handle [format "Capture loop %-4s %-5s %8.3f ns from the controller, %8.3f ns into it, %8.3f ns from it into the antenna paths" \
+            $corner $check \
+            [worst_slack [find_timing_paths -from $capture -path_delay $delay -scenes $corner -group_path_count 1]] \
+            [worst_slack [find_timing_paths -to $capture -path_delay $delay -scenes $corner -group_path_count 1]] \
+            [worst_slack [find_timing_paths -from $capture -to $antenna -path_delay $delay -scenes $corner -group_path_count 1]]]
+    }
+}
+close $handle
+
+# Worst paths in full
+foreach corner {slow fast} {
+    report_checks -path_delay max -scenes $corner -group_path_count 3 -fields {slew capacitance fanout} -digits 3 >> $report
+    report_checks -path_delay min -scenes $corner -group_path_count 3 -digits 3 >> $report
+    report_checks -path_delay max -scenes $corner -from $capture -group_path_count 1 -format full_clock_expanded -digits 3 >> $report
+    report_checks -path_delay max -scenes $corner -to $capture -group_path_count 1 -format full_clock_expanded -digits 3 >> $report
+    report_checks -path_delay min -scenes $corner -from $capture -group_path_count 1 -format full_clock_expanded -digits 3 >> $report
+}
