@@ -43,8 +43,8 @@ export FLOW_REPORTS := $(REPORTS)
 FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/clock_balance.tcl $(SDC_FILES) $(wildcard tools/hooks/*.tcl)
 KIT_VIEWS := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)
 
-.PHONY: signoff_sources all synth floorplan scan_swap pdn place_global scan_stitch place_detail place timing_placed cts \
-	route_global route timing_routed gds check_clocks check_clocks_fails early check_layout check_layout_fails design ci clean FORCE
+.PHONY: signoff check_current check_current_fails check_routed check_routed_fails equiv_routed signoff_sources all synth floorplan scan_swap pdn place_global scan_stitch place_detail place timing_placed cts \
+	route_global route_detail route timing_routed check_routed check_routed_fails equiv_routed gds check_clocks check_clocks_fails early check_layout check_layout_fails design ci clean FORCE
 
 all: place timing_placed check_layout
 
@@ -76,7 +76,8 @@ place_detail: $(RESULTS)/place_detail.odb
 place: place_detail
 cts: $(RESULTS)/cts.odb
 route_global: $(RESULTS)/route_global.odb
-route: $(RESULTS)/route_detail.odb
+route_detail: $(RESULTS)/route_detail.odb
+route: $(RESULTS)/route_eco.odb
 
 # Run one layout stage on the checkpoint or netlist that it reads, with the layout tool or the one given third
 define layout_stage
@@ -99,6 +100,29 @@ $(eval $(call layout_stage,cts,$(RESULTS)/place_detail.odb))
 $(eval $(call layout_stage,route_global,$(RESULTS)/cts.odb,$$(ROUTE)))
 $(eval $(call layout_stage,route_detail,$(RESULTS)/route_global.odb,$$(ROUTE)))
 
+# Timing of a routed stage in OpenROAD, one corner a session, on wires from the kit's extraction rules scaled as
+# sign-off scales them; it also leaves the scaled wires for the repair stage
+TIME_STAGE = openroad -threads $(THREADS) -no_splash -exit flow/timing_routed.tcl
+define time_stage
+	@for corner in slow fast; do \
+		echo "Timing $(1) at the $$corner corner"; \
+		TIMING_STAGE=$(1) TIMING_CORNER=$$corner $(TIME_STAGE) > $(LOGS)/timing_$(1)_$$corner.log 2>&1 \
+			|| { tail -20 $(LOGS)/timing_$(1)_$$corner.log; exit 1; }; \
+	done
+endef
+TIMING_SCRIPTS := flow/timing_routed.tcl flow/capture_loop.tcl
+
+# Timing repair on those wires, routing again what it touches
+$(STAMPS)/route_eco: $(RESULTS)/route_detail.odb FORCE
+	$(call stamp,route_eco,flow/route_eco.tcl $(TIMING_SCRIPTS) $(FLOW_COMMON) $(RESULTS)/route_detail.odb,$(ROUTE) $(TIME_STAGE) $(KIT_VIEWS))
+$(RESULTS)/route_eco.odb: $(STAMPS)/route_eco
+	@mkdir -p $(LOGS)
+	$(call time_stage,route_detail)
+	@grep -hE "^(slow|fast) " $(REPORTS)/timing_route_detail_slow.rpt $(REPORTS)/timing_route_detail_fast.rpt
+	@echo "Running route_eco"
+	$(ROUTE) flow/route_eco.tcl > $(LOGS)/route_eco.log 2>&1 || { tail -30 $(LOGS)/route_eco.log; exit 1; }
+	@cat $(REPORTS)/route_eco.rpt
+
 # Every stage writes its DEF beside its checkpoint
 $(RESULTS)/%.def: $(RESULTS)/%.odb
 	@test -f $@ || { echo "$@ was not written with $<"; exit 1; }
@@ -107,9 +131,9 @@ $(RESULTS)/%.def: $(RESULTS)/%.odb
 MERGE_GDS = klayout -b -r flow/merge_gds.py
 GDS_FILES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(PLATFORM_DIR)/gds/$(macro).gds)
 gds: $(RESULTS)/final.gds
-$(RESULTS)/final.gds: $(RESULTS)/route_detail.odb flow/merge_gds.py
-	@echo "Merging $(RESULTS)/route_detail.def into $@"
-	$(MERGE_GDS) -rd routed=$(RESULTS)/route_detail.def -rd output=$@ -rd top=$(TOP) \
+$(RESULTS)/final.gds: $(RESULTS)/route_eco.odb flow/merge_gds.py
+	@echo "Merging $(RESULTS)/route_eco.def into $@"
+	$(MERGE_GDS) -rd routed=$(RESULTS)/route_eco.def -rd output=$@ -rd top=$(TOP) \
 		-rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" -rd layouts="$(GDS_FILES)" \
 		-rd layer_map=$(PLATFORM_DIR)/sg13g2.map > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
 	@grep -E "^(Cells|Wrote|Missing)" $(LOGS)/gds.log || true
@@ -126,16 +150,60 @@ $(REPORTS)/timing_placed.rpt: $(STAMPS)/timing_placed
 
 # Timing of the routed design at the slow and fast corners, capture loop included
 timing_routed: $(REPORTS)/timing_routed.rpt
-$(STAMPS)/timing_routed: $(RESULTS)/route_detail.odb FORCE
-	$(call stamp,timing_routed,flow/timing_routed.tcl flow/capture_loop.tcl $(FLOW_COMMON) $(RESULTS)/route_detail.odb,$(LAYOUT) $(KIT_VIEWS))
+$(STAMPS)/timing_routed: $(RESULTS)/route_eco.odb FORCE
+	$(call stamp,timing_routed,$(TIMING_SCRIPTS) $(FLOW_COMMON) $(RESULTS)/route_eco.def,$(TIME_STAGE) $(KIT_VIEWS))
 $(REPORTS)/timing_routed.rpt: $(STAMPS)/timing_routed
 	@mkdir -p $(LOGS)
-	@echo "Timing the routed design"
-	$(LAYOUT) flow/timing_routed.tcl > $(LOGS)/timing_routed.log 2>&1 || { tail -30 $(LOGS)/timing_routed.log; exit 1; }
-	@grep -E "^(slow|fast|Capture)" $(REPORTS)/timing_routed.rpt
+	$(call time_stage,route_eco)
+	@{ grep -hE "^(slow|fast|Capture)" $(REPORTS)/timing_route_eco_slow.rpt $(REPORTS)/timing_route_eco_fast.rpt; echo; \
+		cat $(REPORTS)/timing_route_eco_slow.rpt $(REPORTS)/timing_route_eco_fast.rpt; } > $@
+	@grep -E "^(slow|fast|Capture)" $@
+
+# Routed layout: no unrouted net, router or antenna violation, and no negative slack that signoff/pending does not list
+CHECK_ROUTED = python3 scripts/check_routed.py
+check_routed: $(REPORTS)/timing_routed.rpt
+	$(CHECK_ROUTED) --route $(REPORTS)/route_eco.rpt --timing $(REPORTS)/timing_routed.rpt --pending signoff/pending
+
+# The same check must fail on reports with violations and a slack miss that the pending list leaves out
+check_routed_fails:
+	@echo "Checking that a bad routed layout fails"
+	@if $(CHECK_ROUTED) --route tests/cases/check_routed/route_detail.rpt --timing tests/cases/check_routed/timing_routed.rpt \
+		--pending tests/cases/check_routed/pending > $(LOGS)/check_routed_fails.log 2>&1; then echo "check_routed passed bad reports"; exit 1; fi
+	@for item in router antennas unrouted slack; do \
+		grep -q "^FAIL $$item " $(LOGS)/check_routed_fails.log || { echo "check_routed missed the bad $$item"; exit 1; }; done
+	@grep "^FAIL" $(LOGS)/check_routed_fails.log
+	@echo "check_routed failed the bad reports as expected"
+
+# Equivalence of the routed netlist, scan and repairs included, with the RTL in functional mode
+ROUTED_DIR := $(BUILD)/routed
+equiv_routed: $(RESULTS)/route_eco.odb
+	@mkdir -p $(ROUTED_DIR) $(LOGS)
+	NETLIST_DEF=$(RESULTS)/route_eco.def NETLIST_OUT=$(ROUTED_DIR)/routed.v openroad -no_splash scripts/write_netlist.tcl > $(LOGS)/routed_netlist.log 2>&1
+	$(PROVE_LAYOUT) $(FILE_LIST) $(ROUTED_DIR)/routed.v $(SYNTH_DIR)/stages $(BUILD)/equiv_routed \
+		$(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW) > $(LOGS)/equiv_routed.log 2>&1 || { tail -5 $(LOGS)/equiv_routed.log; exit 1; }
+	@tail -1 $(LOGS)/equiv_routed.log
+
+# DC current density of every supply segment of the sign-off run's IR analysis, against the technology LEF's limits
+CHECK_CURRENT = python3 scripts/check_current.py --lef $(TECH_LEF) $(foreach lef,$(MACRO_LEFS),--macro-lef $(lef))
+check_current:
+	@mkdir -p $(LOGS)
+	$(CHECK_CURRENT) --def $(SIGNOFF_OUT)/layout/final.def --out $(REPORTS)/check_current.rpt \
+		$(SIGNOFF_OUT)/ir/VDD.current.csv $(SIGNOFF_OUT)/ir/VSS.current.csv
+
+# The same check must fail on a small grid with a segment over its limit, an unread line and an unmatched segment
+check_current_fails:
+	@mkdir -p $(LOGS)
+	@echo "Checking that a bad grid fails"
+	@if $(CHECK_CURRENT) --def tests/cases/check_current/bad_grid.def --out $(LOGS)/check_current_fails.rpt \
+		tests/cases/check_current/VDD.current.csv tests/cases/check_current/VSS.current.csv > $(LOGS)/check_current_fails.log 2>&1; then \
+		echo "check_current passed a bad grid"; exit 1; fi
+	@for item in over_limit unmatched unparsed; do \
+		grep -q "^FAIL $$item " $(LOGS)/check_current_fails.log || { echo "check_current missed the bad $$item"; exit 1; }; done
+	@grep "^FAIL" $(LOGS)/check_current_fails.log
+	@echo "check_current failed the bad grid as expected"
 
 # Clock insertion, skew, port registers and memory clocks at the slow and fast corners, on the routed layout
-CLOCK_DEF ?= $(RESULTS)/route_detail.def
+CLOCK_DEF ?= $(RESULTS)/route_eco.def
 CHECK_CLOCKS = openroad -no_splash -exit scripts/check_clocks.tcl
 check_clocks: $(CLOCK_DEF)
 	@mkdir -p $(LOGS)
@@ -174,7 +242,7 @@ check_layout_fails:
 	@echo "Checking that a bad floorplan fails"
 	@if CHECK_DEF=$(BAD_FLOORPLAN) CHECK_START_DEF=$(BAD_FLOORPLAN) $(CHECK_LAYOUT) > $(LOGS)/check_layout_fails.log 2>&1; then \
 		echo "check_layout passed a bad floorplan"; exit 1; fi
-	@for item in outline macros pins port_layers supply_pins chains; do \
+	@for item in utilization outline placed macros pins port_layers supply_pins chains; do \
 		grep -q "^FAIL $$item " $(LOGS)/check_layout_fails.log || { echo "check_layout missed the bad $$item"; exit 1; }; done
 	@grep -E "^(FAIL|check_layout:)" $(LOGS)/check_layout_fails.log
 	@echo "check_layout failed the bad floorplan as expected"
@@ -214,8 +282,10 @@ xcheck_fails:
 design:
 	python3 scripts/design_files.py design.json $(FILE_LIST)
 
-# Continuous integration: sign-off's source checks, the flow through detailed placement, early sign-off, layout checks
-CI_STEPS := signoff_sources xcheck xcheck_fails place timing_placed early check_layout check_layout_fails scan_shift scan_shift_fails equiv
+# Continuous integration: sign-off's source checks, the flow through detailed routing, early sign-off, the project's
+# layout, scan, routing and reset checks, and equivalence of the placed and routed netlists
+CI_STEPS := signoff_sources xcheck xcheck_fails place timing_placed early check_layout check_layout_fails scan_shift scan_shift_fails equiv \
+	route timing_routed check_routed check_routed_fails equiv_routed
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -224,6 +294,21 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Whole sign-off of the routed layout and GDS, then the project's own checks of what sign-off does not measure.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_OUT ?= build/signoff/bbrx
+SIGNOFF_FLAGS ?=
+OWN_CHECKS := check_current check_current_fails check_clocks check_clocks_fails check_layout check_layout_fails \
+	xcheck xcheck_fails scan_shift scan_shift_fails check_routed check_routed_fails
+signoff: gds timing_routed
+	@status=0; signoff run signoff/bbrx.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	failed=0; for step in $(OWN_CHECKS); do \
+		echo "signoff: $$step"; \
+		$(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "signoff: $$step failed"; }; \
+	done; \
+	echo "signoff: $$failed of the project's own checks failed"; \
+	test $$status -eq 0 -a $$failed -eq 0
 
 signoff_sources:
 	signoff run signoff/bbrx.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci

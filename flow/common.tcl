@@ -2,19 +2,19 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-# Read the kit, at the slow corner, and at the fast one too where a stage asks for both corners
+# Read the kit at the corners that a stage asks for: the slow one by default, both for hold repair, or the one
+# corner that a timing session names, since a session with both loaded misreads some fast-corner paths
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
 foreach lef $::env(MACRO_LEFS) { read_lef $lef }
-if {[info exists ::both_corners] && $::both_corners} {
-    define_corners slow fast
-    read_liberty -corner slow $::env(CELL_LIB_SLOW)
-    foreach lib $::env(MACRO_LIBS_SLOW) { read_liberty -corner slow $lib }
-    read_liberty -corner fast $::env(CELL_LIB_FAST)
-    foreach lib $::env(MACRO_LIBS_FAST) { read_liberty -corner fast $lib }
-} else {
-    read_liberty $::env(CELL_LIB_SLOW)
-    foreach lib $::env(MACRO_LIBS_SLOW) { read_liberty $lib }
+if {![info exists ::corners]} {
+    set ::corners [expr {[info exists ::both_corners] && $::both_corners ? {slow fast} : {slow}}]
+}
+define_corners {*}$::corners
+foreach corner $::corners {
+    set upper [string toupper $corner]
+    read_liberty -corner $corner $::env(CELL_LIB_$upper)
+    foreach lib $::env(MACRO_LIBS_$upper) { read_liberty -corner $corner $lib }
 }
 
 set results $::env(FLOW_RESULTS)

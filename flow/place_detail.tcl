@@ -7,8 +7,8 @@ open_stage scan_stitch
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 
-# Buffer every input port, so that no port meets logic directly
-buffer_ports -inputs
+# Buffer every port, so that no port meets logic directly
+buffer_ports
 
 # Repair slew, load and fanout, then setup on the placed wires, then the slews that setup repair left
 estimate_parasitics -placement

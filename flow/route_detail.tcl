@@ -58,6 +58,14 @@ if {[file exists $reports/route_drc.rpt]} {
 }
 set antenna_nets [check_antennas -report_file $reports/route_antenna.rpt]
 
+# Signal nets with two or more pins and no wire
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { incr unrouted }
+}
+
 # Save before extraction, which drops the router's patches
 save_stage route_detail
 
@@ -70,6 +78,7 @@ foreach {check delay} {Setup max Hold min} {
 }
 puts $handle "Router violations $violations"
 puts $handle "Antenna violations $antenna_nets"
+puts $handle "Unrouted nets $unrouted"
 close $handle
 report_clock_latency -clock clk_core > $reports/route_detail_latency.rpt
 report_checks -path_delay max -group_path_count 5 -digits 3 > $reports/route_detail_paths.rpt

@@ -1,32 +1,35 @@
 # Timing of the routed bbrx, on extracted wires scaled as sign-off reads them at the slow and fast corners
 
-set both_corners 1
+# One corner a session, as sign-off times them
+set corners $::env(TIMING_CORNER)
+set stage $::env(TIMING_STAGE)
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] capture_loop.tcl]
 
 set ::clock_tree_built 1
-read_db $results/route_detail.odb
+read_def $results/$stage.def
 read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Extract once with the kit's rules, then load a copy of the wires for each corner with sign-off's capacitance factor
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-set nominal $results/route_detail.spef
+set nominal $results/${stage}_$corners.nominal.spef
 write_spef $nominal
-foreach {corner scale} $signoff_cap_scale {
-    set scaled $results/route_detail_$corner.spef
+foreach corner $corners {
+    set scale [dict get $signoff_cap_scale $corner]
+    set scaled $results/${stage}_$corner.spef
     exec sed -E "s/^\\*C_UNIT +\[0-9.eE+-\]+ +PF/*C_UNIT $scale PF/" $nominal > $scaled
     if {[catch {exec grep -c "^\\*C_UNIT $scale PF" $scaled}]} { error "the $corner copy of the wires has no C_UNIT of $scale PF" }
     read_spef -corner $corner $scaled
 }
 
-set report $reports/timing_routed.rpt
+set report $reports/timing_${stage}_$corners.rpt
 set handle [open $report w]
-puts $handle "Routed timing, wires extracted and scaled by corner: $signoff_cap_scale"
+puts $handle "Timing of $stage at the $corners corner, extracted wires with [dict get $signoff_cap_scale $corners] times the capacitance"
 
 # Worst and total negative slack of each check at each corner
-foreach corner {slow fast} {
+foreach corner $corners {
     foreach {check delay} {Setup max Hold min} {
         set worst [worst_slack [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1]]
         set failing [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
@@ -40,7 +43,7 @@ foreach corner {slow fast} {
 lassign [capture_loop_registers] capture antenna
 puts $handle [format "Capture loop: %d controller registers, %d antenna-path registers, clock period 6.250 ns" \
     [llength $capture] [llength $antenna]]
-foreach corner {slow fast} {
+foreach corner $corners {
     foreach {check delay} {setup max hold min} {
         puts $handle [format "Capture loop %-4s %-5s %8.3f ns from the controller, %8.3f ns into it, %8.3f ns from it into the antenna paths" \
             $corner $check \
@@ -52,7 +55,7 @@ foreach corner {slow fast} {
 close $handle
 
 # Worst paths in full
-foreach corner {slow fast} {
+foreach corner $corners {
     report_checks -path_delay max -scenes $corner -group_path_count 3 -fields {slew capacitance fanout} -digits 3 >> $report
     report_checks -path_delay min -scenes $corner -group_path_count 3 -digits 3 >> $report
     report_checks -path_delay max -scenes $corner -from $capture -group_path_count 1 -format full_clock_expanded -digits 3 >> $report

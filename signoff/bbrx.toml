@@ -5,7 +5,7 @@ design = "design.json"
 # The routed DEF and its merged GDS
 [files]
 synth = "build/flow/synth/bbrx.v"
-def = "build/flow/results/route_detail.def"
+def = "build/flow/results/route_eco.def"
 gds = "build/flow/results/final.gds"
 
 # Modes: functional, and scan shift at 25 MHz

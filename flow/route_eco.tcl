@@ -1,0 +1,99 @@
+# Timing repair of the routed bbrx on the open extractor's wires
+# The router's own extraction read the routed layout 0.1 ns better for hold at the fast corner and 0.14 ns better
+# for setup at the slow corner than the kit's extraction rules in OpenROAD, which sign-off runs. This stage reads
+# those wires, scaled by corner as sign-off scales them (timing_routed writes them), repairs what misses, and
+# routes again only the nets that the repair touched.
+
+set both_corners 1
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] capture_loop.tcl]
+
+# Hold is aimed past zero by what the new cells' wires took in a trial (0.03 ns of 0.03), setup by a little
+set eco_hold_margin 0.06
+set eco_setup_margin 0.05
+
+set ::clock_tree_built 1
+open_stage route_detail
+foreach corner {slow fast} {
+    read_spef -corner $corner $results/route_detail_$corner.spef
+}
+
+proc slack_line {label} {
+    set line $label
+    foreach corner {slow fast} {
+        foreach delay {max min} {
+            set slack [worst_slack [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1]]
+            append line [format "  %s %s %7.3f" $corner [expr {$delay eq "max" ? "setup" : "hold"}] $slack]
+        }
+    }
+    puts $line
+    return $line
+}
+set before [slack_line "Before repair:"]
+
+# Note every cell's master and place, to find the nets that the repair touches
+set block [ord::get_db_block]
+remove_fillers
+set state [dict create]
+foreach inst [$block getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+global_route -start_incremental
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+detailed_placement
+check_placement
+
+# Take the wires off every net of a new, resized or moved cell, so that they are routed again
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $state $name] && [dict get $state $name] eq $now} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "ECO: $changed new, resized or moved cells, [dict size $touched] nets routed again"
+global_route -end_incremental
+
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -output_drc $reports/route_eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+filler_placement $filler_cells
+global_connect
+
+# Count the router's violations, antenna violations and unrouted nets
+detailed_route -check_only -output_drc $reports/route_eco_drc.rpt
+set violations 0
+if {[file exists $reports/route_eco_drc.rpt]} {
+    set handle [open $reports/route_eco_drc.rpt]
+    foreach line [split [read $handle] \n] {
+        if {[string match "violation type:*" [string trim $line]]} { incr violations }
+    }
+    close $handle
+}
+set antenna_nets [check_antennas -report_file $reports/route_eco_antenna.rpt]
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { incr unrouted }
+}
+
+save_stage route_eco
+
+set handle [open $reports/route_eco.rpt w]
+puts $handle $before
+puts $handle "ECO: $changed new, resized or moved cells, [dict size $touched] nets routed again"
+puts $handle "Router violations $violations"
+puts $handle "Antenna violations $antenna_nets"
+puts $handle "Unrouted nets $unrouted"
+close $handle
