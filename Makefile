@@ -247,11 +247,12 @@ check_layout_fails:
 	@grep -E "^(FAIL|check_layout:)" $(LOGS)/check_layout_fails.log
 	@echo "check_layout failed the bad floorplan as expected"
 
-# Layout picture of the placed design, committed as doc/layout.png by hand after a run that decided something
+# Layout picture of the final routed layout, committed as doc/layout.png by hand after a run that decided something
 PICTURE_PNG ?= $(REPORTS)/layout.png
-picture: $(RESULTS)/place_detail.odb
-	@echo "Drawing $(PICTURE_PNG)"
-	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(BUILD))/xdg PICTURE_DEF=$(RESULTS)/place_detail.def \
+PICTURE_STAGE ?= route_eco
+picture: $(RESULTS)/$(PICTURE_STAGE).odb
+	@echo "Drawing $(PICTURE_PNG) from $(PICTURE_STAGE)"
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(BUILD))/xdg PICTURE_DEF=$(RESULTS)/$(PICTURE_STAGE).def \
 		PICTURE_PNG=$(PICTURE_PNG) PICTURE_RESOLUTION=3.5 openroad -no_splash flow/picture.tcl > $(LOGS)/picture.log 2>&1
 	@test -s $(PICTURE_PNG) || { tail -5 $(LOGS)/picture.log; exit 1; }
 

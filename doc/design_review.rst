@@ -87,3 +87,8 @@ The plan was reviewed against the requirements before design work, and again lat
      - high
      - When the search window closes without a score above threshold, the channel sends END/NOSYNC and returns to idle with the detection threshold.
      - ``nosync``
+
+Status on the routed layout
+---------------------------
+
+On the routed and repaired layout of the second whole sign-off run (``runs/signoff-second.rst``), R10 and R11 are closed by the project's clock check at both corners. Every macro clock pin arrives 0.425 to 0.521 ns ahead of the first of its read registers at the slow corner and 0.181 to 0.224 ns ahead at the fast corner. Insertion is 1.900 ns at the slow corner and 0.823 ns at the fast corner, against the 3.2 ns of the case and the 2.7 ns limit. R12's gate enables are timed in the capture loop's routed report: the loop is single-cycle with +0.197 ns of setup at the slow corner and +0.148 ns of hold at the fast corner.

@@ -422,7 +422,7 @@ The holding registers' paths into the other domain are bounded by ``set_max_dela
 Floorplan and clocking plan
 ---------------------------
 
-The outline is a rectangle of 1.6:1, sized for a starting utilization of 62% of the synthesized cells and the macros. At one channel, synthesis gives 1,356,512 um² of cells, which become 1,586,312 um² once every flip-flop is its scan twin, and the four macros take 330,031 um². At 62% the core needs 3,090,876 um², and with a 10 um margin on each side the die is 2251.68 um by 1406.16 um (3,166,222 um²), the core 2231.52 um by 1383.48 um. The flow derives these numbers from each synthesis, so they move with the RTL until it is frozen. Channel 0 fills the north band and channel 1 the south band. The AHB slave, the register file and the BIST mux sit along the south edge near its center. In each band the data flow runs west to east:
+The outline is a rectangle of 1.6:1, sized for a starting utilization of 62% of the synthesized cells and the macros. At one channel, synthesis of the frozen RTL gives 1,352,951 um² of cells, which become 1,584,394 um² once every flip-flop is its scan twin, and the four macros take 330,031 um². At 62% the core needs 3,087,782 um², and with a 10 um margin on each side, rounded to whole rows and sites, the die is 2250.72 um by 1406.16 um (3,164,852 um²) and the core 2230.56 um by 1383.48 um (3,085,935 um², 62.0% at the start). The flow derives these numbers from each synthesis. Channel 0 fills the north band and channel 1 the south band. The AHB slave, the register file and the BIST mux sit along the south edge near its center. In each band the data flow runs west to east:
 
 1. the ADC input registers, DC removal and decimators against the west edge, antenna 0 in the upper half of the band and antenna 1 in the lower half;
 2. the preamble strip, ``u_pbuf0`` mirrored with its pins facing north to antenna 0, and ``u_pbuf1`` below it with its pins facing south to antenna 1;
@@ -441,6 +441,11 @@ Most registers sit behind clock gates, and the tree behind the largest gates tak
 Scan uses 16 chains, 15 on ``clk_core`` and one on ``hclk``, stitched by placement after the first global placement. No chain mixes clocks or ends on a synchronizer's first stage, and ``scan_en`` is buffered as a tree.
 
 The power grid uses Metal1 rails, Metal5 horizontal stripes and TopMetal1 vertical stripes, with Metal5 stripes crossing each macro to reach its ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins on Metal4. The block's supply pins are the TopMetal1 stripes. The chip feeds them from TopMetal2 straps, and sign-off takes feed points at the crossings of an assumed TopMetal2 strap pitch of 100 um. Static drop is limited to 3% per rail.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 2fd5406. Its last change put the channel estimator's job registers on the free clock and registered the raw-write select, after the first whole sign-off run missed setup by 0.344 ns from those registers into the estimate store's write staging. The outline above is that RTL's. From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, and its commit names it.
 
 Verification
 ------------

@@ -86,3 +86,33 @@ One row per run that decided something. Figures are the run's own reports; a das
      - 0
      - 1,870,799
      - signoff-first.rst
+   * - quick sign-off (slack, clocks, electrical), RTL change and margins
+     - b0fbab9
+     - detailed routing
+     - +0.002 (sign-off)
+     - 0.000
+     - -0.059 (26 ends at the fast corner)
+     - 0
+     - -
+     - -
+     - signoff-second.rst
+   * - repair on the kit's extraction, every port buffered
+     - a2a149a
+     - timing repair after routing
+     - +0.119 (OpenROAD, sign-off's factors)
+     - 0.000
+     - +0.071
+     - 0
+     - 0
+     - -
+     - signoff-second.rst
+   * - whole sign-off, routed, one channel
+     - 1168975
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +0.119
+     - 0.000
+     - +0.071
+     - 0
+     - 0
+     - 1,816,521
+     - signoff-second.rst

@@ -50,7 +50,7 @@ Run: ``signoff run signoff/bbrx.toml --only mutants,coverage`` on the RTL and be
 * 28: the configuration crossing's acknowledge synchronizer without its reset (``u_ack_sync.stage1_q``).
 * 94: the derotator's ``out_valid`` without its reset.
 * 98: the estimator's sample counter without its reset.
-* 107: bit 9 of the END counter stuck at 0, which needs 512 ends: a long counter that no short run reaches.
+* 107: bit 9 of the END counter stuck at 0, which needs 512 ends: a long counter that no short run reaches. The same mutant is number 108 in the draw of the second whole sign-off run, on the frozen RTL.
 
 After the better test for survivor 19 (the ``ends`` run's clipped packet now comes with a 16-sample DC time constant), the mutation check catches 29 of 30 and 17 of 20 (182 s). The other survivors were studied and kept: with the reset taken off, 28's synchronizer stage still samples the acknowledge, which the core drops within three core cycles of a fabric reset, well inside the fabric reset's minimum length; 94's ``out_valid`` loads 0 at the first clock edge in reset, and the correlator it feeds is held in reset meanwhile; 98's counter is read only while the estimator is armed, and the decision that arms it also clears the counter. A throwaway run with all three mutants on and 17 core resets, one at each core-cycle phase after a decision, passed. No in-specification stimulus was found that shows them at a port, so they stay as survivors, and 107 as a long counter.
 
