@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that decided something. Figures are the run's own reports; a dash means the stage was not reached or the figure was not measured. Each run has a record beside this file.
+One row per run that decided something. ``signoff.csv`` holds the main figures of the last whole sign-off run; the sign-off command writes it under ``make signoff SIGNOFF_FLAGS=--record``, and its later runs compare with it. Figures are the run's own reports; a dash means the stage was not reached or the figure was not measured. Each run has a record beside this file.
 
 .. list-table::
    :header-rows: 1
