@@ -40,7 +40,7 @@ RTL_FILES := $(foreach file,$(RTL_WORDS),$(if $(wildcard $(file)),$(file),$(dir 
 export SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 export FLOW_RESULTS := $(RESULTS)
 export FLOW_REPORTS := $(REPORTS)
-FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/clock_balance.tcl $(SDC_FILES) $(wildcard tools/hooks/*.tcl)
+FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/clock_balance.tcl flow/routing_counts.tcl $(SDC_FILES) $(wildcard tools/hooks/*.tcl)
 KIT_VIEWS := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)
 
 .PHONY: signoff check_current check_current_fails check_routed check_routed_fails equiv_routed signoff_sources all synth floorplan scan_swap pdn place_global scan_stitch place_detail place timing_placed cts \

@@ -4,6 +4,7 @@
 set both_corners 1
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
+source [file join [file dirname [info script]] routing_counts.tcl]
 
 set ::clock_tree_built 1
 open_stage route_global
@@ -46,25 +47,8 @@ filler_placement $filler_cells
 # Repair limits, setup and hold on extracted wires, routing again what the repairs change (the routed-repair hook)
 source $::env(ROUTED_REPAIR)
 
-# Count the router's violations and the antenna violations left
-detailed_route -check_only -output_drc $reports/route_drc.rpt
-set violations 0
-if {[file exists $reports/route_drc.rpt]} {
-    set handle [open $reports/route_drc.rpt]
-    foreach line [split [read $handle] \n] {
-        if {[string match "violation type:*" [string trim $line]]} { incr violations }
-    }
-    close $handle
-}
-set antenna_nets [check_antennas -report_file $reports/route_antenna.rpt]
-
-# Signal nets with two or more pins and no wire
-set unrouted 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    if {[$net getWire] eq "NULL"} { incr unrouted }
-}
+# Count the router's violations, antenna violations and unrouted nets
+set counts [routing_counts route]
 
 # Save before extraction, which drops the router's patches
 save_stage route_detail
@@ -76,9 +60,7 @@ foreach {check delay} {Setup max Hold min} {
     puts $handle [format "%s WNS %8.3f ns  TNS %10.3f ns" $check \
         [expr {1e9 * [sta::worst_slack_cmd $delay]}] [expr {1e9 * [sta::total_negative_slack_cmd $delay]}]]
 }
-puts $handle "Router violations $violations"
-puts $handle "Antenna violations $antenna_nets"
-puts $handle "Unrouted nets $unrouted"
+write_routing_counts $handle $counts
 close $handle
 report_clock_latency -clock clk_core > $reports/route_detail_latency.rpt
 report_checks -path_delay max -group_path_count 5 -digits 3 > $reports/route_detail_paths.rpt

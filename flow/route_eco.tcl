@@ -7,6 +7,7 @@
 set both_corners 1
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] capture_loop.tcl]
+source [file join [file dirname [info script]] routing_counts.tcl]
 
 # Hold is aimed past zero by what the new cells' wires took in a trial (0.03 ns of 0.03), setup by a little
 set eco_hold_margin 0.06
@@ -71,29 +72,12 @@ filler_placement $filler_cells
 global_connect
 
 # Count the router's violations, antenna violations and unrouted nets
-detailed_route -check_only -output_drc $reports/route_eco_drc.rpt
-set violations 0
-if {[file exists $reports/route_eco_drc.rpt]} {
-    set handle [open $reports/route_eco_drc.rpt]
-    foreach line [split [read $handle] \n] {
-        if {[string match "violation type:*" [string trim $line]]} { incr violations }
-    }
-    close $handle
-}
-set antenna_nets [check_antennas -report_file $reports/route_eco_antenna.rpt]
-set unrouted 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    if {[$net getWire] eq "NULL"} { incr unrouted }
-}
+set counts [routing_counts route_eco]
 
 save_stage route_eco
 
 set handle [open $reports/route_eco.rpt w]
 puts $handle $before
 puts $handle "ECO: $changed new, resized or moved cells, [dict size $touched] nets routed again"
-puts $handle "Router violations $violations"
-puts $handle "Antenna violations $antenna_nets"
-puts $handle "Unrouted nets $unrouted"
+write_routing_counts $handle $counts
 close $handle
