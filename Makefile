@@ -202,15 +202,15 @@ check_current_fails:
 	@grep "^FAIL" $(LOGS)/check_current_fails.log
 	@echo "check_current failed the bad grid as expected"
 
-# Clock insertion, skew, port registers and memory clocks at the slow and fast corners, on the routed layout
+# Clock insertion, skew, port registers and memory clocks in both modes at the slow and fast corners, on the routed layout
 CLOCK_DEF ?= $(RESULTS)/route_eco.def
 CHECK_CLOCKS = openroad -no_splash -exit scripts/check_clocks.tcl
 check_clocks: $(CLOCK_DEF)
 	@mkdir -p $(LOGS)
-	@status=0; for corner in slow fast; do \
-		CLOCK_DEF=$(CLOCK_DEF) CLOCK_CORNER=$$corner $(CHECK_CLOCKS) > $(LOGS)/check_clocks_$$corner.log 2>&1 || status=1; \
-		grep -E "^(PASS|FAIL|check_clocks|Error)" $(LOGS)/check_clocks_$$corner.log; \
-	done; exit $$status
+	@status=0; for mode in func shift; do for corner in slow fast; do \
+		CLOCK_DEF=$(CLOCK_DEF) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner $(CHECK_CLOCKS) > $(LOGS)/check_clocks_$${mode}_$$corner.log 2>&1 || status=1; \
+		grep -E "^(PASS|FAIL|check_clocks|Error)" $(LOGS)/check_clocks_$${mode}_$$corner.log; \
+	done; done; exit $$status
 
 # The same check must fail where the limits are set tighter than the layout meets
 check_clocks_fails: $(CLOCK_DEF)

@@ -3,6 +3,7 @@
 # The layout, the corner and the limits
 set layout $::env(CLOCK_DEF)
 set corner $::env(CLOCK_CORNER)
+set mode [expr {[info exists ::env(CLOCK_MODE)] ? $::env(CLOCK_MODE) : "func"}]
 set max_insertion [expr {[info exists ::env(CLOCK_MAX_INSERTION)] ? $::env(CLOCK_MAX_INSERTION) : 2.7}]
 set max_skew [expr {[info exists ::env(CLOCK_MAX_SKEW)] ? $::env(CLOCK_MAX_SKEW) : 0.6}]
 set port_window [expr {[info exists ::env(CLOCK_PORT_WINDOW)] ? $::env(CLOCK_PORT_WINDOW) : 0.5}]
@@ -22,12 +23,13 @@ set libraries [dict create \
 if {![dict exists $libraries $corner]} { error "check_clocks: no corner $corner" }
 foreach lib [dict get $libraries $corner] { read_liberty $lib }
 foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEF) $::env(MACRO_LEFS)] { read_lef $lef }
-puts "check_clocks: reading $layout at the $corner corner"
+puts "check_clocks: reading $layout at the $corner corner in $mode mode"
 read_def $layout
 
-# Time the functional mode with the built tree, on extracted wires where the layout is routed
+# Time the mode with the built tree, on extracted wires where the layout is routed
 set ::clock_tree_built 1
-read_sdc constraints/bbrx_func.sdc
+if {![file exists constraints/bbrx_$mode.sdc]} { error "check_clocks: no constraints for mode $mode" }
+read_sdc constraints/bbrx_$mode.sdc
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 set routed [expr {[[[$block findBTerm clk_core] getNet] getWire] ne "NULL"}]
@@ -72,6 +74,10 @@ if {[llength $registers] == 0} {
 # Only ports with a budget count: scan and the asynchronous core reset have none in functional mode.
 set budgeted_inputs [get_ports {adc_* ahb_* bist_* hresetn}]
 set budgeted_outputs [get_ports {dm_* mac_* ahb_* bist_*}]
+if {$mode eq "shift"} {
+    set budgeted_inputs [concat $budgeted_inputs [get_ports scan_in*]]
+    set budgeted_outputs [concat $budgeted_outputs [get_ports scan_out*]]
+}
 foreach clock {clk_core hclk} {
     set pins [lsearch -all -inline -index 3 [clock_pins $clock] 0]
     if {[llength $pins] == 0} {

@@ -27,7 +27,7 @@ Each figure names the run that gave it and the commit of the scripts and RTL it 
 | Cells | about 110,000 (planned) | 75,416 after synthesis (74,328 without buffers and ties); 94,325 placed with scan, tree, repair, taps and fill | synthesis, 2fd5406; whole sign-off run, 1168975 |
 | Outline | 1.6:1, 62% starting utilization | 2250.72 x 1406.16 um (3,164,852 um²), 62.0% at the start, 64.7% placed, 69.6% routed | floorplan, 2fd5406; whole sign-off run, 1168975 |
 | Scan | 16 chains, 15 on `clk_core`, one on `hclk` | 15 x 1036 to 1040 flops, 1 x 378; every chain shifts in simulation (`make scan_shift`) | scan stitching, b0fbab9 |
-| Clock insertion, skew | <= 2.7 ns, <= 0.6 ns | 1.900 ns, 0.575 ns at the slow corner; 0.823 ns, 0.245 ns at the fast corner (`make check_clocks`, routed and extracted) | routed layout, a2a149a |
+| Clock insertion, skew | <= 2.7 ns, <= 0.6 ns | 1.900 ns, 0.575 ns at the slow corner; 0.823 ns, 0.245 ns at the fast corner, the same in both modes (`make check_clocks`, routed and extracted) | routed layout, a2a149a |
 | Memory clocks ahead of their read registers (R10) | every `A_CLK` no later | 0.425 to 0.521 ns ahead at the slow corner, 0.181 to 0.224 ns at the fast | `make check_clocks`, a2a149a |
 | Clock-pin slew at typical | <= 150 ps | 51.3 ps worst | whole sign-off run, 1168975 |
 | Static IR drop | <= 3% per rail | 0.21% (2.57 mV), fed over the TopMetal1 pins | whole sign-off run, 1168975 |
@@ -54,7 +54,7 @@ You need the tools named in `tools/README.rst` (synthesis, place and route, simu
 
 It runs `signoff run signoff/bbrx.toml --only lock,design,bench,coverage,mutants`, the four-state check that no control output is unknown after reset (and its run before reset, which must fail), the flow at full size through detailed placement (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed DEF, the layout and scan-shift checks with their runs on bad inputs that must fail, equivalence of the placed netlist, then the clock tree, routing and the last timing repair, the routed timing at both corners, the routed check (no unrouted net, no router or antenna violation, no negative slack that `signoff/pending` does not list) with its failing run, and equivalence of the routed netlist with the RTL. `.ci/run` installs what it needs and calls it. A run in a clean clone of 1168975 took 15.5 minutes on this machine with 16 of 16 steps passing, and its final layout was byte for byte the one that the whole sign-off run passed.
 
-The whole sign-off is `make signoff`: it builds the layout and GDS, runs `signoff run signoff/bbrx.toml`, and then the project's own checks of what sign-off does not measure, each with its run on a bad input: DC current density of every supply segment from sign-off's IR analysis against the technology LEF (`check_current`), clock insertion, skew, port registers and memory clocks at both corners (`check_clocks`), utilization, outline, macros, pins and scan chains (`check_layout`), the four-state reset check (`xcheck`), the shift through every chain (`scan_shift`) and the routed check (`check_routed`). `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. A whole run takes about an hour.
+The whole sign-off is `make signoff`: it builds the layout and GDS, runs `signoff run signoff/bbrx.toml`, and then the project's own checks of what sign-off does not measure, each with its run on a bad input: DC current density of every supply segment from sign-off's IR analysis against the technology LEF (`check_current`), clock insertion, skew, port registers and memory clocks in both modes at both corners (`check_clocks`), utilization, outline, macros, pins and scan chains (`check_layout`), the four-state reset check (`xcheck`), the shift through every chain (`scan_shift`) and the routed check (`check_routed`). `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. A whole run takes about an hour.
 
 | Target | What it makes |
 |---|---|
@@ -68,7 +68,7 @@ The whole sign-off is `make signoff`: it builds the layout and GDS, runs `signof
 | `make timing_routed` | slack at the slow and fast corners and the capture loop alone, on the final layout (`build/flow/reports/timing_routed.rpt`) |
 | `make check_routed`, `make equiv_routed` | the routed check, and equivalence of the routed netlist with the RTL |
 | `make gds` | the routed DEF merged with the cells' and memories' layouts, `build/flow/results/final.gds` |
-| `make check_clocks`, `make check_current` | the clock check, and the current-density check on the last `make signoff` run |
+| `make check_clocks`, `make check_current` | the clock check in both modes at both corners, and the current-density check on the last `make signoff` run |
 | `make signoff` | the whole sign-off and the project's own checks |
 | `make picture` | the layout picture of the final layout |
 
