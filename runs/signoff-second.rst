@@ -49,4 +49,4 @@ The first whole run (``signoff-first.rst``) left four items open. Each was mende
 
 A quick run of ``--only slack,clocks,electrical`` on the next layout passed setup (+0.002 ns) and the clock and port-buffer items, but failed hold at the fast corner by 0.059 ns on 26 endpoints, all scan-data inputs behind the gated trees of the correlators. The router's own extraction had read the same layout at +0.038 ns for hold and +0.141 ns for setup. OpenROAD with the kit's rules, scaled as sign-off scales them, reproduced sign-off's figures exactly, and the router's timer agreed once it read those parasitics. The flow now times the routed layout that way and repairs on it (``route_eco``); with output buffers added the layout before that repair read +0.171 ns and +0.053 ns, and after it +0.119 ns and +0.071 ns. A second quick run then passed all three checks, and the pending rows for slack, clocks and electrical were removed before this run.
 
-Later commits moved the routing counts into one routine (0424758) and ran the clock check in shift mode too (1279213). The flow rebuilt from those scripts, and a clean-clone CI run of 1168975, gave ``route_eco.def`` byte for byte as this run judged it (SHA-256 dacf1281...), so the verdict stands for them.
+Later commits moved the routing counts into one routine (0424758) and ran the clock check in shift mode too (1279213). The flow rebuilt from those scripts, and clean-clone CI runs of 6ea831b and 3759b34 (16 of 16 steps, 15.5 and 17 minutes), gave ``route_eco.def`` byte for byte as this run judged it (SHA-256 dacf1281...), so the verdict stands for them.
