@@ -44,6 +44,7 @@ The block passes the whole sign-off. What remains open or thin:
 * Sign-off's register check proves 47,671 of 49,064 compare points and rests the other 1,393 (derotator outputs) on 20,000 random cycles; equivalence is shown with `scan_en` low only.
 * Four mutants survive (28, 94 and 98 on reset-less registers that no in-specification stimulus shows, 108 on bit 9 of a long counter); `runs/bench.rst` lists them with the bench's other known weaknesses.
 * The block is built and signed off at one channel; two and three channels are synthesized only (`runs/synth-channels.rst`).
+* The project's clock check reads the kit's extraction without sign-off's corner factors, so its insertion and skew are nominal-wire figures; sign-off's own clock check, with the factors, passes.
 * The routed timing runs in OpenROAD, since the router's own extraction read hold 0.1 ns and setup 0.14 ns better than sign-off on the same layout (`tools/README.rst`).
 
 ## Building and testing
