@@ -76,3 +76,10 @@ load_ff = 20
 [[goal]]
 figure = "bench_symbol_cycles"
 max = 1280
+
+# Outline at RTL freeze: 1.6:1, 62% starting utilization of the frozen netlist with scan flops and the four macros
+# (2250.72 x 1406.16 um); the die may not grow, nor shrink by more than half a percent
+[[goal]]
+figure = "die_area_um2"
+min = 3149000
+max = 3165000
