@@ -440,7 +440,7 @@ Most registers sit behind clock gates, and the tree behind the largest gates tak
 
 Scan uses 16 chains, 15 on ``clk_core`` and one on ``hclk``, stitched by placement after the first global placement. No chain mixes clocks or ends on a synchronizer's first stage, and ``scan_en`` is buffered as a tree.
 
-The power grid uses Metal1 rails, Metal5 horizontal stripes and TopMetal1 vertical stripes, with Metal5 stripes crossing each macro to reach its ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins on Metal4. The block's supply pins are the TopMetal1 stripes. The chip feeds them from TopMetal2 straps, and sign-off takes feed points at the crossings of an assumed TopMetal2 strap pitch of 100 um. Static drop is limited to 3% per rail.
+The power grid uses Metal1 rails, Metal5 horizontal stripes and TopMetal1 vertical stripes, with Metal5 stripes crossing each macro to reach its ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins on Metal4. The block's supply pins are the TopMetal1 stripes. The chip feeds them from horizontal TopMetal2 straps 10 um wide, each net's repeating every 100 um (VSS centred 25 um and VDD 75 um above the block's origin), joined to each TopMetal1 stripe of the same net by a column of five TopVia2 cuts. Sign-off takes its feed points at those crossings, 406 on VDD and 420 on VSS, which ``scripts/supply_sources.py`` writes into the ``[power]`` table of the sign-off configuration from the routed layout. Static drop is limited to 3% per rail.
 
 RTL freeze
 ----------

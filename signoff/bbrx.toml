@@ -118,3 +118,220 @@ reason = "only htrans[1] tells a transfer (NONSEQ, SEQ) from IDLE and BUSY, whic
 [[timing.macro_pin]]
 name = ["g_chan*.u_channel.u_*.u_macro/A_DOUT*"]
 reason = "the memories' Liberty sets max_capacitance 6.4e-14 on A_DOUT in a library whose unit is pF, which no load meets; their delay tables reach 0.064 pF, the limit that was meant, and the flow keeps each read register beside its pin"
+
+# Supply feed points
+# Feed points where the chip's TopMetal2 straps cross the block's TopMetal1 stripes:
+# straps 10 um wide, each net's repeating every 100 um, VSS centred at 25 um and VDD at 75 um above the block's origin.
+# Written by scripts/supply_sources.py from the routed DEF; do not edit by hand.
+[power]
+sources.VDD = [
+    ["TopMetal1", 61.48, 75.0], ["TopMetal1", 137.08, 75.0], ["TopMetal1", 212.68, 75.0], ["TopMetal1", 288.28, 75.0],
+    ["TopMetal1", 363.88, 75.0], ["TopMetal1", 439.48, 75.0], ["TopMetal1", 515.08, 75.0], ["TopMetal1", 590.68, 75.0],
+    ["TopMetal1", 666.28, 75.0], ["TopMetal1", 741.88, 75.0], ["TopMetal1", 817.48, 75.0], ["TopMetal1", 893.08, 75.0],
+    ["TopMetal1", 968.68, 75.0], ["TopMetal1", 1044.28, 75.0], ["TopMetal1", 1119.88, 75.0], ["TopMetal1", 1195.48, 75.0],
+    ["TopMetal1", 1271.08, 75.0], ["TopMetal1", 1346.68, 75.0], ["TopMetal1", 1422.28, 75.0], ["TopMetal1", 1497.88, 75.0],
+    ["TopMetal1", 1573.48, 75.0], ["TopMetal1", 1649.08, 75.0], ["TopMetal1", 1724.68, 75.0], ["TopMetal1", 1800.28, 75.0],
+    ["TopMetal1", 1875.88, 75.0], ["TopMetal1", 1951.48, 75.0], ["TopMetal1", 2027.08, 75.0], ["TopMetal1", 2102.68, 75.0],
+    ["TopMetal1", 2178.28, 75.0], ["TopMetal1", 61.48, 175.0], ["TopMetal1", 137.08, 175.0], ["TopMetal1", 212.68, 175.0],
+    ["TopMetal1", 288.28, 175.0], ["TopMetal1", 363.88, 175.0], ["TopMetal1", 439.48, 175.0], ["TopMetal1", 515.08, 175.0],
+    ["TopMetal1", 590.68, 175.0], ["TopMetal1", 666.28, 175.0], ["TopMetal1", 741.88, 175.0], ["TopMetal1", 817.48, 175.0],
+    ["TopMetal1", 893.08, 175.0], ["TopMetal1", 968.68, 175.0], ["TopMetal1", 1044.28, 175.0], ["TopMetal1", 1119.88, 175.0],
+    ["TopMetal1", 1195.48, 175.0], ["TopMetal1", 1271.08, 175.0], ["TopMetal1", 1346.68, 175.0], ["TopMetal1", 1422.28, 175.0],
+    ["TopMetal1", 1497.88, 175.0], ["TopMetal1", 1573.48, 175.0], ["TopMetal1", 1649.08, 175.0], ["TopMetal1", 1724.68, 175.0],
+    ["TopMetal1", 1800.28, 175.0], ["TopMetal1", 1875.88, 175.0], ["TopMetal1", 1951.48, 175.0], ["TopMetal1", 2027.08, 175.0],
+    ["TopMetal1", 2102.68, 175.0], ["TopMetal1", 2178.28, 175.0], ["TopMetal1", 61.48, 275.0], ["TopMetal1", 137.08, 275.0],
+    ["TopMetal1", 212.68, 275.0], ["TopMetal1", 288.28, 275.0], ["TopMetal1", 363.88, 275.0], ["TopMetal1", 439.48, 275.0],
+    ["TopMetal1", 515.08, 275.0], ["TopMetal1", 590.68, 275.0], ["TopMetal1", 666.28, 275.0], ["TopMetal1", 741.88, 275.0],
+    ["TopMetal1", 817.48, 275.0], ["TopMetal1", 893.08, 275.0], ["TopMetal1", 968.68, 275.0], ["TopMetal1", 1044.28, 275.0],
+    ["TopMetal1", 1119.88, 275.0], ["TopMetal1", 1195.48, 275.0], ["TopMetal1", 1271.08, 275.0], ["TopMetal1", 1346.68, 275.0],
+    ["TopMetal1", 1422.28, 275.0], ["TopMetal1", 1497.88, 275.0], ["TopMetal1", 1573.48, 275.0], ["TopMetal1", 1649.08, 275.0],
+    ["TopMetal1", 1724.68, 275.0], ["TopMetal1", 1800.28, 275.0], ["TopMetal1", 1875.88, 275.0], ["TopMetal1", 1951.48, 275.0],
+    ["TopMetal1", 2027.08, 275.0], ["TopMetal1", 2102.68, 275.0], ["TopMetal1", 2178.28, 275.0], ["TopMetal1", 61.48, 375.0],
+    ["TopMetal1", 137.08, 375.0], ["TopMetal1", 212.68, 375.0], ["TopMetal1", 288.28, 375.0], ["TopMetal1", 363.88, 375.0],
+    ["TopMetal1", 439.48, 375.0], ["TopMetal1", 515.08, 375.0], ["TopMetal1", 590.68, 375.0], ["TopMetal1", 666.28, 375.0],
+    ["TopMetal1", 741.88, 375.0], ["TopMetal1", 817.48, 375.0], ["TopMetal1", 893.08, 375.0], ["TopMetal1", 968.68, 375.0],
+    ["TopMetal1", 1044.28, 375.0], ["TopMetal1", 1119.88, 375.0], ["TopMetal1", 1195.48, 375.0], ["TopMetal1", 1271.08, 375.0],
+    ["TopMetal1", 1346.68, 375.0], ["TopMetal1", 1422.28, 375.0], ["TopMetal1", 1497.88, 375.0], ["TopMetal1", 1573.48, 375.0],
+    ["TopMetal1", 1649.08, 375.0], ["TopMetal1", 1724.68, 375.0], ["TopMetal1", 1800.28, 375.0], ["TopMetal1", 1875.88, 375.0],
+    ["TopMetal1", 1951.48, 375.0], ["TopMetal1", 2027.08, 375.0], ["TopMetal1", 2102.68, 375.0], ["TopMetal1", 2178.28, 375.0],
+    ["TopMetal1", 61.48, 475.0], ["TopMetal1", 137.08, 475.0], ["TopMetal1", 212.68, 475.0], ["TopMetal1", 288.28, 475.0],
+    ["TopMetal1", 363.88, 475.0], ["TopMetal1", 439.48, 475.0], ["TopMetal1", 515.08, 475.0], ["TopMetal1", 590.68, 475.0],
+    ["TopMetal1", 666.28, 475.0], ["TopMetal1", 741.88, 475.0], ["TopMetal1", 817.48, 475.0], ["TopMetal1", 893.08, 475.0],
+    ["TopMetal1", 968.68, 475.0], ["TopMetal1", 1044.28, 475.0], ["TopMetal1", 1119.88, 475.0], ["TopMetal1", 1195.48, 475.0],
+    ["TopMetal1", 1271.08, 475.0], ["TopMetal1", 1346.68, 475.0], ["TopMetal1", 1422.28, 475.0], ["TopMetal1", 1497.88, 475.0],
+    ["TopMetal1", 1573.48, 475.0], ["TopMetal1", 1649.08, 475.0], ["TopMetal1", 1724.68, 475.0], ["TopMetal1", 1800.28, 475.0],
+    ["TopMetal1", 1875.88, 475.0], ["TopMetal1", 1951.48, 475.0], ["TopMetal1", 2027.08, 475.0], ["TopMetal1", 2102.68, 475.0],
+    ["TopMetal1", 2178.28, 475.0], ["TopMetal1", 61.48, 575.0], ["TopMetal1", 137.08, 575.0], ["TopMetal1", 212.68, 575.0],
+    ["TopMetal1", 288.28, 575.0], ["TopMetal1", 363.88, 575.0], ["TopMetal1", 439.48, 575.0], ["TopMetal1", 515.08, 575.0],
+    ["TopMetal1", 590.68, 575.0], ["TopMetal1", 666.28, 575.0], ["TopMetal1", 741.88, 575.0], ["TopMetal1", 817.48, 575.0],
+    ["TopMetal1", 893.08, 575.0], ["TopMetal1", 968.68, 575.0], ["TopMetal1", 1044.28, 575.0], ["TopMetal1", 1119.88, 575.0],
+    ["TopMetal1", 1195.48, 575.0], ["TopMetal1", 1271.08, 575.0], ["TopMetal1", 1346.68, 575.0], ["TopMetal1", 1422.28, 575.0],
+    ["TopMetal1", 1497.88, 575.0], ["TopMetal1", 1573.48, 575.0], ["TopMetal1", 1649.08, 575.0], ["TopMetal1", 1724.68, 575.0],
+    ["TopMetal1", 1800.28, 575.0], ["TopMetal1", 1875.88, 575.0], ["TopMetal1", 1951.48, 575.0], ["TopMetal1", 2027.08, 575.0],
+    ["TopMetal1", 2102.68, 575.0], ["TopMetal1", 2178.28, 575.0], ["TopMetal1", 61.48, 675.0], ["TopMetal1", 137.08, 675.0],
+    ["TopMetal1", 212.68, 675.0], ["TopMetal1", 288.28, 675.0], ["TopMetal1", 363.88, 675.0], ["TopMetal1", 439.48, 675.0],
+    ["TopMetal1", 515.08, 675.0], ["TopMetal1", 590.68, 675.0], ["TopMetal1", 666.28, 675.0], ["TopMetal1", 741.88, 675.0],
+    ["TopMetal1", 817.48, 675.0], ["TopMetal1", 893.08, 675.0], ["TopMetal1", 968.68, 675.0], ["TopMetal1", 1044.28, 675.0],
+    ["TopMetal1", 1119.88, 675.0], ["TopMetal1", 1195.48, 675.0], ["TopMetal1", 1271.08, 675.0], ["TopMetal1", 1346.68, 675.0],
+    ["TopMetal1", 1422.28, 675.0], ["TopMetal1", 1497.88, 675.0], ["TopMetal1", 1573.48, 675.0], ["TopMetal1", 1649.08, 675.0],
+    ["TopMetal1", 1724.68, 675.0], ["TopMetal1", 1800.28, 675.0], ["TopMetal1", 1875.88, 675.0], ["TopMetal1", 1951.48, 675.0],
+    ["TopMetal1", 2027.08, 675.0], ["TopMetal1", 2102.68, 675.0], ["TopMetal1", 2178.28, 675.0], ["TopMetal1", 61.48, 775.0],
+    ["TopMetal1", 137.08, 775.0], ["TopMetal1", 212.68, 775.0], ["TopMetal1", 288.28, 775.0], ["TopMetal1", 363.88, 775.0],
+    ["TopMetal1", 439.48, 775.0], ["TopMetal1", 515.08, 775.0], ["TopMetal1", 590.68, 775.0], ["TopMetal1", 666.28, 775.0],
+    ["TopMetal1", 741.88, 775.0], ["TopMetal1", 817.48, 775.0], ["TopMetal1", 893.08, 775.0], ["TopMetal1", 968.68, 775.0],
+    ["TopMetal1", 1044.28, 775.0], ["TopMetal1", 1119.88, 775.0], ["TopMetal1", 1195.48, 775.0], ["TopMetal1", 1271.08, 775.0],
+    ["TopMetal1", 1346.68, 775.0], ["TopMetal1", 1422.28, 775.0], ["TopMetal1", 1497.88, 775.0], ["TopMetal1", 1573.48, 775.0],
+    ["TopMetal1", 1649.08, 775.0], ["TopMetal1", 1724.68, 775.0], ["TopMetal1", 1800.28, 775.0], ["TopMetal1", 1875.88, 775.0],
+    ["TopMetal1", 1951.48, 775.0], ["TopMetal1", 2027.08, 775.0], ["TopMetal1", 2102.68, 775.0], ["TopMetal1", 2178.28, 775.0],
+    ["TopMetal1", 61.48, 875.0], ["TopMetal1", 137.08, 875.0], ["TopMetal1", 212.68, 875.0], ["TopMetal1", 288.28, 875.0],
+    ["TopMetal1", 363.88, 875.0], ["TopMetal1", 439.48, 875.0], ["TopMetal1", 515.08, 875.0], ["TopMetal1", 590.68, 875.0],
+    ["TopMetal1", 666.28, 875.0], ["TopMetal1", 741.88, 875.0], ["TopMetal1", 817.48, 875.0], ["TopMetal1", 893.08, 875.0],
+    ["TopMetal1", 968.68, 875.0], ["TopMetal1", 1044.28, 875.0], ["TopMetal1", 1119.88, 875.0], ["TopMetal1", 1195.48, 875.0],
+    ["TopMetal1", 1271.08, 875.0], ["TopMetal1", 1346.68, 875.0], ["TopMetal1", 1422.28, 875.0], ["TopMetal1", 1497.88, 875.0],
+    ["TopMetal1", 1573.48, 875.0], ["TopMetal1", 1649.08, 875.0], ["TopMetal1", 1724.68, 875.0], ["TopMetal1", 1800.28, 875.0],
+    ["TopMetal1", 1875.88, 875.0], ["TopMetal1", 1951.48, 875.0], ["TopMetal1", 2027.08, 875.0], ["TopMetal1", 2102.68, 875.0],
+    ["TopMetal1", 2178.28, 875.0], ["TopMetal1", 61.48, 975.0], ["TopMetal1", 137.08, 975.0], ["TopMetal1", 212.68, 975.0],
+    ["TopMetal1", 288.28, 975.0], ["TopMetal1", 363.88, 975.0], ["TopMetal1", 439.48, 975.0], ["TopMetal1", 515.08, 975.0],
+    ["TopMetal1", 590.68, 975.0], ["TopMetal1", 666.28, 975.0], ["TopMetal1", 741.88, 975.0], ["TopMetal1", 817.48, 975.0],
+    ["TopMetal1", 893.08, 975.0], ["TopMetal1", 968.68, 975.0], ["TopMetal1", 1044.28, 975.0], ["TopMetal1", 1119.88, 975.0],
+    ["TopMetal1", 1195.48, 975.0], ["TopMetal1", 1271.08, 975.0], ["TopMetal1", 1346.68, 975.0], ["TopMetal1", 1422.28, 975.0],
+    ["TopMetal1", 1497.88, 975.0], ["TopMetal1", 1573.48, 975.0], ["TopMetal1", 1649.08, 975.0], ["TopMetal1", 1724.68, 975.0],
+    ["TopMetal1", 1800.28, 975.0], ["TopMetal1", 1875.88, 975.0], ["TopMetal1", 1951.48, 975.0], ["TopMetal1", 2027.08, 975.0],
+    ["TopMetal1", 2102.68, 975.0], ["TopMetal1", 2178.28, 975.0], ["TopMetal1", 61.48, 1075.0], ["TopMetal1", 137.08, 1075.0],
+    ["TopMetal1", 212.68, 1075.0], ["TopMetal1", 288.28, 1075.0], ["TopMetal1", 363.88, 1075.0], ["TopMetal1", 439.48, 1075.0],
+    ["TopMetal1", 515.08, 1075.0], ["TopMetal1", 590.68, 1075.0], ["TopMetal1", 666.28, 1075.0], ["TopMetal1", 741.88, 1075.0],
+    ["TopMetal1", 817.48, 1075.0], ["TopMetal1", 893.08, 1075.0], ["TopMetal1", 968.68, 1075.0], ["TopMetal1", 1044.28, 1075.0],
+    ["TopMetal1", 1119.88, 1075.0], ["TopMetal1", 1195.48, 1075.0], ["TopMetal1", 1271.08, 1075.0], ["TopMetal1", 1346.68, 1075.0],
+    ["TopMetal1", 1422.28, 1075.0], ["TopMetal1", 1497.88, 1075.0], ["TopMetal1", 1573.48, 1075.0], ["TopMetal1", 1649.08, 1075.0],
+    ["TopMetal1", 1724.68, 1075.0], ["TopMetal1", 1800.28, 1075.0], ["TopMetal1", 1875.88, 1075.0], ["TopMetal1", 1951.48, 1075.0],
+    ["TopMetal1", 2027.08, 1075.0], ["TopMetal1", 2102.68, 1075.0], ["TopMetal1", 2178.28, 1075.0], ["TopMetal1", 61.48, 1175.0],
+    ["TopMetal1", 137.08, 1175.0], ["TopMetal1", 212.68, 1175.0], ["TopMetal1", 288.28, 1175.0], ["TopMetal1", 363.88, 1175.0],
+    ["TopMetal1", 439.48, 1175.0], ["TopMetal1", 515.08, 1175.0], ["TopMetal1", 590.68, 1175.0], ["TopMetal1", 666.28, 1175.0],
+    ["TopMetal1", 741.88, 1175.0], ["TopMetal1", 817.48, 1175.0], ["TopMetal1", 893.08, 1175.0], ["TopMetal1", 968.68, 1175.0],
+    ["TopMetal1", 1044.28, 1175.0], ["TopMetal1", 1119.88, 1175.0], ["TopMetal1", 1195.48, 1175.0], ["TopMetal1", 1271.08, 1175.0],
+    ["TopMetal1", 1346.68, 1175.0], ["TopMetal1", 1422.28, 1175.0], ["TopMetal1", 1497.88, 1175.0], ["TopMetal1", 1573.48, 1175.0],
+    ["TopMetal1", 1649.08, 1175.0], ["TopMetal1", 1724.68, 1175.0], ["TopMetal1", 1800.28, 1175.0], ["TopMetal1", 1875.88, 1175.0],
+    ["TopMetal1", 1951.48, 1175.0], ["TopMetal1", 2027.08, 1175.0], ["TopMetal1", 2102.68, 1175.0], ["TopMetal1", 2178.28, 1175.0],
+    ["TopMetal1", 61.48, 1275.0], ["TopMetal1", 137.08, 1275.0], ["TopMetal1", 212.68, 1275.0], ["TopMetal1", 288.28, 1275.0],
+    ["TopMetal1", 363.88, 1275.0], ["TopMetal1", 439.48, 1275.0], ["TopMetal1", 515.08, 1275.0], ["TopMetal1", 590.68, 1275.0],
+    ["TopMetal1", 666.28, 1275.0], ["TopMetal1", 741.88, 1275.0], ["TopMetal1", 817.48, 1275.0], ["TopMetal1", 893.08, 1275.0],
+    ["TopMetal1", 968.68, 1275.0], ["TopMetal1", 1044.28, 1275.0], ["TopMetal1", 1119.88, 1275.0], ["TopMetal1", 1195.48, 1275.0],
+    ["TopMetal1", 1271.08, 1275.0], ["TopMetal1", 1346.68, 1275.0], ["TopMetal1", 1422.28, 1275.0], ["TopMetal1", 1497.88, 1275.0],
+    ["TopMetal1", 1573.48, 1275.0], ["TopMetal1", 1649.08, 1275.0], ["TopMetal1", 1724.68, 1275.0], ["TopMetal1", 1800.28, 1275.0],
+    ["TopMetal1", 1875.88, 1275.0], ["TopMetal1", 1951.48, 1275.0], ["TopMetal1", 2027.08, 1275.0], ["TopMetal1", 2102.68, 1275.0],
+    ["TopMetal1", 2178.28, 1275.0], ["TopMetal1", 61.48, 1375.0], ["TopMetal1", 137.08, 1375.0], ["TopMetal1", 212.68, 1375.0],
+    ["TopMetal1", 288.28, 1375.0], ["TopMetal1", 363.88, 1375.0], ["TopMetal1", 439.48, 1375.0], ["TopMetal1", 515.08, 1375.0],
+    ["TopMetal1", 590.68, 1375.0], ["TopMetal1", 666.28, 1375.0], ["TopMetal1", 741.88, 1375.0], ["TopMetal1", 817.48, 1375.0],
+    ["TopMetal1", 893.08, 1375.0], ["TopMetal1", 968.68, 1375.0], ["TopMetal1", 1044.28, 1375.0], ["TopMetal1", 1119.88, 1375.0],
+    ["TopMetal1", 1195.48, 1375.0], ["TopMetal1", 1271.08, 1375.0], ["TopMetal1", 1346.68, 1375.0], ["TopMetal1", 1422.28, 1375.0],
+    ["TopMetal1", 1497.88, 1375.0], ["TopMetal1", 1573.48, 1375.0], ["TopMetal1", 1649.08, 1375.0], ["TopMetal1", 1724.68, 1375.0],
+    ["TopMetal1", 1800.28, 1375.0], ["TopMetal1", 1875.88, 1375.0], ["TopMetal1", 1951.48, 1375.0], ["TopMetal1", 2027.08, 1375.0],
+    ["TopMetal1", 2102.68, 1375.0], ["TopMetal1", 2178.28, 1375.0],
+]
+sources.VSS = [
+    ["TopMetal1", 23.68, 25.0], ["TopMetal1", 99.28, 25.0], ["TopMetal1", 174.88, 25.0], ["TopMetal1", 250.48, 25.0],
+    ["TopMetal1", 326.08, 25.0], ["TopMetal1", 401.68, 25.0], ["TopMetal1", 477.28, 25.0], ["TopMetal1", 552.88, 25.0],
+    ["TopMetal1", 628.48, 25.0], ["TopMetal1", 704.08, 25.0], ["TopMetal1", 779.68, 25.0], ["TopMetal1", 855.28, 25.0],
+    ["TopMetal1", 930.88, 25.0], ["TopMetal1", 1006.48, 25.0], ["TopMetal1", 1082.08, 25.0], ["TopMetal1", 1157.68, 25.0],
+    ["TopMetal1", 1233.28, 25.0], ["TopMetal1", 1308.88, 25.0], ["TopMetal1", 1384.48, 25.0], ["TopMetal1", 1460.08, 25.0],
+    ["TopMetal1", 1535.68, 25.0], ["TopMetal1", 1611.28, 25.0], ["TopMetal1", 1686.88, 25.0], ["TopMetal1", 1762.48, 25.0],
+    ["TopMetal1", 1838.08, 25.0], ["TopMetal1", 1913.68, 25.0], ["TopMetal1", 1989.28, 25.0], ["TopMetal1", 2064.88, 25.0],
+    ["TopMetal1", 2140.48, 25.0], ["TopMetal1", 2216.08, 25.0], ["TopMetal1", 23.68, 125.0], ["TopMetal1", 99.28, 125.0],
+    ["TopMetal1", 174.88, 125.0], ["TopMetal1", 250.48, 125.0], ["TopMetal1", 326.08, 125.0], ["TopMetal1", 401.68, 125.0],
+    ["TopMetal1", 477.28, 125.0], ["TopMetal1", 552.88, 125.0], ["TopMetal1", 628.48, 125.0], ["TopMetal1", 704.08, 125.0],
+    ["TopMetal1", 779.68, 125.0], ["TopMetal1", 855.28, 125.0], ["TopMetal1", 930.88, 125.0], ["TopMetal1", 1006.48, 125.0],
+    ["TopMetal1", 1082.08, 125.0], ["TopMetal1", 1157.68, 125.0], ["TopMetal1", 1233.28, 125.0], ["TopMetal1", 1308.88, 125.0],
+    ["TopMetal1", 1384.48, 125.0], ["TopMetal1", 1460.08, 125.0], ["TopMetal1", 1535.68, 125.0], ["TopMetal1", 1611.28, 125.0],
+    ["TopMetal1", 1686.88, 125.0], ["TopMetal1", 1762.48, 125.0], ["TopMetal1", 1838.08, 125.0], ["TopMetal1", 1913.68, 125.0],
+    ["TopMetal1", 1989.28, 125.0], ["TopMetal1", 2064.88, 125.0], ["TopMetal1", 2140.48, 125.0], ["TopMetal1", 2216.08, 125.0],
+    ["TopMetal1", 23.68, 225.0], ["TopMetal1", 99.28, 225.0], ["TopMetal1", 174.88, 225.0], ["TopMetal1", 250.48, 225.0],
+    ["TopMetal1", 326.08, 225.0], ["TopMetal1", 401.68, 225.0], ["TopMetal1", 477.28, 225.0], ["TopMetal1", 552.88, 225.0],
+    ["TopMetal1", 628.48, 225.0], ["TopMetal1", 704.08, 225.0], ["TopMetal1", 779.68, 225.0], ["TopMetal1", 855.28, 225.0],
+    ["TopMetal1", 930.88, 225.0], ["TopMetal1", 1006.48, 225.0], ["TopMetal1", 1082.08, 225.0], ["TopMetal1", 1157.68, 225.0],
+    ["TopMetal1", 1233.28, 225.0], ["TopMetal1", 1308.88, 225.0], ["TopMetal1", 1384.48, 225.0], ["TopMetal1", 1460.08, 225.0],
+    ["TopMetal1", 1535.68, 225.0], ["TopMetal1", 1611.28, 225.0], ["TopMetal1", 1686.88, 225.0], ["TopMetal1", 1762.48, 225.0],
+    ["TopMetal1", 1838.08, 225.0], ["TopMetal1", 1913.68, 225.0], ["TopMetal1", 1989.28, 225.0], ["TopMetal1", 2064.88, 225.0],
+    ["TopMetal1", 2140.48, 225.0], ["TopMetal1", 2216.08, 225.0], ["TopMetal1", 23.68, 325.0], ["TopMetal1", 99.28, 325.0],
+    ["TopMetal1", 174.88, 325.0], ["TopMetal1", 250.48, 325.0], ["TopMetal1", 326.08, 325.0], ["TopMetal1", 401.68, 325.0],
+    ["TopMetal1", 477.28, 325.0], ["TopMetal1", 552.88, 325.0], ["TopMetal1", 628.48, 325.0], ["TopMetal1", 704.08, 325.0],
+    ["TopMetal1", 779.68, 325.0], ["TopMetal1", 855.28, 325.0], ["TopMetal1", 930.88, 325.0], ["TopMetal1", 1006.48, 325.0],
+    ["TopMetal1", 1082.08, 325.0], ["TopMetal1", 1157.68, 325.0], ["TopMetal1", 1233.28, 325.0], ["TopMetal1", 1308.88, 325.0],
+    ["TopMetal1", 1384.48, 325.0], ["TopMetal1", 1460.08, 325.0], ["TopMetal1", 1535.68, 325.0], ["TopMetal1", 1611.28, 325.0],
+    ["TopMetal1", 1686.88, 325.0], ["TopMetal1", 1762.48, 325.0], ["TopMetal1", 1838.08, 325.0], ["TopMetal1", 1913.68, 325.0],
+    ["TopMetal1", 1989.28, 325.0], ["TopMetal1", 2064.88, 325.0], ["TopMetal1", 2140.48, 325.0], ["TopMetal1", 2216.08, 325.0],
+    ["TopMetal1", 23.68, 425.0], ["TopMetal1", 99.28, 425.0], ["TopMetal1", 174.88, 425.0], ["TopMetal1", 250.48, 425.0],
+    ["TopMetal1", 326.08, 425.0], ["TopMetal1", 401.68, 425.0], ["TopMetal1", 477.28, 425.0], ["TopMetal1", 552.88, 425.0],
+    ["TopMetal1", 628.48, 425.0], ["TopMetal1", 704.08, 425.0], ["TopMetal1", 779.68, 425.0], ["TopMetal1", 855.28, 425.0],
+    ["TopMetal1", 930.88, 425.0], ["TopMetal1", 1006.48, 425.0], ["TopMetal1", 1082.08, 425.0], ["TopMetal1", 1157.68, 425.0],
+    ["TopMetal1", 1233.28, 425.0], ["TopMetal1", 1308.88, 425.0], ["TopMetal1", 1384.48, 425.0], ["TopMetal1", 1460.08, 425.0],
+    ["TopMetal1", 1535.68, 425.0], ["TopMetal1", 1611.28, 425.0], ["TopMetal1", 1686.88, 425.0], ["TopMetal1", 1762.48, 425.0],
+    ["TopMetal1", 1838.08, 425.0], ["TopMetal1", 1913.68, 425.0], ["TopMetal1", 1989.28, 425.0], ["TopMetal1", 2064.88, 425.0],
+    ["TopMetal1", 2140.48, 425.0], ["TopMetal1", 2216.08, 425.0], ["TopMetal1", 23.68, 525.0], ["TopMetal1", 99.28, 525.0],
+    ["TopMetal1", 174.88, 525.0], ["TopMetal1", 250.48, 525.0], ["TopMetal1", 326.08, 525.0], ["TopMetal1", 401.68, 525.0],
+    ["TopMetal1", 477.28, 525.0], ["TopMetal1", 552.88, 525.0], ["TopMetal1", 628.48, 525.0], ["TopMetal1", 704.08, 525.0],
+    ["TopMetal1", 779.68, 525.0], ["TopMetal1", 855.28, 525.0], ["TopMetal1", 930.88, 525.0], ["TopMetal1", 1006.48, 525.0],
+    ["TopMetal1", 1082.08, 525.0], ["TopMetal1", 1157.68, 525.0], ["TopMetal1", 1233.28, 525.0], ["TopMetal1", 1308.88, 525.0],
+    ["TopMetal1", 1384.48, 525.0], ["TopMetal1", 1460.08, 525.0], ["TopMetal1", 1535.68, 525.0], ["TopMetal1", 1611.28, 525.0],
+    ["TopMetal1", 1686.88, 525.0], ["TopMetal1", 1762.48, 525.0], ["TopMetal1", 1838.08, 525.0], ["TopMetal1", 1913.68, 525.0],
+    ["TopMetal1", 1989.28, 525.0], ["TopMetal1", 2064.88, 525.0], ["TopMetal1", 2140.48, 525.0], ["TopMetal1", 2216.08, 525.0],
+    ["TopMetal1", 23.68, 625.0], ["TopMetal1", 99.28, 625.0], ["TopMetal1", 174.88, 625.0], ["TopMetal1", 250.48, 625.0],
+    ["TopMetal1", 326.08, 625.0], ["TopMetal1", 401.68, 625.0], ["TopMetal1", 477.28, 625.0], ["TopMetal1", 552.88, 625.0],
+    ["TopMetal1", 628.48, 625.0], ["TopMetal1", 704.08, 625.0], ["TopMetal1", 779.68, 625.0], ["TopMetal1", 855.28, 625.0],
+    ["TopMetal1", 930.88, 625.0], ["TopMetal1", 1006.48, 625.0], ["TopMetal1", 1082.08, 625.0], ["TopMetal1", 1157.68, 625.0],
+    ["TopMetal1", 1233.28, 625.0], ["TopMetal1", 1308.88, 625.0], ["TopMetal1", 1384.48, 625.0], ["TopMetal1", 1460.08, 625.0],
+    ["TopMetal1", 1535.68, 625.0], ["TopMetal1", 1611.28, 625.0], ["TopMetal1", 1686.88, 625.0], ["TopMetal1", 1762.48, 625.0],
+    ["TopMetal1", 1838.08, 625.0], ["TopMetal1", 1913.68, 625.0], ["TopMetal1", 1989.28, 625.0], ["TopMetal1", 2064.88, 625.0],
+    ["TopMetal1", 2140.48, 625.0], ["TopMetal1", 2216.08, 625.0], ["TopMetal1", 23.68, 725.0], ["TopMetal1", 99.28, 725.0],
+    ["TopMetal1", 174.88, 725.0], ["TopMetal1", 250.48, 725.0], ["TopMetal1", 326.08, 725.0], ["TopMetal1", 401.68, 725.0],
+    ["TopMetal1", 477.28, 725.0], ["TopMetal1", 552.88, 725.0], ["TopMetal1", 628.48, 725.0], ["TopMetal1", 704.08, 725.0],
+    ["TopMetal1", 779.68, 725.0], ["TopMetal1", 855.28, 725.0], ["TopMetal1", 930.88, 725.0], ["TopMetal1", 1006.48, 725.0],
+    ["TopMetal1", 1082.08, 725.0], ["TopMetal1", 1157.68, 725.0], ["TopMetal1", 1233.28, 725.0], ["TopMetal1", 1308.88, 725.0],
+    ["TopMetal1", 1384.48, 725.0], ["TopMetal1", 1460.08, 725.0], ["TopMetal1", 1535.68, 725.0], ["TopMetal1", 1611.28, 725.0],
+    ["TopMetal1", 1686.88, 725.0], ["TopMetal1", 1762.48, 725.0], ["TopMetal1", 1838.08, 725.0], ["TopMetal1", 1913.68, 725.0],
+    ["TopMetal1", 1989.28, 725.0], ["TopMetal1", 2064.88, 725.0], ["TopMetal1", 2140.48, 725.0], ["TopMetal1", 2216.08, 725.0],
+    ["TopMetal1", 23.68, 825.0], ["TopMetal1", 99.28, 825.0], ["TopMetal1", 174.88, 825.0], ["TopMetal1", 250.48, 825.0],
+    ["TopMetal1", 326.08, 825.0], ["TopMetal1", 401.68, 825.0], ["TopMetal1", 477.28, 825.0], ["TopMetal1", 552.88, 825.0],
+    ["TopMetal1", 628.48, 825.0], ["TopMetal1", 704.08, 825.0], ["TopMetal1", 779.68, 825.0], ["TopMetal1", 855.28, 825.0],
+    ["TopMetal1", 930.88, 825.0], ["TopMetal1", 1006.48, 825.0], ["TopMetal1", 1082.08, 825.0], ["TopMetal1", 1157.68, 825.0],
+    ["TopMetal1", 1233.28, 825.0], ["TopMetal1", 1308.88, 825.0], ["TopMetal1", 1384.48, 825.0], ["TopMetal1", 1460.08, 825.0],
+    ["TopMetal1", 1535.68, 825.0], ["TopMetal1", 1611.28, 825.0], ["TopMetal1", 1686.88, 825.0], ["TopMetal1", 1762.48, 825.0],
+    ["TopMetal1", 1838.08, 825.0], ["TopMetal1", 1913.68, 825.0], ["TopMetal1", 1989.28, 825.0], ["TopMetal1", 2064.88, 825.0],
+    ["TopMetal1", 2140.48, 825.0], ["TopMetal1", 2216.08, 825.0], ["TopMetal1", 23.68, 925.0], ["TopMetal1", 99.28, 925.0],
+    ["TopMetal1", 174.88, 925.0], ["TopMetal1", 250.48, 925.0], ["TopMetal1", 326.08, 925.0], ["TopMetal1", 401.68, 925.0],
+    ["TopMetal1", 477.28, 925.0], ["TopMetal1", 552.88, 925.0], ["TopMetal1", 628.48, 925.0], ["TopMetal1", 704.08, 925.0],
+    ["TopMetal1", 779.68, 925.0], ["TopMetal1", 855.28, 925.0], ["TopMetal1", 930.88, 925.0], ["TopMetal1", 1006.48, 925.0],
+    ["TopMetal1", 1082.08, 925.0], ["TopMetal1", 1157.68, 925.0], ["TopMetal1", 1233.28, 925.0], ["TopMetal1", 1308.88, 925.0],
+    ["TopMetal1", 1384.48, 925.0], ["TopMetal1", 1460.08, 925.0], ["TopMetal1", 1535.68, 925.0], ["TopMetal1", 1611.28, 925.0],
+    ["TopMetal1", 1686.88, 925.0], ["TopMetal1", 1762.48, 925.0], ["TopMetal1", 1838.08, 925.0], ["TopMetal1", 1913.68, 925.0],
+    ["TopMetal1", 1989.28, 925.0], ["TopMetal1", 2064.88, 925.0], ["TopMetal1", 2140.48, 925.0], ["TopMetal1", 2216.08, 925.0],
+    ["TopMetal1", 23.68, 1025.0], ["TopMetal1", 99.28, 1025.0], ["TopMetal1", 174.88, 1025.0], ["TopMetal1", 250.48, 1025.0],
+    ["TopMetal1", 326.08, 1025.0], ["TopMetal1", 401.68, 1025.0], ["TopMetal1", 477.28, 1025.0], ["TopMetal1", 552.88, 1025.0],
+    ["TopMetal1", 628.48, 1025.0], ["TopMetal1", 704.08, 1025.0], ["TopMetal1", 779.68, 1025.0], ["TopMetal1", 855.28, 1025.0],
+    ["TopMetal1", 930.88, 1025.0], ["TopMetal1", 1006.48, 1025.0], ["TopMetal1", 1082.08, 1025.0], ["TopMetal1", 1157.68, 1025.0],
+    ["TopMetal1", 1233.28, 1025.0], ["TopMetal1", 1308.88, 1025.0], ["TopMetal1", 1384.48, 1025.0], ["TopMetal1", 1460.08, 1025.0],
+    ["TopMetal1", 1535.68, 1025.0], ["TopMetal1", 1611.28, 1025.0], ["TopMetal1", 1686.88, 1025.0], ["TopMetal1", 1762.48, 1025.0],
+    ["TopMetal1", 1838.08, 1025.0], ["TopMetal1", 1913.68, 1025.0], ["TopMetal1", 1989.28, 1025.0], ["TopMetal1", 2064.88, 1025.0],
+    ["TopMetal1", 2140.48, 1025.0], ["TopMetal1", 2216.08, 1025.0], ["TopMetal1", 23.68, 1125.0], ["TopMetal1", 99.28, 1125.0],
+    ["TopMetal1", 174.88, 1125.0], ["TopMetal1", 250.48, 1125.0], ["TopMetal1", 326.08, 1125.0], ["TopMetal1", 401.68, 1125.0],
+    ["TopMetal1", 477.28, 1125.0], ["TopMetal1", 552.88, 1125.0], ["TopMetal1", 628.48, 1125.0], ["TopMetal1", 704.08, 1125.0],
+    ["TopMetal1", 779.68, 1125.0], ["TopMetal1", 855.28, 1125.0], ["TopMetal1", 930.88, 1125.0], ["TopMetal1", 1006.48, 1125.0],
+    ["TopMetal1", 1082.08, 1125.0], ["TopMetal1", 1157.68, 1125.0], ["TopMetal1", 1233.28, 1125.0], ["TopMetal1", 1308.88, 1125.0],
+    ["TopMetal1", 1384.48, 1125.0], ["TopMetal1", 1460.08, 1125.0], ["TopMetal1", 1535.68, 1125.0], ["TopMetal1", 1611.28, 1125.0],
+    ["TopMetal1", 1686.88, 1125.0], ["TopMetal1", 1762.48, 1125.0], ["TopMetal1", 1838.08, 1125.0], ["TopMetal1", 1913.68, 1125.0],
+    ["TopMetal1", 1989.28, 1125.0], ["TopMetal1", 2064.88, 1125.0], ["TopMetal1", 2140.48, 1125.0], ["TopMetal1", 2216.08, 1125.0],
+    ["TopMetal1", 23.68, 1225.0], ["TopMetal1", 99.28, 1225.0], ["TopMetal1", 174.88, 1225.0], ["TopMetal1", 250.48, 1225.0],
+    ["TopMetal1", 326.08, 1225.0], ["TopMetal1", 401.68, 1225.0], ["TopMetal1", 477.28, 1225.0], ["TopMetal1", 552.88, 1225.0],
+    ["TopMetal1", 628.48, 1225.0], ["TopMetal1", 704.08, 1225.0], ["TopMetal1", 779.68, 1225.0], ["TopMetal1", 855.28, 1225.0],
+    ["TopMetal1", 930.88, 1225.0], ["TopMetal1", 1006.48, 1225.0], ["TopMetal1", 1082.08, 1225.0], ["TopMetal1", 1157.68, 1225.0],
+    ["TopMetal1", 1233.28, 1225.0], ["TopMetal1", 1308.88, 1225.0], ["TopMetal1", 1384.48, 1225.0], ["TopMetal1", 1460.08, 1225.0],
+    ["TopMetal1", 1535.68, 1225.0], ["TopMetal1", 1611.28, 1225.0], ["TopMetal1", 1686.88, 1225.0], ["TopMetal1", 1762.48, 1225.0],
+    ["TopMetal1", 1838.08, 1225.0], ["TopMetal1", 1913.68, 1225.0], ["TopMetal1", 1989.28, 1225.0], ["TopMetal1", 2064.88, 1225.0],
+    ["TopMetal1", 2140.48, 1225.0], ["TopMetal1", 2216.08, 1225.0], ["TopMetal1", 23.68, 1325.0], ["TopMetal1", 99.28, 1325.0],
+    ["TopMetal1", 174.88, 1325.0], ["TopMetal1", 250.48, 1325.0], ["TopMetal1", 326.08, 1325.0], ["TopMetal1", 401.68, 1325.0],
+    ["TopMetal1", 477.28, 1325.0], ["TopMetal1", 552.88, 1325.0], ["TopMetal1", 628.48, 1325.0], ["TopMetal1", 704.08, 1325.0],
+    ["TopMetal1", 779.68, 1325.0], ["TopMetal1", 855.28, 1325.0], ["TopMetal1", 930.88, 1325.0], ["TopMetal1", 1006.48, 1325.0],
+    ["TopMetal1", 1082.08, 1325.0], ["TopMetal1", 1157.68, 1325.0], ["TopMetal1", 1233.28, 1325.0], ["TopMetal1", 1308.88, 1325.0],
+    ["TopMetal1", 1384.48, 1325.0], ["TopMetal1", 1460.08, 1325.0], ["TopMetal1", 1535.68, 1325.0], ["TopMetal1", 1611.28, 1325.0],
+    ["TopMetal1", 1686.88, 1325.0], ["TopMetal1", 1762.48, 1325.0], ["TopMetal1", 1838.08, 1325.0], ["TopMetal1", 1913.68, 1325.0],
+    ["TopMetal1", 1989.28, 1325.0], ["TopMetal1", 2064.88, 1325.0], ["TopMetal1", 2140.48, 1325.0], ["TopMetal1", 2216.08, 1325.0],
+]
