@@ -464,7 +464,7 @@ Run                  What it checks
 ``workload``         both channels continuously loaded; prints ``FIGURE symbol_cycles N``, the longest interval between the first outputs of consecutive symbols of one packet (limit 1,280)
 ``long_offset``      a packet over three buffer wraps at 200 kHz; the constellation-error bound
 ``restart``          a packet 6 dB stronger 10, 20 and 30 us into another, with different offsets; restart and sync checked to the cycle; the carrier-offset bound on the second packet (inputs in ``tests/cases/``)
-``ends``             end by power, by symbol limit and by abort; every framed symbol reaches ``dm_`` before the end event
+``ends``             end by power, by symbol limit and by abort; every framed symbol reaches ``dm_`` before the end event; then 520 captures aborted in SYNC, which take the END count past 512
 ``nosync``           a tone that correlates at lag 16 starts a capture with no long training; END/NOSYNC, then a weaker packet is received
 ``noisy_timing``     noisy packets whose two long-training peaks are equal; the timing search and the constellation-error bound
 ``reset_core``       core reset alone in mid-traffic, with an AHB access and ADC samples in the first cycle after it ends

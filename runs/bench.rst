@@ -20,9 +20,12 @@ The first integration of RTL, model and bench failed three runs (``restart``, ``
    * - ``restart``
      - BENCH PASS
      - estimates -49.2, -30.2, 141.7 kHz and more for offsets of -50, -30, 140 kHz (bound 3 kHz)
-   * - ``ends``, ``nosync``, ``noisy_timing``
+   * - ``ends``
      - BENCH PASS
-     - every framed symbol before its END; END/NOSYNC on the lag-16 tone; -23.6 dB
+     - every framed symbol before its END; END count 524 in ``STATUS2`` after 520 aborts in SYNC
+   * - ``nosync``, ``noisy_timing``
+     - BENCH PASS
+     - END/NOSYNC on the lag-16 tone; -23.6 dB
    * - ``reset_core``, ``reset_fabric``, ``reset_min``
      - BENCH PASS
      - configuration signature equals the reads after every reset
@@ -53,6 +56,32 @@ Run: ``signoff run signoff/bbrx.toml --only mutants,coverage`` on the RTL and be
 * 107: bit 9 of the END counter stuck at 0, which needs 512 ends: a long counter that no short run reaches. The same mutant is number 108 in the draw of the second whole sign-off run, on the frozen RTL.
 
 After the better test for survivor 19 (the ``ends`` run's clipped packet now comes with a 16-sample DC time constant), the mutation check catches 29 of 30 and 17 of 20 (182 s). The other survivors were studied and kept: with the reset taken off, 28's synchronizer stage still samples the acknowledge, which the core drops within three core cycles of a fabric reset, well inside the fabric reset's minimum length; 94's ``out_valid`` loads 0 at the first clock edge in reset, and the correlator it feeds is held in reset meanwhile; 98's counter is read only while the estimator is armed, and the decision that arms it also clears the counter. A throwaway run with all three mutants on and 17 core resets, one at each core-cycle phase after a decision, passed. No in-specification stimulus was found that shows them at a port, so they stay as survivors, and 107 as a long counter.
+
+The ``ends`` run now takes the END count past 512 for survivor 107 (108 in the draw on the frozen RTL). It is part of ``ends`` and not a run of its own because sign-off allows at most twelve bench runs, and the bench has twelve. After the clipped packet the channel goes back to the reset configuration and receives a train of 120 short trainings, 16 us each, cut from one packet and each given its own level, offset, phase and antenna gains. Every capture that the train starts is aborted through ``CMD`` as soon as its START is seen, and must end at once with END/ABORT and metric 0. A new decision needs a full window again, so a capture comes about every 3.3 us, and the 520 aborts take 1.7 ms. The run then reads ``STATUS2``, whose END count is compared with the model's read data and with the 524 END events seen on the port. The run now simulates 1.98 ms (317,302 core cycles), which takes 4.8 s in the simulator on four threads and 3.1 s in Verilator under sign-off, against 0.6 s before.
+
+On a throwaway copy of the RTL with bit 9 of the END counter's output held at 0, the run failed at that read::
+
+    [ 1983.083 us] ends: MISMATCH hclk cycle 158647 port ahb_hrdata expected 00000000020c0003 actual 00000000000c0003
+
+With ``+mismatches=100`` it went on and failed the bench's own comparison as well (``END count 12 after 524 END events``). On the real RTL it passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Before
+     - After
+   * - ``signoff run signoff/bbrx.toml --only lock,design,bench``
+     - pass, 3.6 s of runs
+     - pass (12 runs, 16 bench items), 6.4 s of runs, 30 s with the build
+   * - ``signoff run signoff/bbrx.toml -j 4 --only mutants,coverage``
+     - 29 of 30, 17 of 20
+     - 29 of 30, 18 of 20 (108 caught by ``ends``), 429 s for the mutants on 4 cores
+   * - coverage, in the same run
+     - pass
+     - pass, lines 97.6%, branches 93.9%
+
+The survivors are now 28, 94 and 98, as described above. The earlier mutation times (182 and 206 s) came from runs without ``-j``, so they do not compare with the 429 s here.
 
 Gate-level simulation
 ---------------------

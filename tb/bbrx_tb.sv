@@ -49,6 +49,10 @@ module bbrx_tb;
   localparam int CYCLES_US = 160;
   localparam int SAMPLES_US = 20;
 
+  // Short trainings of the ends run, and the captures it aborts to take the END count past 512
+  localparam int TRAIN_BURSTS = 120;
+  localparam int TRAIN_ABORTS = 520;
+
   // Ports
   logic                    clk_core;
   logic                    rst_core_n;
@@ -165,6 +169,7 @@ module bbrx_tb;
   bit verbose;
   int mismatches;
   int mismatch_limit;
+  int watchdog_us;
 
   // Bench state per channel
   typedef struct packed {
@@ -218,6 +223,7 @@ module bbrx_tb;
     if ($value$plusargs("mismatches=%d", mismatch_limit))
       ;
     symbol_cycles = 0;
+    watchdog_us = 500;
     period_ns = 6.25;
     if ($value$plusargs("period_ns=%f", period_ns))
       ;
@@ -1092,22 +1098,45 @@ module bbrx_tb;
     end
   endtask
 
-  // End by power, by abort in SYNC and in RECEIVE, and by symbol limit
+  // End by power, by abort in SYNC and in RECEIVE, and by symbol limit, then
+  // abort enough captures to take the END count past 512
   task automatic test_ends();
     bbrx_packet packet[3];
+    bbrx_packet training;
     real noise[CHANNELS];
+    real gain_re[2];
+    real gain_im[2];
     int start[3];
     int index[4];
+    int train_start;
+    int ends_seen;
     logic [31:0] cfg0[CHANNELS];
     logic [31:0] cfg1[CHANNELS];
     logic [31:0] cfg2[CHANNELS];
     logic [31:0] value;
     longint abort_cycle;
-    make_air(260 * SAMPLES_US);
+    train_start = 262 * SAMPLES_US;
+    make_air(train_start + TRAIN_BURSTS * 16 * SAMPLES_US);
+    watchdog_us = train_start / SAMPLES_US + TRAIN_BURSTS * 16 + 100;
     start = '{1 * SAMPLES_US, 102 * SAMPLES_US + 1, 186 * SAMPLES_US};
     packet[0] = place(0, 2, start[0], 300.0, 20.0e3);
     packet[1] = place(0, 4, start[1], 300.0, 90.0e3);
     packet[2] = place(0, 2, start[2], 1600.0, -70.0e3);
+
+    // Follow with a train of short trainings cut from one packet, 16 us each
+    // with its own level, offset, phase and antenna gains
+    training = new(0, rng);
+    for (int burst = 0; burst < TRAIN_BURSTS; burst++) begin
+      real level;
+      real offset_hz;
+      real phase;
+      random_gains(gain_re, gain_im);
+      level = 270.0 + 60.0 * rng.uniform();
+      offset_hz = 1.0e3 * rng.range(-100, 100);
+      phase = 2.0 * PI * rng.uniform();
+      air[0].add_packet(training, train_start + burst * 16 * SAMPLES_US, level, offset_hz, gain_re, gain_im,
+                        phase, 16 * SAMPLES_US);
+    end
     for (int c = 0; c < CHANNELS; c++)
       noise[c] = noise_for_snr(300.0, 28.0);
     finish_air(noise);
@@ -1164,6 +1193,34 @@ module bbrx_tb;
     note($sformatf("clip count %0d after a clipped packet", value[31:24]));
     for (int c = 0; c < CHANNELS; c++)
       check_counters(c);
+
+    // Abort each capture of the train in SYNC as soon as it starts. A new
+    // decision needs a full window again, so one comes every 32 samples at best.
+    configure(0, CFG0_RESET | 32'h1, CFG1_RESET, CFG2_RESET);
+    note($sformatf("aborting %0d captures of the short-training train", TRAIN_ABORTS));
+    wait_sample(0, train_start);
+    for (int n = 0; n < TRAIN_ABORTS; n++) begin
+      int k;
+      k = captures[0].size();
+      wait_captures(0, k + 1, 20 * CYCLES_US);
+      reg_write(base(0) + CMD, 32'h1);
+      wait_ended(0, k, 2 * CYCLES_US);
+      if (captures[0][k].start_code != START || captures[0][k].synced ||
+          captures[0][k].end_code != END_ABORT || captures[0][k].end_metric != 0)
+        fail($sformatf("train capture %0d began with code %0d and ended with code %0d metric %0d", n,
+                       captures[0][k].start_code, captures[0][k].end_code, captures[0][k].end_metric));
+      if ((n + 1) % 128 == 0)
+        note($sformatf("%0d train captures aborted", n + 1));
+    end
+
+    // Read the END count once the status loop has renewed
+    fabric_cycles(80);
+    reg_read(base(0) + STATUS2, value);
+    ends_seen = count_kind(0, 3, core_cycle);
+    note($sformatf("END count %0d, %0d END events seen", value[31:16], ends_seen));
+    if (int'(value[31:16]) != ends_seen || ends_seen <= 512)
+      fail($sformatf("END count %0d after %0d END events", value[31:16], ends_seen));
+    check_counters(0);
   endtask
 
   // A tone starts a capture that finds no long training
@@ -1945,9 +2002,11 @@ module bbrx_tb;
     core_cycles(2 * CYCLES_US);
   endtask
 
-  // Stop a run that hangs, after 500 us at the nominal period
+  // Stop a run that hangs, after 500 us at the nominal period or the longer
+  // time that a test sets
   task automatic watchdog();
-    #(500.0 * CYCLES_US * period_ns);
+    while ($realtime < watchdog_us * CYCLES_US * period_ns)
+      #(CYCLES_US * period_ns);
     fail($sformatf("watchdog expired at core cycle %0d", core_cycle));
   endtask
 
