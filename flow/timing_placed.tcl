@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 # Read the placed design, keeping what the constraints say about objects they do not find
 read_db $results/place_detail.odb
-with_output_to_variable sdc_messages { read_sdc $::env(FLOW_SDC) }
+with_output_to_variable sdc_messages { read_sdc $::env(FLOW_SDC); read_sdc $::env(PLACED_SDC) }
 puts $sdc_messages
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -68,7 +68,22 @@ foreach inst [$block getInsts] {
 foreach net {VDD VSS} {
     if {[catch {check_power_grid -net $net} message]} { lappend faults "supply $net: $message" }
 }
-puts $handle "Check: [expr {[llength $faults] ? "[llength $faults] faults" : "no unconstrained endpoint, unmatched constraint, illegal macro or unconnected supply"}]"
+
+# Negative setup slack fails unless the pending list names placed timing
+set pending_rows {}
+set pending [open $::env(PENDING_FILE)]
+foreach line [split [read $pending] \n] {
+    if {[regexp {^\s*([^#\s]\S*)} $line -> name]} { lappend pending_rows $name }
+}
+close $pending
+foreach clock {clk_core hclk} {
+    set worst [get_property [lindex [find_timing_paths -path_group $clock -path_delay max -group_path_count 1] 0] slack]
+    if {$worst < 0 && "timing_placed" ni $pending_rows} {
+        lappend faults [format "setup slack %.3f ns on %s, and %s does not list timing_placed" $worst $clock $::env(PENDING_FILE)]
+    }
+}
+
+puts $handle "Check: [expr {[llength $faults] ? "[llength $faults] faults" : "no unconstrained endpoint, unmatched constraint, illegal macro, unconnected supply or unlisted setup miss"}]"
 foreach fault [lrange $faults 0 49] { puts $handle "  $fault" }
 close $handle
 
