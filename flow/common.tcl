@@ -34,3 +34,19 @@ proc save_stage {name} {
     write_db $::results/$name.odb
     write_def $::results/$name.def
 }
+
+# Extract the routed wires with the kit's rules and load a copy of them for each corner of the session, with
+# sign-off's capacitance factor. The timer only sees extracted wires read back from SPEF: extract_parasitics alone
+# leaves it on pin loads.
+proc load_extracted_wires {prefix} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    set nominal ${prefix}_[join $::corners _].nominal.spef
+    write_spef $nominal
+    foreach corner $::corners {
+        set scale [dict get $::signoff_cap_scale $corner]
+        set scaled ${prefix}_$corner.spef
+        exec sed -E "s/^\\*C_UNIT +\[0-9.eE+-\]+ +PF/*C_UNIT $scale PF/" $nominal > $scaled
+        if {[catch {exec grep -c "^\\*C_UNIT $scale PF" $scaled}]} { error "the $corner copy of the wires has no C_UNIT of $scale PF" }
+        read_spef -corner $corner $scaled
+    }
+}

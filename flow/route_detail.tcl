@@ -29,9 +29,8 @@ detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $bottom_
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 for {set pass 2} {$pass <= $gate_passes} {incr pass} {
-    extract_parasitics -ext_model_file $rules
+    load_extracted_wires $results/route_detail_balance
     set ends [region_ends]
     set target [ungated_arrival $ends]
     puts [format "Pass %d: ungated registers arrive at %.3f ns on average" $pass $target]
@@ -54,7 +53,7 @@ set counts [routing_counts route]
 save_stage route_detail
 
 # Time on extracted wires
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+load_extracted_wires $results/route_detail_repaired
 set handle [open $reports/route_detail.rpt w]
 foreach {check delay} {Setup max Hold min} {
     puts $handle [format "%s WNS %8.3f ns  TNS %10.3f ns" $check \

@@ -12,17 +12,8 @@ read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Extract once with the kit's rules, then load a copy of the wires for each corner with sign-off's capacitance factor
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-set nominal $results/${stage}_$corners.nominal.spef
-write_spef $nominal
-foreach corner $corners {
-    set scale [dict get $signoff_cap_scale $corner]
-    set scaled $results/${stage}_$corner.spef
-    exec sed -E "s/^\\*C_UNIT +\[0-9.eE+-\]+ +PF/*C_UNIT $scale PF/" $nominal > $scaled
-    if {[catch {exec grep -c "^\\*C_UNIT $scale PF" $scaled}]} { error "the $corner copy of the wires has no C_UNIT of $scale PF" }
-    read_spef -corner $corner $scaled
-}
+# Extracted wires, scaled as sign-off reads them
+load_extracted_wires $results/$stage
 
 set report $reports/timing_${stage}_$corners.rpt
 set handle [open $report w]
