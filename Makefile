@@ -31,7 +31,9 @@ export SIGNOFF_SDC_DIR := /opt/signoff
 
 # Constraints: sign-off modes in bbrx_func.sdc and bbrx_shift.sdc, the layout's own in bbrx_flow.sdc
 export FLOW_SDC := constraints/bbrx_flow.sdc
+export PLACED_SDC := constraints/bbrx_placed.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
+SYNTH_SDC_FILES := $(filter-out $(PLACED_SDC),$(SDC_FILES))
 
 # RTL from the file list, whose paths count from the repository or from the list's folder
 RTL_WORDS := $(shell sed -e 's://.*::' -e 's:\#.*::' $(FILE_LIST) 2>/dev/null)
@@ -43,7 +45,7 @@ export FLOW_REPORTS := $(REPORTS)
 FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/clock_balance.tcl flow/routing_counts.tcl $(SDC_FILES) $(wildcard tools/hooks/*.tcl)
 KIT_VIEWS := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)
 
-.PHONY: signoff check_current check_current_fails check_routed check_routed_fails equiv_routed signoff_sources all synth floorplan scan_swap pdn place_global scan_stitch place_detail place timing_placed cts \
+.PHONY: signoff check_current check_current_fails check_routed check_routed_fails equiv_routed signoff_sources all synth floorplan scan_swap pdn place_global scan_stitch place_detail place timing_placed timing_placed_fails cts \
 	route_global route_detail route timing_routed check_routed check_routed_fails equiv_routed gds check_clocks check_clocks_fails early check_layout check_layout_fails design ci clean FORCE
 
 all: place timing_placed check_layout
@@ -58,7 +60,7 @@ endef
 # Synthesis
 synth: $(SYNTH_NETLIST)
 $(STAMPS)/synth: FORCE
-	$(call stamp,synth,$(FILE_LIST) $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC_FILES),$(SYNTHESIZE) $(DONT_USE_CELLS) $(SYNTH_EFFORT) $(KIT_VIEWS))
+	$(call stamp,synth,$(FILE_LIST) $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SYNTH_SDC_FILES),$(SYNTHESIZE) $(DONT_USE_CELLS) $(SYNTH_EFFORT) $(KIT_VIEWS))
 $(SYNTH_NETLIST): $(STAMPS)/synth
 	@mkdir -p $(LOGS)
 	@echo "Synthesizing $(TOP) from $(FILE_LIST)"
@@ -141,12 +143,23 @@ $(RESULTS)/final.gds: $(RESULTS)/route_eco.odb flow/merge_gds.py
 # Timing of the placed design
 timing_placed: $(REPORTS)/timing_placed.rpt
 $(STAMPS)/timing_placed: $(RESULTS)/place_detail.odb FORCE
-	$(call stamp,timing_placed,flow/timing_placed.tcl flow/capture_loop.tcl $(FLOW_COMMON) $(RESULTS)/place_detail.odb,$(LAYOUT) $(KIT_VIEWS))
+	$(call stamp,timing_placed,flow/timing_placed.tcl flow/capture_loop.tcl signoff/pending $(FLOW_COMMON) $(RESULTS)/place_detail.odb,$(LAYOUT) $(KIT_VIEWS))
 $(REPORTS)/timing_placed.rpt: $(STAMPS)/timing_placed
 	@mkdir -p $(LOGS)
 	@echo "Timing the placed design"
-	$(LAYOUT) flow/timing_placed.tcl > $(LOGS)/timing_placed.log 2>&1 || { tail -30 $(LOGS)/timing_placed.log; exit 1; }
+	PENDING_FILE=signoff/pending $(LAYOUT) flow/timing_placed.tcl > $(LOGS)/timing_placed.log 2>&1 \
+		|| { grep -E "^(WNS|Check|  )" $(REPORTS)/timing_placed.rpt; tail -5 $(LOGS)/timing_placed.log; exit 1; }
 	@grep -E "^(WNS|TNS|Capture|Unconstrained|Check)" $(REPORTS)/timing_placed.rpt || true
+
+# The same check must fail on a setup miss that the pending list leaves out
+timing_placed_fails: $(RESULTS)/place_detail.odb
+	@mkdir -p $(LOGS)
+	@echo "Checking that an unlisted placed setup miss fails"
+	@if FLOW_SDC=tests/cases/timing_placed/late_capture.sdc FLOW_REPORTS=$(BUILD)/timing_placed_fails PENDING_FILE=tests/cases/timing_placed/pending \
+		$(LAYOUT) flow/timing_placed.tcl > $(LOGS)/timing_placed_fails.log 2>&1; then echo "timing_placed passed an unlisted setup miss"; exit 1; fi
+	@grep -q "does not list timing_placed" $(BUILD)/timing_placed_fails/timing_placed.rpt || { tail -20 $(LOGS)/timing_placed_fails.log; exit 1; }
+	@grep "^  setup slack" $(BUILD)/timing_placed_fails/timing_placed.rpt
+	@echo "timing_placed failed the unlisted setup miss as expected"
 
 # Timing of the routed design at the slow and fast corners, capture loop included
 timing_routed: $(REPORTS)/timing_routed.rpt
@@ -202,26 +215,34 @@ check_current_fails:
 	@grep "^FAIL" $(LOGS)/check_current_fails.log
 	@echo "check_current failed the bad grid as expected"
 
-# Clock insertion, skew, port registers and memory clocks in both modes at the slow and fast corners, on the routed layout
+# Clock insertion, skew, port registers, memory clocks and clock-path slew in both modes at the slow and fast corners,
+# on the routed layout with the wires that the routed timing scaled for each corner
 CLOCK_DEF ?= $(RESULTS)/route_eco.def
 CHECK_CLOCKS = openroad -no_splash -exit scripts/check_clocks.tcl
-check_clocks: $(CLOCK_DEF)
+check_clocks: $(CLOCK_DEF) $(REPORTS)/timing_routed.rpt
 	@mkdir -p $(LOGS)
 	@status=0; for mode in func shift; do for corner in slow fast; do \
 		CLOCK_DEF=$(CLOCK_DEF) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner $(CHECK_CLOCKS) > $(LOGS)/check_clocks_$${mode}_$$corner.log 2>&1 || status=1; \
 		grep -E "^(PASS|FAIL|check_clocks|Error)" $(LOGS)/check_clocks_$${mode}_$$corner.log; \
 	done; done; exit $$status
 
-# The same check must fail where the limits are set tighter than the layout meets
-check_clocks_fails: $(CLOCK_DEF)
+# The same check must fail where the limits are set tighter than the layout meets, and on a layout without its wires
+check_clocks_fails: $(CLOCK_DEF) $(REPORTS)/timing_routed.rpt
 	@mkdir -p $(LOGS)
 	@echo "Checking that limits set too tight fail"
 	@if CLOCK_DEF=$(CLOCK_DEF) CLOCK_CORNER=slow CLOCK_MAX_INSERTION=1.0 CLOCK_MAX_SKEW=0.05 CLOCK_PORT_WINDOW=0.01 CLOCK_MEMORY_LEAD=1.0 \
-		$(CHECK_CLOCKS) > $(LOGS)/check_clocks_fails.log 2>&1; then echo "check_clocks passed limits set too tight"; exit 1; fi
-	@for item in insertion skew ports memories; do \
+		CLOCK_MAX_SLEW=0.02 $(CHECK_CLOCKS) > $(LOGS)/check_clocks_fails.log 2>&1; then echo "check_clocks passed limits set too tight"; exit 1; fi
+	@for item in insertion skew ports memories slew; do \
 		grep -q "^FAIL $$item " $(LOGS)/check_clocks_fails.log || { echo "check_clocks missed the tight $$item limit"; exit 1; }; done
 	@grep -E "^(FAIL|check_clocks:)" $(LOGS)/check_clocks_fails.log
 	@echo "check_clocks failed the tight limits as expected"
+	@echo "Checking that a routed layout without its scaled wires fails"
+	@ln -sf $(abspath $(CLOCK_DEF)) $(LOGS)/check_clocks_unextracted.def
+	@if CLOCK_DEF=$(LOGS)/check_clocks_unextracted.def CLOCK_CORNER=slow \
+		$(CHECK_CLOCKS) > $(LOGS)/check_clocks_unextracted.log 2>&1; then echo "check_clocks passed a layout without its wires"; exit 1; fi
+	@grep -q "^FAIL parasitics " $(LOGS)/check_clocks_unextracted.log || { echo "check_clocks missed the missing wires"; exit 1; }
+	@grep -E "^(FAIL|check_clocks:)" $(LOGS)/check_clocks_unextracted.log
+	@echo "check_clocks failed the layout without its wires as expected"
 
 # Sign-off's early checks on the placed DEF
 early: $(RESULTS)/place_detail.odb
@@ -285,7 +306,7 @@ design:
 
 # Continuous integration: sign-off's source checks, the flow through detailed routing, early sign-off, the project's
 # layout, scan, routing and reset checks, and equivalence of the placed and routed netlists
-CI_STEPS := signoff_sources xcheck xcheck_fails place timing_placed early check_layout check_layout_fails scan_shift scan_shift_fails equiv \
+CI_STEPS := signoff_sources xcheck xcheck_fails place timing_placed timing_placed_fails early check_layout check_layout_fails scan_shift scan_shift_fails equiv \
 	route timing_routed check_routed check_routed_fails equiv_routed
 ci:
 	@passed=0; failed=0; \
@@ -301,8 +322,8 @@ ci:
 SIGNOFF_OUT ?= build/signoff/bbrx
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check_current check_current_fails check_clocks check_clocks_fails check_layout check_layout_fails \
-	xcheck xcheck_fails scan_shift scan_shift_fails check_routed check_routed_fails
-signoff: gds timing_routed
+	xcheck xcheck_fails scan_shift scan_shift_fails check_routed check_routed_fails check_views check_views_fails
+signoff: gds timing_routed views
 	@status=0; signoff run signoff/bbrx.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	failed=0; for step in $(OWN_CHECKS); do \
 		echo "signoff: $$step"; \
@@ -343,3 +364,116 @@ equiv: scan_shift
 	$(PROVE_LAYOUT) $(FILE_LIST) $(SCAN_DIR)/placed.v $(SYNTH_DIR)/stages $(BUILD)/equiv \
 		$(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW) > $(LOGS)/equiv.log 2>&1 || { tail -5 $(LOGS)/equiv.log; exit 1; }
 	@tail -1 $(LOGS)/equiv.log
+
+# Hand-off views of the routed layout into build/views, each redone when the content of its inputs changes
+.PHONY: views check_views check_views_fails
+VIEWS := build/views
+VIEWS_STAMPS := $(VIEWS)/stamps
+VIEWS_RUN = openroad -threads $(THREADS) -no_splash -exit
+VIEWS_ENV = VIEWS_DIR=$(VIEWS) VIEWS_DEF=$(RESULTS)/route_eco.def
+VIEWS_KIT := $(KIT_VIEWS) $(CELL_LIB_FAST) $(MACRO_LIBS_FAST)
+VIEWS_SPACE := $() $()
+VIEWS_GOALS := $(subst $(VIEWS_SPACE),+,$(or $(MAKECMDGOALS),all))
+VIEWS_FILES := $(VIEWS)/bbrx.gds $(VIEWS)/bbrx.lef $(VIEWS)/bbrx.v $(VIEWS)/bbrx_power.v $(VIEWS)/bbrx_slow.lib $(VIEWS)/bbrx_fast.lib \
+	$(VIEWS)/bbrx_slow.spef $(VIEWS)/bbrx_fast.spef $(VIEWS)/bbrx_func.sdc $(VIEWS)/bbrx_shift.sdc
+
+# Note the commit, the state of the tree and the run that made each file
+define views_record
+@mkdir -p $(VIEWS)/records
+@for file in $(1); do \
+	tree=$$(test -z "$$(git status --porcelain --untracked-files=no)" && echo clean || echo dirty); \
+	echo "$$file $$(git rev-parse HEAD) $$tree make:$(VIEWS_GOALS) $$(date -u +%Y-%m-%dT%H:%M:%SZ)" > $(VIEWS)/records/$$(basename $$file); \
+done
+endef
+
+views: $(VIEWS_FILES)
+	@{ echo "# Hand-off views of $(TOP) from the routed layout, each with the commit, tree and run (make goals, UTC) that made it"; \
+		{ echo "file bytes commit tree run date"; \
+		for file in $(VIEWS_FILES); do echo "$$file $$(stat -c %s $$file) $$(cut -d' ' -f2- $(VIEWS)/records/$$(basename $$file))"; done; } \
+		| column -t; } > $(VIEWS)/manifest.txt
+	@cat $(VIEWS)/manifest.txt
+
+# Keep the stamps and the files that pattern rules pass on, which make would otherwise delete after the run
+.PRECIOUS: $(VIEWS_STAMPS)/sdc_% $(VIEWS_STAMPS)/liberty_% $(VIEWS_STAMPS)/spef_% $(VIEWS)/work/bbrx_%_slews.sdc \
+	$(RESULTS)/route_eco_%.spef $(VIEWS)/check/routed_%.txt
+
+# Scaled wires of the routed timing
+$(RESULTS)/route_eco_%.spef: $(REPORTS)/timing_routed.rpt
+	@test -f $@ || { echo "$@ was not written by the routed timing"; exit 1; }
+
+# GDS: the sign-off GDS
+$(VIEWS_STAMPS)/gds: $(RESULTS)/final.gds FORCE
+	@mkdir -p $(VIEWS_STAMPS)
+	$(call stamp,views gds,$(RESULTS)/final.gds,copy)
+$(VIEWS)/bbrx.gds: $(VIEWS_STAMPS)/gds
+	cp $(RESULTS)/final.gds $@
+	$(call views_record,$@)
+
+# LEF abstract with antenna data, and the netlists without and with supply pins
+$(VIEWS_STAMPS)/abstract: $(RESULTS)/route_eco.def FORCE
+	@mkdir -p $(VIEWS_STAMPS)
+	$(call stamp,views abstract,flow/views_abstract.tcl $(RESULTS)/route_eco.def,openroad $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS))
+$(VIEWS)/bbrx.lef: $(VIEWS_STAMPS)/abstract
+	@echo "Writing the abstract and netlists"
+	$(VIEWS_ENV) $(VIEWS_RUN) flow/views_abstract.tcl > $(VIEWS)/abstract.log 2>&1 || { tail -20 $(VIEWS)/abstract.log; exit 1; }
+	@grep -E "^(Antenna|Signal pins|Obstructions|Read)" $(VIEWS)/abstract.log
+	$(call views_record,$@ $(VIEWS)/bbrx.v $(VIEWS)/bbrx_power.v)
+$(VIEWS)/bbrx.v $(VIEWS)/bbrx_power.v: $(VIEWS)/bbrx.lef
+	@test -f $@ || { echo "$@ was not written with $<"; exit 1; }
+
+# SDC of each mode, written out with its budgets; the functional one also gives the drivers' slews
+$(VIEWS_STAMPS)/sdc_%: $(RESULTS)/route_eco.def $(RESULTS)/route_eco_slow.spef $(RESULTS)/route_eco_fast.spef FORCE
+	@mkdir -p $(VIEWS_STAMPS)
+	$(call stamp,views $* SDC,flow/views_sdc.tcl $(SDC_FILES) $(SIGNOFF_SDC_DIR)/sdc.tcl $(filter-out FORCE,$^),openroad $(VIEWS_KIT))
+$(VIEWS)/bbrx_%.sdc: $(VIEWS_STAMPS)/sdc_%
+	@echo "Writing the $* constraints"
+	$(VIEWS_ENV) VIEWS_MODE=$* $(VIEWS_RUN) flow/views_sdc.tcl > $(VIEWS)/sdc_$*.log 2>&1 || { tail -20 $(VIEWS)/sdc_$*.log; exit 1; }
+	@grep "^Wrote" $(VIEWS)/sdc_$*.log
+	$(call views_record,$@)
+$(VIEWS)/work/bbrx_%_slews.sdc: $(VIEWS)/bbrx_func.sdc
+	@test -f $@ || { echo "$@ was not written with $<"; exit 1; }
+
+# Liberty model of each corner, in a session that reads that corner alone
+$(VIEWS_STAMPS)/liberty_%: $(RESULTS)/route_eco.def $(RESULTS)/route_eco_%.spef $(VIEWS)/bbrx_func.sdc $(VIEWS)/work/bbrx_%_slews.sdc FORCE
+	@mkdir -p $(VIEWS_STAMPS)
+	$(call stamp,views $* Liberty,flow/views_liberty.tcl $(filter-out FORCE,$^),openroad $(VIEWS_KIT))
+$(VIEWS)/bbrx_%.lib: $(VIEWS_STAMPS)/liberty_%
+	@echo "Writing the $* Liberty model"
+	$(VIEWS_ENV) VIEWS_CORNER=$* $(VIEWS_RUN) flow/views_liberty.tcl > $(VIEWS)/liberty_$*.log 2>&1 || { tail -20 $(VIEWS)/liberty_$*.log; exit 1; }
+	@grep -E "^(Raw model|Measured|Wrote)" $(VIEWS)/liberty_$*.log
+	$(call views_record,$@)
+
+# SPEF of each corner, as sign-off reads it
+$(VIEWS_STAMPS)/spef_%: $(RESULTS)/route_eco_%.spef FORCE
+	@mkdir -p $(VIEWS_STAMPS)
+	$(call stamp,views $* SPEF,$<,copy)
+$(VIEWS)/bbrx_%.spef: $(VIEWS_STAMPS)/spef_%
+	cp $(RESULTS)/route_eco_$*.spef $@
+	$(call views_record,$@)
+
+# Liberty views against the flat routed timing at their corner, in a wrapper with the kit's buffers
+VIEWS_CHECK := $(VIEWS)/check
+CHECK_VIEWS = $(VIEWS_RUN) scripts/check_views.tcl
+$(VIEWS_CHECK)/routed_%.txt: $(RESULTS)/route_eco.def $(RESULTS)/route_eco_%.spef $(VIEWS)/work/bbrx_%_slews.sdc scripts/check_views.tcl $(SDC_FILES)
+	@mkdir -p $(VIEWS_CHECK)
+	@echo "Timing the routed layout at the $* corner for the views check"
+	VIEWS_STEP=routed VIEWS_CORNER=$* VIEWS_FIGURES=$@ VIEWS_DEF=$(RESULTS)/route_eco.def VIEWS_SPEF=$(RESULTS)/route_eco_$*.spef \
+		VIEWS_SLEWS=$(VIEWS)/work/bbrx_$*_slews.sdc $(CHECK_VIEWS) > $(VIEWS_CHECK)/routed_$*.log 2>&1 \
+		|| { tail -20 $(VIEWS_CHECK)/routed_$*.log; exit 1; }
+check_views: views $(VIEWS_CHECK)/routed_slow.txt $(VIEWS_CHECK)/routed_fast.txt
+	@status=0; for corner in slow fast; do \
+		VIEWS_STEP=model VIEWS_CORNER=$$corner VIEWS_FIGURES=$(VIEWS_CHECK)/routed_$$corner.txt VIEWS_LIB=$(VIEWS)/bbrx_$$corner.lib \
+			VIEWS_LEF=$(VIEWS)/bbrx.lef $(CHECK_VIEWS) > $(VIEWS_CHECK)/view_$$corner.log 2>&1 || status=1; \
+		grep -E "^(PASS|FAIL|check_views|Error)" $(VIEWS_CHECK)/view_$$corner.log; \
+	done; exit $$status
+
+# The same check must fail on the slow view against the fast routed timing
+check_views_fails: views $(VIEWS_CHECK)/routed_fast.txt
+	@echo "Checking that the slow view fails against the fast routed timing"
+	@if VIEWS_STEP=model VIEWS_CORNER=fast VIEWS_FIGURES=$(VIEWS_CHECK)/routed_fast.txt VIEWS_LIB=$(VIEWS)/bbrx_slow.lib \
+		VIEWS_LEF=$(VIEWS)/bbrx.lef $(CHECK_VIEWS) > $(VIEWS_CHECK)/wrong_corner.log 2>&1; then \
+		echo "check_views passed the slow view at the fast corner"; exit 1; fi
+	@for group in adc dm mac ahb; do \
+		grep -qE "^FAIL $$group +[0-9]+ ports" $(VIEWS_CHECK)/wrong_corner.log || { echo "check_views missed the wrong corner on $$group"; exit 1; }; done
+	@grep -E "^(FAIL [a-z]+ +[0-9]+ ports|check_views:.*figures)" $(VIEWS_CHECK)/wrong_corner.log
+	@echo "check_views failed the slow view at the fast corner as expected"

@@ -335,3 +335,16 @@ sources.VSS = [
     ["TopMetal1", 1686.88, 1325.0], ["TopMetal1", 1762.48, 1325.0], ["TopMetal1", 1838.08, 1325.0], ["TopMetal1", 1913.68, 1325.0],
     ["TopMetal1", 1989.28, 1325.0], ["TopMetal1", 2064.88, 1325.0], ["TopMetal1", 2140.48, 1325.0], ["TopMetal1", 2216.08, 1325.0],
 ]
+
+# Hand-off views, committed from make views, which make signoff builds before the run
+[[rebuilt]]
+committed = "views/bbrx.lef"
+built = "build/views/bbrx.lef"
+
+[[rebuilt]]
+committed = "views/bbrx_slow.lib"
+built = "build/views/bbrx_slow.lib"
+
+[[rebuilt]]
+committed = "views/bbrx_fast.lib"
+built = "build/views/bbrx_fast.lib"

@@ -55,7 +55,7 @@ You need the tools named in `tools/README.rst` (synthesis, place and route, simu
 
 It runs `signoff run signoff/bbrx.toml --only lock,design,bench,coverage,mutants`, the four-state check that no control output is unknown after reset (and its run before reset, which must fail), the flow at full size through detailed placement (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed DEF, the layout and scan-shift checks with their runs on bad inputs that must fail, equivalence of the placed netlist, then the clock tree, routing and the last timing repair, the routed timing at both corners, the routed check (no unrouted net, no router or antenna violation, no negative slack that `signoff/pending` does not list) with its failing run, and equivalence of the routed netlist with the RTL. `.ci/run` installs what it needs and calls it. A run in a clean clone of 3759b34, with an empty home folder, took 17 minutes on this machine with 16 of 16 steps passing, and its final layout was byte for byte the one that the whole sign-off run passed.
 
-The whole sign-off is `make signoff`: it builds the layout and GDS, runs `signoff run signoff/bbrx.toml`, and then the project's own checks of what sign-off does not measure, each with its run on a bad input: DC current density of every supply segment from sign-off's IR analysis against the technology LEF (`check_current`), clock insertion, skew, port registers and memory clocks in both modes at both corners (`check_clocks`), utilization, outline, macros, pins and scan chains (`check_layout`), the four-state reset check (`xcheck`), the shift through every chain (`scan_shift`) and the routed check (`check_routed`). `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. A whole run takes about an hour.
+The whole sign-off is `make signoff`: it builds the layout, the GDS and the hand-off views, runs `signoff run signoff/bbrx.toml`, and then the project's own checks of what sign-off does not measure, each with its run on a bad input: DC current density of every supply segment from sign-off's IR analysis against the technology LEF (`check_current`), clock insertion, skew, port registers and memory clocks in both modes at both corners (`check_clocks`), utilization, outline, macros, pins and scan chains (`check_layout`), the four-state reset check (`xcheck`), the shift through every chain (`scan_shift`) and the routed check (`check_routed`). `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. A whole run takes about an hour.
 
 | Target | What it makes |
 |---|---|
@@ -69,6 +69,7 @@ The whole sign-off is `make signoff`: it builds the layout and GDS, runs `signof
 | `make timing_routed` | slack at the slow and fast corners and the capture loop alone, on the final layout (`build/flow/reports/timing_routed.rpt`) |
 | `make check_routed`, `make equiv_routed` | the routed check, and equivalence of the routed netlist with the RTL |
 | `make gds` | the routed DEF merged with the cells' and memories' layouts, `build/flow/results/final.gds` |
+| `make views`, `make check_views` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC) in `build/views/` with a manifest, and the Liberty views against the routed timing at their corner |
 | `make check_clocks`, `make check_current` | the clock check in both modes at both corners, and the current-density check on the last `make signoff` run |
 | `make signoff` | the whole sign-off and the project's own checks |
 | `make picture` | the layout picture of the final layout |
