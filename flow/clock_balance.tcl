@@ -92,6 +92,35 @@ proc move_loads {from to} {
     }
 }
 
+# Whether both L-shaped paths between two points cross a memory, which blocks Metal4, the vertical routing layer
+# A buffer hung across the memory band from its net was routed round the memories, 1.1 mm for 0.3 mm, and its
+# input slew reached 0.45 ns at the slow corner.
+proc blocked {x1 y1 x2 y2} {
+    if {![info exists ::memory_boxes]} {
+        set ::memory_boxes {}
+        foreach inst [$::block getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                set box [$inst getBBox]
+                lappend ::memory_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    set low [expr {min($y1, $y2)}]
+    set high [expr {max($y1, $y2)}]
+    foreach x [list $x1 $x2] {
+        set clear 1
+        foreach box $::memory_boxes {
+            lassign $box box_x0 box_y0 box_x1 box_y1
+            if {$x > $box_x0 && $x < $box_x1 && $low < $box_y1 && $high > $box_y0} {
+                set clear 0
+                break
+            }
+        }
+        if {$clear} { return 0 }
+    }
+    return 1
+}
+
 # Pick the designed net that comes nearest to a time within reach of a point
 # Where a new buffer will hang on it, the buffer's delay and an estimate of its wire to the point count too.
 proc choose {x y wanted reach estimate} {
@@ -99,9 +128,9 @@ proc choose {x y wanted reach estimate} {
     set best_error 1e30
     dict for {name candidate} $::candidates {
         lassign $candidate net at fanout places
-        if {$fanout >= $::max_fanout} continue
+        if {$fanout >= [expr {[string match *_gates_* $name] ? $::max_fanout : $::tree_net_fanout}]} continue
         lassign [nearest $places $x $y] place microns
-        if {$microns > $reach} continue
+        if {$microns > $reach || [blocked $x $y {*}$place]} continue
         set millimetres [expr {$microns / 1000.0}]
         set delay [expr {$estimate ? $::gate_buffer_delay + 0.15 * $millimetres + 0.1 * $millimetres * $millimetres : 0.0}]
         set error [expr {abs($at + $delay - $wanted)}]

@@ -79,10 +79,13 @@ foreach point $points {
 }
 puts "Trunk: [llength $points] buffers from the pin to the centre"
 
-# Split the registers' box in halves at the median register, alternately across x and y, down to the sub-taps
+# Split the registers' box in halves at the median register, alternately across y and x, down to the sub-taps
 # Halves of equal area held from 3 to 311 registers, because the memories and the gated groups leave some of them
 # nearly empty, so the trees under the sub-taps ranged from one to three levels. Halves of equal count even them out.
-# Each level's buffers sit at the centres of their halves and drive the two halves below.
+# Each level's buffers sit at the median of their half's registers, which keeps them off the memories. The first
+# split is across y, so that the branches north and south leave the trunk's end in the channel between the memory
+# columns: split across x first, the branches crossed the memory band at x = 650 um, where the memories block
+# Metal4, and the router took them 500 um round the memories, which left 0.3 ns of slew at the slow corner.
 set points {}
 foreach iterm $registers {
     if {[[[$iterm getInst] getMaster] getName] eq $::env(CLOCK_GATE_CELL)} continue
@@ -98,6 +101,21 @@ proc median {points axis low high} {
     if {[llength $values] == 0} { return [expr {($low + $high) / 2}] }
     return [lindex [lsort -integer $values] [expr {[llength $values] / 2}]]
 }
+proc median_point {box} {
+    lassign $box x0 y0 x1 y1
+    set xs {}
+    set ys {}
+    foreach point $::points {
+        lassign $point x y
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {[llength $xs] == 0} { return [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] }
+    set middle [expr {[llength $xs] / 2}]
+    return [list [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]]
+}
 proc htree {box net level name} {
     if {$level == 0} { return [list [list $box $net]] }
     lassign $box x0 y0 x1 y1
@@ -106,7 +124,7 @@ proc htree {box net level name} {
         lassign $point x y
         if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { lappend inside $point }
     }
-    if {($::sub_tap_levels - $level) % 2 == 0} {
+    if {($::sub_tap_levels - $level) % 2 == 1} {
         set middle [median $inside 0 $x0 $x1]
         set halves [list [list $x0 $y0 $middle $y1] [list [expr {$middle + 1}] $y0 $x1 $y1]]
     } else {
@@ -115,8 +133,7 @@ proc htree {box net level name} {
     }
     set taps {}
     foreach half $halves side {0 1} {
-        lassign $half a0 b0 a1 b1
-        set inst [trunk_buffer [expr {($a0 + $a1) / 2}] [expr {($b0 + $b1) / 2}] ${name}_$side]
+        set inst [trunk_buffer {*}[median_point $half] ${name}_$side]
         set branch [drive $inst $net ${name}_${side}_net]
         lappend taps {*}[htree $half $branch [expr {$level - 1}] ${name}_$side]
     }
@@ -188,7 +205,7 @@ foreach inst [$block getInsts] {
 lappend clock_nets [[[$block findBTerm hclk] getNet] getName]
 set_routing_layers -signal $signal_layers -clock $trunk_layers
 clock_tree_synthesis -clk_nets $clock_nets -buf_list $tree_buffers -sink_clustering_enable \
-    -sink_clustering_size $leaf_cluster -sink_clustering_max_diameter $leaf_diameter -max_skew $tree_max_skew -balance_levels
+    -sink_clustering_size $leaf_cluster -sink_clustering_max_diameter $leaf_diameter -distance_between_buffers $tree_buffer_distance -max_skew $tree_max_skew -balance_levels
 
 # Time the built tree
 set ::clock_tree_built 1
@@ -237,6 +254,16 @@ foreach entry [lsort -real -decreasing -index 1 $order] {
     set chosen [hang [list [$gate findITerm CLK]] $x $y [expr {$target - $behind}] clk_core_tgate_[incr buffers] 1]
     puts [format "Pass 1: gate %s, %.3f ns behind it, onto %s" [$gate getName] $behind $chosen]
 }
+
+# Route the designed nets and the wires of the gates' and memories' own buffers at double width and spacing
+# Single-width wires of 0.5 to 1.5 mm left up to 0.3 ns of slew at the slow corner.
+create_ndr -name clock_double -width [list Metal2:Metal5 $clock_wire_width] -spacing [list Metal2:Metal5 $clock_wire_spacing]
+set wide_nets [designed_nets]
+foreach inst [$block getInsts] {
+    if {[regexp {^clk_core_t(gate|mem)_} [$inst getName]]} { lappend wide_nets [output_net $inst] }
+}
+foreach net $wide_nets { assign_ndr -ndr clock_double -net [$net getName] }
+puts "Wide clock wires: [llength $wide_nets] nets"
 
 # Correct the buffers that are still off
 for {set pass 2} {$pass <= $gate_passes} {incr pass} {

@@ -2,7 +2,6 @@
 
 source [file join [file dirname [info script]] common.tcl]
 open_stage scan_stitch
-read_sdc $::env(PLACED_SDC)
 
 # Give each tied pin its own tie cell beside it
 repair_tie_fanout sg13g2_tielo/L_LO

@@ -12,6 +12,8 @@ source [file join [file dirname [info script]] routing_counts.tcl]
 # Hold is aimed past zero by what the new cells' wires took in a trial (0.03 ns of 0.03), setup by a little
 set eco_hold_margin 0.06
 set eco_setup_margin 0.05
+set clock_slew_aim 0.135
+set clock_slew_buffer sg13g2_buf_16
 
 set ::clock_tree_built 1
 open_stage route_detail
@@ -43,6 +45,27 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+
+# Give the clock buffers below the largest size whose loads see more than the clock-path slew aim a sg13g2_buf_16
+# The tree builder and the register chains size their buffers on estimated wires; on the extracted wires at the
+# slow corner some of their nets came out over the 0.15 ns limit.
+set resized 0
+foreach cell [get_cells -filter "ref_name =~ sg13g2_buf_*"] {
+    set name [get_full_name $cell]
+    if {![regexp {^(clkbuf_|clk_core_tap_.*_delay_)} $name] || [get_property $cell ref_name] eq $clock_slew_buffer} continue
+    set worst 0.0
+    foreach load [get_pins -of_objects [get_nets -of_objects [get_pins $name/X]] -filter "direction == input"] {
+        set worst [expr {max($worst, [get_property $load slew_max_rise], [get_property $load slew_max_fall])}]
+    }
+    if {$worst <= $clock_slew_aim} continue
+    set inst [$block findInst $name]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    replace_cell $cell $clock_slew_buffer
+    $inst setDoNotTouch $held
+    incr resized
+}
+puts "Clock buffers resized for slew: $resized"
 detailed_placement
 check_placement
 

@@ -61,7 +61,7 @@ set trunk_buffer sg13g2_buf_16
 set trunk_layers Metal4-Metal5
 set trunk_spacing 700.0
 set sub_taps 16
-set chain_buffer sg13g2_buf_4
+set chain_buffer sg13g2_buf_8
 set register_stages 4
 set gate_stages 6
 set gate_chain_buffer sg13g2_buf_16
@@ -70,9 +70,10 @@ set tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set leaf_cluster 8
 set tree_max_skew 0.15
 set max_fanout 8
-set gate_buffer sg13g2_buf_8
+set tree_net_fanout 8
+set gate_buffer sg13g2_buf_16
 set gate_buffer_delay 0.15
-set gate_reach 1500.0
+set gate_reach 900.0
 set gate_correction_reach 300.0
 set gate_tolerance 0.06
 set gate_passes 4
@@ -80,6 +81,9 @@ set gate_damping 0.7
 set macro_lead 0.5
 set hold_margin 0.1
 set leaf_diameter 60.0
+set tree_buffer_distance 300.0
+set clock_wire_width *2
+set clock_wire_spacing *2
 
 # Routing
 set metal2_adjustment 0.65
