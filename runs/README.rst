@@ -116,3 +116,23 @@ One row per run that decided something. ``signoff.csv`` holds the main figures o
      - 0
      - 1,816,521
      - signoff-second.rst
+   * - clock tree on extracted wires, trials on the placement of 1168975
+     - working tree before 8a8fe9d
+     - timing repair after routing
+     - +0.051 to +0.119 (OpenROAD, sign-off's factors)
+     - 0.000
+     - +0.050 to +0.098
+     - 0
+     - -
+     - -
+     - signoff-third.rst
+   * - third whole sign-off run with record, then the release run, clean clone
+     - 8a8fe9d
+     - whole sign-off, release
+     - +0.089 (sign-off)
+     - 0.000
+     - +0.083 (removal), +0.099 (data)
+     - 0
+     - 0
+     - 1,808,950
+     - signoff-third.rst
