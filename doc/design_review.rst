@@ -91,4 +91,4 @@ The plan was reviewed against the requirements before design work, and again lat
 Status on the routed layout
 ---------------------------
 
-On the routed and repaired layout of the second whole sign-off run (``runs/signoff-second.rst``), R10 and R11 are closed by the project's clock check at both corners. Every macro clock pin arrives 0.425 to 0.521 ns ahead of the first of its read registers at the slow corner and 0.181 to 0.224 ns ahead at the fast corner. Insertion is 1.900 ns at the slow corner and 0.823 ns at the fast corner, against the 3.2 ns of the case and the 2.7 ns limit. R12's gate enables are timed in the capture loop's routed report: the loop is single-cycle with +0.197 ns of setup at the slow corner and +0.148 ns of hold at the fast corner.
+The figures that the second whole sign-off run recorded for R10 and R11 (1.900 ns of insertion at the slow corner) were read with no extracted wires, since in-session extraction never reached the timer. Read again with the wires scaled for each corner, that layout had 3.202 ns of insertion at the slow corner, over the 2.7 ns limit, so R11 was open. On the layout of commit 8a8fe9d, rebuilt as ``runs/signoff-third.rst`` describes, the project's clock check gives ``clk_core`` 2.686 ns of insertion and 0.409 ns of skew at the slow corner and 1.284 ns and 0.230 ns at the fast corner, in both modes, which closes R11. Every memory clock pin arrives 0.356 to 0.509 ns ahead of the first of its read registers at the slow corner and 0.149 to 0.199 ns ahead at the fast corner, which closes R10. The tree still leaves 16 clock pins over the 0.15 ns slew limit at the slow corner and one at the fast corner. R12's gate enables are timed in the capture loop's routed report, single-cycle, with +0.249 ns of setup at the slow corner and +0.126 ns of hold at the fast corner.
