@@ -31,6 +31,7 @@ XCHECK = poppy sim --seed 1 -DFUNCTIONAL --top bbrx_xcheck_tb
 
 # Gate-level simulation of a shift through every scan chain
 SCAN_SIM = poppy sim --seed 1 -DFUNCTIONAL --top scan_shift_tb
+SCAN_SIM_ROUTED = $(SCAN_SIM) --threads 4
 
 # Equivalence of the layout's netlist with the RTL
 PROVE_LAYOUT = tools/equiv.sh
