@@ -322,7 +322,8 @@ ci:
 SIGNOFF_OUT ?= build/signoff/bbrx
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check_current check_current_fails check_clocks check_clocks_fails check_layout check_layout_fails \
-	xcheck xcheck_fails scan_shift scan_shift_fails check_routed check_routed_fails check_views check_views_fails
+	xcheck xcheck_fails scan_shift scan_shift_fails scan_shift_routed scan_shift_routed_fails check_routed check_routed_fails \
+	check_views check_views_fails
 signoff: gds timing_routed views
 	@status=0; signoff run signoff/bbrx.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	failed=0; for step in $(OWN_CHECKS); do \
@@ -357,6 +358,48 @@ scan_shift_fails: $(RESULTS)/place_detail.odb scan_shift
 	@grep -q "holds" $(LOGS)/scan_shift_fails.log || { tail -20 $(LOGS)/scan_shift_fails.log; exit 1; }
 	@grep "mismatches over" $(LOGS)/scan_shift_fails.log
 	@echo "scan_shift failed the mis-ordered chain as expected"
+
+# Scan shift of the routed netlist that is handed off, through its clock tree, repair buffers and hold cells.
+# The cell models have no delays, and about 840 flops are clocked through one to four more cells than the flop
+# before them on the chain. The simulator lets each clock edge reach every flop before any flop output changes, so
+# they do not race, but a simulator that does not will show mismatches that are not in the netlist.
+.PHONY: scan_shift_routed scan_shift_routed_fails
+SCAN_ROUTED_DIR := build/scan_routed
+SCAN_ROUTED_NETLIST := build/views/$(TOP).v
+scan_shift_routed: $(SCAN_ROUTED_NETLIST)
+	@mkdir -p $(SCAN_ROUTED_DIR)
+	python3 scripts/scan_shift.py $(SCAN_ROUTED_NETLIST) $(SCAN_ROUTED_DIR)/scan_shift_tb.sv
+	$(SCAN_SIM_ROUTED) $(KIT_MODELS) $(SCAN_ROUTED_NETLIST) $(SCAN_ROUTED_DIR)/scan_shift_tb.sv > $(SCAN_ROUTED_DIR)/scan_shift.log 2>&1 \
+		|| { grep "scan_shift" $(SCAN_ROUTED_DIR)/scan_shift.log | tail -20; exit 1; }
+	@grep "mismatches over" $(SCAN_ROUTED_DIR)/scan_shift.log
+
+# The same check must fail on copies of that netlist with one chain broken. The trace must stop at a buffer whose
+# output is left open. Where one flop's scan enable is tied low, the simulation must find wrong bits in that chain
+# alone and none ahead of that flop.
+SCAN_CUT_CHAIN := 7
+SCAN_ENABLE_CHAIN := 15
+scan_shift_routed_fails: $(SCAN_ROUTED_NETLIST)
+	@mkdir -p $(SCAN_ROUTED_DIR)
+	@echo "Checking that a chain cut at a buffer fails"
+	python3 scripts/break_scan_chain.py --chain $(SCAN_CUT_CHAIN) --fault cut $(SCAN_ROUTED_NETLIST) $(SCAN_ROUTED_DIR)/cut.v
+	@if python3 scripts/scan_shift.py $(SCAN_ROUTED_DIR)/cut.v $(SCAN_ROUTED_DIR)/cut_tb.sv > $(SCAN_ROUTED_DIR)/cut.log 2>&1; then \
+		echo "scan_shift traced a cut chain"; exit 1; fi
+	@grep "chain $(SCAN_CUT_CHAIN) is broken" $(SCAN_ROUTED_DIR)/cut.log || { tail -5 $(SCAN_ROUTED_DIR)/cut.log; exit 1; }
+	@echo "Checking that a flop with its scan enable tied low fails"
+	python3 scripts/break_scan_chain.py --chain $(SCAN_ENABLE_CHAIN) --fault scan_enable $(SCAN_ROUTED_NETLIST) $(SCAN_ROUTED_DIR)/scan_enable.v \
+		> $(SCAN_ROUTED_DIR)/scan_enable_break.log || { cat $(SCAN_ROUTED_DIR)/scan_enable_break.log; exit 1; }
+	@cat $(SCAN_ROUTED_DIR)/scan_enable_break.log
+	python3 scripts/scan_shift.py $(SCAN_ROUTED_DIR)/scan_enable.v $(SCAN_ROUTED_DIR)/scan_enable_tb.sv > $(SCAN_ROUTED_DIR)/scan_enable_trace.log 2>&1 \
+		|| { cat $(SCAN_ROUTED_DIR)/scan_enable_trace.log; exit 1; }
+	@if $(SCAN_SIM_ROUTED) $(KIT_MODELS) $(SCAN_ROUTED_DIR)/scan_enable.v $(SCAN_ROUTED_DIR)/scan_enable_tb.sv > $(SCAN_ROUTED_DIR)/scan_enable.log 2>&1; then \
+		echo "scan_shift passed a flop whose scan enable is tied low"; exit 1; fi
+	@broken=$$(sed -n 's/.* SCE of flop \([0-9]*\) .*/\1/p' $(SCAN_ROUTED_DIR)/scan_enable_break.log); \
+	first=$$(sed -n 's/^scan_shift: chain $(SCAN_ENABLE_CHAIN) flop \([0-9]*\) holds.*/\1/p' $(SCAN_ROUTED_DIR)/scan_enable.log | head -1); \
+	others=$$(grep -E "^scan_shift: chain [0-9]+, [1-9][0-9]* mismatches" $(SCAN_ROUTED_DIR)/scan_enable.log | grep -vc "chain $(SCAN_ENABLE_CHAIN),"); \
+	test -n "$$broken" -a -n "$$first" -a "$$others" = 0 && test "$$first" -ge "$$broken" || \
+		{ echo "scan_shift did not fail at flop $$broken of chain $(SCAN_ENABLE_CHAIN) alone"; tail -20 $(SCAN_ROUTED_DIR)/scan_enable.log; exit 1; }
+	@grep "mismatches over" $(SCAN_ROUTED_DIR)/scan_enable.log
+	@echo "scan_shift failed both broken chains as expected"
 
 # Equivalence of the placed netlist, scan included, with the RTL in functional mode
 equiv: scan_shift

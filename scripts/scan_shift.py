@@ -1,21 +1,16 @@
 #!/usr/bin/env python3
-"""Scan shift check
-
-Traces every scan chain of a netlist from its scan_in port to its scan_out port,
-then writes a testbench that shifts a pattern through all chains at once in the
-shift mode and checks, in simulation, that each flip-flop holds its bit of the
-pattern and that each scan_out gives the pattern back after the chain's length.
-"""
+"""Scan shift check of a netlist's chains"""
 
 import argparse
 import random
 import re
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 BUFFER = re.compile(r"^sg13g2_(buf|dlygate)")
 INVERTER = re.compile(r"^sg13g2_inv")
+CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp")
 
 
 def read_netlist(path):
@@ -40,29 +35,29 @@ def read_netlist(path):
 
 
 def trace_chains(instances, chains):
-    """Follow each chain from scan_in[i] to scan_out[i] through buffers and inverters."""
+    """Follow each chain from scan_in[i] to scan_out[i] through buffers, delay cells and inverters.
+
+    Each chain comes back as its flops with their polarity, the polarity of scan_out and the cells passed.
+    """
     loads = defaultdict(list)
-    drivers = {}
     for name, (cell, pins) in instances.items():
         for pin, net in pins.items():
-            if pin in ("Q", "X", "Y", "GCLK", "A_DOUT"):
-                drivers[net] = (name, pin)
-            else:
+            if pin not in ("Q", "X", "Y", "GCLK", "A_DOUT"):
                 loads[net].append((name, pin))
 
-    def follow(net, inverted, seen):
-        # Return the next scan flop (name, inverted) or the port reached from a net
+    def follow(net, inverted, passed):
+        # Return the next scan flop or the port reached from a net, with the cells passed on the way
         if re.fullmatch(r"scan_out\[\d+\]", net):
-            return ("port", net, inverted)
+            return ("port", net, inverted, passed)
         found = []
         for name, pin in loads[net]:
             cell = instances[name][0]
             if SCAN_FLOP.match(cell) and pin == "SCD":
-                found.append(("flop", name, inverted))
-            elif BUFFER.match(cell) and pin == "A":
-                found.append(follow(instances[name][1]["X"], inverted, seen))
-            elif INVERTER.match(cell) and pin == "A":
-                found.append(follow(instances[name][1]["Y"], not inverted, seen))
+                found.append(("flop", name, inverted, passed))
+            elif BUFFER.match(cell) and pin == "A" and "X" in instances[name][1]:
+                found.append(follow(instances[name][1]["X"], inverted, passed + [name]))
+            elif INVERTER.match(cell) and pin == "A" and "Y" in instances[name][1]:
+                found.append(follow(instances[name][1]["Y"], not inverted, passed + [name]))
         found = [item for item in found if item is not None]
         if len(found) > 1:
             raise SystemExit(f"scan_shift: net {net} feeds {len(found)} chain elements")
@@ -71,24 +66,54 @@ def trace_chains(instances, chains):
     result = []
     for index in range(chains):
         order = []
-        step = follow(f"scan_in[{index}]", False, set())
+        passed = []
+        step = follow(f"scan_in[{index}]", False, [])
         while step is not None and step[0] == "flop":
             name, inverted = step[1], step[2]
             order.append((name, inverted))
+            passed += step[3]
             if len(order) > 100000:
                 raise SystemExit(f"scan_shift: chain {index} loops")
-            step = follow(instances[name][1]["Q"], inverted, set())
+            step = follow(instances[name][1]["Q"], inverted, [])
         if step is None:
             raise SystemExit(f"scan_shift: chain {index} is broken after {len(order)} flops")
         if step[1] != f"scan_out[{index}]":
             raise SystemExit(f"scan_shift: chain {index} ends on {step[1]}")
-        result.append((order, step[2]))
+        result.append((order, step[2], passed + step[3]))
+
+    # Every scan flop must sit on exactly one chain
+    on_chains = Counter(name for order, _, _ in result for name, _ in order)
+    twice = [name for name, count in on_chains.items() if count > 1]
+    if twice:
+        raise SystemExit(f"scan_shift: {len(twice)} flops on more than one chain, first {twice[0]}")
+    scan_flops = [name for name, (cell, _) in instances.items() if SCAN_FLOP.match(cell)]
+    missing = [name for name in scan_flops if name not in on_chains]
+    if missing:
+        raise SystemExit(f"scan_shift: {len(missing)} of {len(scan_flops)} scan flops on no chain, first {missing[0]}")
     return result
 
 
-def reference(name):
-    # A flat netlist names instances with escaped identifiers
-    return name if name.startswith("\\") else name
+def clock_roots(instances, order):
+    """Name the port, or the first cell that is not a buffer, inverter or clock gate, behind each flop's clock."""
+    drivers = {}
+    for name, (cell, pins) in instances.items():
+        for pin in ("X", "Y", "GCLK"):
+            if pin in pins:
+                drivers[pins[pin]] = name
+    roots = Counter()
+    for flop, _ in order:
+        net = instances[flop][1]["CLK"]
+        while net in drivers:
+            cell, pins = instances[drivers[net]]
+            if BUFFER.match(cell) or INVERTER.match(cell):
+                net = pins["A"]
+            elif CLOCK_GATE.match(cell):
+                net = pins["CLK"]
+            else:
+                net = f"{cell} {drivers[net]}"
+                break
+        roots[net] += 1
+    return roots
 
 
 def write_bench(path, top, traced, shift_cycles, seed, swap):
@@ -109,7 +134,7 @@ def write_bench(path, top, traced, shift_cycles, seed, swap):
     lines.append("    .ahb_hsize('0), .ahb_hwdata('0), .ahb_hready(1'b1), .bist_en(1'b0), .bist_sel('0), .bist_addr('0),")
     lines.append("    .bist_din('0), .bist_bm('0), .bist_men(1'b0), .bist_wen(1'b0), .bist_ren(1'b0));")
     patterns = []
-    for index, (order, inverted) in enumerate(traced):
+    for index in range(len(traced)):
         bits = [rng.randint(0, 1) for _ in range(shift_cycles)]
         patterns.append(bits)
     lines.append("  initial begin")
@@ -121,7 +146,7 @@ def write_bench(path, top, traced, shift_cycles, seed, swap):
     lines.append("      #5 clk_core = 1'b1; hclk = 1'b1;")
     lines.append("      #5 clk_core = 1'b0; hclk = 1'b0;")
     # Check each scan_out against the bit that entered its chain a chain length earlier
-    for index, (order, inverted) in enumerate(traced):
+    for index, (order, inverted, _) in enumerate(traced):
         length = len(order)
         lines.append(f"      if (cycle >= {length - 1}) begin")
         expected = "expected_%d" % index
@@ -148,8 +173,9 @@ def write_bench(path, top, traced, shift_cycles, seed, swap):
         for position, ((_, flop_inverted), name) in enumerate(zip(order, names)):
             bit = patterns[index][length - 1 - position]
             value = bit ^ (1 if flop_inverted else 0)
-            lines.append(f"        if (dut.{reference(name)} .Q !== 1'b{value}) begin errors++; chain_errors[{index}]++; if (errors < 10) $display(\"scan_shift: chain {index} flop {position} holds %b, expected {value}\", dut.{reference(name)} .Q); end")
+            lines.append(f"        if (dut.{name} .Q !== 1'b{value}) begin errors++; chain_errors[{index}]++; if (errors < 10) $display(\"scan_shift: chain {index} flop {position} holds %b, expected {value}\", dut.{name} .Q); end")
         lines.append("      end")
+    lines.append(f"      if (cycle % 256 == 255) $display(\"scan_shift: %0d of {shift_cycles} shift cycles, %0d mismatches\", cycle + 1, errors);")
     lines.append("    end")
     lines.append(f"    for (int index = 0; index < {len(traced)}; index++) $display(\"scan_shift: chain %0d, %0d mismatches\", index, chain_errors[index]);")
     lines.append("    $display(\"scan_shift: %0d mismatches over %0d chains\", errors, " + str(len(traced)) + ");")
@@ -172,9 +198,15 @@ def main():
     print(f"scan_shift: reading {arguments.netlist}")
     top, instances = read_netlist(arguments.netlist)
     traced = trace_chains(instances, arguments.chains)
-    for index, (order, inverted) in enumerate(traced):
-        print(f"scan_shift: chain {index}: {len(order)} flops, output {'inverted' if inverted else 'true'}")
-    longest = max(len(order) for order, _ in traced)
+    between = Counter()
+    for index, (order, inverted, passed) in enumerate(traced):
+        clocks = ", ".join(f"{count} on {root}" for root, count in clock_roots(instances, order).most_common())
+        print(f"scan_shift: chain {index}: {len(order)} flops ({clocks}), {len(passed)} cells between, "
+              f"output {'inverted' if inverted else 'true'}")
+        between.update(instances[name][0] for name in passed)
+    cells = ", ".join(f"{count} {cell}" for cell, count in sorted(between.items())) or "none"
+    print(f"scan_shift: cells on the chains between flops and ports: {cells}")
+    longest = max(len(order) for order, _, _ in traced)
     write_bench(arguments.bench, top, traced, longest + 16, arguments.seed, arguments.swap)
     print(f"scan_shift: wrote {arguments.bench} for {longest + 16} shift cycles")
 
