@@ -58,16 +58,25 @@ proc sinks_below {net {through_gates 1}} {
     return $sinks
 }
 
-# Mean arrival at a net's loads, its load count and the places of its loads
+# Mean arrival at a net's loads, its load count and the places where a buffer may join it
+# The places are the net's driver and its loads other than the gates' and memories' own buffers. Counted from such
+# a buffer, the reach chained from one buffer to the next: two gate buffers in the channel above the fast-Fourier
+# buffer memory hung on a sub-tap south of the memory band through a memory buffer that later moved away, and were
+# left 660 um from the sub-tap with 0.178 ns of slew at the slow corner.
 proc net_timing {net} {
     set loads {}
     set places {}
+    set fanout 0
+    set driver [driver_of $net]
+    if {$driver ne "NULL"} { lappend places [$driver getLocation] }
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
-        lappend places [[$iterm getInst] getLocation]
-        if {![is_gate [$iterm getInst]]} { lappend loads [arrival $iterm] }
+        incr fanout
+        set inst [$iterm getInst]
+        if {![regexp {^clk_core_t(gate|mem)_} [$inst getName]]} { lappend places [$inst getLocation] }
+        if {![is_gate $inst]} { lappend loads [arrival $iterm] }
     }
-    return [list [mean $loads] [llength $places] $places]
+    return [list [mean $loads] $fanout $places]
 }
 
 # Nearest of a list of places to a point, and its distance in microns
@@ -188,6 +197,32 @@ proc designed_nets {} {
     return $nets
 }
 
+# Nets that the gates' and memories' own buffers may hang on, with their timing
+# The trunk and the first H-tree level carry only their own branches. Each of their buffers has an early twin beside
+# it, driven from the same net, and the gates and memories hang on the twin, with their buffers beside it or where
+# its sibling's branches end. On the branches themselves, six gate buffers at the trunk's end left 0.19 ns of slew
+# at the slow corner. With the twin's own place alone, gates far from the centre could not get a clock early enough.
+proc is_branching {name} {
+    if {[regexp {^clk_core_trunk_[0-9]+$} $name]} { return 1 }
+    if {![regexp {^clk_core_tap((_[01])+)$} $name -> bits]} { return 0 }
+    expr {[regexp -all {_} $bits] <= $::early_twin_levels}
+}
+proc hang_candidates {} {
+    set candidates {}
+    foreach net [designed_nets] {
+        set driver [driver_of $net]
+        set name [expr {$driver eq "NULL" ? "" : [$driver getName]}]
+        if {[is_branching $name]} continue
+        lassign [net_timing $net] at fanout places
+        if {[regexp {^(.*)_early$} $name -> sibling]} {
+            set at [arrival [$driver findITerm X]]
+            set places [list [$driver getLocation] {*}[lindex [net_timing [output_net [$::block findInst $sibling]]] 2]]
+        }
+        dict set candidates [$net getName] [list $net $at $fanout $places]
+    }
+    return $candidates
+}
+
 # Ends of the register chains, each the root of its region's tree
 proc region_ends {} {
     set ends {}
@@ -270,10 +305,7 @@ proc memory_wanted {macro} {
 # Move each gate's and memory's own buffer that is still off, by part of what it missed
 # The buffers that move together load their new nets, so each moves by gate_damping of its miss.
 proc correct_buffers {target pass} {
-    set ::candidates {}
-    foreach net [designed_nets] {
-        dict set ::candidates [$net getName] [list $net {*}[net_timing $net]]
-    }
+    set ::candidates [hang_candidates]
     set moved 0
     foreach buffer [$::block getInsts] {
         if {![regexp {^clk_core_t(gate|mem)_} [$buffer getName] -> kind]} continue

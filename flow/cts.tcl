@@ -10,15 +10,20 @@ set dbu [$block getDbUnitsPerMicron]
 set trunk_master [$db findMaster $trunk_buffer]
 set buffer_count 0
 
-# Place a trunk buffer at a point, snapped into the rows, and return it
-proc trunk_buffer {x y name} {
+# Place a cell at a point, snapped into the rows
+proc place_in_rows {inst x y} {
     set core [$::block getCoreArea]
     set row_height [[[lindex [$::block getRows] 0] getSite] getHeight]
-    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$::trunk_master getWidth])}]
-    set y [expr {[$core yMin] + (min(max($y, [$core yMin]), [$core yMax] - $row_height) - [$core yMin]) / $row_height * $row_height}]
-    set inst [odb::dbInst_create $::block $::trunk_master $name]
+    set x [expr {int(min(max($x, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth]))}]
+    set y [expr {int([$core yMin] + (min(max($y, [$core yMin]), [$core yMax] - $row_height) - [$core yMin]) / $row_height * $row_height)}]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
+}
+
+# Place a trunk buffer at a point and return it
+proc trunk_buffer {x y name} {
+    set inst [odb::dbInst_create $::block $::trunk_master $name]
+    place_in_rows $inst $x $y
     incr ::buffer_count
     return $inst
 }
@@ -77,6 +82,7 @@ foreach point $points {
     set net [drive $inst $net clk_core_trunk_net_$index]
     incr index
 }
+set trunk_end $inst
 puts "Trunk: [llength $points] buffers from the pin to the centre"
 
 # Split the registers' box in halves at the median register, alternately across y and x, down to the sub-taps
@@ -143,6 +149,48 @@ set sub_tap_levels [expr {int(round(log($sub_taps) / log(2)))}]
 set taps [htree $box $net $sub_tap_levels clk_core_tap]
 puts "H-tree: [llength $taps] sub-taps, $buffer_count trunk and tree buffers"
 
+# Move the first H-tree buffers, then the trunk's end, to the midpoint of the two buffers that each drives
+# At the median register of its half, the north buffer sat 760 um from one branch and 400 um from the other, and
+# the far branch saw 0.176 ns of slew at the slow corner. A midpoint on a memory keeps the median.
+proc inside_memory {x y} {
+    blocked $x $y $x $y
+    foreach box $::memory_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { return 1 }
+    }
+    return 0
+}
+foreach inst [list [$block findInst clk_core_tap_0] [$block findInst clk_core_tap_1] $trunk_end] {
+    set xs {}
+    set ys {}
+    foreach iterm [[output_net $inst] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set x [expr {[mean $xs]}]
+    set y [expr {[mean $ys]}]
+    if {[llength $xs] != 2 || [inside_memory $x $y]} {
+        puts "H-tree: [$inst getName] stays at its median"
+        continue
+    }
+    place_in_rows $inst $x $y
+    puts [format "H-tree: %s moved to %.0f %.0f, between its branches" [$inst getName] [expr {$x / $dbu}] [expr {$y / $dbu}]]
+}
+
+# Give the trunk's and the first H-tree level's buffers an early twin each, for the gates' and memories' own buffers
+set twins 0
+foreach inst [$block getInsts] {
+    if {![is_branching [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    set twin [odb::dbInst_create $block $trunk_master [$inst getName]_early]
+    place_in_rows $twin [expr {$x + [$trunk_master getWidth]}] $y
+    drive $twin [[$inst findITerm A] getNet] [$inst getName]_early_net
+    incr twins
+}
+puts "H-tree: $twins early twins for the gates and memories"
+
 # Chain buffers from a net, beside its driver, and return the chain's nets
 set chain_master [$db findMaster $chain_buffer]
 proc chain {net stages name {cell ""}} {
@@ -207,6 +255,72 @@ set_routing_layers -signal $signal_layers -clock $trunk_layers
 clock_tree_synthesis -clk_nets $clock_nets -buf_list $tree_buffers -sink_clustering_enable \
     -sink_clustering_size $leaf_cluster -sink_clustering_max_diameter $leaf_diameter -distance_between_buffers $tree_buffer_distance -max_skew $tree_max_skew -balance_levels
 
+# Repeat the tree builder's wires that must go round a memory
+# The memories block the vertical layers, so a net whose driver and load lie on either side of one was routed round
+# the memory's end: up to 1.6 mm of wire for 0.3 mm apart, and 0.28 ns of slew at the far load (slow corner). A
+# repeater halfway round halves each wire.
+proc detour_edge {x1 y1 x2 y2} {
+    set low [expr {min($y1, $y2)}]
+    set high [expr {max($y1, $y2)}]
+    set left 1e30
+    set right -1e30
+    foreach box $::memory_boxes {
+        lassign $box x0 y0 x1_box y1_box
+        if {$low < $y1_box && $high > $y0 && (($x1 > $x0 && $x1 < $x1_box) || ($x2 > $x0 && $x2 < $x1_box))} {
+            set left [expr {min($left, $x0)}]
+            set right [expr {max($right, $x1_box)}]
+        }
+    }
+    set margin [expr {int($::detour_margin * $::dbu)}]
+    set west [expr {$left - $margin}]
+    set east [expr {$right + $margin}]
+    set west_length [expr {abs($x1 - $west) + abs($x2 - $west)}]
+    set east_length [expr {abs($x1 - $east) + abs($x2 - $east)}]
+    return [expr {$west_length <= $east_length ? $west : $east}]
+}
+proc detour_middle {x1 y1 x2 y2 edge} {
+    set left [expr {(abs($x1 - $edge) + abs($y1 - $y2) + abs($edge - $x2)) / 2.0}]
+    if {$left <= abs($x1 - $edge)} { return [list [expr {$x1 + ($edge > $x1 ? $left : -$left)}] $y1] }
+    set left [expr {$left - abs($x1 - $edge)}]
+    if {$left <= abs($y1 - $y2)} { return [list $edge [expr {$y1 + ($y2 > $y1 ? $left : -$left)}]] }
+    set left [expr {$left - abs($y1 - $y2)}]
+    return [list [expr {$edge + ($x2 > $edge ? $left : -$left)}] $y2]
+}
+set detour_master [$db findMaster $detour_buffer]
+set tree_nets {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match clkbuf_* $name] || [is_gate $inst] || [string match clk_core_tap_*_delay_* $name]} {
+        set net [output_net $inst]
+        if {$net ne "NULL"} { lappend tree_nets $net }
+    }
+}
+set detours 0
+foreach net $tree_nets {
+    lassign [[driver_of $net] getLocation] x1 y1
+    set groups {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x2 y2
+        if {![blocked $x1 $y1 $x2 $y2]} continue
+        dict lappend groups [list [detour_edge $x1 $y1 $x2 $y2] [expr {$y2 > $y1}]] $iterm
+    }
+    dict for {key pins} $groups {
+        set xs [lmap pin $pins {lindex [[$pin getInst] getLocation] 0}]
+        set ys [lmap pin $pins {lindex [[$pin getInst] getLocation] 1}]
+        set x2 [mean $xs]
+        set y2 [mean $ys]
+        set repeater [odb::dbInst_create $block $detour_master clk_detour_[incr detours]]
+        place_in_rows $repeater {*}[detour_middle $x1 $y1 $x2 $y2 [lindex $key 0]]
+        foreach pin $pins { $pin disconnect }
+        set output [drive $repeater $net clk_detour_${detours}_net]
+        foreach pin $pins { $pin connect $output }
+        puts [format "Detour: %s repeats %d loads of %s, %.0f um apart, at %.0f %.0f" [$repeater getName] [llength $pins] \
+            [$net getName] [expr {(abs($x2 - $x1) + abs($y2 - $y1)) / $dbu}] {*}[lmap value [$repeater getLocation] {expr {$value / $dbu}}]]
+    }
+}
+puts "Detour: $detours repeaters"
+
 # Time the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -225,10 +339,7 @@ set evened [even_regions [lmap region $regions {lindex $region 1}]]
 # and its wire estimated. The largest gated trees go first, since they have the fewest choices.
 estimate_parasitics -placement
 set target [ungated_arrival $evened]
-set candidates {}
-foreach net [designed_nets] {
-    dict set candidates [$net getName] [list $net {*}[net_timing $net]]
-}
+set candidates [hang_candidates]
 puts [format "Pass 1: %d regions, ungated registers arrive at %.3f ns on average" [llength $evened] $target]
 set buffers 0
 foreach iterm $memories {
@@ -272,6 +383,19 @@ for {set pass 2} {$pass <= $gate_passes} {incr pass} {
     puts [format "Pass %d: ungated registers arrive at %.3f ns on average" $pass $target]
     correct_buffers $target $pass
 }
+
+# Drop the twins that no buffer hangs on
+set dropped 0
+foreach inst [$block getInsts] {
+    if {![string match clk_core_*_early [$inst getName]]} continue
+    set net [output_net $inst]
+    if {[llength [$net getITerms]] > 1} continue
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr dropped
+}
+puts "H-tree: $dropped early twins without loads dropped"
 
 # Repair hold and setup with the built tree
 estimate_parasitics -placement

@@ -82,6 +82,9 @@ set macro_lead 0.5
 set hold_margin 0.1
 set leaf_diameter 60.0
 set tree_buffer_distance 300.0
+set detour_buffer sg13g2_buf_16
+set early_twin_levels 1
+set detour_margin 15.0
 set clock_wire_width *2
 set clock_wire_spacing *2
 
