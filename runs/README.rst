@@ -136,3 +136,43 @@ One row per run that decided something. ``signoff.csv`` holds the main figures o
      - 0
      - 1,808,950
      - signoff-third.rst
+   * - clock tree attempt 2: early twins at every upper tree buffer, repeaters round the memories
+     - working tree before d8d1497
+     - timing repair after routing
+     - +0.155 (OpenROAD, sign-off's factors)
+     - 0.000
+     - +0.045
+     - 0
+     - 0
+     - -
+     - signoff-fourth.rst
+   * - clock tree attempt 3: twins at the trunk and first level only
+     - working tree before d8d1497
+     - timing repair after routing
+     - +0.137 (OpenROAD, sign-off's factors)
+     - 0.000
+     - +0.101
+     - 0
+     - 0
+     - -
+     - signoff-fourth.rst
+   * - clock tree attempt 4: reach from the tree cells only
+     - d8d1497
+     - timing repair after routing
+     - +0.263 (OpenROAD, sign-off's factors)
+     - 0.000
+     - +0.081
+     - 0
+     - 0
+     - -
+     - signoff-fourth.rst
+   * - fourth whole sign-off run with record, then the release run, clean clone
+     - 9a4c060
+     - whole sign-off, release
+     - +0.263 (sign-off)
+     - 0.000
+     - +0.081 (removal), +0.102 (data)
+     - 0
+     - 0
+     - 1,870,113
+     - signoff-fourth.rst

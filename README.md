@@ -8,51 +8,53 @@ The routed block at one channel (signal wires shown, supplies hidden): the pream
 
 ## Targets and results
 
-Each figure names the run that gave it and the commit of the scripts and RTL it ran. The block is flat, so sign-off's timing is its flat timing. The RTL is frozen at 2fd5406 (see the specification's RTL freeze section). The figures below come from release 1.0: `make signoff SIGNOFF_FLAGS=--record` in a clean clone of 8a8fe9d, then the release run, recorded in `runs/signoff-third.rst` and `runs/signoff.csv`.
+Each figure names the run that gave it and the commit of the scripts and RTL it ran. The block is flat, so sign-off's timing is its flat timing. The RTL is frozen at 2fd5406 (see the specification's RTL freeze section). The figures below come from release 1.1: `make signoff SIGNOFF_FLAGS=--record` in a clean clone of 9a4c060 (the layout flow of d8d1497 and the views that it builds), then the release run, recorded in `runs/signoff-fourth.rst` and `runs/signoff.csv`.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, record written; the release run SIGNOFF PASS, 31 passed; frozen, levels and faults not applicable | clean-clone whole sign-off run, 8a8fe9d; release run, 8a8fe9d |
-| Project's own checks | all pass | 13 of 14 steps pass (seven checks, each with its run on a bad input); `check_clocks` fails on clock-path slew (below) | clean-clone whole sign-off run, 8a8fe9d |
-| Core clock, setup | 6.25 ns, WNS >= 0 | +0.089 ns slow, +2.422 ns fast (func); 97,913 endpoints timed | clean-clone whole sign-off run, 8a8fe9d |
-| Hold | >= 0 | +0.099 ns data and +0.083 ns removal at the fast corner, +0.283 ns slow | clean-clone whole sign-off run, 8a8fe9d |
-| Capture loop single-cycle | 6.25 ns at both corners | setup +0.380 ns from the controller and +0.249 ns into it at the slow corner; hold +0.126 ns fast (`make timing_routed`) | routed timing, 8a8fe9d |
-| Throughput | `symbol_cycles` <= 1280 | 1280 | bench `workload`; clean-clone whole sign-off run, 8a8fe9d |
-| Power of the workload | (recorded) | 58.9 mW (clock 25.9 mW) | clean-clone whole sign-off run, 8a8fe9d |
-| Bench | every run BENCH PASS | 12 of 12 pass (16 items) | clean-clone whole sign-off run, 8a8fe9d |
-| Coverage | 90% of lines and branches | 97.6% of lines, 93.9% of branches | clean-clone whole sign-off run, 8a8fe9d |
-| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 18 of 20; survivors 28, 94 and 98 listed in `runs/bench.rst` | clean-clone whole sign-off run, 8a8fe9d |
-| Control outputs known after reset | none unknown | none unknown in 2,000 cycles (`make xcheck`) | clean-clone whole sign-off run, 8a8fe9d |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, record written; the release run SIGNOFF PASS, 31 passed; frozen, levels and faults not applicable | clean-clone whole sign-off run, 9a4c060; release run, 9a4c060 |
+| Project's own checks | all pass | 16 of 16 steps pass (eight checks, each with its run on a bad input) | clean-clone whole sign-off run, 9a4c060 |
+| Core clock, setup | 6.25 ns, WNS >= 0 | +0.263 ns slow, +2.411 ns fast (func); 97,913 endpoints timed | clean-clone whole sign-off run, 9a4c060 |
+| Hold | >= 0 | +0.102 ns data and +0.081 ns removal at the fast corner, +0.283 ns slow | clean-clone whole sign-off run, 9a4c060 |
+| Capture loop single-cycle | 6.25 ns at both corners | setup +0.410 ns from the controller and +0.402 ns into it at the slow corner; hold +0.163 ns fast (`make timing_routed`) | clean-clone whole sign-off run, 9a4c060 |
+| Throughput | `symbol_cycles` <= 1280 | 1280 | bench `workload`; clean-clone whole sign-off run, 9a4c060 |
+| Power of the workload | (recorded) | 59.7 mW (clock 26.3 mW) | clean-clone whole sign-off run, 9a4c060 |
+| Bench | every run BENCH PASS | 12 of 12 pass (16 items) | clean-clone whole sign-off run, 9a4c060 |
+| Coverage | 90% of lines and branches | 97.6% of lines, 93.9% of branches | clean-clone whole sign-off run, 9a4c060 |
+| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 18 of 20; survivors 28, 94 and 98 listed in `runs/bench.rst` | clean-clone whole sign-off run, 9a4c060 |
+| Control outputs known after reset | none unknown | none unknown in 2,000 cycles (`make xcheck`) | clean-clone whole sign-off run, 9a4c060 |
 | Constellation error, three buffer wraps at 200 kHz | <= -18 dB | -23.6 dB worst symbol | bench `long_offset`, a38c27c |
-| Cells | about 110,000 (planned) | 75,412 after synthesis (74,328 without buffers and ties); 93,663 placed with scan, tree, repair, taps and fill | clean-clone whole sign-off run, 8a8fe9d |
-| Outline | 1.6:1, 62% starting utilization; die 3,149,000 to 3,165,000 um² | 2250.72 x 1406.16 um (3,164,872 um²), 62.0% at the start, 69.3% routed | clean-clone whole sign-off run, 8a8fe9d |
-| Scan | 16 chains, 15 on `clk_core`, one on `hclk` | 15 x 1036 to 1040 flops, 1 x 378; every chain shifts in simulation (`make scan_shift`) | clean-clone whole sign-off run, 8a8fe9d |
-| Clock insertion, skew at every corner | <= 2.7 ns, <= 0.6 ns | 2.686 ns, 0.409 ns at the slow corner; 1.284 ns, 0.230 ns at the fast; both modes, scaled extracted wires (`make check_clocks`) | clean-clone whole sign-off run, 8a8fe9d |
-| Port registers against the mean arrival | within 0.5 ns | 0.119 ns slow, 0.076 ns fast | clean-clone whole sign-off run, 8a8fe9d |
-| Memory clocks ahead of their read registers | every `A_CLK` no later | 0.356 to 0.509 ns ahead at the slow corner, 0.149 to 0.199 ns at the fast | clean-clone whole sign-off run, 8a8fe9d |
-| Clock-path slew at every tree pin | <= 0.15 ns at every corner | **missed**: 16 pins over at the slow corner (worst 0.281 ns), 1 at the fast (0.204 ns); sign-off's clock-pin slew at typical 51.6 ps | clean-clone whole sign-off run, 8a8fe9d |
-| Static IR drop | <= 3% per rail | 0.165% on VDD, 0.145% on VSS, fed at the TopMetal2 crossings only | clean-clone whole sign-off run, 8a8fe9d |
-| Current density | the technology LEF's DC limits | worst 0.288 of the limit (VDD Metal1), every supply segment judged (`make check_current`) | clean-clone whole sign-off run, 8a8fe9d |
-| DRC, LVS, antennas | clean | 0 DRC violations with the extra rules, LVS clean (memories as black boxes), antennas clean | clean-clone whole sign-off run, 8a8fe9d |
-| Router | no violation, no unrouted net | 0 and 0 (`make check_routed`) | clean-clone whole sign-off run, 8a8fe9d |
-| Hand-off views | LEF, slow and fast Liberty equal to the rebuilt ones | rebuilt 3 of 3; each Liberty view within 1 ps of the routed timing at its corner (`make check_views`, 20 ps allowed) | clean-clone whole sign-off run, 8a8fe9d |
+| Cells | about 110,000 (planned) | 75,412 after synthesis (74,328 without buffers and ties); 99,156 placed with scan, tree, repair, taps and fill | clean-clone whole sign-off run, 9a4c060 |
+| Outline | 1.6:1, 62% starting utilization; die 3,149,000 to 3,165,000 um² | 2250.72 x 1406.16 um (3,164,872 um²), 62.0% at the start, 71.3% routed | clean-clone whole sign-off run, 9a4c060 |
+| Scan | 16 chains, 15 on `clk_core`, one on `hclk` | 15 x 1036 to 1040 flops, 1 x 378; every chain shifts in simulation in the placed netlist (`make scan_shift`) and in the routed hand-off netlist (`make scan_shift_routed`) | clean-clone whole sign-off run, 9a4c060 |
+| Clock insertion, skew at every corner | <= 2.7 ns, <= 0.6 ns | 2.475 ns, 0.493 ns at the slow corner; 1.160 ns, 0.275 ns at the fast; both modes, scaled extracted wires (`make check_clocks`) | clean-clone whole sign-off run, 9a4c060 |
+| Port registers against the mean arrival | within 0.5 ns | 0.105 ns slow, 0.068 ns fast | clean-clone whole sign-off run, 9a4c060 |
+| Memory clocks ahead of their read registers | every `A_CLK` no later | 0.425 to 0.531 ns ahead at the slow corner, 0.169 to 0.221 ns at the fast | clean-clone whole sign-off run, 9a4c060 |
+| Clock-path slew at every tree pin | <= 0.15 ns at every corner | 0 of 23,143 `clk_core` pins over; worst 0.147 ns slow, 0.111 ns fast; `hclk` 0.065 ns; sign-off's clock-pin slew at typical 51.1 ps | clean-clone whole sign-off run, 9a4c060 |
+| Static IR drop | <= 3% per rail | 0.138% on VDD, 0.210% on VSS, fed at the TopMetal2 crossings only | clean-clone whole sign-off run, 9a4c060 |
+| Current density | the technology LEF's DC limits | worst 0.278 of the limit (VSS Metal1), every supply segment judged (`make check_current`) | clean-clone whole sign-off run, 9a4c060 |
+| DRC, LVS, antennas | clean | 0 DRC violations with the extra rules, LVS clean (memories as black boxes), antennas clean | clean-clone whole sign-off run, 9a4c060 |
+| Router | no violation, no unrouted net | 0 and 0 (`make check_routed`) | clean-clone whole sign-off run, 9a4c060 |
+| Hand-off views | LEF, slow and fast Liberty equal to the rebuilt ones | rebuilt 3 of 3; each Liberty view within 1 ps of the routed timing at its corner (`make check_views`, 20 ps allowed) | clean-clone whole sign-off run, 9a4c060 |
 
 ## Open items
 
-Sign-off passes, but the block is **not signed off** by the project's own standard, since `make signoff` fails on one of its own checks:
+The block is signed off: `make signoff` in a clean clone gave SIGNOFF PASS and every one of the project's own checks passed. These items stay listed:
 
-* Clock-path slew: 16 pins of the `clk_core` tree exceed 0.15 ns at the slow corner and one at the fast corner, on the trunk's end and first H-tree nets and inside the tree builder's trees behind `u_chan_est`'s largest gates (`runs/signoff-third.rst` names them and the next change). Every register and memory clock pin is within the limit.
-* Skew at the slow corner is 0.409 ns as the specification defines it (one delay calculation); with the early derate on the earliest register it is 0.626 ns.
-* Sign-off's register check proves 47,669 of 49,064 compare points and rests the other 1,395 (derotator outputs) on 20,000 random cycles. The project's equivalence run on the routed netlist (`make equiv_routed`) gives `Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free (not paired one to one), assuming inputs held at constants: scan_en=0`. It proves all 162 outputs and 1,124 memory pins equal to the RTL, so it covers those registers through what they reach, but it does not pair them, so it does not prove the 1,395 points one by one. Both checks hold `scan_en` low.
+* The closest clock pin is 3 ps inside the 0.15 ns slew limit at the slow corner (`clkbuf_1_0_0_clk_core_tap_1_0_0_1_delay_3_net/A`), so a layout change near that sub-tap can bring the clock check's slew item back.
+* Skew at the slow corner is 0.493 ns as the specification defines it (one delay calculation). With the early derate on the earliest register it is 0.681 ns (0.626 ns in release 1.0); the specification leaves that spread to the timing checks, which pass.
+* Sign-off's register check proves 47,672 of 49,064 compare points and rests the other 1,392 (derotator outputs) on 20,000 random cycles. The project's equivalence run on the routed netlist (`make equiv_routed`) gives `Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free (not paired one to one), assuming inputs held at constants: scan_en=0`. It proves all 162 outputs and 1,124 memory pins equal to the RTL, so it covers those registers through what they reach, but it does not pair them, so it does not prove the 1,392 points one by one. Both checks hold `scan_en` low.
 * Three mutants survive (28, 94 and 98, registers without reset that no in-specification stimulus shows); `runs/bench.rst` lists them with the bench's other known weaknesses.
 * The block is built and signed off at one channel; two and three channels are synthesized only (`runs/synth-channels.rst`).
 * The memory clock lead is modelled in the placed timing only: detailed placement's own repair does not read it (reason in `constraints/bbrx_placed.sdc`).
 * The routed timing and the hand-off views run in OpenROAD, since the router's own extraction read hold and setup too well and its timing-model writer leaves out some exceptions (`tools/README.rst`).
-* The scan shift simulation runs on the placed netlist; the routed netlist's chains were not simulated.
+* The shift simulations have no cell delays, so they show the chains' order and connection, not shift timing, which sign-off's shift mode checks. The routed run passes because the simulator lets each clock edge reach every flop before any output changes; a simulator that does not would show mismatches that are not in the netlist.
 
-## Release 1.0
+## Release 1.1
 
-Version 1.0 is the commit that adds this section; its figures come from commit 8a8fe9d, whose layout, GDS and views it does not change. From a clean clone of 8a8fe9d with an empty `build/`, `make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS (30 passed) with 13 of the 14 project check steps passing, `make views` built every view, and `signoff run signoff/bbrx.toml --release` gave SIGNOFF PASS (31 passed, record included). The targets table above is from those runs. The block is released with the clock-path slew item open, and is not signed off until `make signoff` passes. The hand-off notes are `doc/integration.rst`, and the views are `views/bbrx.lef`, `views/bbrx_slow.lib` and `views/bbrx_fast.lib` in the repository and the rest under `build/views/` after `make views`.
+Version 1.1 is the commit that adds this section. Its layout is built by the flow of commit d8d1497, and its committed views and layout picture are those of commit 9a4c060, which this release does not change. From a clean clone of 9a4c060 with an empty `build/`, `make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS (30 passed) with all 16 project check steps passing, `make views` rebuilt views equal to the committed ones, and `signoff run signoff/bbrx.toml --release` gave SIGNOFF PASS (31 passed, record included). The routed DEF of that clone has SHA-256 f17727b6... The targets table above is from those runs. The hand-off notes are `doc/integration.rst`, and the views are `views/bbrx.lef`, `views/bbrx_slow.lib` and `views/bbrx_fast.lib` in the repository and the rest under `build/views/` after `make views`.
+
+Release 1.0 (commit 2520024, layout of 8a8fe9d) passed sign-off but failed the project's clock check on clock-path slew; `runs/signoff-third.rst` records it and `runs/signoff-fourth.rst` the fix.
 
 ## Building and testing
 
@@ -60,9 +62,9 @@ You need the tools named in `tools/README.rst` (synthesis, place and route, simu
 
     make ci
 
-It runs `signoff run signoff/bbrx.toml --only lock,design,bench,coverage,mutants`, the four-state check that no control output is unknown after reset (and its run before reset, which must fail), the flow at full size through detailed placement (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed DEF, the layout and scan-shift checks with their runs on bad inputs that must fail, equivalence of the placed netlist, then the clock tree, routing and the last timing repair, the routed timing at both corners, the routed check (no unrouted net, no router or antenna violation, no negative slack that `signoff/pending` does not list) with its failing run, and equivalence of the routed netlist with the RTL. `.ci/run` installs what it needs and calls it. It also runs the placed timing's failing run (an unlisted setup miss). A run in a clean clone of 8a8fe9d, with an empty home folder, took 16 minutes on this machine with 17 of 17 steps passing.
+It runs `signoff run signoff/bbrx.toml --only lock,design,bench,coverage,mutants`, the four-state check that no control output is unknown after reset (and its run before reset, which must fail), the flow at full size through detailed placement (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed DEF, the layout and scan-shift checks with their runs on bad inputs that must fail, equivalence of the placed netlist, then the clock tree, routing and the last timing repair, the routed timing at both corners, the routed check (no unrouted net, no router or antenna violation, no negative slack that `signoff/pending` does not list) with its failing run, and equivalence of the routed netlist with the RTL. `.ci/run` installs what it needs and calls it. It also runs the placed timing's failing run (an unlisted setup miss). A run in a clean clone of 2c1cfd8 (the layout of release 1.1), with an empty home folder, took 20 minutes on this machine with 17 of 17 steps passing, while a whole sign-off run shared the machine.
 
-The whole sign-off is `make signoff`: it builds the layout, the GDS and the hand-off views, runs `signoff run signoff/bbrx.toml`, and then the project's own checks of what sign-off does not measure, each with its run on a bad input: DC current density of every supply segment from sign-off's IR analysis against the technology LEF (`check_current`), clock insertion, skew, port registers, memory clocks and clock-path slew in both modes at both corners on the scaled extracted wires (`check_clocks`), utilization, outline, macros, pins and scan chains (`check_layout`), the four-state reset check (`xcheck`), the shift through every chain (`scan_shift`), the routed check (`check_routed`) and the Liberty views against the routed timing (`check_views`). `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. A whole run takes about an hour.
+The whole sign-off is `make signoff`: it builds the layout, the GDS and the hand-off views, runs `signoff run signoff/bbrx.toml`, and then the project's own checks of what sign-off does not measure, each with its run on a bad input: DC current density of every supply segment from sign-off's IR analysis against the technology LEF (`check_current`), clock insertion, skew, port registers, memory clocks and clock-path slew in both modes at both corners on the scaled extracted wires (`check_clocks`), utilization, outline, macros, pins and scan chains (`check_layout`), the four-state reset check (`xcheck`), the shift through every chain of the placed netlist (`scan_shift`) and of the routed hand-off netlist (`scan_shift_routed`), the routed check (`check_routed`) and the Liberty views against the routed timing (`check_views`). `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. In a clean clone of 9a4c060 with an empty `build/` it took 81 minutes on this machine: 9 for the flow from synthesis to the last routed repair, 6 for the routed timing and the views, 57 for the sign-off command, most of it in DRC with the kit's extra rules, and 9 for the project's checks. A CI run shared the machine for 21 of those minutes. A clean-clone run of 2520024 was reported at 124 minutes, 68 of them in that DRC, so allow up to two hours.
 
 | Target | What it makes |
 |---|---|
@@ -75,6 +77,7 @@ The whole sign-off is `make signoff`: it builds the layout, the GDS and the hand
 | `make route` | the last timing repair (`route_eco`) on the kit's extraction, scaled by corner as sign-off scales it |
 | `make timing_routed` | slack at the slow and fast corners and the capture loop alone, on the final layout (`build/flow/reports/timing_routed.rpt`) |
 | `make check_routed`, `make equiv_routed` | the routed check, and equivalence of the routed netlist with the RTL |
+| `make scan_shift`, `make scan_shift_routed` | the shift through every chain of the placed netlist and of the routed netlist that `make views` writes |
 | `make gds` | the routed DEF merged with the cells' and memories' layouts, `build/flow/results/final.gds` |
 | `make views`, `make check_views` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC) in `build/views/` with a manifest, and the Liberty views against the routed timing at their corner |
 | `make check_clocks`, `make check_current` | the clock check in both modes at both corners, and the current-density check on the last `make signoff` run |
