@@ -42,11 +42,11 @@ RTL_FILES := $(foreach file,$(RTL_WORDS),$(if $(wildcard $(file)),$(file),$(dir 
 export SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 export FLOW_RESULTS := $(RESULTS)
 export FLOW_REPORTS := $(REPORTS)
-FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/clock_balance.tcl flow/routing_counts.tcl $(SDC_FILES) $(wildcard tools/hooks/*.tcl)
+FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/clock_balance.tcl flow/scan_order.tcl flow/routing_counts.tcl $(SDC_FILES) $(wildcard tools/hooks/*.tcl)
 KIT_VIEWS := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)
 
-.PHONY: signoff check_current check_current_fails check_routed check_routed_fails equiv_routed signoff_sources all synth floorplan scan_swap pdn place_global scan_stitch place_detail place timing_placed timing_placed_fails cts \
-	route_global route_detail route timing_routed check_routed check_routed_fails equiv_routed gds check_clocks check_clocks_fails early check_layout check_layout_fails design ci clean FORCE
+.PHONY: signoff power_breakdown check_current check_current_fails check_routed check_routed_fails equiv_routed signoff_sources all synth floorplan scan_swap pdn place_global scan_stitch place_detail place timing_placed timing_placed_fails cts \
+	route_global route_detail route timing_routed check_routed check_routed_fails equiv_routed gds check_clocks check_clocks_fails early check_layout check_layout_routed check_layout_fails design ci clean FORCE
 
 all: place timing_placed check_layout
 
@@ -196,6 +196,22 @@ equiv_routed: $(RESULTS)/route_eco.odb
 		$(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW) > $(LOGS)/equiv_routed.log 2>&1 || { tail -5 $(LOGS)/equiv_routed.log; exit 1; }
 	@tail -1 $(LOGS)/equiv_routed.log
 
+# Power of the last sign-off run split by part of the clock network, clock gate, scan path and logic, with the
+# routed layout's clock network, scan paths and slack at each corner
+BREAKDOWN := $(BUILD)/breakdown
+BREAKDOWN_TIME = openroad -threads $(THREADS) -no_splash -exit scripts/power_breakdown.tcl
+power_breakdown: $(REPORTS)/timing_routed.rpt
+	@mkdir -p $(BREAKDOWN) $(LOGS)
+	@for corner in fast slow; do \
+		echo "Reading the clock network, scan paths and slack at the $$corner corner"; \
+		BREAKDOWN_CORNER=$$corner BREAKDOWN_OUT=$(BREAKDOWN)/$$corner BREAKDOWN_DEF=$(RESULTS)/route_eco.def \
+			BREAKDOWN_SPEF=$(RESULTS)/route_eco_$$corner.spef $(BREAKDOWN_TIME) > $(LOGS)/power_breakdown_$$corner.log 2>&1 \
+			|| { tail -5 $(LOGS)/power_breakdown_$$corner.log; exit 1; }; \
+	done
+	python3 scripts/power_breakdown.py --instances $(SIGNOFF_OUT)/power/instances.tsv --activity $(SIGNOFF_OUT)/activity/activity.tcl \
+		--breakdown $(BREAKDOWN)/fast --slow-breakdown $(BREAKDOWN)/slow --json $(REPORTS)/power_breakdown.json > $(REPORTS)/power_breakdown.rpt
+	@echo "Wrote $(REPORTS)/power_breakdown.rpt"
+
 # DC current density of every supply segment of the sign-off run's IR analysis, against the technology LEF's limits
 CHECK_CURRENT = python3 scripts/check_current.py --lef $(TECH_LEF) $(foreach lef,$(MACRO_LEFS),--macro-lef $(lef))
 check_current:
@@ -246,7 +262,7 @@ check_clocks_fails: $(CLOCK_DEF) $(REPORTS)/timing_routed.rpt
 
 # Sign-off's early checks on the placed DEF
 early: $(RESULTS)/place_detail.odb
-	signoff run signoff/bbrx.toml --early $(RESULTS)/place_detail.def --out $(BUILD)/signoff-early
+	signoff run signoff/bbrx.toml -D build=$(BUILD) --early $(RESULTS)/place_detail.def --out $(BUILD)/signoff-early
 
 # Floorplan and scan targets on the placed design
 CHECK_LAYOUT = openroad -no_splash -exit scripts/check_layout.tcl
@@ -255,6 +271,13 @@ check_layout: $(RESULTS)/place_detail.odb
 	CHECK_DEF=$(RESULTS)/place_detail.def CHECK_START_DEF=$(RESULTS)/scan_swap.def $(CHECK_LAYOUT) > $(LOGS)/check_layout.log 2>&1 \
 		|| { grep -E "^(PASS|FAIL|check_layout|Error)" $(LOGS)/check_layout.log; exit 1; }
 	@grep -E "^(PASS|FAIL|check_layout)" $(LOGS)/check_layout.log
+
+# The same targets on the routed layout, whose chains are stitched again along the clock tree
+check_layout_routed: $(RESULTS)/route_eco.odb
+	@mkdir -p $(LOGS)
+	CHECK_DEF=$(RESULTS)/route_eco.def CHECK_START_DEF=$(RESULTS)/scan_swap.def $(CHECK_LAYOUT) > $(LOGS)/check_layout_routed.log 2>&1 \
+		|| { grep -E "^(PASS|FAIL|check_layout|Error)" $(LOGS)/check_layout_routed.log; exit 1; }
+	@grep -E "^(PASS|FAIL|check_layout)" $(LOGS)/check_layout_routed.log
 
 # The same check must fail on a deliberately bad floorplan
 BAD_FLOORPLAN := tests/cases/check_layout/bad_floorplan.def
@@ -321,11 +344,11 @@ ci:
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_OUT ?= build/signoff/bbrx
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := check_current check_current_fails check_clocks check_clocks_fails check_layout check_layout_fails \
+OWN_CHECKS := check_current check_current_fails check_clocks check_clocks_fails check_layout check_layout_fails check_layout_routed \
 	xcheck xcheck_fails scan_shift scan_shift_fails scan_shift_routed scan_shift_routed_fails check_routed check_routed_fails \
 	check_views check_views_fails
 signoff: gds timing_routed views
-	@status=0; signoff run signoff/bbrx.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	@status=0; signoff run signoff/bbrx.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	failed=0; for step in $(OWN_CHECKS); do \
 		echo "signoff: $$step"; \
 		$(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "signoff: $$step failed"; }; \

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
+source [file join [file dirname [info script]] scan_order.tcl]
 open_stage place_detail
 
 set db [ord::get_db]
@@ -396,6 +397,10 @@ foreach inst [$block getInsts] {
     incr dropped
 }
 puts "H-tree: $dropped early twins without loads dropped"
+
+# Stitch the core clock's chains again along the tree
+estimate_parasitics -placement
+order_scan_chains
 
 # Repair hold and setup with the built tree
 estimate_parasitics -placement

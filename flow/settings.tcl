@@ -40,6 +40,7 @@ set core_chains 15
 set fabric_chain 15
 set scan_buffer sg13g2_buf_4
 set scan_fanout 8
+set scan_order_step 0.05
 
 # Repair margins
 # Sign-off reads 1.12 times the extracted capacitance at the slow corner and 0.88 times at the fast one (the

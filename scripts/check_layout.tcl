@@ -42,7 +42,9 @@ set die_height [microns [$die dy]]
 set ratio [expr {$die_width / $die_height}]
 result outline [expr {abs($ratio / $aspect_ratio - 1.0) <= 0.01}] [format "%.2f x %.2f um, %.3f:1" $die_width $die_height $ratio]
 set used 0.0
-foreach inst [$block getInsts] { set used [expr {$used + [area [$inst getBBox]]}] }
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_fill_* [[$inst getMaster] getName]]} { set used [expr {$used + [area [$inst getBBox]]}] }
+}
 result placed [expr {$used / [area $core] < 0.80}] [format "%.1f%% of the core after placement and repair" [expr {100.0 * $used / [area $core]}]]
 
 # Memories: each channel's four in its band, west strip back to back with pins out, second strip with pins in
@@ -212,8 +214,8 @@ proc sinks {net} {
             if {![$iterm isInputSignal]} continue
             incr loads
             set inst [$iterm getInst]
-            if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName] -> kind]} {
-                set output [$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]]
+            if {[regexp {^sg13g2_(buf|inv|dlygate[0-9a-z]*)_} [[$inst getMaster] getName] -> kind]} {
+                set output [$inst findITerm [expr {$kind eq "inv" ? "Y" : "X"}]]
                 if {[$output getNet] ne "NULL"} { lappend nets [list [$output getNet] [expr {$inverted ^ ($kind eq "inv")}]] }
             } else {
                 lappend found [list $iterm $inverted]

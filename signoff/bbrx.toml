@@ -2,11 +2,15 @@
 include = "signoff/bbrx.limits.toml"
 design = "design.json"
 
+# Build folder of the layout: -D build=build/NAME judges a trial layout
+[vars]
+build = "build/flow"
+
 # The routed DEF and its merged GDS
 [files]
-synth = "build/flow/synth/bbrx.v"
-def = "build/flow/results/route_eco.def"
-gds = "build/flow/results/final.gds"
+synth = "$build/synth/bbrx.v"
+def = "$build/results/route_eco.def"
+gds = "$build/results/final.gds"
 
 # Modes: functional, and scan shift at 25 MHz
 [[mode]]
