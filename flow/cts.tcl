@@ -256,6 +256,38 @@ set_routing_layers -signal $signal_layers -clock $trunk_layers
 clock_tree_synthesis -clk_nets $clock_nets -buf_list $tree_buffers -sink_clustering_enable \
     -sink_clustering_size $leaf_cluster -sink_clustering_max_diameter $leaf_diameter -distance_between_buffers $tree_buffer_distance -max_skew $tree_max_skew -balance_levels
 
+# Split the nets that drive more than the fanout limit, in strips across their longer side
+# With leaves of sg13g2_buf_4 the tree builder hung up to 18 leaves straight on a region's register chain.
+set split 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match clkbuf_* $name] && ![string match clk_core_tap_*_delay_* $name] && ![is_gate $inst]} continue
+    set net [output_net $inst]
+    if {$net eq "NULL"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads [list {*}[[$iterm getInst] getLocation] $iterm] }
+    }
+    if {[llength $loads] <= $max_fanout} continue
+    set xs [lmap load $loads {lindex $load 0}]
+    set ys [lmap load $loads {lindex $load 1}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set loads [lsort -integer -index [expr {$wide ? 0 : 1}] $loads]
+    set parts [expr {([llength $loads] + $max_fanout - 1) / $max_fanout}]
+    for {set part 0} {$part < $parts} {incr part} {
+        set group [lrange $loads [expr {$part * [llength $loads] / $parts}] [expr {($part + 1) * [llength $loads] / $parts - 1}]]
+        set buffer [odb::dbInst_create $block $chain_master clkbuf_split_[incr split]]
+        place_in_rows $buffer [expr {int([mean [lmap load $group {lindex $load 0}]])}] [expr {int([mean [lmap load $group {lindex $load 1}]])}]
+        set output [drive $buffer $net clkbuf_split_${split}_net]
+        foreach load $group {
+            set iterm [lindex $load 2]
+            $iterm disconnect
+            $iterm connect $output
+        }
+    }
+}
+puts "Fanout: $split buffers split nets over $max_fanout loads"
+
 # Repeat the tree builder's wires that must go round a memory
 # The memories block the vertical layers, so a net whose driver and load lie on either side of one was routed round
 # the memory's end: up to 1.6 mm of wire for 0.3 mm apart, and 0.28 ns of slew at the far load (slow corner). A
@@ -328,6 +360,39 @@ read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Size the ungated regions' tree cells down to the smallest that keeps the slew at their loads under the aim
+# The tree builder drove five registers and 25 fF on average from each sg13g2_buf_8 leaf under the register chains,
+# which left 44 ps of slew. Those trees are clocked every cycle, and in release 1.1 took 11.7 mW of the 26.3 mW
+# clock network for 14% of the registers.
+estimate_parasitics -placement
+proc load_slew {inst} {
+    set worst 0.0
+    foreach load [get_pins -of_objects [get_nets [[output_net $inst] getName]] -filter "direction == input"] {
+        set worst [expr {max($worst, [get_property $load slew_max_rise], [get_property $load slew_max_fall])}]
+    }
+    return $worst
+}
+set resized 0
+foreach region $regions {
+    set queue [list [lindex $region 1]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match clkbuf_* [$inst getName]]} continue
+            lappend queue [output_net $inst]
+            set was [[$inst getMaster] getName]
+            foreach size $ungated_buffers {
+                if {$size eq $was} break
+                replace_cell [get_cells [$inst getName]] $size
+                if {[load_slew $inst] <= $ungated_slew_aim} { incr resized; break }
+                replace_cell [get_cells [$inst getName]] $was
+            }
+        }
+    }
+}
+puts "Ungated trees: $resized cells sized down"
+
 # Even out the regions by their register chains
 estimate_parasitics -placement
 set evened [even_regions [lmap region $regions {lindex $region 1}]]
@@ -397,6 +462,25 @@ foreach inst [$block getInsts] {
     incr dropped
 }
 puts "H-tree: $dropped early twins without loads dropped"
+
+# Drop the gate chains' last stages that no buffer hangs on
+set gate_chains {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(clk_core_tap_.*_gates)_0$} [$inst getName] -> chain_name]} { lappend gate_chains $chain_name }
+}
+set dropped 0
+foreach chain_name $gate_chains {
+    for {set stage [expr {$gate_stages - 1}]} {$stage >= 0} {incr stage -1} {
+        set inst [$block findInst ${chain_name}_$stage]
+        set net [output_net $inst]
+        if {[llength [$net getITerms]] > 1} break
+        $inst setDoNotTouch 0
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr dropped
+    }
+}
+puts "Gate chains: $dropped stages without loads dropped"
 
 # Stitch the core clock's chains again along the tree
 estimate_parasitics -placement

@@ -46,6 +46,9 @@ global_route -start_incremental
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 
+# Repair the slew and capacitance that the new hold cells left, such as a small buffer driving a memory pin far off
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin
+
 # Give the clock buffers below the largest size whose loads see more than the clock-path slew aim a sg13g2_buf_16
 # The tree builder and the register chains size their buffers on estimated wires; on the extracted wires at the
 # slow corner some of their nets came out over the 0.15 ns limit.
@@ -66,6 +69,35 @@ foreach cell [get_cells -filter "ref_name =~ sg13g2_buf_*"] {
     incr resized
 }
 puts "Clock buffers resized for slew: $resized"
+
+# Repeat the clock gates' outputs whose loads see more than the aim
+# A clock gate comes in one size, and on one trial a gate drove three leaves over 0.3 mm of wire and left 0.163 ns
+# at the slow corner. A repeater beside the gate costs its registers some 0.05 ns of insertion.
+set repeated 0
+foreach cell [get_cells -filter "ref_name == $::env(CLOCK_GATE_CELL)"] {
+    set name [get_full_name $cell]
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+    set worst 0.0
+    foreach load $loads {
+        set worst [expr {max($worst, [get_property $load slew_max_rise], [get_property $load slew_max_fall])}]
+    }
+    if {$worst <= $clock_slew_aim} continue
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    set held {}
+    foreach load $loads {
+        set load_inst [$block findInst [get_full_name [get_cells -of_objects $load]]]
+        if {[$load_inst isDoNotTouch]} { lappend held $load_inst; $load_inst setDoNotTouch 0 }
+    }
+    insert_buffer -buffer_cell $clock_slew_buffer -load_pins $loads -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clk_slew -net_name clk_slew_net
+    foreach load_inst $held { $load_inst setDoNotTouch 1 }
+    puts [format "Clock slew: a repeater for %d loads of %s, %.3f ns at the worst" [llength $loads] $name $worst]
+    incr repeated
+}
+puts "Clock nets repeated for slew: $repeated"
 detailed_placement
 check_placement
 
@@ -91,6 +123,17 @@ global_route -end_incremental
 
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $reports/route_eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+
+# Close what the routing left: diodes where a rerouted net breaks the antenna rule, and the router again
+# Rerouted clock and scan wires of several hundred microns broke the antenna rule on three nets in one trial, and
+# one spacing knot stayed open, while the global routes' repair had left none.
+for {set round 1} {$round <= 2} {incr round} {
+    lassign [routing_counts route_eco_round$round] violations antennas unrouted
+    puts "Closing round $round: $violations router violations, $antennas antenna violations"
+    if {$violations == 0 && $antennas == 0} break
+    if {$antennas > 0} { puts "Antenna diodes: [repair_antennas $antenna_diode -ratio_margin $antenna_margin]" }
+    detailed_route -output_drc $reports/route_eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+}
 filler_placement $filler_cells
 global_connect
 

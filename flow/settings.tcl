@@ -70,6 +70,8 @@ set tap_stage_delay 0.2
 set tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set leaf_cluster 8
 set tree_max_skew 0.15
+set ungated_buffers {sg13g2_buf_4 sg13g2_buf_8}
+set ungated_slew_aim 0.1
 set max_fanout 8
 set tree_net_fanout 8
 set gate_buffer sg13g2_buf_16
