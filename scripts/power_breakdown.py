@@ -245,6 +245,27 @@ def main():
     table("Registers", ["Registers", "Count", "Share", "Flop mW", "Share"], rows,
           "Registers are sg13g2_sdfrbp* and sg13g2_dfrbp* cells. Other clocks are those not in clock_flops.tsv.")
 
+    # Find the ungated registers whose output never changes in the workload, by register
+    idle = defaultdict(lambda: [0, 0, 0.0])
+    for name, gated in gating.items():
+        if gated or name not in power:
+            continue
+        if f"{name}.Q" not in activity:
+            raise InputError(f"{arguments.activity}: no activity for {name}.Q")
+        register = re.sub(r"\[\d+\]", "", name.split("$")[0])
+        idle[register][0] += 1
+        if activity[f"{name}.Q"][0] == 0.0:
+            idle[register][1] += 1
+            idle[register][2] += power[name]["total_w"]
+    rows = [[register, total, still, mw(watts, 3)] for register, (total, still, watts) in
+            sorted(idle.items(), key=lambda item: -item[1][2]) if still]
+    idle_count = sum(row[2] for row in rows)
+    idle_power = sum(value[2] for value in idle.values())
+    table("Ungated registers that never change", ["Register", "Bits", "Never change", "Flop mW"],
+          rows[:20] + [["All", sum(value[0] for value in idle.values()), idle_count, mw(idle_power, 3)]],
+          "Ungated clk_core registers whose Q has no toggle in the workload, the 20 largest by flop power. "
+          "All counts every ungated clk_core register and those that never change.")
+
     # Count the cells between scan flops
     leaves = {clean(row["flop"]): clean(row["leaf"]) for row in clock_flops}
     paths = {}
