@@ -110,7 +110,7 @@ def table(title, header, rows, note=None):
         cells = [cell.rjust(width) if right else cell.ljust(width) for cell, width, right in zip(row, widths, numeric)]
         return "  ".join(cells).rstrip()
 
-    print(f"{title}\n\n{rule}\n{line(text[0])}\n{rule}")
+    print(f"{title}\n{'-' * len(title)}\n\n{rule}\n{line(text[0])}\n{rule}")
     for row in text[1:]:
         print(line(row))
     print(rule)
