@@ -91,4 +91,4 @@ The plan was reviewed against the requirements before design work, and again lat
 Status on the routed layout
 ---------------------------
 
-The figures that the second whole sign-off run recorded for R10 and R11 (1.900 ns of insertion at the slow corner) were read with no extracted wires, since in-session extraction never reached the timer. Read again with the wires scaled for each corner, that layout had 3.202 ns of insertion at the slow corner, over the 2.7 ns limit, so R11 was open. On the layout of commit 8a8fe9d, rebuilt as ``runs/signoff-third.rst`` describes, the project's clock check gives ``clk_core`` 2.686 ns of insertion and 0.409 ns of skew at the slow corner and 1.284 ns and 0.230 ns at the fast corner, in both modes, which closes R11. Every memory clock pin arrives 0.356 to 0.509 ns ahead of the first of its read registers at the slow corner and 0.149 to 0.199 ns ahead at the fast corner, which closes R10. That tree still left 16 clock pins over the 0.15 ns slew limit at the slow corner and one at the fast corner. The layout of release 1.1 (``runs/signoff-fourth.rst``) has none over, with 2.475 ns of insertion and 0.493 ns of skew at the slow corner, 1.160 ns and 0.275 ns at the fast, and every memory clock pin 0.425 to 0.531 ns ahead of its read registers at the slow corner. R12's gate enables are timed in the capture loop's routed report, single-cycle, with +0.249 ns of setup at the slow corner and +0.126 ns of hold at the fast corner in release 1.0, and +0.402 ns and +0.163 ns in release 1.1.
+The figures that the second whole sign-off run recorded for R10 and R11 (1.900 ns of insertion at the slow corner) were read with no extracted wires, since in-session extraction never reached the timer. Read again with the wires scaled for each corner, that layout had 3.202 ns of insertion at the slow corner, over the 2.7 ns limit, so R11 was open. On the layout of commit 8a8fe9d, rebuilt as ``runs/signoff-third.rst`` describes, the project's clock check gives ``clk_core`` 2.686 ns of insertion and 0.409 ns of skew at the slow corner and 1.284 ns and 0.230 ns at the fast corner, in both modes, which closes R11. Every memory clock pin arrives 0.356 to 0.509 ns ahead of the first of its read registers at the slow corner and 0.149 to 0.199 ns ahead at the fast corner, which closes R10. That tree still left 16 clock pins over the 0.15 ns slew limit at the slow corner and one at the fast corner. The layout of release 1.1 (``runs/signoff-fourth.rst``) has none over, with 2.475 ns of insertion and 0.493 ns of skew at the slow corner, 1.160 ns and 0.275 ns at the fast, and every memory clock pin 0.425 to 0.531 ns ahead of its read registers at the slow corner. R12's gate enables are timed in the capture loop's routed report, single-cycle, with +0.249 ns of setup at the slow corner and +0.126 ns of hold at the fast corner in release 1.0, and +0.402 ns and +0.163 ns in release 1.1. The layout of release 1.2 (``runs/signoff-fifth.rst``), with the ungated trees sized down, idle gate-chain stages removed and the chains stitched along the tree, keeps R10 to R12: 2.502 ns of insertion and 0.407 ns of skew at the slow corner and 1.164 ns and 0.212 ns at the fast, no clock pin over the slew limit (worst 0.139 ns), every memory clock pin 0.464 to 0.550 ns ahead of its read registers at the slow corner, and the capture loop single-cycle with +0.266 ns of setup at the slow corner and +0.156 ns of hold at the fast.

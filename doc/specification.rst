@@ -51,36 +51,36 @@ Formats and word lengths
 
 Each signal is sized from its range, as the bachelor's thesis on a configurable fixed-point HIL plant model sets out in section 3.2.2 (*Modelo en coma fija del puente en H*): a sum takes one integer bit more than its widest operand, a product the integer bits of both operands plus one, and the fraction is cut to what the next stage uses. A wide accumulator that is fed back is narrowed first, so the DC-removal loop feeds back a 12-bit mean rather than its 28-bit accumulator, and the timing search keeps 14-bit magnitudes in its delay line rather than 17-bit ones.
 
-=================================  ===========================  =============================================
-Signal                             Format                       Where it is narrowed
-=================================  ===========================  =============================================
-ADC sample                         12-bit I and Q               input
-DC-removal accumulator             28-bit signed                mean fed back as ``sat12(rnd(acc, k))``
-DC-removed sample                  12-bit                       ``sat12``
-Decimated sample                   14-bit I and Q               ``sat14(rnd(sum, 7))``
-Gain tag                           4-bit unsigned (0 to 14)     exponent of the larger magnitude
-Buffer half-word                   {tag[3:0], Q[13:0], I[13:0]}
-Autocorrelator input               10-bit                       ``sat10(rnd(z, 4))``
-Lag-16 product                     21-bit complex
-Power term                         20-bit unsigned
-Correlation sum ``C``              26-bit complex               32-term window
-Power sums ``P``, ``Pd``           25-bit unsigned              32-term window
-Candidate metric                   8-bit ``lg`` units           ``lg(mag(C))``
-Phase step                         16-bit signed, 2π/2^20 per sample
-Sample index                       17-bit unsigned              never wraps in a packet
-Derotator phase                    16-bit, 2π/2^16
-Derotated sample                   14-bit                       ``sat14``
-Cross-correlator input             8-bit                        ``sat8(rnd(v, 6))``
-Cross-correlator output            16-bit complex
-Summed magnitude ``M``             17-bit unsigned
-Delayed magnitude ``Mn``           14-bit unsigned              ``M >>> 3``
-Timing score                       15-bit unsigned
-FFT data                           16-bit complex               ``rnd(·, 1)`` after every butterfly
-Twiddle                            16-bit, Q14
-Channel estimate                   16-bit complex
-Combiner output                    16-bit I and Q               ``sat16(rnd(·, out_shift))``
-Combiner weight                    12-bit unsigned              ``usat12(rnd(·, weight_shift))``
-=================================  ===========================  =============================================
+========================  =================================  =======================================
+Signal                    Format                             Where it is narrowed
+========================  =================================  =======================================
+ADC sample                12-bit I and Q                     input
+DC-removal accumulator    28-bit signed                      mean fed back as ``sat12(rnd(acc, k))``
+DC-removed sample         12-bit                             ``sat12``
+Decimated sample          14-bit I and Q                     ``sat14(rnd(sum, 7))``
+Gain tag                  4-bit unsigned (0 to 14)           exponent of the larger magnitude
+Buffer half-word          {tag[3:0], Q[13:0], I[13:0]}
+Autocorrelator input      10-bit                             ``sat10(rnd(z, 4))``
+Lag-16 product            21-bit complex
+Power term                20-bit unsigned
+Correlation sum ``C``     26-bit complex                     32-term window
+Power sums ``P``, ``Pd``  25-bit unsigned                    32-term window
+Candidate metric          8-bit ``lg`` units                 ``lg(mag(C))``
+Phase step                16-bit signed, 2π/2^20 per sample
+Sample index              17-bit unsigned                    never wraps in a packet
+Derotator phase           16-bit, 2π/2^16
+Derotated sample          14-bit                             ``sat14``
+Cross-correlator input    8-bit                              ``sat8(rnd(v, 6))``
+Cross-correlator output   16-bit complex
+Summed magnitude ``M``    17-bit unsigned
+Delayed magnitude ``Mn``  14-bit unsigned                    ``M >>> 3``
+Timing score              15-bit unsigned
+FFT data                  16-bit complex                     ``rnd(·, 1)`` after every butterfly
+Twiddle                   16-bit, Q14
+Channel estimate          16-bit complex
+Combiner output           16-bit I and Q                     ``sat16(rnd(·, out_shift))``
+Combiner weight           12-bit unsigned                    ``usat12(rnd(·, weight_shift))``
+========================  =================================  =======================================
 
 Normal operation
 ----------------
@@ -361,17 +361,17 @@ A channel takes at most one control action per cycle, in this order: a decision,
 
 A configuration field is taken in the cycle where it is used, so a change in mid-packet takes effect from there:
 
-==================================================  ===============================
-Field                                               Taken in
-==================================================  ===============================
-``dc_shift``                                        ``a``
-``plateau_level``                                   ``s + 5``
+==========================================================================================  ===============================================
+Field                                                                                       Taken in
+==========================================================================================  ===============================================
+``dc_shift``                                                                                ``a``
+``plateau_level``                                                                           ``s + 5``
 ``enable``, ``det_thr``, ``margin``, ``backoff`` (pointer load), ``end_thr``, ``end_time``  ``s + 6``
-``backoff`` (window bounds)                         ``s + 6`` of the decision, held for the capture
-``max_symbols``                                     ``r + 20`` of a frame's first sample
-``lts_offset``                                      ``r_w + 31``
-``out_shift``, ``weight_shift``                     ``r + 47``
-==================================================  ===============================
+``backoff`` (window bounds)                                                                 ``s + 6`` of the decision, held for the capture
+``max_symbols``                                                                             ``r + 20`` of a frame's first sample
+``lts_offset``                                                                              ``r_w + 31``
+``out_shift``, ``weight_shift``                                                             ``r + 47``
+==========================================================================================  ===============================================
 
 The clip count restarts at the first sample of frame 0 of each packet and counts, in cycle ``r + 20``, each antenna sample of frames 0 onwards whose gain tag is 13 or 14, so a framed sample adds 0, 1 or 2. Zero frames add nothing.
 
@@ -380,26 +380,26 @@ Timing summary
 
 Cycles relative to the accepted ADC sample ``a``, the live strobe ``s`` and the replay read ``r = s + 7``. The model and the testbench depend only on the rows marked *port* and on the internal cycles that decide what reaches a port (candidate, decision, evaluation, step). The other rows are the RTL's plan.
 
-==========================================  ===================  ========
-Event                                       Cycle                Kind
-==========================================  ===================  ========
-ADC port register holds the sample          ``a``                port
-DC-removal output                           ``a + 1``            plan
-Decimated sample (live strobe)              ``s = a + 4``        fixed
-Write request staged                        ``s + 2``            fixed
-Candidate registers                         ``s + 6``            fixed
-Decision (loads at the cycle's edge)        ``s + 6``            fixed
-Step register loaded by the estimator       ``s + 20``           fixed (in force from sample index 65)
-Buffer read                                 ``r = s + 7``        fixed
-Replay register                             ``r + 3``            fixed
-Derotated sample                            ``r + 20``           plan
-FFT slots, antenna 0 and 1                  ``r + 21``, ``r + 29``  plan
-Score known                                 ``r + 29``           plan
-Window evaluation                           ``r_w + 31``         fixed
-Reorder read, write                         ``r + 32``, ``r + 40``  plan
-``dm_`` outputs                             ``r + 48``           port
-Event generated, on ``mac_event_*``         ``e``, ``e + 2``     port
-==========================================  ===================  ========
+=====================================  ======================  =====================================
+Event                                  Cycle                   Kind
+=====================================  ======================  =====================================
+ADC port register holds the sample     ``a``                   port
+DC-removal output                      ``a + 1``               plan
+Decimated sample (live strobe)         ``s = a + 4``           fixed
+Write request staged                   ``s + 2``               fixed
+Candidate registers                    ``s + 6``               fixed
+Decision (loads at the cycle's edge)   ``s + 6``               fixed
+Step register loaded by the estimator  ``s + 20``              fixed (in force from sample index 65)
+Buffer read                            ``r = s + 7``           fixed
+Replay register                        ``r + 3``               fixed
+Derotated sample                       ``r + 20``              plan
+FFT slots, antenna 0 and 1             ``r + 21``, ``r + 29``  plan
+Score known                            ``r + 29``              plan
+Window evaluation                      ``r_w + 31``            fixed
+Reorder read, write                    ``r + 32``, ``r + 40``  plan
+``dm_`` outputs                        ``r + 48``              port
+Event generated, on ``mac_event_*``    ``e``, ``e + 2``        port
+=====================================  ======================  =====================================
 
 Configuration and status crossings
 ----------------------------------
@@ -436,16 +436,16 @@ The macros block Metal1 to Metal4 and Metal5 runs horizontally, so no signal cro
 
 ``clk_core`` enters on the north edge next to the north-east corner. A trunk of ``sg13g2_buf_16`` on Metal4 and Metal5 carries it to the center of the registers' bounding box, and an H-tree continues to 16 sub-taps. Each level of the H-tree splits its half at the median register, so every sub-tap serves about the same number of ungated registers, and each buffer stands at the median of its half's registers, clear of the memories. The first split is north and south, so that the two long branches leave the trunk's end in the channel between the memory columns: the memories block Metal4, the vertical routing layer, and a branch that crossed the memory band elsewhere was routed round it. The trunk's end and the two first-level buffers then move to the midpoint of the two buffers that each drives, so that neither branch is much longer than the other. The tree builder balances only below each sub-tap, with at most 300 um between its buffers. Where one of its nets has a driver and a load on either side of a memory, the router must take the wire round the memory's end, so an ``sg13g2_buf_16`` repeater is placed halfway along that way round.
 
-Most registers sit behind clock gates, and the tree behind the largest gates takes up to 1.5 ns, against 0.3 ns under a sub-tap. Each sub-tap therefore drives two short chains of buffers. The register chain holds the ungated registers back until the largest gated groups can meet them, and its length is trimmed region by region. The gate chain gives the region's gates and macros places to hang at the time that each needs. Every gate and every macro hangs on its own ``sg13g2_buf_16`` within 900 um, never across the memory band, so that its wire loads that buffer and not the tree. The trunk and the first H-tree level carry only their own branches: each of their buffers has an early twin beside it, driven from the same net, and a gate or macro that needs that early a clock hangs on the twin. Deeper H-tree nets, the sub-taps and the gate chains take the buffers directly. The 900 um count from the net's driver and its tree cells, never from another gate's buffer, which may move later. Each of these nets takes at most eight loads. Once the gates and memories hang, the stages at the end of each gate chain that nothing hangs on are removed, since they would clock nothing. Below each register chain the tree builder's cells are sized down to the smallest of ``sg13g2_buf_4`` and ``sg13g2_buf_8`` that keeps the slew at their loads under 0.1 ns on estimated wires. These trees are clocked in every cycle, and with ``sg13g2_buf_8`` leaves driving five registers each they took 44% of the clock network's power for 14% of the registers. A tree net that the tree builder leaves with more than eight loads is split in strips across its longer side, each strip behind a ``sg13g2_buf_8``. The designed nets and the wires of these buffers are routed at twice the width and spacing, against the slew of their long wires at the slow corner. A gate's buffer is chosen so that its registers arrive with the ungated ones. A macro's buffer is chosen so that its clock pin arrives 0.5 ns ahead of the earliest of its read registers, which raises the one-cycle read margin from 0.23 ns and cuts the hold that the macro inputs need. The flow balances the tree again on the global routes and on the extracted detailed routes, by the same rules, and the last repair on the routed layout gives a clock buffer below ``sg13g2_buf_16`` that size where its loads see more than 0.135 ns of slew at the slow corner. A clock gate, which comes in one size, gets a ``sg13g2_buf_16`` beside it in that case. A flow check holds every ``A_CLK`` no later than each of its read registers. ``hclk`` enters on the south edge beside the AHB pins. Insertion delay is limited to 2.7 ns and skew to 0.6 ns at every corner, and registers on port paths to 500 ps of the mean arrival. The project's clock check reads these on the routed layout, in functional and shift mode at the slow and fast corners, from the extracted wires with sign-off's capacitance factor for the corner and with the 5% late derate on every clock path. Insertion is the latest arrival at a register's clock pin. Skew is the latest less the earliest of those arrivals, over the registers behind gates and the ungated ones, in one delay calculation; the spread between early and late derates is left to the timing checks. The memories' clock pins and the clock gates' own clock pins are left out of both figures, because each is clocked early on purpose: a memory's pin must stay ahead of every one of its read registers, which the check reports as the memory's lead, and a gate's pin leads its registers by the tree behind it. Sign-off's clock check counts every sink, the memories included, and judges only the port registers against their mean. On the layout of release 1.1 it gave a mean arrival of 2.126 ns at the port registers and 0.469 ns of skew at the slow corner, where the project's check gives 2.475 ns of insertion and 0.493 ns of skew (release 1.0: 2.324 ns and 0.390 ns against 2.686 ns and 0.409 ns).
+Most registers sit behind clock gates, and the tree behind the largest gates takes up to 1.5 ns, against 0.3 ns under a sub-tap. Each sub-tap therefore drives two short chains of buffers. The register chain holds the ungated registers back until the largest gated groups can meet them, and its length is trimmed region by region. The gate chain gives the region's gates and macros places to hang at the time that each needs. Every gate and every macro hangs on its own ``sg13g2_buf_16`` within 900 um, never across the memory band, so that its wire loads that buffer and not the tree. The trunk and the first H-tree level carry only their own branches: each of their buffers has an early twin beside it, driven from the same net, and a gate or macro that needs that early a clock hangs on the twin. Deeper H-tree nets, the sub-taps and the gate chains take the buffers directly. The 900 um count from the net's driver and its tree cells, never from another gate's buffer, which may move later. Each of these nets takes at most eight loads. Once the gates and memories hang, the stages at the end of each gate chain that nothing hangs on are removed, since they would clock nothing. Below each register chain the tree builder's cells are sized down to the smallest of ``sg13g2_buf_4`` and ``sg13g2_buf_8`` that keeps the slew at their loads under 0.1 ns on estimated wires. These trees are clocked in every cycle, and with ``sg13g2_buf_8`` leaves driving five registers each they took 44% of the clock network's power for 14% of the registers. A tree net that the tree builder leaves with more than eight loads is split in strips across its longer side, each strip behind a ``sg13g2_buf_8``. The designed nets and the wires of these buffers are routed at twice the width and spacing, against the slew of their long wires at the slow corner. A gate's buffer is chosen so that its registers arrive with the ungated ones. A macro's buffer is chosen so that its clock pin arrives 0.5 ns ahead of the earliest of its read registers, which raises the one-cycle read margin from 0.23 ns and cuts the hold that the macro inputs need. The flow balances the tree again on the global routes and on the extracted detailed routes, by the same rules, and the last repair on the routed layout gives a clock buffer below ``sg13g2_buf_16`` that size where its loads see more than 0.135 ns of slew at the slow corner. A clock gate, which comes in one size, gets a ``sg13g2_buf_16`` beside it in that case. A flow check holds every ``A_CLK`` no later than each of its read registers. ``hclk`` enters on the south edge beside the AHB pins. Insertion delay is limited to 2.7 ns and skew to 0.6 ns at every corner, and registers on port paths to 500 ps of the mean arrival. The project's clock check reads these on the routed layout, in functional and shift mode at the slow and fast corners, from the extracted wires with sign-off's capacitance factor for the corner and with the 5% late derate on every clock path. Insertion is the latest arrival at a register's clock pin. Skew is the latest less the earliest of those arrivals, over the registers behind gates and the ungated ones, in one delay calculation; the spread between early and late derates is left to the timing checks. The memories' clock pins and the clock gates' own clock pins are left out of both figures, because each is clocked early on purpose: a memory's pin must stay ahead of every one of its read registers, which the check reports as the memory's lead, and a gate's pin leads its registers by the tree behind it. Sign-off's clock check counts every sink, the memories included, and judges only the port registers against their mean. On the layout of release 1.2 it gave a mean arrival of 2.167 ns at the port registers and 0.388 ns of skew at the slow corner, where the project's check gives 2.502 ns of insertion and 0.407 ns of skew (release 1.1: 2.126 ns and 0.469 ns against 2.475 ns and 0.493 ns).
 
-Scan uses 16 chains, 15 on ``clk_core`` and one on ``hclk``, first stitched by location after the first global placement, so that placement sees their wires. Once the clock tree is built, the 15 ``clk_core`` chains are stitched again in the order of a walk down the tree: each flop is followed by one on the same leaf, or else on the nearest branch, and later branches come first. The walk is cut into 15 chains of equal length, each run from its end nearer the south edge and handed to the scan ports in their order along that edge. Two neighbours whose clock paths part high in the tree are charged the on-chip variation of both parted paths by the shift hold check. With the chains stitched by location, three hops in four were of that kind, and hold repair had put 6,210 buffers and delay cells between scan flops. No chain mixes clocks or ends on a synchronizer's first stage, and ``scan_en`` is buffered as a tree. The layout check reads the chains in the placed and in the routed layout.
+Scan uses 16 chains, 15 on ``clk_core`` and one on ``hclk``, first stitched by location after the first global placement, so that placement sees their wires. Once the clock tree is built, the 15 ``clk_core`` chains are stitched again in the order of a walk down the tree: each flop is followed by one on the same leaf, or else on the nearest branch, and later branches come first. The walk is cut into 15 chains of equal length, each run from its end nearer the south edge and handed to the scan ports in their order along that edge. Two neighbours whose clock paths part high in the tree are charged the on-chip variation of both parted paths by the shift hold check. With the chains stitched by location, three hops in four were of that kind, and hold repair had put 6,210 buffers and delay cells between scan flops. Stitched along the tree, 12,937 of the 15,930 hops join two flops on one leaf, and the routed layout of release 1.2 has 674 cells between scan flops. No chain mixes clocks or ends on a synchronizer's first stage, and ``scan_en`` is buffered as a tree. The layout check reads the chains in the placed and in the routed layout.
 
 The power grid uses Metal1 rails, Metal5 horizontal stripes and TopMetal1 vertical stripes, with Metal5 stripes crossing each macro to reach its ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins on Metal4. The block's supply pins are the TopMetal1 stripes. The chip feeds them from horizontal TopMetal2 straps 10 um wide, each net's repeating every 100 um (VSS centred 25 um and VDD 75 um above the block's origin), joined to each TopMetal1 stripe of the same net by a column of five TopVia2 cuts. Sign-off takes its feed points at those crossings, 406 on VDD and 420 on VSS, which ``scripts/supply_sources.py`` writes into the ``[power]`` table of the sign-off configuration from the routed layout. Static drop is limited to 3% per rail.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 2fd5406. Its last change put the channel estimator's job registers on the free clock and registered the raw-write select, after the first whole sign-off run missed setup by 0.344 ns from those registers into the estimate store's write staging. The outline above is that RTL's. From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, and its commit names it.
+The RTL is frozen at commit 2fd5406. Its last change put the channel estimator's job registers on the free clock and registered the raw-write select, after the first whole sign-off run missed setup by 0.344 ns from those registers into the estimate store's write staging. The outline above is that RTL's. From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, and its commit names it. The power breakdown of release 1.1 showed 994 of the 2,158 ungated ``clk_core`` registers holding constant data over the workload, with 6.89 mW of flop power (6.86 mW in release 1.2), 721 of them the BIST input registers; release 1.2 met its power aims in the layout, so the RTL was not changed for them and they stay the largest power cause left.
 
 Verification
 ------------

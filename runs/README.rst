@@ -176,3 +176,73 @@ One row per run that decided something. ``signoff.csv`` holds the main figures o
      - 0
      - 1,870,113
      - signoff-fourth.rst
+   * - power attempt 1: chains stitched again along the built tree
+     - 0714680
+     - sign-off power and timing
+     - +0.236 (sign-off)
+     - 0.000
+     - +0.097
+     - -
+     - 0
+     - -
+     - signoff-fifth.rst
+   * - power attempt 2: leaves of buf_4 in wider clusters, gate buffers and chains of buf_8, idle gate-chain stages removed
+     - working tree before b6512e5
+     - timing repair after routing
+     - +0.063 (OpenROAD, sign-off's factors)
+     - 0.000
+     - +0.096
+     - -
+     - 1
+     - -
+     - signoff-fifth.rst
+   * - power attempt 3: as 2, early twins reach 400 um
+     - working tree before b6512e5
+     - timing repair after routing
+     - +0.129 (OpenROAD, sign-off's factors)
+     - 0.000
+     - +0.100
+     - -
+     - 0
+     - -
+     - signoff-fifth.rst
+   * - power attempt 4: leaves of buf_4 in wider clusters, idle gate-chain stages removed
+     - working tree before b6512e5
+     - sign-off power, timing and placement
+     - +0.075 (sign-off)
+     - 0.000
+     - +0.066
+     - -
+     - 0
+     - 1,767,745
+     - signoff-fifth.rst
+   * - power attempt 5: as 4, nets over eight loads split, repeaters, slew repair after the last hold repair
+     - working tree before b6512e5
+     - timing repair after routing
+     - +0.077 (OpenROAD, sign-off's factors)
+     - 0.000
+     - -0.017
+     - -
+     - 0
+     - -
+     - signoff-fifth.rst
+   * - power attempt 6: ungated trees sized down, idle gate-chain stages removed, repeaters beside gates
+     - b6512e5
+     - sign-off power, timing and placement
+     - +0.050 (sign-off)
+     - 0.000
+     - +0.043
+     - -
+     - 0
+     - 1,792,783
+     - signoff-fifth.rst
+   * - fifth whole sign-off run with record, then the release run, clean clone
+     - 37621fb
+     - whole sign-off, release
+     - +0.050 (sign-off)
+     - 0.000
+     - +0.043 (data), +0.208 (removal)
+     - 0
+     - 0
+     - 1,792,783
+     - signoff-fifth.rst

@@ -8,53 +8,55 @@ The routed block at one channel (signal wires shown, supplies hidden): the pream
 
 ## Targets and results
 
-Each figure names the run that gave it and the commit of the scripts and RTL it ran. The block is flat, so sign-off's timing is its flat timing. The RTL is frozen at 2fd5406 (see the specification's RTL freeze section). The figures below come from release 1.1: `make signoff SIGNOFF_FLAGS=--record` in a clean clone of 9a4c060 (the layout flow of d8d1497 and the views that it builds), then the release run, recorded in `runs/signoff-fourth.rst` and `runs/signoff.csv`.
+Each figure names the run that gave it and the commit of the scripts and RTL it ran. The block is flat, so sign-off's timing is its flat timing. The RTL is frozen at 2fd5406 (see the specification's RTL freeze section). The figures below come from release 1.2: `make signoff SIGNOFF_FLAGS=--record` in a clean clone of 37621fb (the layout flow of b6512e5 and the views that it builds), then the release run, recorded in `runs/signoff-fifth.rst` and `runs/signoff.csv`. The rows for power, cells between scan flops and placed cells also hold the aims of release 1.2, set 5 to 10% under the figures of release 1.1 (`runs/signoff-fourth.rst`).
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, record written; the release run SIGNOFF PASS, 31 passed; frozen, levels and faults not applicable | clean-clone whole sign-off run, 9a4c060; release run, 9a4c060 |
-| Project's own checks | all pass | 16 of 16 steps pass (eight checks, each with its run on a bad input) | clean-clone whole sign-off run, 9a4c060 |
-| Core clock, setup | 6.25 ns, WNS >= 0 | +0.263 ns slow, +2.411 ns fast (func); 97,913 endpoints timed | clean-clone whole sign-off run, 9a4c060 |
-| Hold | >= 0 | +0.102 ns data and +0.081 ns removal at the fast corner, +0.283 ns slow | clean-clone whole sign-off run, 9a4c060 |
-| Capture loop single-cycle | 6.25 ns at both corners | setup +0.410 ns from the controller and +0.402 ns into it at the slow corner; hold +0.163 ns fast (`make timing_routed`) | clean-clone whole sign-off run, 9a4c060 |
-| Throughput | `symbol_cycles` <= 1280 | 1280 | bench `workload`; clean-clone whole sign-off run, 9a4c060 |
-| Power of the workload | (recorded) | 59.7 mW (clock 26.3 mW) | clean-clone whole sign-off run, 9a4c060 |
-| Bench | every run BENCH PASS | 12 of 12 pass (16 items) | clean-clone whole sign-off run, 9a4c060 |
-| Coverage | 90% of lines and branches | 97.6% of lines, 93.9% of branches | clean-clone whole sign-off run, 9a4c060 |
-| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 18 of 20; survivors 28, 94 and 98 listed in `runs/bench.rst` | clean-clone whole sign-off run, 9a4c060 |
-| Control outputs known after reset | none unknown | none unknown in 2,000 cycles (`make xcheck`) | clean-clone whole sign-off run, 9a4c060 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, record written; the release run SIGNOFF PASS, 31 passed; frozen, levels and faults not applicable | clean-clone whole sign-off run, 37621fb; release run, 37621fb |
+| Project's own checks | all pass | 17 of 17 steps pass (eight checks, each with its run on a bad input, and the layout check on the routed layout) | clean-clone whole sign-off run, 37621fb |
+| Core clock, setup | 6.25 ns, WNS >= 0 | +0.050 ns slow, +2.348 ns fast (func); 97,913 endpoints timed | clean-clone whole sign-off run, 37621fb |
+| Hold | >= 0 | +0.043 ns data and +0.208 ns removal at the fast corner, +0.227 ns slow; shift mode +0.043 ns fast | clean-clone whole sign-off run, 37621fb |
+| Capture loop single-cycle | 6.25 ns at both corners | setup +0.269 ns from the controller and +0.266 ns into it at the slow corner; hold +0.156 ns fast (`make timing_routed`) | clean-clone whole sign-off run, 37621fb |
+| Throughput | `symbol_cycles` <= 1280 | 1280 | bench `workload`; clean-clone whole sign-off run, 37621fb |
+| Power of the workload | (recorded); release 1.2 aims: at most 56.7 mW, clock at most 23.7 mW | 53.3 mW (clock 20.4 mW); release 1.1: 59.7 mW (clock 26.3 mW); split in `runs/power-breakdown-1.2.rst` | clean-clone whole sign-off run, 37621fb |
+| Bench | every run BENCH PASS | 12 of 12 pass (16 items) | clean-clone whole sign-off run, 37621fb |
+| Coverage | 90% of lines and branches | 97.6% of lines, 93.9% of branches | clean-clone whole sign-off run, 37621fb |
+| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 18 of 20; survivors 28, 94 and 98 listed in `runs/bench.rst` | clean-clone whole sign-off run, 37621fb |
+| Control outputs known after reset | none unknown | none unknown in 2,000 cycles (`make xcheck`) | clean-clone whole sign-off run, 37621fb |
 | Constellation error, three buffer wraps at 200 kHz | <= -18 dB | -23.6 dB worst symbol | bench `long_offset`, a38c27c |
-| Cells | about 110,000 (planned) | 75,412 after synthesis (74,328 without buffers and ties); 99,156 placed with scan, tree, repair, taps and fill | clean-clone whole sign-off run, 9a4c060 |
-| Outline | 1.6:1, 62% starting utilization; die 3,149,000 to 3,165,000 um² | 2250.72 x 1406.16 um (3,164,872 um²), 62.0% at the start, 71.3% routed | clean-clone whole sign-off run, 9a4c060 |
-| Scan | 16 chains, 15 on `clk_core`, one on `hclk` | 15 x 1036 to 1040 flops, 1 x 378; every chain shifts in simulation in the placed netlist (`make scan_shift`) and in the routed hand-off netlist (`make scan_shift_routed`) | clean-clone whole sign-off run, 9a4c060 |
-| Clock insertion, skew at every corner | <= 2.7 ns, <= 0.6 ns | 2.475 ns, 0.493 ns at the slow corner; 1.160 ns, 0.275 ns at the fast; both modes, scaled extracted wires (`make check_clocks`) | clean-clone whole sign-off run, 9a4c060 |
-| Port registers against the mean arrival | within 0.5 ns | 0.105 ns slow, 0.068 ns fast | clean-clone whole sign-off run, 9a4c060 |
-| Memory clocks ahead of their read registers | every `A_CLK` no later | 0.425 to 0.531 ns ahead at the slow corner, 0.169 to 0.221 ns at the fast | clean-clone whole sign-off run, 9a4c060 |
-| Clock-path slew at every tree pin | <= 0.15 ns at every corner | 0 of 23,143 `clk_core` pins over; worst 0.147 ns slow, 0.111 ns fast; `hclk` 0.065 ns; sign-off's clock-pin slew at typical 51.1 ps | clean-clone whole sign-off run, 9a4c060 |
-| Static IR drop | <= 3% per rail | 0.138% on VDD, 0.210% on VSS, fed at the TopMetal2 crossings only | clean-clone whole sign-off run, 9a4c060 |
-| Current density | the technology LEF's DC limits | worst 0.278 of the limit (VSS Metal1), every supply segment judged (`make check_current`) | clean-clone whole sign-off run, 9a4c060 |
-| DRC, LVS, antennas | clean | 0 DRC violations with the extra rules, LVS clean (memories as black boxes), antennas clean | clean-clone whole sign-off run, 9a4c060 |
-| Router | no violation, no unrouted net | 0 and 0 (`make check_routed`) | clean-clone whole sign-off run, 9a4c060 |
-| Hand-off views | LEF, slow and fast Liberty equal to the rebuilt ones | rebuilt 3 of 3; each Liberty view within 1 ps of the routed timing at its corner (`make check_views`, 20 ps allowed) | clean-clone whole sign-off run, 9a4c060 |
+| Cells | about 110,000 (planned); release 1.2 aim: at most 95,000 placed, cell area below 1,870,113 um² | 75,412 after synthesis (74,328 without buffers and ties); 93,010 placed with scan, tree, repair, taps and fill (release 1.1: 99,156); cell area 1,792,783 um² | clean-clone whole sign-off run, 37621fb |
+| Outline | 1.6:1, 62% starting utilization; die 3,149,000 to 3,165,000 um² | 2250.72 x 1406.16 um (3,164,872 um²), 62.0% at the start, 68.8% routed | clean-clone whole sign-off run, 37621fb |
+| Scan | 16 chains, 15 on `clk_core`, one on `hclk`; release 1.2 aim: at most 1,500 buffers, delay cells and inverters between scan flops, shift hold met | 15 x 1036 to 1037 flops, 1 x 378 in the routed layout; every chain shifts in simulation in the placed netlist (`make scan_shift`) and in the routed hand-off netlist (`make scan_shift_routed`); 734 cells on the chains of the routed netlist, ports included (release 1.1: 6,246); shift hold +0.043 ns fast | clean-clone whole sign-off run, 37621fb |
+| Clock insertion, skew at every corner | <= 2.7 ns, <= 0.6 ns | 2.502 ns, 0.407 ns at the slow corner; 1.164 ns, 0.212 ns at the fast; both modes, scaled extracted wires (`make check_clocks`) | clean-clone whole sign-off run, 37621fb |
+| Port registers against the mean arrival | within 0.5 ns | 0.117 ns slow, 0.064 ns fast (shift mode 0.148 ns, 0.071 ns) | clean-clone whole sign-off run, 37621fb |
+| Memory clocks ahead of their read registers | every `A_CLK` no later | 0.464 to 0.550 ns ahead at the slow corner, 0.170 to 0.221 ns at the fast | clean-clone whole sign-off run, 37621fb |
+| Clock-path slew at every tree pin | <= 0.15 ns at every corner | 0 of 23,029 `clk_core` pins over; worst 0.139 ns slow, 0.089 ns fast; `hclk` 0.065 ns; sign-off's clock-pin slew at typical 59.1 ps | clean-clone whole sign-off run, 37621fb |
+| Static IR drop | <= 3% per rail | 0.133% on VDD, 0.172% on VSS, fed at the TopMetal2 crossings only | clean-clone whole sign-off run, 37621fb |
+| Current density | the technology LEF's DC limits | worst 0.239 of the limit (VSS Metal1), every supply segment judged (`make check_current`) | clean-clone whole sign-off run, 37621fb |
+| DRC, LVS, antennas | clean | 0 DRC violations with the extra rules, LVS clean (memories as black boxes), antennas clean | clean-clone whole sign-off run, 37621fb |
+| Router | no violation, no unrouted net | 0 and 0 (`make check_routed`) | clean-clone whole sign-off run, 37621fb |
+| Hand-off views | LEF, slow and fast Liberty equal to the rebuilt ones | rebuilt 3 of 3; each Liberty view within 2 ps of the routed timing at its corner (`make check_views`, 20 ps allowed) | clean-clone whole sign-off run, 37621fb |
 
 ## Open items
 
-The block is signed off: `make signoff` in a clean clone gave SIGNOFF PASS and every one of the project's own checks passed. These items stay listed:
+The block is signed off: `make signoff` in a clean clone gave SIGNOFF PASS and every one of the project's own checks passed. Every aim of release 1.2 was met (`runs/signoff-fifth.rst`). These items stay listed:
 
-* The closest clock pin is 3 ps inside the 0.15 ns slew limit at the slow corner (`clkbuf_1_0_0_clk_core_tap_1_0_0_1_delay_3_net/A`), so a layout change near that sub-tap can bring the clock check's slew item back.
-* Skew at the slow corner is 0.493 ns as the specification defines it (one delay calculation). With the early derate on the earliest register it is 0.681 ns (0.626 ns in release 1.0); the specification leaves that spread to the timing checks, which pass.
-* Sign-off's register check proves 47,672 of 49,064 compare points and rests the other 1,392 (derotator outputs) on 20,000 random cycles. The project's equivalence run on the routed netlist (`make equiv_routed`) gives `Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free (not paired one to one), assuming inputs held at constants: scan_en=0`. It proves all 162 outputs and 1,124 memory pins equal to the RTL, so it covers those registers through what they reach, but it does not pair them, so it does not prove the 1,392 points one by one. Both checks hold `scan_en` low.
+* The ungated registers that hold constant data in the workload are the largest power cause left: 994 of the 2,158 ungated `clk_core` registers never change over the workload and take 6.86 mW of flop power, plus their share of the ungated trees (7.48 mW in all). 721 of them are the BIST input registers at the south edge and beside each memory, the rest the configuration and status crossings and the capture counters. They have no clock gate in the RTL, which stays frozen at 2fd5406: the aims were met without an RTL change, so none was made.
+* Setup at the slow corner is +0.050 ns (release 1.1: +0.263 ns), on the path from the fast-Fourier buffer's read register `rd_data_q[46]` into the combiner's `imaginary_high[22]`, and hold at the fast corner +0.043 ns, on a BIST input of that memory. The capture loop has +0.266 ns of setup at the slow corner (release 1.1: +0.402 ns). All are met, with less margin than in release 1.1.
+* The closest clock pin is 11 ps inside the 0.15 ns slew limit at the slow corner (`clk_core_tap_1_1/A`, an H-tree input), so a layout change near that branch can bring the clock check's slew item back.
+* Skew at the slow corner is 0.407 ns as the specification defines it (one delay calculation). With the early derate on the earliest register it is 0.607 ns (0.303 ns fast; release 1.1: 0.681 ns), as the clock check's log of the release clone gives it. The specification leaves that spread to the timing checks, which pass.
+* Sign-off's register check proves 47,676 of 49,064 compare points and rests the other 1,388 (derotator outputs) on 20,000 random cycles. The project's equivalence run on the routed netlist (`make equiv_routed`) gives `Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free (not paired one to one), assuming inputs held at constants: scan_en=0`. It proves all 162 outputs and 1,124 memory pins equal to the RTL, so it covers those registers through what they reach, but it does not pair them, so it does not prove the 1,388 points one by one. Both checks hold `scan_en` low.
 * Three mutants survive (28, 94 and 98, registers without reset that no in-specification stimulus shows); `runs/bench.rst` lists them with the bench's other known weaknesses.
 * The block is built and signed off at one channel; two and three channels are synthesized only (`runs/synth-channels.rst`).
 * The memory clock lead is modelled in the placed timing only: detailed placement's own repair does not read it (reason in `constraints/bbrx_placed.sdc`).
 * The routed timing and the hand-off views run in OpenROAD, since the router's own extraction read hold and setup too well and its timing-model writer leaves out some exceptions (`tools/README.rst`).
 * The shift simulations have no cell delays, so they show the chains' order and connection, not shift timing, which sign-off's shift mode checks. The routed run passes because the simulator lets each clock edge reach every flop before any output changes; a simulator that does not would show mismatches that are not in the netlist.
 
-## Release 1.1
+## Release 1.2
 
-Version 1.1 is the commit that adds this section. Its layout is built by the flow of commit d8d1497, and its committed views and layout picture are those of commit 9a4c060, which this release does not change. From a clean clone of 9a4c060 with an empty `build/`, `make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS (30 passed) with all 16 project check steps passing, `make views` rebuilt views equal to the committed ones, and `signoff run signoff/bbrx.toml --release` gave SIGNOFF PASS (31 passed, record included). The routed DEF of that clone has SHA-256 f17727b6... The targets table above is from those runs. The hand-off notes are `doc/integration.rst`, and the views are `views/bbrx.lef`, `views/bbrx_slow.lib` and `views/bbrx_fast.lib` in the repository and the rest under `build/views/` after `make views`.
+Version 1.2 is the commit that adds this section. Its layout is built by the flow of commit b6512e5, and its committed views and layout picture are those of commit 593fc85; the clean clone was of 37621fb, which adds only the tools' steps table and the power breakdown's scripts to them. From that clone with an empty `build/`, `make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS (30 passed) with all 17 project check steps passing, `make views` rebuilt views equal to the committed ones, and `signoff run signoff/bbrx.toml --release` gave SIGNOFF PASS (31 passed, record included). The routed DEF of that clone has SHA-256 1949bc15d371... The whole run took 104 minutes (6,239 s) on this machine: 81 minutes for `make signoff`, 2 s for `make views` and 23 minutes for the release run. The targets table above is from those runs. Release 1.2 lowers the workload's power from 59.7 to 53.3 mW (clock 26.3 to 20.4 mW), the cells on the scan chains from 6,246 to 734, and the placed cells from 99,156 to 93,010, with every item that release 1.1 met still met; `runs/signoff-fifth.rst` gives the breakdown, the attempts and the before-and-after table. The hand-off notes are `doc/integration.rst`, and the views are `views/bbrx.lef`, `views/bbrx_slow.lib` and `views/bbrx_fast.lib` in the repository and the rest under `build/views/` after `make views`.
 
-Release 1.0 (commit 2520024, layout of 8a8fe9d) passed sign-off but failed the project's clock check on clock-path slew; `runs/signoff-third.rst` records it and `runs/signoff-fourth.rst` the fix.
+Release 1.1 (commit d36232c, layout of d8d1497, views of 9a4c060) is recorded in `runs/signoff-fourth.rst`; this release changes nothing in its commit, which was not rebuilt for this release. Release 1.0 (commit 2520024, layout of 8a8fe9d) passed sign-off but failed the project's clock check on clock-path slew; `runs/signoff-third.rst` records it and `runs/signoff-fourth.rst` the fix.
 
 ## Building and testing
 
@@ -62,9 +64,9 @@ You need the tools named in `tools/README.rst` (synthesis, place and route, simu
 
     make ci
 
-It runs `signoff run signoff/bbrx.toml --only lock,design,bench,coverage,mutants`, the four-state check that no control output is unknown after reset (and its run before reset, which must fail), the flow at full size through detailed placement (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed DEF, the layout and scan-shift checks with their runs on bad inputs that must fail, equivalence of the placed netlist, then the clock tree, routing and the last timing repair, the routed timing at both corners, the routed check (no unrouted net, no router or antenna violation, no negative slack that `signoff/pending` does not list) with its failing run, and equivalence of the routed netlist with the RTL. `.ci/run` installs what it needs and calls it. It also runs the placed timing's failing run (an unlisted setup miss). A run in a clean clone of 2c1cfd8 (the layout of release 1.1), with an empty home folder, took 20 minutes on this machine with 17 of 17 steps passing, while a whole sign-off run shared the machine.
+It runs `signoff run signoff/bbrx.toml --only lock,design,bench,coverage,mutants`, the four-state check that no control output is unknown after reset (and its run before reset, which must fail), the flow at full size through detailed placement (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed DEF, the layout and scan-shift checks with their runs on bad inputs that must fail, equivalence of the placed netlist, then the clock tree, routing and the last timing repair, the routed timing at both corners, the routed check (no unrouted net, no router or antenna violation, no negative slack that `signoff/pending` does not list) with its failing run, and equivalence of the routed netlist with the RTL. `.ci/run` installs what it needs and calls it. It also runs the placed timing's failing run (an unlisted setup miss). A run in a clean clone of 37621fb (the layout of release 1.2), with an empty home folder, took 24 minutes (1,441 s) on this machine with 17 of 17 steps passing, while a whole sign-off run shared the machine.
 
-The whole sign-off is `make signoff`: it builds the layout, the GDS and the hand-off views, runs `signoff run signoff/bbrx.toml`, and then the project's own checks of what sign-off does not measure, each with its run on a bad input: DC current density of every supply segment from sign-off's IR analysis against the technology LEF (`check_current`), clock insertion, skew, port registers, memory clocks and clock-path slew in both modes at both corners on the scaled extracted wires (`check_clocks`), utilization, outline, macros, pins and scan chains (`check_layout`), the four-state reset check (`xcheck`), the shift through every chain of the placed netlist (`scan_shift`) and of the routed hand-off netlist (`scan_shift_routed`), the routed check (`check_routed`) and the Liberty views against the routed timing (`check_views`). `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. In a clean clone of 9a4c060 with an empty `build/` it took 81 minutes on this machine: 9 for the flow from synthesis to the last routed repair, 6 for the routed timing and the views, 57 for the sign-off command, most of it in DRC with the kit's extra rules, and 9 for the project's checks. A CI run shared the machine for 21 of those minutes. A clean-clone run of 2520024 was reported at 124 minutes, 68 of them in that DRC, so allow up to two hours.
+The whole sign-off is `make signoff`: it builds the layout, the GDS and the hand-off views, runs `signoff run signoff/bbrx.toml`, and then the project's own checks of what sign-off does not measure, each with its run on a bad input: DC current density of every supply segment from sign-off's IR analysis against the technology LEF (`check_current`), clock insertion, skew, port registers, memory clocks and clock-path slew in both modes at both corners on the scaled extracted wires (`check_clocks`), utilization, outline, macros, pins and scan chains (`check_layout`), the four-state reset check (`xcheck`), the shift through every chain of the placed netlist (`scan_shift`) and of the routed hand-off netlist (`scan_shift_routed`), the routed check (`check_routed`) and the Liberty views against the routed timing (`check_views`). `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. In a clean clone of 37621fb with an empty `build/` it took 81 minutes on this machine: 9 for the flow from synthesis to the last routed repair, 6 for the routed timing and the views, 58 for the sign-off command, most of it in DRC with the kit's extra rules, and 8 for the project's checks. A CI run shared the machine for 24 of those minutes. A clean-clone run of 2520024 was reported at 124 minutes, 68 of them in that DRC, so allow up to two hours.
 
 | Target | What it makes |
 |---|---|
