@@ -45,7 +45,7 @@ The block is signed off: `make signoff` in a clean clone gave SIGNOFF PASS and e
 * Setup at the slow corner is +0.050 ns (release 1.1: +0.263 ns), on the path from the fast-Fourier buffer's read register `rd_data_q[46]` into the combiner's `imaginary_high[22]`, and hold at the fast corner +0.043 ns, on a BIST input of that memory. The capture loop has +0.266 ns of setup at the slow corner (release 1.1: +0.402 ns). All are met, with less margin than in release 1.1.
 * The closest clock pin is 11 ps inside the 0.15 ns slew limit at the slow corner (`clk_core_tap_1_1/A`, an H-tree input), so a layout change near that branch can bring the clock check's slew item back.
 * Skew at the slow corner is 0.407 ns as the specification defines it (one delay calculation). With the early derate on the earliest register it is 0.607 ns (0.303 ns fast; release 1.1: 0.681 ns), as the clock check's log of the release clone gives it. The specification leaves that spread to the timing checks, which pass.
-* Sign-off's register check proves 47,676 of 49,064 compare points and rests the other 1,388 (derotator outputs) on 20,000 random cycles. The project's equivalence run on the routed netlist (`make equiv_routed`) gives `Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free (not paired one to one), assuming inputs held at constants: scan_en=0`. It proves all 162 outputs and 1,124 memory pins equal to the RTL, so it covers those registers through what they reach, but it does not pair them, so it does not prove the 1,388 points one by one. Both checks hold `scan_en` low.
+* Sign-off's register check proves 47,676 of 49,064 compare points and rests the other 1,388 (derotator outputs) on 20,000 random cycles. The project's equivalence run on the routed netlist (`make equiv_routed`, log excerpt in `tools/`) proves, with `scan_en` held at 0 and the registers left unpaired, all 162 outputs and 1,124 memory pins equal to the RTL, so it covers those registers through what they reach, but it does not pair them, so it does not prove the 1,388 points one by one. Both checks hold `scan_en` low.
 * Three mutants survive (28, 94 and 98, registers without reset that no in-specification stimulus shows); `runs/bench.rst` lists them with the bench's other known weaknesses.
 * The block is built and signed off at one channel; two and three channels are synthesized only (`runs/synth-channels.rst`).
 * The memory clock lead is modelled in the placed timing only: detailed placement's own repair does not read it (reason in `constraints/bbrx_placed.sdc`).
