@@ -13,7 +13,9 @@ Lines from the whole run::
     PASS  power        4 of 4 items passed, 595 s
     PASS  clocks       16 of 16 items passed, 609 s
     PASS  mutants      2 of 2 items passed, 785 s
-            note: survivor 28 (all), 94 (control), 98 (control)
+            note: survivor 28 (all): rtl/bbrx_sync2.sv:15: u_cfg_cross.u_ack_sync.stage1_q is never reset
+            note: survivor 94 (control): rtl/bbrx_derotator.sv:285: g_chan[0].u_channel.g_ant[0].u_derotator.out_valid is never reset
+            note: survivor 98 (control): rtl/bbrx_cfo_estimator.sv:87: g_chan[0].u_channel.u_cfo_estimator.sample_count_q is never reset
     PASS  ir           2 of 2 items passed, 919 s
     PASS  rtl          7 of 7 items passed, 1500 s
             note: not a full proof: 1388 of 49064 compare points rest on 20000 random cycles
@@ -34,7 +36,7 @@ Worst slack of each mode and corner, from the whole run's report::
     setup/func/fast_1p32V_m40C    +2.348 ns  adc_data[32] to u_adc_input.data_q[32]
     hold/func/fast_1p32V_m40C     +0.043 ns  u_fftbuf.bist_bm_q[5] to u_fftbuf.u_macro/A_BIST_BM[5]
     removal/func/fast_1p32V_m40C  +0.208 ns  hresetn to u_ahb.hwdata_q[0]
-    hold/func/slow_1p08V_125C     +0.227 ns  u_fftbuf.bist_bm_q[5] to u_fftbuf.u_macro/A_BIST_BM[5]
+    hold/func/slow_1p08V_125C     +0.226 ns  u_fftbuf.bist_bm_q[5] to u_fftbuf.u_macro/A_BIST_BM[5]
     setup/shift/slow_1p08V_125C   +1.502 ns  rst_core_n to u_fftbuf.u_macro/A_MEN
     hold/shift/fast_1p32V_m40C    +0.043 ns  u_fftbuf.bist_bm_q[5] to u_fftbuf.u_macro/A_BIST_BM[5]
     removal/shift/fast_1p32V_m40C +0.208 ns  hresetn to u_ahb.hwdata_q[0]
@@ -107,7 +109,7 @@ Power of release 1.1
    * - Registers, ungated on ``clk_core``
      - 2,158
      - 14.25
-     - 994 of them never change in the workload (6.89 mW), 721 of those hold BIST data (5.00 mW)
+     - 994 of them never change in the workload (6.89 mW), 721 of those in the BIST logic (5.00 mW); counted from the same activity apart from the report, which then had no such table
    * - Registers behind gates
      - 13,394
      - 11.20
@@ -116,10 +118,10 @@ Power of release 1.1
      - 378
      - 1.39
      -
-   * - Cells between scan flops
+   * - Cells on the scan chains' hops
      - 6,210
      - 0.46
-     - 3,078 x buf_1, 2,111 delay cells
+     - 3,078 x buf_1, 2,111 delay cells; 6,178 between two flops, the rest after a scan input; within the hold cells, delay cells and logic below
    * - Memories
      - 4
      - 0.31
@@ -127,10 +129,18 @@ Power of release 1.1
    * - Logic larger than its slack needs
      - 2,320
      - 0.23
-     - setup slack over 1.0 ns slow and hold over 0.1 ns fast; about 0.13 mW at the smallest drive
-   * - Rest of the logic
+     - setup slack over 1.0 ns slow and hold over 0.1 ns fast; 0.09 mW at the smallest drive; within the logic below
+   * - Logic
      - 70,512
      - 5.72
+     -
+   * - Hold cells
+     - 8,657
+     - 0.44
+     -
+   * - Delay cells
+     - 198
+     - 0.06
      -
    * - Total
      -
@@ -161,7 +171,7 @@ Each trial was built from the placement of release 1.1 (the placement stages are
 
    * - Attempt and change
      - Power, clock (mW)
-     - Cells between scan flops, placed cells
+     - Cells on the scan chains' hops (breakdown), placed cells
      - Result
    * - 1. Chains stitched again along the built tree
      - 59.36, 26.28 (power, timing)
@@ -244,7 +254,7 @@ Power of release 1.2
    * - Registers, ungated on ``clk_core`` / behind gates / on ``hclk``
      - 14.25 / 11.20 / 1.39
      - 14.23 / 11.13 / 1.39
-   * - Cells between scan flops (data side)
+   * - Cells on the scan chains' hops (data side, within the hold cells and logic)
      - 0.46
      - 0.17
    * - Hold cells
@@ -259,6 +269,8 @@ Power of release 1.2
    * - Total (sign-off's figure)
      - 59.70
      - 53.30
+
+The rows for the scan chains' hops, the hold cells and the larger logic overlap, and the logic outside them has no row, so the rows do not add up to the total.
 
 Before and after
 ----------------
@@ -283,9 +295,9 @@ Before and after
      - 6,246 (2,111 delay cells)
      - 734 (18 delay cells)
      - at most 1,500: met
-   * - The same between two scan flops only (breakdown)
-     - 6,210
-     - 674
+   * - The same on the chains' hops, by the breakdown (between two flops)
+     - 6,210 (6,178)
+     - 674 (630)
      -
    * - Placed cells
      - 99,156
@@ -329,7 +341,7 @@ Before and after
      - met: kept
    * - Hold, slow (sign-off, func)
      - +0.283 ns
-     - +0.227 ns
+     - +0.226 ns
      - met: kept
    * - Shift mode: setup slow, hold and removal fast (sign-off)
      - +1.556 ns, met (hold figure not written in the run record of release 1.1)
@@ -369,7 +381,7 @@ Every aim of release 1.2 was met by attempt 6, so no target goes into ``signoff/
 
 What the breakdown shows as left:
 
-* The ungated registers that hold constant data. 994 of the 2,158 ungated ``clk_core`` registers never change over the workload and take 6.86 mW of flop power (6.89 mW in release 1.1), plus their share of the ungated trees, which now take 7.48 mW in all. 721 of them are the BIST input registers (``bist_din_q``, ``bist_bm_q`` and ``bist_addr_q`` at the south edge and beside each memory); the rest are the configuration and status crossings and the capture counters. These registers have no clock gate in the RTL. A gate on them is an RTL change, which the freeze allows for such a group; none was made, because the layout changes met every aim. The figure for release 1.1 was computed from that release's activity before the breakdown script had its table of these registers, so ``runs/power-breakdown-1.1.rst`` does not list them.
+* The ungated registers that hold constant data. 994 of the 2,158 ungated ``clk_core`` registers never change over the workload and take 6.86 mW of flop power (6.89 mW in release 1.1), plus their share of the ungated trees, whose tree builder cells take 7.48 mW for all 2,158 ungated registers. 721 of them are in the BIST logic, 678 of those the data, mask and address input registers (``bist_din_q``, ``bist_bm_q`` and ``bist_addr_q``) at the south edge and beside each memory; the rest are the configuration and status crossings and the capture counters. These registers have no clock gate in the RTL. A gate on them is an RTL change, which the freeze allows for such a group; none was made, because the layout changes met every aim. The figure for release 1.1 was computed from that release's activity before the breakdown script had its table of these registers, so ``runs/power-breakdown-1.1.rst`` does not list them.
 * The gates' own buffers (3.41 mW) and the gate chains' remaining stages (1.34 mW). Attempts 2 to 5 show that smaller cells there move the gates' hang points and break the clock check.
 * The logic above the smallest drive with slack to spare: 2,262 cells, 0.21 mW, of which about 0.09 mW would remain at the smallest drive. It was not resized: by that estimate the gain is about 0.12 mW, 0.2% of the total.
 

@@ -8,14 +8,14 @@ The routed block at one channel (signal wires shown, supplies hidden): the pream
 
 ## Targets and results
 
-Each figure names the run that gave it and the commit of the scripts and RTL it ran. The block is flat, so sign-off's timing is its flat timing. The RTL is frozen at 2fd5406 (see the specification's RTL freeze section). The figures below come from release 1.2: `make signoff SIGNOFF_FLAGS=--record` in a clean clone of 37621fb (the layout flow of b6512e5 and the views that it builds), then the release run, recorded in `runs/signoff-fifth.rst` and `runs/signoff.csv`. The rows for power, cells between scan flops and placed cells also hold the aims of release 1.2, set 5 to 10% under the figures of release 1.1 (`runs/signoff-fourth.rst`).
+Each figure names the run that gave it and the commit of the scripts and RTL it ran. The block is flat, so sign-off's timing is its flat timing. The RTL is frozen at 2fd5406 (see the specification's RTL freeze section). The figures below come from release 1.2: `make signoff SIGNOFF_FLAGS=--record` in a clean clone of 37621fb (the layout flow of b6512e5 and the views that it builds), then the release run, recorded in `runs/signoff-fifth.rst` and `runs/signoff.csv`. The rows for power, scan and cells also hold the aims of release 1.2, set against the figures of release 1.1 (`runs/signoff-fourth.rst`).
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, record written; the release run SIGNOFF PASS, 31 passed; frozen, levels and faults not applicable | clean-clone whole sign-off run, 37621fb; release run, 37621fb |
 | Project's own checks | all pass | 17 of 17 steps pass (eight checks, each with its run on a bad input, and the layout check on the routed layout) | clean-clone whole sign-off run, 37621fb |
 | Core clock, setup | 6.25 ns, WNS >= 0 | +0.050 ns slow, +2.348 ns fast (func); 97,913 endpoints timed | clean-clone whole sign-off run, 37621fb |
-| Hold | >= 0 | +0.043 ns data and +0.208 ns removal at the fast corner, +0.227 ns slow; shift mode +0.043 ns fast | clean-clone whole sign-off run, 37621fb |
+| Hold | >= 0 | +0.043 ns data and +0.208 ns removal at the fast corner, +0.226 ns slow; shift mode +0.043 ns fast | clean-clone whole sign-off run, 37621fb |
 | Capture loop single-cycle | 6.25 ns at both corners | setup +0.269 ns from the controller and +0.266 ns into it at the slow corner; hold +0.156 ns fast (`make timing_routed`) | clean-clone whole sign-off run, 37621fb |
 | Throughput | `symbol_cycles` <= 1280 | 1280 | bench `workload`; clean-clone whole sign-off run, 37621fb |
 | Power of the workload | (recorded); release 1.2 aims: at most 56.7 mW, clock at most 23.7 mW | 53.3 mW (clock 20.4 mW); release 1.1: 59.7 mW (clock 26.3 mW); split in `runs/power-breakdown-1.2.rst` | clean-clone whole sign-off run, 37621fb |
@@ -41,7 +41,7 @@ Each figure names the run that gave it and the commit of the scripts and RTL it 
 
 The block is signed off: `make signoff` in a clean clone gave SIGNOFF PASS and every one of the project's own checks passed. Every aim of release 1.2 was met (`runs/signoff-fifth.rst`). These items stay listed:
 
-* The ungated registers that hold constant data in the workload are the largest power cause left: 994 of the 2,158 ungated `clk_core` registers never change over the workload and take 6.86 mW of flop power, plus their share of the ungated trees (7.48 mW in all). 721 of them are the BIST input registers at the south edge and beside each memory, the rest the configuration and status crossings and the capture counters. They have no clock gate in the RTL, which stays frozen at 2fd5406: the aims were met without an RTL change, so none was made.
+* The ungated registers that hold constant data in the workload are the largest power cause left: 994 of the 2,158 ungated `clk_core` registers never change over the workload and take 6.86 mW of flop power, plus their share of the ungated trees, whose tree builder cells take 7.48 mW for all ungated registers. 721 of them are in the BIST logic, 678 of those the data, mask and address input registers at the south edge and beside each memory, and the rest are the configuration and status crossings and the capture counters. They have no clock gate in the RTL, which stays frozen at 2fd5406: the aims were met without an RTL change, so none was made.
 * Setup at the slow corner is +0.050 ns (release 1.1: +0.263 ns), on the path from the fast-Fourier buffer's read register `rd_data_q[46]` into the combiner's `imaginary_high[22]`, and hold at the fast corner +0.043 ns, on a BIST input of that memory. The capture loop has +0.266 ns of setup at the slow corner (release 1.1: +0.402 ns). All are met, with less margin than in release 1.1.
 * The closest clock pin is 11 ps inside the 0.15 ns slew limit at the slow corner (`clk_core_tap_1_1/A`, an H-tree input), so a layout change near that branch can bring the clock check's slew item back.
 * Skew at the slow corner is 0.407 ns as the specification defines it (one delay calculation). With the early derate on the earliest register it is 0.607 ns (0.303 ns fast; release 1.1: 0.681 ns), as the clock check's log of the release clone gives it. The specification leaves that spread to the timing checks, which pass.
