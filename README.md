@@ -45,7 +45,7 @@ The block is signed off: `make signoff` in a clean clone gave SIGNOFF PASS and e
 * Setup at the slow corner is +0.050 ns (release 1.1: +0.263 ns), on the path from the fast-Fourier buffer's read register `rd_data_q[46]` into the combiner's `imaginary_high[22]`, and hold at the fast corner +0.043 ns, on a BIST input of that memory. The capture loop has +0.266 ns of setup at the slow corner (release 1.1: +0.402 ns). All are met, with less margin than in release 1.1.
 * The closest clock pin is 11 ps inside the 0.15 ns slew limit at the slow corner (`clk_core_tap_1_1/A`, an H-tree input), so a layout change near that branch can bring the clock check's slew item back.
 * Skew at the slow corner is 0.407 ns as the specification defines it (one delay calculation). With the early derate on the earliest register it is 0.607 ns (0.303 ns fast; release 1.1: 0.681 ns), as the clock check's log of the release clone gives it. The specification leaves that spread to the timing checks, which pass.
-* Sign-off's register check proves 47,676 of 49,064 compare points and rests the other 1,388 (derotator outputs) on 20,000 random cycles. The project's equivalence run on the routed netlist (`make equiv_routed`, log excerpt in `tools/`) proves, with `scan_en` held at 0 and the registers left unpaired, all 162 outputs and 1,124 memory pins equal to the RTL, so it covers those registers through what they reach, but it does not pair them, so it does not prove the 1,388 points one by one. Both checks hold `scan_en` low.
+* Sign-off's register check proves 47,676 of 49,064 compare points and rests the other 1,388 (derotator outputs) on 20,000 random cycles. The project's equivalence run on the routed netlist (`make equiv_routed`, which CI runs; the log of the CI run of 9695f6b on the release layout is `tools/logs/equiv_routed.txt`) proves, with `scan_en` held at 0 and the registers left unpaired, all 162 outputs and 1,124 memory pins equal to the RTL, so it covers those registers through what they reach, but it does not pair them, so it does not prove the 1,388 points one by one. Both checks hold `scan_en` low.
 * Three mutants survive (28, 94 and 98, registers without reset that no in-specification stimulus shows); `runs/bench.rst` lists them with the bench's other known weaknesses.
 * The block is built and signed off at one channel; two and three channels are synthesized only (`runs/synth-channels.rst`).
 * The memory clock lead is modelled in the placed timing only: detailed placement's own repair does not read it (reason in `constraints/bbrx_placed.sdc`).
@@ -64,7 +64,7 @@ You need the tools named in `tools/README.rst` (synthesis, place and route, simu
 
     make ci
 
-It runs `signoff run signoff/bbrx.toml --only lock,design,bench,coverage,mutants`, the four-state check that no control output is unknown after reset (and its run before reset, which must fail), the flow at full size through detailed placement (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed DEF, the layout and scan-shift checks with their runs on bad inputs that must fail, equivalence of the placed netlist, then the clock tree, routing and the last timing repair, the routed timing at both corners, the routed check (no unrouted net, no router or antenna violation, no negative slack that `signoff/pending` does not list) with its failing run, and equivalence of the routed netlist with the RTL. `.ci/run` installs what it needs and calls it. It also runs the placed timing's failing run (an unlisted setup miss). A run in a clean clone of 37621fb (the layout of release 1.2), with an empty home folder, took 24 minutes (1,441 s) on this machine with 17 of 17 steps passing, while a whole sign-off run shared the machine.
+It runs `signoff run signoff/bbrx.toml --only lock,design,bench,coverage,mutants`, the four-state check that no control output is unknown after reset (and its run before reset, which must fail), the flow at full size through detailed placement (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed DEF, the layout and scan-shift checks with their runs on bad inputs that must fail, equivalence of the placed netlist, then the clock tree, routing and the last timing repair, the routed timing at both corners, the routed check (no unrouted net, no router or antenna violation, no negative slack that `signoff/pending` does not list) with its failing run, and equivalence of the routed netlist with the RTL. `.ci/run` installs what it needs and calls it. It also runs the placed timing's failing run (an unlisted setup miss). A run in a clean clone of 37621fb (the layout of release 1.2), with an empty home folder, took 24 minutes (1,441 s) on this machine with 17 of 17 steps passing, while a whole sign-off run shared the machine. A run of 9695f6b, the same layout, took 18 minutes (1,104 s) with 17 of 17 passing while only a reading job shared the machine.
 
 The whole sign-off is `make signoff`: it builds the layout, the GDS and the hand-off views, runs `signoff run signoff/bbrx.toml`, and then the project's own checks of what sign-off does not measure, each with its run on a bad input: DC current density of every supply segment from sign-off's IR analysis against the technology LEF (`check_current`), clock insertion, skew, port registers, memory clocks and clock-path slew in both modes at both corners on the scaled extracted wires (`check_clocks`), utilization, outline, macros, pins and scan chains (`check_layout`), the four-state reset check (`xcheck`), the shift through every chain of the placed netlist (`scan_shift`) and of the routed hand-off netlist (`scan_shift_routed`), the routed check (`check_routed`) and the Liberty views against the routed timing (`check_views`). `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. In a clean clone of 37621fb with an empty `build/` it took 81 minutes on this machine: 9 for the flow from synthesis to the last routed repair, 6 for the routed timing and the views, 58 for the sign-off command, most of it in DRC with the kit's extra rules, and 8 for the project's checks. A CI run shared the machine for 24 of those minutes. A clean-clone run of 2520024 was reported at 124 minutes, 68 of them in that DRC, so allow up to two hours.
 
