@@ -389,4 +389,6 @@ Margins that fell, all met: setup at the slow corner +0.050 ns (release 1.1: +0.
 
 The items that the README lists stay as they were: sign-off's register check rests 1,388 derotator compare points on random cycles (1,392 in release 1.1), equivalence is proved with ``scan_en`` low only, mutants 28, 94 and 98 survive, and the block is built at one channel.
 
+Release 1.1 still builds from its commit: in a clean clone of d36232c with an empty ``build/``, ``make route views`` took 15 minutes (895 s) after the release run and gave its routed DEF byte for byte (SHA-256 f17727b6...) and views equal to the ones committed there. Sign-off was not run again on it.
+
 Not run: ``signoff run --only`` checks after the release run.

@@ -56,7 +56,7 @@ The block is signed off: `make signoff` in a clean clone gave SIGNOFF PASS and e
 
 Version 1.2 is the commit that adds this section. Its layout is built by the flow of commit b6512e5, and its committed views and layout picture are those of commit 593fc85; the clean clone was of 37621fb, which adds only the tools' steps table and the power breakdown's scripts to them. From that clone with an empty `build/`, `make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS (30 passed) with all 17 project check steps passing, `make views` rebuilt views equal to the committed ones, and `signoff run signoff/bbrx.toml --release` gave SIGNOFF PASS (31 passed, record included). The routed DEF of that clone has SHA-256 1949bc15d371... The whole run took 104 minutes (6,239 s) on this machine: 81 minutes for `make signoff`, 2 s for `make views` and 23 minutes for the release run. The targets table above is from those runs. Release 1.2 lowers the workload's power from 59.7 to 53.3 mW (clock 26.3 to 20.4 mW), the cells on the scan chains from 6,246 to 734, and the placed cells from 99,156 to 93,010, with every item that release 1.1 met still met; `runs/signoff-fifth.rst` gives the breakdown, the attempts and the before-and-after table. The hand-off notes are `doc/integration.rst`, and the views are `views/bbrx.lef`, `views/bbrx_slow.lib` and `views/bbrx_fast.lib` in the repository and the rest under `build/views/` after `make views`.
 
-Release 1.1 (commit d36232c, layout of d8d1497, views of 9a4c060) is recorded in `runs/signoff-fourth.rst`; this release changes nothing in its commit, which was not rebuilt for this release. Release 1.0 (commit 2520024, layout of 8a8fe9d) passed sign-off but failed the project's clock check on clock-path slew; `runs/signoff-third.rst` records it and `runs/signoff-fourth.rst` the fix.
+Release 1.1 (commit d36232c, layout of d8d1497, views of 9a4c060) is recorded in `runs/signoff-fourth.rst`. It still builds from its commit: in a clean clone of d36232c with an empty `build/`, `make route views` took 15 minutes and gave the routed DEF of release 1.1 (SHA-256 f17727b6...) and views equal to its committed ones. Sign-off was not run again on it. Release 1.0 (commit 2520024, layout of 8a8fe9d) passed sign-off but failed the project's clock check on clock-path slew; `runs/signoff-third.rst` records it and `runs/signoff-fourth.rst` the fix.
 
 ## Building and testing
 
