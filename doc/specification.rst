@@ -169,13 +169,13 @@ Carrier-offset estimator
 
 After a decision the estimator waits for the second full window after the clear, which ends at the 64th live sample after the decision (the window of the 33rd to 64th). At that sample's ``s + 6`` it takes ``S = C0 + C1`` and computes its angle ``theta`` (16-bit, 2π/2^16 units) with the vectoring CORDIC below. ``theta`` is the rotation over 16 samples, so in units of 2π/2^20 it is the phase step per sample, and the step register loads ``theta`` directly at the edge that ends cycle ``s + 20``. A restarted packet's offset is therefore never measured over an earlier packet's short training. The first full window is not used because after a restart 10 us into a packet (decided about 40 samples into the new one) the earlier packet's short training still runs up to 20 samples past the decision, and with offsets of +30 and -40 kHz it moved the estimate by 17 kHz. The second window's lagged samples start 17 samples after the decision and end by the 64th, which lies inside the new short training for every decision up to 95 samples into it. A decision in the cycle that takes ``S``, or before the step loads, cancels that estimate, and the new decision's estimate follows its own first full window. The estimate is visible in status register ``STATUS3``.
 
-Vectoring CORDIC. Let ``L`` be the bit length of ``max(|Sr|, |Si|)`` and ``n = max(0, L - 14)``. Then ``X = Sr >>> n`` and ``Y = Si >>> n``. If ``X < 0`` the vector is negated and ``z`` starts at ``-32768``, otherwise at 0. For ``i = 0`` to 15, with ``d = +1`` for ``Y >= 0`` and ``-1`` otherwise::
+Vectoring CORDIC. For ``S = 0`` the estimate is 0. Otherwise let ``L`` be the bit length of ``max(|Sr|, |Si|)`` and ``n = L - 14``. Where ``n > 0`` the vector is shifted right, ``X = Sr >>> n`` and ``Y = Si >>> n``. Where ``n < 0`` it is shifted left by ``-n``, ``X = Sr * 2^(-n)`` and ``Y = Si * 2^(-n)``, and where ``n = 0``, ``X = Sr`` and ``Y = Si``. If ``X < 0`` the vector is negated and ``z`` starts at ``-32768``, otherwise at 0. For ``i = 0`` to 15, with ``d = +1`` for ``Y >= 0`` and ``-1`` otherwise::
 
     X' = X + d * (Y >>> i)
     Y' = Y - d * (X >>> i)
     z' = z + d * A_i
 
-with ``A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0`` (``round(65536/2π · atan 2^-i)``). ``theta`` is ``z`` modulo 2^16 as a signed value. For ``S = 0`` the estimate is 0.
+with ``A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0`` (``round(65536/2π · atan 2^-i)``). ``theta`` is ``z`` modulo 2^16 as a signed value. Because the vector is scaled up as well as down, a weak window starts the iterations with as many bits as a strong one. The scaling adds no cycle, and the step still loads at ``s + 20``.
 
 Preamble-buffer replay
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -447,6 +447,8 @@ RTL freeze
 
 The RTL is frozen at commit 2fd5406. Its last change put the channel estimator's job registers on the free clock and registered the raw-write select, after the first whole sign-off run missed setup by 0.344 ns from those registers into the estimate store's write staging. The outline above is that RTL's. From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, and its commit names it. Over the workload of release 1.2, the power breakdown shows 994 of the 2,158 ungated ``clk_core`` registers holding constant data, with 6.86 mW of flop power, 721 of them in the BIST logic (in release 1.1, the same count from that release's activity gave 6.89 mW); release 1.2 met its power aims in the layout, so the RTL was not changed for them and they stay the largest power cause left.
 
+Release 1.3 makes one functional change, as an ECO on the routed layout of release 1.2. Release 1.2's vectoring CORDIC only scaled ``S`` down, so a weak window reached the iterations with fewer than 14 bits. Where ``max(|Sr|, |Si|)`` was below 2^12 the CORDIC's error exceeded the 0.1 kHz bound (2.45 kHz from 2^7 and 0.20 kHz from 2^11 in ``make cordic_before_fails``). Four weak packets of the ``long_offset`` run failed on it. Release 1.3 scales the vector up as well, as the Vectoring CORDIC paragraph states, with no register added. The RTL change is in ``eco/cordic_scale_up.patch`` and the testbench's weak packets in ``eco/weak_offset_bench.patch``. The flow applies both to a copy of the RTL, model and testbench, so the frozen sources stay as they are, and the routed database of release 1.2 is rebuilt unchanged before the ECO is made on it.
+
 Verification
 ------------
 
@@ -454,7 +456,9 @@ The reference model ``model/bbrx_model_pkg.sv`` is a bit-exact, cycle-exact mode
 
 Constellation error. With 30 dB SNR per antenna, flat independent antenna gains and QPSK data, the combined output's error vector after removing each symbol's common phase with its four pilots (carriers ±7 and ±21) is bounded by these terms: noise after combining, about -33 dB; the channel estimate's noise, averaged over two training symbols and three carriers, about -31 dB; the bias of smoothing over three carriers while the window starts three samples early (a phase slope across carriers), about -24 dB; inter-carrier interference from a residual offset of 3 kHz, about -29 dB; the DC-removal loop's wander, which a large offset moves onto carrier +1 (about -12 dB on that carrier, -29 dB over the 48 data carriers); fixed-point rounding of the 16-bit FFT and the combiner, below -45 dB. Their sum is about -21 dB. Every data symbol must therefore stay within **-18 dB** of RMS constellation error, a margin of about 3 dB, which the bench's worst symbols (-20 to -24 dB) confirm. A phase jump at a buffer wrap at 200 kHz (86 degrees inside a window) alone gives worse than -12 dB, so the bound shows the fault of review finding R1.
 
-Carrier-offset error. The estimate uses 32 lag-16 products of two antennas. At 20 dB SNR the angle's standard deviation is about ``1/sqrt(2 * 64 * 100) = 0.009`` rad over 16 samples, 0.9 kHz, and the quantization of the step (9.5 Hz) and the CORDIC (below 0.1 kHz) add little. The estimate read from ``STATUS3`` (``f = step * 10 MHz / 2^20``) must be within **3 kHz** of the offset of the packet being received. After a restart, an estimate taken over the earlier packet's short training would be tens of kHz off (review finding R5).
+Carrier-offset error. The estimate uses 32 lag-16 products of two antennas. At 20 dB SNR the angle's standard deviation is about ``1/sqrt(2 * 64 * 100) = 0.009`` rad over 16 samples, 0.9 kHz, and the quantization of the step (9.5 Hz) and the CORDIC add little. The CORDIC's own error, ``theta`` against the exact angle of the same ``S``, must stay within **0.1 kHz** at every size of ``S`` (one LSB of ``theta`` is 9.54 Hz). The CORDIC error test (``tests/cordic/bbrx_cordic_tb.sv``, run by ``make cordic``) draws 20,000 random angles in each octave of ``max(|Sr|, |Si|)``, from 2^0 to the 27-bit limit, and its worst octave gives 0.063 kHz (6.6 LSB). At an RMS level of 15 ADC LSB, about the weakest packet that the default ``det_thr`` of 64 captures, the autocorrelator input ``u = sat10(rnd(z, 4))`` is only about 4 LSB RMS (``15 * 4 / 16``). There the rounding of ``u``, from which the lag products are formed, dominates the error. In the ``long_offset`` run at 30 dB SNR the worst weak packet is 2.55 kHz off, mostly from that rounding, and only 0.45 kHz inside the bound below. The estimate read from ``STATUS3`` (``f = step * 10 MHz / 2^20``) must be within **3 kHz** of the offset of the packet being received. After a restart, an estimate taken over the earlier packet's short training would be tens of kHz off (review finding R5).
+
+The 3 kHz bound holds for decisions up to 95 samples into the short training, for which the estimator's window lies inside it (see Carrier-offset estimator). Near the detection threshold a decision can come up to 167 samples in (see Derived sizes and margins), and the window then reaches past the short training. A packet decided 161 samples in gave an estimate 62 kHz off, in release 1.2 and in release 1.3 alike. This is a known limit of the estimator, and no bench run checks it.
 
 The testbench runs, each ending in ``BENCH PASS``:
 
@@ -462,7 +466,7 @@ The testbench runs, each ending in ``BENCH PASS``:
 Run                  What it checks
 ===================  ======================================================================================
 ``workload``         both channels continuously loaded; prints ``FIGURE symbol_cycles N``, the longest interval between the first outputs of consecutive symbols of one packet (limit 1,280)
-``long_offset``      a packet over three buffer wraps at 200 kHz; the constellation-error bound
+``long_offset``      a packet over three buffer wraps at 200 kHz; the constellation-error bound; then six weak packets (RMS level 15, 30 dB SNR) at +3, -4, +120, -150, +295 and -300 kHz and one at level 40 and -20 kHz whose ``max(|Sr|, |Si|)`` is 13 bits long; each ``STATUS3``, read over AHB, against the 3 kHz bound and against the angle of its ``S`` within the CORDIC's 0.1 kHz
 ``restart``          a packet 6 dB stronger 10, 20 and 30 us into another, with different offsets; restart and sync checked to the cycle; the carrier-offset bound on the second packet (inputs in ``tests/cases/``)
 ``ends``             end by power, by symbol limit and by abort; every framed symbol reaches ``dm_`` before the end event; then 520 captures aborted in SYNC, which take the END count past 512
 ``nosync``           a tone that correlates at lag 16 starts a capture with no long training; END/NOSYNC, then a weaker packet is received
