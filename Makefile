@@ -40,6 +40,18 @@ RTL_WORDS := $(shell sed -e 's://.*::' -e 's:\#.*::' $(FILE_LIST) 2>/dev/null)
 RTL_FILES := $(foreach file,$(RTL_WORDS),$(if $(wildcard $(file)),$(file),$(dir $(FILE_LIST))$(file)))
 
 export SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+# Last stage of the layout, which the GDS, timing, checks and views read
+FINAL ?= route_eco
+
+# Folder of the hand-off views
+VIEWS ?= build/views
+
+# Name of the sign-off configuration of the layout, as the pending list names it
+SIGNOFF_NAME ?= bbrx
+
+# Results of the flow that placed the layout, whose scan flop swap the layout check starts from
+START_RESULTS ?= $(RESULTS)
 export FLOW_RESULTS := $(RESULTS)
 export FLOW_REPORTS := $(REPORTS)
 FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/clock_balance.tcl flow/scan_order.tcl flow/routing_counts.tcl $(SDC_FILES) $(wildcard tools/hooks/*.tcl)
@@ -133,9 +145,9 @@ $(RESULTS)/%.def: $(RESULTS)/%.odb
 MERGE_GDS = klayout -b -r flow/merge_gds.py
 GDS_FILES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(PLATFORM_DIR)/gds/$(macro).gds)
 gds: $(RESULTS)/final.gds
-$(RESULTS)/final.gds: $(RESULTS)/route_eco.odb flow/merge_gds.py
-	@echo "Merging $(RESULTS)/route_eco.def into $@"
-	$(MERGE_GDS) -rd routed=$(RESULTS)/route_eco.def -rd output=$@ -rd top=$(TOP) \
+$(RESULTS)/final.gds: $(RESULTS)/$(FINAL).odb flow/merge_gds.py
+	@echo "Merging $(RESULTS)/$(FINAL).def into $@"
+	$(MERGE_GDS) -rd routed=$(RESULTS)/$(FINAL).def -rd output=$@ -rd top=$(TOP) \
 		-rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" -rd layouts="$(GDS_FILES)" \
 		-rd layer_map=$(PLATFORM_DIR)/sg13g2.map > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
 	@grep -E "^(Cells|Wrote|Missing)" $(LOGS)/gds.log || true
@@ -163,19 +175,19 @@ timing_placed_fails: $(RESULTS)/place_detail.odb
 
 # Timing of the routed design at the slow and fast corners, capture loop included
 timing_routed: $(REPORTS)/timing_routed.rpt
-$(STAMPS)/timing_routed: $(RESULTS)/route_eco.odb FORCE
-	$(call stamp,timing_routed,$(TIMING_SCRIPTS) $(FLOW_COMMON) $(RESULTS)/route_eco.def,$(TIME_STAGE) $(KIT_VIEWS))
+$(STAMPS)/timing_routed: $(RESULTS)/$(FINAL).odb FORCE
+	$(call stamp,timing_routed,$(TIMING_SCRIPTS) $(FLOW_COMMON) $(RESULTS)/$(FINAL).def,$(TIME_STAGE) $(KIT_VIEWS))
 $(REPORTS)/timing_routed.rpt: $(STAMPS)/timing_routed
 	@mkdir -p $(LOGS)
-	$(call time_stage,route_eco)
-	@{ grep -hE "^(slow|fast|Capture)" $(REPORTS)/timing_route_eco_slow.rpt $(REPORTS)/timing_route_eco_fast.rpt; echo; \
-		cat $(REPORTS)/timing_route_eco_slow.rpt $(REPORTS)/timing_route_eco_fast.rpt; } > $@
+	$(call time_stage,$(FINAL))
+	@{ grep -hE "^(slow|fast|Capture)" $(REPORTS)/timing_$(FINAL)_slow.rpt $(REPORTS)/timing_$(FINAL)_fast.rpt; echo; \
+		cat $(REPORTS)/timing_$(FINAL)_slow.rpt $(REPORTS)/timing_$(FINAL)_fast.rpt; } > $@
 	@grep -E "^(slow|fast|Capture)" $@
 
 # Routed layout: no unrouted net, router or antenna violation, and no negative slack that signoff/pending does not list
 CHECK_ROUTED = python3 scripts/check_routed.py
 check_routed: $(REPORTS)/timing_routed.rpt
-	$(CHECK_ROUTED) --route $(REPORTS)/route_eco.rpt --timing $(REPORTS)/timing_routed.rpt --pending signoff/pending
+	$(CHECK_ROUTED) --route $(REPORTS)/$(FINAL).rpt --timing $(REPORTS)/timing_routed.rpt --pending signoff/pending --name $(SIGNOFF_NAME)
 
 # The same check must fail on reports with violations and a slack miss that the pending list leaves out
 check_routed_fails:
@@ -189,9 +201,9 @@ check_routed_fails:
 
 # Equivalence of the routed netlist, scan and repairs included, with the RTL in functional mode
 ROUTED_DIR := $(BUILD)/routed
-equiv_routed: $(RESULTS)/route_eco.odb
+equiv_routed: $(RESULTS)/$(FINAL).odb
 	@mkdir -p $(ROUTED_DIR) $(LOGS)
-	NETLIST_DEF=$(RESULTS)/route_eco.def NETLIST_OUT=$(ROUTED_DIR)/routed.v openroad -no_splash scripts/write_netlist.tcl > $(LOGS)/routed_netlist.log 2>&1
+	NETLIST_DEF=$(RESULTS)/$(FINAL).def NETLIST_OUT=$(ROUTED_DIR)/routed.v openroad -no_splash scripts/write_netlist.tcl > $(LOGS)/routed_netlist.log 2>&1
 	$(PROVE_LAYOUT) $(FILE_LIST) $(ROUTED_DIR)/routed.v $(SYNTH_DIR)/stages $(BUILD)/equiv_routed \
 		$(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW) > $(LOGS)/equiv_routed.log 2>&1 || { tail -5 $(LOGS)/equiv_routed.log; exit 1; }
 	@tail -1 $(LOGS)/equiv_routed.log
@@ -204,8 +216,8 @@ power_breakdown: $(REPORTS)/timing_routed.rpt
 	@mkdir -p $(BREAKDOWN) $(LOGS)
 	@for corner in fast slow; do \
 		echo "Reading the clock network, scan paths and slack at the $$corner corner"; \
-		BREAKDOWN_CORNER=$$corner BREAKDOWN_OUT=$(BREAKDOWN)/$$corner BREAKDOWN_DEF=$(RESULTS)/route_eco.def \
-			BREAKDOWN_SPEF=$(RESULTS)/route_eco_$$corner.spef $(BREAKDOWN_TIME) > $(LOGS)/power_breakdown_$$corner.log 2>&1 \
+		BREAKDOWN_CORNER=$$corner BREAKDOWN_OUT=$(BREAKDOWN)/$$corner BREAKDOWN_DEF=$(RESULTS)/$(FINAL).def \
+			BREAKDOWN_SPEF=$(RESULTS)/$(FINAL)_$$corner.spef $(BREAKDOWN_TIME) > $(LOGS)/power_breakdown_$$corner.log 2>&1 \
 			|| { tail -5 $(LOGS)/power_breakdown_$$corner.log; exit 1; }; \
 	done
 	python3 scripts/power_breakdown.py --instances $(SIGNOFF_OUT)/power/instances.tsv --activity $(SIGNOFF_OUT)/activity/activity.tcl \
@@ -233,7 +245,7 @@ check_current_fails:
 
 # Clock insertion, skew, port registers, memory clocks and clock-path slew in both modes at the slow and fast corners,
 # on the routed layout with the wires that the routed timing scaled for each corner
-CLOCK_DEF ?= $(RESULTS)/route_eco.def
+CLOCK_DEF ?= $(RESULTS)/$(FINAL).def
 CHECK_CLOCKS = openroad -no_splash -exit scripts/check_clocks.tcl
 check_clocks: $(CLOCK_DEF) $(REPORTS)/timing_routed.rpt
 	@mkdir -p $(LOGS)
@@ -273,9 +285,9 @@ check_layout: $(RESULTS)/place_detail.odb
 	@grep -E "^(PASS|FAIL|check_layout)" $(LOGS)/check_layout.log
 
 # The same targets on the routed layout, whose chains are stitched again along the clock tree
-check_layout_routed: $(RESULTS)/route_eco.odb
+check_layout_routed: $(RESULTS)/$(FINAL).odb
 	@mkdir -p $(LOGS)
-	CHECK_DEF=$(RESULTS)/route_eco.def CHECK_START_DEF=$(RESULTS)/scan_swap.def $(CHECK_LAYOUT) > $(LOGS)/check_layout_routed.log 2>&1 \
+	CHECK_DEF=$(RESULTS)/$(FINAL).def CHECK_START_DEF=$(START_RESULTS)/scan_swap.def $(CHECK_LAYOUT) > $(LOGS)/check_layout_routed.log 2>&1 \
 		|| { grep -E "^(PASS|FAIL|check_layout|Error)" $(LOGS)/check_layout_routed.log; exit 1; }
 	@grep -E "^(PASS|FAIL|check_layout)" $(LOGS)/check_layout_routed.log
 
@@ -293,7 +305,7 @@ check_layout_fails:
 
 # Layout picture of the final routed layout, committed as doc/layout.png by hand after a run that decided something
 PICTURE_PNG ?= $(REPORTS)/layout.png
-PICTURE_STAGE ?= route_eco
+PICTURE_STAGE ?= $(FINAL)
 picture: $(RESULTS)/$(PICTURE_STAGE).odb
 	@echo "Drawing $(PICTURE_PNG) from $(PICTURE_STAGE)"
 	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(BUILD))/xdg PICTURE_DEF=$(RESULTS)/$(PICTURE_STAGE).def \
@@ -327,10 +339,13 @@ xcheck_fails:
 design:
 	python3 scripts/design_files.py design.json $(FILE_LIST)
 
-# Continuous integration: sign-off's source checks, the flow through detailed routing, early sign-off, the project's
-# layout, scan, routing and reset checks, and equivalence of the placed and routed netlists
-CI_STEPS := signoff_sources xcheck xcheck_fails place timing_placed timing_placed_fails early check_layout check_layout_fails scan_shift scan_shift_fails equiv \
-	route timing_routed check_routed check_routed_fails equiv_routed
+# Continuous integration: sign-off's source checks on the base and the patched sources, the CORDIC's error with its
+# failing run on release 1.2's model, the flow through detailed routing, early sign-off, the project's layout, scan,
+# routing and reset checks, equivalence of the placed and routed netlists, then the ECO on the routed layout with its
+# routed check and its equivalence with the patched RTL
+CI_STEPS := signoff_sources eco_signoff_sources cordic cordic_before_fails xcheck xcheck_fails place timing_placed timing_placed_fails \
+	early check_layout check_layout_fails scan_shift scan_shift_fails equiv route timing_routed check_routed check_routed_fails \
+	equiv_routed check_base check_base_fails eco eco_timing_routed eco_check_routed eco_equiv_routed
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -340,15 +355,18 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Whole sign-off of the routed layout and GDS, then the project's own checks of what sign-off does not measure.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# Whole sign-off of the ECO's routed layout and GDS, which is handed off, then the project's own checks of what
+# sign-off does not measure, on the ECO's layout where they read a layout, and the base configuration's checks that
+# the ECO's files could touch. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_OUT ?= build/signoff/bbrx
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := check_current check_current_fails check_clocks check_clocks_fails check_layout check_layout_fails check_layout_routed \
-	xcheck xcheck_fails scan_shift scan_shift_fails scan_shift_routed scan_shift_routed_fails check_routed check_routed_fails \
-	check_views check_views_fails
-signoff: gds timing_routed views
-	@status=0; signoff run signoff/bbrx.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+OWN_CHECKS := check_base check_base_fails check_current_fails check_layout check_layout_fails scan_shift scan_shift_fails \
+	check_routed_fails cordic cordic_before_fails eco_check_current eco_check_clocks eco_check_clocks_fails eco_check_layout_routed \
+	eco_xcheck eco_xcheck_fails eco_scan_shift_routed eco_scan_shift_routed_fails eco_check_routed eco_check_views \
+	eco_check_views_fails eco_equiv_routed
+signoff: gds timing_routed views eco_gds eco_timing_routed
+	@status=0; signoff run signoff/bbrx_eco.toml $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	signoff run signoff/bbrx.toml --only lock,design,rebuilt --out $(SIGNOFF_OUT)-base || status=1; \
 	failed=0; for step in $(OWN_CHECKS); do \
 		echo "signoff: $$step"; \
 		$(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "signoff: $$step failed"; }; \
@@ -356,8 +374,12 @@ signoff: gds timing_routed views
 	echo "signoff: $$failed of the project's own checks failed"; \
 	test $$status -eq 0 -a $$failed -eq 0
 
+# The base RTL is unchanged since release 1.2, so its coverage and mutants are left to that release's record; the
+# patched sources get every source check
 signoff_sources:
-	signoff run signoff/bbrx.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
+	signoff run signoff/bbrx.toml --only lock,design,bench --out build/signoff-ci
+eco_signoff_sources: eco_src
+	signoff run signoff/bbrx_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff-eco-ci
 
 clean:
 	rm -rf $(BUILD)/synth $(RESULTS) $(REPORTS) $(LOGS) $(STAMPS)
@@ -387,8 +409,8 @@ scan_shift_fails: $(RESULTS)/place_detail.odb scan_shift
 # before them on the chain. The simulator lets each clock edge reach every flop before any flop output changes, so
 # they do not race, but a simulator that does not will show mismatches that are not in the netlist.
 .PHONY: scan_shift_routed scan_shift_routed_fails
-SCAN_ROUTED_DIR := build/scan_routed
-SCAN_ROUTED_NETLIST := build/views/$(TOP).v
+SCAN_ROUTED_DIR ?= build/scan_routed
+SCAN_ROUTED_NETLIST = $(VIEWS)/$(TOP).v
 scan_shift_routed: $(SCAN_ROUTED_NETLIST)
 	@mkdir -p $(SCAN_ROUTED_DIR)
 	python3 scripts/scan_shift.py $(SCAN_ROUTED_NETLIST) $(SCAN_ROUTED_DIR)/scan_shift_tb.sv
@@ -433,10 +455,9 @@ equiv: scan_shift
 
 # Hand-off views of the routed layout into build/views, each redone when the content of its inputs changes
 .PHONY: views check_views check_views_fails
-VIEWS := build/views
 VIEWS_STAMPS := $(VIEWS)/stamps
 VIEWS_RUN = openroad -threads $(THREADS) -no_splash -exit
-VIEWS_ENV = VIEWS_DIR=$(VIEWS) VIEWS_DEF=$(RESULTS)/route_eco.def
+VIEWS_ENV = VIEWS_DIR=$(VIEWS) VIEWS_DEF=$(RESULTS)/$(FINAL).def
 VIEWS_KIT := $(KIT_VIEWS) $(CELL_LIB_FAST) $(MACRO_LIBS_FAST)
 VIEWS_SPACE := $() $()
 VIEWS_GOALS := $(subst $(VIEWS_SPACE),+,$(or $(MAKECMDGOALS),all))
@@ -461,10 +482,10 @@ views: $(VIEWS_FILES)
 
 # Keep the stamps and the files that pattern rules pass on, which make would otherwise delete after the run
 .PRECIOUS: $(VIEWS_STAMPS)/sdc_% $(VIEWS_STAMPS)/liberty_% $(VIEWS_STAMPS)/spef_% $(VIEWS)/work/bbrx_%_slews.sdc \
-	$(RESULTS)/route_eco_%.spef $(VIEWS)/check/routed_%.txt
+	$(RESULTS)/$(FINAL)_%.spef $(VIEWS)/check/routed_%.txt
 
 # Scaled wires of the routed timing
-$(RESULTS)/route_eco_%.spef: $(REPORTS)/timing_routed.rpt
+$(RESULTS)/$(FINAL)_%.spef: $(REPORTS)/timing_routed.rpt
 	@test -f $@ || { echo "$@ was not written by the routed timing"; exit 1; }
 
 # GDS: the sign-off GDS
@@ -476,9 +497,9 @@ $(VIEWS)/bbrx.gds: $(VIEWS_STAMPS)/gds
 	$(call views_record,$@)
 
 # LEF abstract with antenna data, and the netlists without and with supply pins
-$(VIEWS_STAMPS)/abstract: $(RESULTS)/route_eco.def FORCE
+$(VIEWS_STAMPS)/abstract: $(RESULTS)/$(FINAL).def FORCE
 	@mkdir -p $(VIEWS_STAMPS)
-	$(call stamp,views abstract,flow/views_abstract.tcl $(RESULTS)/route_eco.def,openroad $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS))
+	$(call stamp,views abstract,flow/views_abstract.tcl $(RESULTS)/$(FINAL).def,openroad $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS))
 $(VIEWS)/bbrx.lef: $(VIEWS_STAMPS)/abstract
 	@echo "Writing the abstract and netlists"
 	$(VIEWS_ENV) $(VIEWS_RUN) flow/views_abstract.tcl > $(VIEWS)/abstract.log 2>&1 || { tail -20 $(VIEWS)/abstract.log; exit 1; }
@@ -488,7 +509,7 @@ $(VIEWS)/bbrx.v $(VIEWS)/bbrx_power.v: $(VIEWS)/bbrx.lef
 	@test -f $@ || { echo "$@ was not written with $<"; exit 1; }
 
 # SDC of each mode, written out with its budgets; the functional one also gives the drivers' slews
-$(VIEWS_STAMPS)/sdc_%: $(RESULTS)/route_eco.def $(RESULTS)/route_eco_slow.spef $(RESULTS)/route_eco_fast.spef FORCE
+$(VIEWS_STAMPS)/sdc_%: $(RESULTS)/$(FINAL).def $(RESULTS)/$(FINAL)_slow.spef $(RESULTS)/$(FINAL)_fast.spef FORCE
 	@mkdir -p $(VIEWS_STAMPS)
 	$(call stamp,views $* SDC,flow/views_sdc.tcl $(SDC_FILES) $(SIGNOFF_SDC_DIR)/sdc.tcl $(filter-out FORCE,$^),openroad $(VIEWS_KIT))
 $(VIEWS)/bbrx_%.sdc: $(VIEWS_STAMPS)/sdc_%
@@ -500,7 +521,7 @@ $(VIEWS)/work/bbrx_%_slews.sdc: $(VIEWS)/bbrx_func.sdc
 	@test -f $@ || { echo "$@ was not written with $<"; exit 1; }
 
 # Liberty model of each corner, in a session that reads that corner alone
-$(VIEWS_STAMPS)/liberty_%: $(RESULTS)/route_eco.def $(RESULTS)/route_eco_%.spef $(VIEWS)/bbrx_func.sdc $(VIEWS)/work/bbrx_%_slews.sdc FORCE
+$(VIEWS_STAMPS)/liberty_%: $(RESULTS)/$(FINAL).def $(RESULTS)/$(FINAL)_%.spef $(VIEWS)/bbrx_func.sdc $(VIEWS)/work/bbrx_%_slews.sdc FORCE
 	@mkdir -p $(VIEWS_STAMPS)
 	$(call stamp,views $* Liberty,flow/views_liberty.tcl $(filter-out FORCE,$^),openroad $(VIEWS_KIT))
 $(VIEWS)/bbrx_%.lib: $(VIEWS_STAMPS)/liberty_%
@@ -510,20 +531,20 @@ $(VIEWS)/bbrx_%.lib: $(VIEWS_STAMPS)/liberty_%
 	$(call views_record,$@)
 
 # SPEF of each corner, as sign-off reads it
-$(VIEWS_STAMPS)/spef_%: $(RESULTS)/route_eco_%.spef FORCE
+$(VIEWS_STAMPS)/spef_%: $(RESULTS)/$(FINAL)_%.spef FORCE
 	@mkdir -p $(VIEWS_STAMPS)
 	$(call stamp,views $* SPEF,$<,copy)
 $(VIEWS)/bbrx_%.spef: $(VIEWS_STAMPS)/spef_%
-	cp $(RESULTS)/route_eco_$*.spef $@
+	cp $(RESULTS)/$(FINAL)_$*.spef $@
 	$(call views_record,$@)
 
 # Liberty views against the flat routed timing at their corner, in a wrapper with the kit's buffers
 VIEWS_CHECK := $(VIEWS)/check
 CHECK_VIEWS = $(VIEWS_RUN) scripts/check_views.tcl
-$(VIEWS_CHECK)/routed_%.txt: $(RESULTS)/route_eco.def $(RESULTS)/route_eco_%.spef $(VIEWS)/work/bbrx_%_slews.sdc scripts/check_views.tcl $(SDC_FILES)
+$(VIEWS_CHECK)/routed_%.txt: $(RESULTS)/$(FINAL).def $(RESULTS)/$(FINAL)_%.spef $(VIEWS)/work/bbrx_%_slews.sdc scripts/check_views.tcl $(SDC_FILES)
 	@mkdir -p $(VIEWS_CHECK)
 	@echo "Timing the routed layout at the $* corner for the views check"
-	VIEWS_STEP=routed VIEWS_CORNER=$* VIEWS_FIGURES=$@ VIEWS_DEF=$(RESULTS)/route_eco.def VIEWS_SPEF=$(RESULTS)/route_eco_$*.spef \
+	VIEWS_STEP=routed VIEWS_CORNER=$* VIEWS_FIGURES=$@ VIEWS_DEF=$(RESULTS)/$(FINAL).def VIEWS_SPEF=$(RESULTS)/$(FINAL)_$*.spef \
 		VIEWS_SLEWS=$(VIEWS)/work/bbrx_$*_slews.sdc $(CHECK_VIEWS) > $(VIEWS_CHECK)/routed_$*.log 2>&1 \
 		|| { tail -20 $(VIEWS_CHECK)/routed_$*.log; exit 1; }
 check_views: views $(VIEWS_CHECK)/routed_slow.txt $(VIEWS_CHECK)/routed_fast.txt
@@ -543,3 +564,4 @@ check_views_fails: views $(VIEWS_CHECK)/routed_fast.txt
 		grep -qE "^FAIL $$group +[0-9]+ ports" $(VIEWS_CHECK)/wrong_corner.log || { echo "check_views missed the wrong corner on $$group"; exit 1; }; done
 	@grep -E "^(FAIL [a-z]+ +[0-9]+ ports|check_views:.*figures)" $(VIEWS_CHECK)/wrong_corner.log
 	@echo "check_views failed the slow view at the fast corner as expected"
+include eco.mk

@@ -20,6 +20,7 @@ def main():
     parser.add_argument("--route", required=True, help="route_detail.rpt")
     parser.add_argument("--timing", required=True, help="timing_routed.rpt")
     parser.add_argument("--pending", required=True, help="signoff/pending")
+    parser.add_argument("--name", default="bbrx", help="the sign-off configuration's name in the pending list")
     args = parser.parse_args()
 
     failures = 0
@@ -47,7 +48,7 @@ def main():
         if line.strip() and not line.startswith("#"):
             key, _, reason = line.partition(" ")
             pending[key] = reason.strip()
-    slack_listed = "bbrx:slack" in pending
+    slack_listed = f"{args.name}:slack" in pending
     found = {}
     for line in read_lines(args.timing):
         match = re.fullmatch(r"(slow|fast)\s+(Setup|Hold)\s+WNS\s+(-?[\d.]+) ns\s+TNS\s+(-?[\d.]+) ns\s+(\d+) failing endpoints",
