@@ -13,7 +13,7 @@ set upper [string toupper $corner]
 read_liberty $::env(CELL_LIB_$upper)
 foreach lib $::env(MACRO_LIBS_$upper) { read_liberty $lib }
 read_def $::env(VIEWS_DEF)
-read_spef $::env(FLOW_RESULTS)/route_eco_$corner.spef
+read_spef [file rootname $::env(VIEWS_DEF)]_$corner.spef
 
 # Constrain the model from the written functional mode without drivers or port budgets, but with the drivers' slews
 # A driving cell on the clock port would add its delay to every arc, and the chip drives the pins itself.

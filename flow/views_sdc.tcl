@@ -15,7 +15,7 @@ foreach corner {slow fast} {
     foreach lib $::env(MACRO_LIBS_$upper) { read_liberty -corner $corner $lib }
 }
 read_def $::env(VIEWS_DEF)
-foreach corner {slow fast} { read_spef -corner $corner $results/route_eco_$corner.spef }
+foreach corner {slow fast} { read_spef -corner $corner [file rootname $::env(VIEWS_DEF)]_$corner.spef }
 
 # Read the mode with the built tree and write it out without the helper that placed its budgets
 set ::clock_tree_built 1
