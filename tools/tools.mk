@@ -41,3 +41,6 @@ export ROUTED_REPAIR := tools/hooks/routed_repair.tcl
 
 # Error of the model's vectoring CORDIC by octave of the vector's length
 CORDIC_SIM = poppy sim --seed 1 --timescale 1ns/1ps --top bbrx_cordic_tb
+
+# Equivalence of two netlists with registers paired by name
+PROVE_PAIRED = tools/equiv_paired.sh
