@@ -341,11 +341,12 @@ design:
 
 # Continuous integration: sign-off's source checks on the base and the patched sources, the CORDIC's error with its
 # failing run on release 1.2's model, the flow through detailed routing, early sign-off, the project's layout, scan,
-# routing and reset checks, equivalence of the placed and routed netlists, then the ECO on the routed layout with its
-# routed check and its equivalence with the patched RTL
+# routing and reset checks, the check that the base layout is release 1.2's, then the ECO on the routed layout with
+# its routed check and its equivalence with the patched RTL. The base layout's own equivalence runs are left out,
+# since it is release 1.2's byte for byte and its routed netlist was proved equal to the RTL in that release.
 CI_STEPS := signoff_sources eco_signoff_sources cordic cordic_before_fails xcheck xcheck_fails place timing_placed timing_placed_fails \
-	early check_layout check_layout_fails scan_shift scan_shift_fails equiv route timing_routed check_routed check_routed_fails \
-	equiv_routed check_base check_base_fails eco eco_timing_routed eco_check_routed eco_equiv_routed
+	early check_layout check_layout_fails scan_shift scan_shift_fails route timing_routed check_routed check_routed_fails \
+	check_base check_base_fails eco eco_timing_routed eco_check_routed eco_equiv_routed
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -51,12 +51,18 @@ $(ECO_BUILD)/changed.txt: $(ECO_STAMPS)/changed
 	python3 scripts/eco_changed.py $(ECO_BUILD)/base_rtl.json $(ECO_BUILD)/patched_rtl.json $@ > $(ECO_LOGS)/changed.log || { tail -5 $(ECO_LOGS)/changed.log; rm -f $@; exit 1; }
 	@head -1 $(ECO_LOGS)/changed.log
 
+# Netlist of the base routed layout, whose logic the cones reuse
+$(ECO_BUILD)/base_routed.v: $(RESULTS)/route_eco.odb
+	@mkdir -p $(ECO_LOGS)
+	NETLIST_DEF=$(RESULTS)/route_eco.def NETLIST_OUT=$@ openroad -no_splash -exit scripts/write_netlist.tcl > $(ECO_LOGS)/base_routed.log 2>&1 \
+		|| { tail -5 $(ECO_LOGS)/base_routed.log; exit 1; }
+
 # Cones of the changed registers from the patched netlist, written as a patch for the layout tool
-$(ECO_STAMPS)/cone: $(ECO_NETLIST) $(ECO_BUILD)/changed.txt $(RESULTS)/route_eco.odb FORCE
-	$(call stamp,eco cone,scripts/eco_cone.py $(SYNTH_NETLIST) $(ECO_NETLIST) $(ECO_BUILD)/changed.txt $(RESULTS)/route_eco.def $(CELL_LIB_SLOW),cone)
+$(ECO_STAMPS)/cone: $(ECO_NETLIST) $(ECO_BUILD)/changed.txt $(ECO_BUILD)/base_routed.v FORCE
+	$(call stamp,eco cone,scripts/eco_cone.py $(ECO_BUILD)/base_routed.v $(ECO_NETLIST) $(ECO_BUILD)/changed.txt $(RESULTS)/route_eco.def $(CELL_LIB_SLOW),cone)
 $(ECO_RESULTS)/eco_cone.tcl: $(ECO_STAMPS)/cone
 	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
-	python3 scripts/eco_cone.py --base $(SYNTH_NETLIST) --patched $(ECO_NETLIST) --layout $(RESULTS)/route_eco.def \
+	python3 scripts/eco_cone.py --base $(ECO_BUILD)/base_routed.v --patched $(ECO_NETLIST) --layout $(RESULTS)/route_eco.def \
 		--changed $(ECO_BUILD)/changed.txt --liberty $(CELL_LIB_SLOW) --tcl $@ --json $(ECO_REPORTS)/eco_cone.json > $(ECO_LOGS)/eco_cone.log \
 		|| { tail -5 $(ECO_LOGS)/eco_cone.log; rm -f $@; exit 1; }
 	@grep -v "^eco_cone:   " $(ECO_LOGS)/eco_cone.log
@@ -96,7 +102,7 @@ ECO_VIEWS := $(ECO_BUILD)/views
 ECO_SIGNOFF_OUT := build/signoff/bbrx_eco
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) FINAL=eco FILE_LIST=$(ECO_FILE_LIST) VIEWS=$(ECO_VIEWS) \
 	SCAN_ROUTED_DIR=$(ECO_BUILD)/scan_routed SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) START_RESULTS=$(RESULTS) SIGNOFF_NAME=bbrx_eco
-ECO_TARGETS := gds timing_routed check_routed equiv_routed views check_views check_views_fails check_clocks check_clocks_fails \
+ECO_TARGETS := gds timing_routed check_routed views check_views check_views_fails check_clocks check_clocks_fails \
 	check_layout_routed check_current xcheck xcheck_fails scan_shift_routed scan_shift_routed_fails picture
 .PHONY: $(addprefix eco_,$(ECO_TARGETS))
 $(addprefix eco_,$(ECO_TARGETS)): eco_%: $(ECO_RESULTS)/eco.odb
@@ -140,5 +146,31 @@ cordic_before_fails:
 .PHONY: eco_frozen_list
 eco_frozen_list: $(ECO_RESULTS)/eco.odb
 	python3 scripts/eco_frozen.py $(ECO_RESULTS)/eco_patch_removed.txt signoff/bbrx_eco.toml
+
+# Layout picture of the ECO with the cells that it added marked, committed as doc/eco_layout.png by hand
+.PHONY: eco_marked_picture
+eco_marked_picture: $(ECO_RESULTS)/eco.odb
+	@mkdir -p $(ECO_LOGS)
+	@echo "Drawing $(ECO_REPORTS)/eco_layout.png with the ECO's cells marked"
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(ECO_BUILD))/xdg PICTURE_DEF=$(ECO_RESULTS)/eco.def \
+		PICTURE_PNG=$(ECO_REPORTS)/eco_layout.png PICTURE_RESOLUTION=3.5 PICTURE_MARK=$(ECO_RESULTS)/eco_cells.txt \
+		openroad -no_splash flow/picture.tcl > $(ECO_LOGS)/eco_picture.log 2>&1
+	@grep "^Marked" $(ECO_LOGS)/eco_picture.log
+
+# Equivalence of the ECO's routed netlist with the patched RTL, in two proofs: the patched RTL's netlist against the
+# RTL, and the routed netlist against that netlist with registers paired by name. In one proof against the RTL, with
+# registers left unpaired as for the base layout, the checker had not decided after 15 minutes.
+.PHONY: eco_equiv_routed
+ECO_LIBRARIES := $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)
+eco_equiv_routed: $(ECO_RESULTS)/eco.odb $(ECO_NETLIST)
+	@mkdir -p $(ECO_BUILD)/routed $(ECO_LOGS)
+	NETLIST_DEF=$(ECO_RESULTS)/eco.def NETLIST_OUT=$(ECO_BUILD)/routed/routed.v openroad -no_splash -exit scripts/write_netlist.tcl \
+		> $(ECO_LOGS)/routed_netlist.log 2>&1 || { tail -5 $(ECO_LOGS)/routed_netlist.log; exit 1; }
+	$(PROVE_LAYOUT) $(ECO_FILE_LIST) $(ECO_NETLIST) $(ECO_BUILD)/synth/stages $(ECO_BUILD)/equiv_synth $(ECO_LIBRARIES) \
+		> $(ECO_LOGS)/equiv_synth.log 2>&1 || { tail -5 $(ECO_LOGS)/equiv_synth.log; exit 1; }
+	@tail -1 $(ECO_LOGS)/equiv_synth.log
+	$(PROVE_PAIRED) $(ECO_NETLIST) $(ECO_BUILD)/routed/routed.v $(ECO_BUILD)/equiv_paired $(ECO_LIBRARIES) \
+		> $(ECO_LOGS)/equiv_paired.log 2>&1 || { tail -5 $(ECO_LOGS)/equiv_paired.log; exit 1; }
+	@tail -1 $(ECO_LOGS)/equiv_paired.log
 
 endif

@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 """Functional patch of a routed layout: the fan-in cones of changed registers and outputs.
 
-The registers and outputs that change come from scripts/eco_changed.py. Both netlists are simulated on the same
-random patterns, with registers, memories, clock gates and ports as inputs of the same name. The new cone of each
-changed endpoint is copied from the patched netlist down to the first nets whose values a net of the base netlist
-also takes and whose driver still stands in the layout under its name, and is written as a Tcl patch for the layout
-tool. Equal values on the patterns do not prove equal functions, so the patched layout's netlist is proved equal to
+The registers and outputs that change come from scripts/eco_changed.py. The patched netlist and the netlist of
+the base routed layout are simulated on the same random patterns, with registers, memories, clock gates and ports
+as inputs of the same name. The new cone of each changed endpoint is copied from the patched netlist down to the
+first nets whose values a net of the layout also takes, and is written as a Tcl patch for the layout tool. The
+layout's own netlist is read, and not the one that it was built from, because its repairs rebuilt some logic under
+the old cell names. Equal values on the patterns do not prove equal functions, so the patched layout's netlist is proved equal to
 the patched RTL afterwards.
 """
 import argparse
@@ -18,7 +19,7 @@ from collections import Counter, defaultdict
 sys.setrecursionlimit(100000)
 
 OUTPUT_PINS = {"Y", "X", "Q", "Q_N", "GCLK", "L_HI", "L_LO", "Z"}
-SEQUENTIAL = re.compile(r"^sg13g2_(s?df|dl|s?lgcp)|^RM_")
+SEQUENTIAL = re.compile(r"^sg13g2_(s?df|dl[hl]|s?lgcp)|^RM_")
 DRIVE_SUFFIX = re.compile(r"_\d+$")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*(?:\[\d+\])?|\d+'[bh][0-9a-fA-FxzXZ]+|[(){},.;]")
 
@@ -236,13 +237,14 @@ def read_layout_cells(def_path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--base", required=True, help="netlist that the layout was built from")
+    parser.add_argument("--base", required=True, help="netlist of the base routed layout")
     parser.add_argument("--patched", required=True, help="netlist of the patched RTL")
     parser.add_argument("--layout", required=True, help="routed DEF of the base layout")
     parser.add_argument("--changed", required=True, help="registers and outputs whose function the patch changes")
     parser.add_argument("--tcl", required=True, help="patch for the layout tool")
     parser.add_argument("--json", required=True, help="summary")
     parser.add_argument("--liberty", nargs="+", required=True, help="the kit's cell library")
+    parser.add_argument("--depth-slack", type=int, default=8, help="cells by which a reused net's cone may be deeper")
     parser.add_argument("--prefix", default="eco_")
     args = parser.parse_args()
 
@@ -326,8 +328,10 @@ def main():
         ones = bin(value).count("1")
         return width // 200 < ones < width - width // 200
 
-    # A net is reused only where its old cone is no deeper than the new one, so that a shallow new function is not
-    # taken from a deep old chain that had slack to spare in the old logic
+    # A net is reused only where its cone in the layout is at most --depth-slack cells deeper than the new one, so
+    # that a shallow new function is not taken from a deep old chain that had slack to spare in the old logic. With
+    # no bound the new start values came from the old bit-length chain and missed setup by 2.3 ns; with a bound of
+    # 1 the ECO rebuilt more of the sized old logic and missed by 0.48 ns, with 4 by 0.20 ns and with 8 by 0.18 ns.
     base_depth = base.depths()
     patched_depth = patched.depths()
     reusable = {}
@@ -357,7 +361,7 @@ def main():
         if re.match(r"\d+'b", net):
             raise SystemExit(f"eco_cone: constant {net} on a cone input; the synthesis writes tie cells")
         found = reusable.get(patched_values[net]) if telling(patched_values[net]) else None
-        if found and found[2] <= patched_depth.get(net, 0) + 1:
+        if found and found[2] <= patched_depth.get(net, 0) + args.depth_slack:
             reused[net] = found[:2]
             return {"driver": list(found[:2])}
         if net not in new_nets:
