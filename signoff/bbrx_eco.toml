@@ -19,123 +19,82 @@ start = "build/flow/results/route_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
     "_062288_", "_062290_", "_062291_", "_062361_", "_062362_", "_062363_", "_062384_", "_062385_",
-    "_062387_", "_062388_", "_062643_", "_062654_", "_062709_", "_062710_", "_062711_", "_062744_",
-    "_062745_", "_062761_", "_062763_", "_062764_", "_062773_", "_062775_", "_062786_", "_062803_",
-    "_062828_", "_062829_", "_062837_", "_062838_", "_062839_", "_062840_", "_062841_", "_062842_",
-    "_062843_", "_062846_", "_062847_", "_062848_", "_062849_", "_062850_", "_062851_", "_062852_",
-    "_062853_", "_062854_", "_062855_", "_062856_", "_062857_", "_062871_", "_062874_", "_062875_",
-    "_062876_", "_062877_", "_062878_", "_062879_", "_062881_", "_062888_", "_062902_", "_062912_",
-    "_062941_", "_062942_", "_062943_", "_062944_", "_062945_", "_062946_", "_062947_", "_062948_",
-    "_062949_", "_062950_", "_062952_", "_062953_", "_062954_", "_062955_", "_062956_", "_062957_",
-    "_062958_", "_062959_", "_062960_", "_062961_", "_062962_", "_062966_", "_062967_", "_062973_",
-    "_062974_", "_062981_", "_063019_", "_063038_", "_063039_", "_063042_", "_063043_", "_063044_",
-    "_063045_", "_063046_", "_063047_", "_063048_", "_063049_", "_063050_", "_063051_", "_063052_",
-    "_063056_", "_063057_", "_063058_", "_063059_", "_063061_", "_063074_", "_063076_", "_063077_",
-    "_063081_", "_063084_", "_063085_", "_063086_", "_063087_", "_063088_", "_063115_", "_063116_",
-    "_063150_", "_063152_", "_063159_", "_063161_", "_063162_", "_063163_", "_063164_", "_063165_",
-    "_063166_", "_063170_", "_063171_", "_076496_", "_076498_", "_076499_", "_076500_", "_076501_",
-    "_076502_", "_076503_", "_076506_", "_076507_", "_076508_", "_076509_", "_076510_", "_076511_",
-    "_077010_", "_077022_", "_077023_", "_077024_", "_077025_", "_077026_", "_077030_", "_077033_",
-    "_077034_", "_077035_", "_077036_", "_077037_", "_077038_", "_077039_", "_077040_", "_077041_",
-    "_077048_", "_077049_", "_077050_", "_077064_", "_077065_", "_077066_", "_077067_", "_077068_",
-    "_077069_", "_077070_", "_077071_", "_077072_", "_077073_", "_077074_", "_077078_", "_077087_",
-    "_077088_", "_077090_", "_077094_", "_077095_", "_077096_", "_077097_", "_077100_", "_077101_",
-    "_077103_", "_077105_", "_077106_", "_077107_", "_077109_", "_077110_", "_077140_", "_077141_",
-    "_077142_", "_077149_", "_077150_", "_077155_", "_080984_", "_081313_", "_081818_", "_082136_",
-    "_082145_", "_082177_", "_082181_", "_082182_", "_082189_", "_082198_", "_082199_", "_082222_",
-    "_082223_", "_082227_", "_082228_", "_082236_", "_090256_", "_090257_", "_090338_", "_090339_",
-    "_090343_", "_090346_", "_090347_", "_090348_", "_090361_", "_090362_", "_090363_", "_090364_",
-    "_090365_", "_090367_", "_090586_", "_090587_", "_090588_", "_090589_", "_090590_", "_090925_",
-    "_090926_", "_090928_", "_090929_", "_090930_", "_090932_", "_090964_", "_090965_", "_090966_",
-    "_090967_", "_090968_", "_090969_", "_091041_", "_091402_", "_091403_", "_091404_", "_091469_",
-    "_091471_", "_091690_", "_091693_", "_091694_", "_091695_", "_091696_", "_091697_", "_091790_",
-    "_095530_", "_095532_", "_095580_", "_095581_", "_095620_", "_095627_", "_095629_", "_095722_",
-    "_095760_", "_095788_", "_095789_", "_095791_", "_095792_", "_095793_", "_095795_", "_095796_",
-    "_095797_", "_095798_", "_095799_", "_095800_", "_095801_", "_095802_", "_095803_", "_095804_",
-    "_095805_", "_095806_", "_095811_", "_095842_", "_095851_", "_095864_", "_095866_", "_095874_",
-    "_095875_", "_095883_", "_100355_", "_100397_", "_100398_", "_100399_", "_100400_", "_100401_",
-    "_100402_", "_100403_", "_100404_", "_100405_", "_100408_", "_100409_", "_100420_", "_100421_",
-    "_100422_", "_100423_", "_100424_", "_100425_", "_100426_", "_100525_", "_100526_", "_100537_",
-    "_100538_", "_100539_", "_100540_", "_100541_", "_100542_", "_100543_", "_100544_", "_100545_",
-    "_100546_", "_100547_", "_100548_", "_100557_", "_100558_", "_100561_", "_100562_", "_100563_",
-    "_100565_", "_100566_", "_100567_", "_100568_", "_100613_", "_100614_", "_100615_", "_100617_",
-    "_100618_", "_100619_", "_100620_", "_100621_", "_100622_", "_100623_", "_100624_", "_100625_",
-    "_100626_", "_100627_", "_100628_", "_100629_", "_100630_", "_100631_", "_100632_", "_100633_",
-    "_100641_", "_100643_", "_100644_", "_100645_", "_100646_", "_100647_", "_102301_", "_102302_",
-    "_102408_", "_102409_", "_102410_", "_102411_", "_102412_", "_102413_", "_102414_", "_102415_",
-    "_102416_", "_102417_", "_102418_", "_102419_", "_102420_", "_102421_", "_102422_", "_102423_",
-    "_102469_", "_102471_", "_102474_", "_102475_", "_102476_", "_102477_", "_102478_", "_102479_",
-    "_102480_", "_102481_", "_102482_", "_102483_", "_102484_", "_102485_", "_102486_", "_102487_",
-    "_102488_", "_102489_", "_102490_", "_102545_", "_102573_", "_102590_", "_107387_", "_107388_",
-    "_107389_", "_107396_", "_107573_", "_107574_", "_107586_", "_107587_", "_107588_", "_107591_",
-    "_107592_", "_107594_", "_107595_", "_107596_", "_108507_", "_108508_", "_108590_", "_108591_",
-    "_108592_", "_108660_", "_108662_", "_108663_", "_108667_", "_108671_", "_108674_", "_108675_",
-    "_108676_", "_108677_", "_108680_", "_108681_", "_108682_", "_108683_", "_108684_", "_108685_",
-    "_108686_", "_108687_", "_108699_", "_108707_", "_108727_", "_108728_", "_108744_", "_108745_",
+    "_062387_", "_062388_", "_062643_", "_062649_", "_062654_", "_062709_", "_062710_", "_062711_",
+    "_062713_", "_062744_", "_062745_", "_062761_", "_062763_", "_062764_", "_062773_", "_062775_",
+    "_062786_", "_062803_", "_062828_", "_062829_", "_062837_", "_062838_", "_062839_", "_062840_",
+    "_062841_", "_062842_", "_062843_", "_062846_", "_062847_", "_062848_", "_062849_", "_062850_",
+    "_062851_", "_062852_", "_062853_", "_062854_", "_062855_", "_062856_", "_062857_", "_062871_",
+    "_062874_", "_062875_", "_062876_", "_062877_", "_062878_", "_062879_", "_062881_", "_062888_",
+    "_062902_", "_062912_", "_062941_", "_062942_", "_062943_", "_062944_", "_062945_", "_062946_",
+    "_062947_", "_062948_", "_062949_", "_062950_", "_062952_", "_062953_", "_062954_", "_062955_",
+    "_062956_", "_062957_", "_062958_", "_062959_", "_062960_", "_062961_", "_062962_", "_062966_",
+    "_062967_", "_062973_", "_062974_", "_062981_", "_063019_", "_063038_", "_063039_", "_063042_",
+    "_063043_", "_063044_", "_063045_", "_063046_", "_063047_", "_063048_", "_063049_", "_063050_",
+    "_063051_", "_063052_", "_063056_", "_063057_", "_063058_", "_063059_", "_063061_", "_063074_",
+    "_063076_", "_063077_", "_063081_", "_063084_", "_063085_", "_063086_", "_063087_", "_063088_",
+    "_063115_", "_063116_", "_063150_", "_063152_", "_063159_", "_063161_", "_063162_", "_063163_",
+    "_063164_", "_063165_", "_063166_", "_063170_", "_063171_", "_076496_", "_076498_", "_076499_",
+    "_076500_", "_076501_", "_076502_", "_076503_", "_076506_", "_076507_", "_076508_", "_076509_",
+    "_076510_", "_076511_", "_077010_", "_077022_", "_077023_", "_077024_", "_077025_", "_077026_",
+    "_077030_", "_077033_", "_077034_", "_077035_", "_077036_", "_077037_", "_077038_", "_077039_",
+    "_077040_", "_077041_", "_077048_", "_077049_", "_077050_", "_077064_", "_077065_", "_077066_",
+    "_077067_", "_077068_", "_077069_", "_077070_", "_077071_", "_077072_", "_077073_", "_077074_",
+    "_077078_", "_077087_", "_077088_", "_077090_", "_077094_", "_077095_", "_077096_", "_077097_",
+    "_077100_", "_077101_", "_077103_", "_077105_", "_077106_", "_077107_", "_077109_", "_077110_",
+    "_077122_", "_077140_", "_077141_", "_077142_", "_077149_", "_077150_", "_077155_", "_090256_",
+    "_090257_", "_090338_", "_090339_", "_090343_", "_090346_", "_090347_", "_090348_", "_090361_",
+    "_090362_", "_090363_", "_090364_", "_090367_", "_090586_", "_090587_", "_090588_", "_090589_",
+    "_090590_", "_090925_", "_090926_", "_090928_", "_090929_", "_090930_", "_090932_", "_090964_",
+    "_090965_", "_090966_", "_090967_", "_090968_", "_090969_", "_091041_", "_091402_", "_091403_",
+    "_091404_", "_091469_", "_091471_", "_091690_", "_091693_", "_091694_", "_091695_", "_091696_",
+    "_091697_", "_091790_", "_095722_", "_095798_", "_095804_", "_095805_", "_095806_", "_095842_",
+    "_095864_", "_095866_", "_095874_", "_095875_", "_095883_", "_100355_", "_100397_", "_100398_",
+    "_100399_", "_100400_", "_100401_", "_100402_", "_100403_", "_100404_", "_100405_", "_100408_",
+    "_100409_", "_100420_", "_100421_", "_100422_", "_100423_", "_100424_", "_100425_", "_100426_",
+    "_100525_", "_100526_", "_100537_", "_100538_", "_100539_", "_100540_", "_100541_", "_100542_",
+    "_100543_", "_100544_", "_100545_", "_100546_", "_100547_", "_100548_", "_100557_", "_100558_",
+    "_100561_", "_100562_", "_100563_", "_100565_", "_100566_", "_100567_", "_100568_", "_100613_",
+    "_100614_", "_100615_", "_100617_", "_100618_", "_100619_", "_100620_", "_100621_", "_100622_",
+    "_100623_", "_100624_", "_100625_", "_100626_", "_100627_", "_100628_", "_100629_", "_100630_",
+    "_100631_", "_100632_", "_100633_", "_100641_", "_100643_", "_100644_", "_100645_", "_100646_",
+    "_100647_", "_102545_", "_102590_", "_107387_", "_107388_", "_107389_", "_107396_", "_107574_",
+    "_107586_", "_107588_", "_107591_", "_107592_", "_107594_", "_107595_", "_107596_", "_108660_",
+    "_108662_", "_108663_", "_108667_", "_108680_", "_108681_", "_108682_", "_108683_", "_108684_",
+    "_108685_", "_108686_", "_108687_", "_108699_", "_108707_", "_108727_", "_108744_", "_108745_",
     "_108746_", "_108748_", "_108749_", "_108750_", "_108751_", "_108752_", "_108753_", "_108754_",
     "_108755_", "_108756_", "_108757_", "_108758_", "_108760_", "_108761_", "_108769_", "_108779_",
-    "_108785_", "_108806_", "_108809_", "_108835_", "_108863_", "_108869_", "_108877_", "_108878_",
-    "_108879_", "_108880_", "_111364_", "_111376_", "_111381_", "_111382_", "_111383_", "_111384_",
-    "_111385_", "_111448_", "_111449_", "_111521_", "_111549_", "_111550_", "_111551_", "_111559_",
-    "_111563_", "_112092_", "_112093_", "_112094_", "_112095_", "_112096_", "_112097_", "_112098_",
-    "_112099_", "_112100_", "_112101_", "_112114_", "_112116_", "_112117_", "_112118_", "_112119_",
-    "_112120_", "_112121_", "_112122_", "_112123_", "_112124_", "_112125_", "_112126_", "_112127_",
-    "_112128_", "_112129_", "_112130_", "_112131_", "_112132_", "_112133_", "_112134_", "_112135_",
-    "_112136_", "_112137_", "_112138_", "_112139_", "_112140_", "_112141_", "_112142_", "_112143_",
-    "_112144_", "_112146_", "_112147_", "_112148_", "_112149_", "_112150_", "_112151_", "_112152_",
-    "_112153_", "_112154_", "_112155_", "_112156_", "_112157_", "_112158_", "_112159_", "_112160_",
-    "_112161_", "_112162_", "_112163_", "_112164_", "_112165_", "_112166_", "_112167_", "_112168_",
-    "_112169_", "_112170_", "_112171_", "_112172_", "_112173_", "_112174_", "_112176_", "_112231_",
-    "_112254_", "_112257_", "_112262_", "_112263_", "_112264_", "_112265_", "_112266_", "_112267_",
-    "_112281_", "_112285_", "_112291_", "_112292_", "_112293_", "_112297_", "_112298_", "_112299_",
-    "_112300_", "_112301_", "_112302_", "_112303_", "_112304_", "_112305_", "_112306_", "_112308_",
-    "_112309_", "_112310_", "_112311_", "_112312_", "_112313_", "_112314_", "_112315_", "_112316_",
-    "_112317_", "_112318_", "_112320_", "_112321_", "_112324_", "_112325_", "_112326_", "_112327_",
-    "_112328_", "_112329_", "_112331_", "_112332_", "_112333_", "_112334_", "_112335_", "_112337_",
-    "_112338_", "_112340_", "_112341_", "_112342_", "_112343_", "_112345_", "_112346_", "_112347_",
-    "_112348_", "_112349_", "_112350_", "_112351_", "_112352_", "_112353_", "_112354_", "_112355_",
-    "_112356_", "_112358_", "_112359_", "_112360_", "_112361_", "_112362_", "_112363_", "_112364_",
-    "_112366_", "_112367_", "_112368_", "_112369_", "_112370_", "_113986_", "_113987_", "_113988_",
-    "_113989_", "_113990_", "_113991_", "_113992_", "_113993_", "_113994_", "_113995_", "_113996_",
-    "_113997_", "_113998_", "_113999_", "_114000_", "_114001_", "_114002_", "_114028_", "_114041_",
-    "_114042_", "_114046_", "_114048_", "_114081_", "_114105_", "_114106_", "_114107_", "_114136_",
-    "_114137_", "_114457_", "_114458_", "_114526_", "_114527_", "_114538_", "_114541_", "_114549_",
-    "_114550_", "_114551_", "_114552_", "_114553_", "_114554_", "_114555_", "_114556_", "_114557_",
-    "_114558_", "_114559_", "_114560_", "_114561_", "_114562_", "_114563_", "_114564_", "_114565_",
-    "_114566_", "_114567_", "_114568_", "_114569_", "_114570_", "_114571_", "_114572_", "_114573_",
-    "_114574_", "_114575_", "_114576_", "_114577_", "_114578_", "_114579_", "_114580_", "_114581_",
-    "_114582_", "_114583_", "_114584_", "_114585_", "_114586_", "_114587_", "_114588_", "_114589_",
-    "_114590_", "_114596_", "_114597_", "_114613_", "_114615_", "_114616_", "_114617_", "_114618_",
-    "_114619_", "_114623_", "_114626_", "_114627_", "_114628_", "_114645_", "_114646_", "_114650_",
-    "_114651_", "_114656_", "_114657_", "_114658_", "_114659_", "_114660_", "_114662_", "_114665_",
-    "_114666_", "_114667_", "_114668_", "_114670_", "_114671_", "_114672_", "_114673_", "_114675_",
-    "_114678_", "_114679_", "_114682_", "_114683_", "_114684_", "_114685_", "_114686_", "_114687_",
-    "_114688_", "_114689_", "_114692_", "_114697_", "_114700_", "_114701_", "_115648_", "_115649_",
-    "_115651_", "_115652_", "_115666_", "_115667_", "_115668_", "_115670_", "_115671_", "_115679_",
-    "_116661_", "_116666_", "_116667_", "_116668_", "_116670_", "_116671_", "_116672_", "_116673_",
-    "_116674_", "_116676_", "_116677_", "_116678_", "_116680_", "_116681_", "_116682_", "_116683_",
-    "_116684_", "_116685_", "_116686_", "_116687_", "_116688_", "_116689_", "_116690_", "_116691_",
-    "_116703_", "_116704_", "_116705_", "_116706_", "_116707_", "_116718_", "_116719_", "_116720_",
-    "_116721_", "_116725_", "_116726_", "_116727_", "_116728_", "_116730_", "_116732_", "_116733_",
-    "_116735_", "_116736_", "_116737_", "_116739_", "_116740_", "_116741_", "_116742_", "_116743_",
-    "_116745_", "_116747_", "_116751_", "_116754_", "_116755_", "_116756_", "_116757_", "_116760_",
-    "_116763_", "_116764_", "_116765_", "_116766_", "_117369_", "_117373_", "_117374_", "_117382_",
-    "_117399_", "_117798_", "_117799_", "_117800_", "_117801_", "_117805_", "fanout17248", "fanout17249",
-    "fanout18034", "fanout18172", "fanout29727", "fanout29735", "fanout38546", "rebuffer15874", "rebuffer15926", "rebuffer15973",
-    "rebuffer18737", "rebuffer19109", "rebuffer19123", "rebuffer20861", "rebuffer20862", "rebuffer20863", "rebuffer20864", "rebuffer24096",
-    "rebuffer24097", "rebuffer24098", "rebuffer24099", "rebuffer24100", "rebuffer24221", "rebuffer26247", "rebuffer26275", "rebuffer26277",
-    "rebuffer2801", "rebuffer2802", "rebuffer2803", "rebuffer2804", "rebuffer2805", "rebuffer2806", "rebuffer2807", "rebuffer28589",
-    "rebuffer28591", "rebuffer28592", "rebuffer28598", "rebuffer28601", "rebuffer28610", "rebuffer28611", "rebuffer28620", "rebuffer28621",
-    "rebuffer28625", "rebuffer28643", "rebuffer3710", "rebuffer38996", "rebuffer39531", "rebuffer4161", "rebuffer4165", "rebuffer4166",
-    "rebuffer4301", "rebuffer4306", "rebuffer4435", "rebuffer4436", "rebuffer4437", "rebuffer4438", "rebuffer4440", "rebuffer4441",
-    "rebuffer4442", "rebuffer4930", "remap22281", "remap22282", "remap22288", "remap22289", "remap22311", "remap22317",
-    "remap22321", "remap22322", "remap22325", "remap25497", "remap25498", "remap25502", "remap25503", "remap25532",
-    "remap25533", "remap25542", "remap25543", "remap25579", "remap25580", "remap25618", "remap25624", "remap25628",
-    "remap25753", "remap25754", "remap25772", "remap25773", "remap25776", "remap25777", "remap25779", "remap25780",
-    "remap25785", "remap25786", "remap25787", "remap25796", "remap25797", "remap25798", "remap25799", "remap25800",
-    "remap25801", "remap25802", "remap25803", "remap25805", "remap25806", "remap25807", "remap25808", "remap25809",
-    "remap25810", "remap25811", "remap25812", "remap25813", "remap25819", "remap25820", "remap25821", "remap25822",
-    "remap25823", "remap25824",
+    "_108785_", "_108809_", "_108835_", "_108869_", "_108877_", "_111376_", "_111381_", "_111382_",
+    "_111383_", "_111384_", "_111385_", "_111448_", "_111449_", "_111551_", "_111559_", "_111563_",
+    "_112231_", "_112257_", "_112281_", "_112321_", "_112328_", "_112331_", "_112333_", "_112334_",
+    "_112335_", "_112343_", "_112352_", "_112356_", "_112364_", "_112366_", "_112367_", "_112369_",
+    "_113986_", "_113987_", "_113988_", "_113989_", "_113990_", "_113991_", "_113992_", "_113993_",
+    "_113994_", "_113995_", "_113996_", "_113997_", "_113998_", "_113999_", "_114000_", "_114001_",
+    "_114002_", "_114105_", "_114106_", "_114107_", "_114136_", "_114137_", "_114457_", "_114458_",
+    "_114526_", "_114527_", "_114538_", "_114541_", "_114564_", "_114565_", "_114566_", "_114570_",
+    "_114571_", "_114573_", "_114574_", "_114576_", "_114578_", "_114579_", "_114580_", "_114581_",
+    "_114582_", "_114583_", "_114584_", "_114585_", "_114586_", "_114589_", "_114590_", "_114596_",
+    "_114613_", "_114615_", "_114616_", "_114617_", "_114618_", "_114619_", "_114623_", "_114626_",
+    "_114627_", "_114628_", "_114645_", "_114646_", "_114650_", "_114651_", "_114656_", "_114658_",
+    "_114659_", "_114660_", "_114662_", "_114665_", "_114666_", "_114667_", "_114668_", "_114670_",
+    "_114671_", "_114672_", "_114673_", "_114675_", "_114678_", "_114679_", "_114682_", "_114683_",
+    "_114684_", "_114685_", "_114686_", "_114687_", "_114688_", "_114689_", "_114692_", "_114697_",
+    "_115649_", "_115651_", "_115652_", "_115666_", "_115667_", "_115668_", "_115670_", "_115671_",
+    "_115679_", "_116661_", "_116685_", "_116686_", "_116687_", "_116688_", "_116689_", "_116690_",
+    "_116691_", "_116703_", "_116704_", "_116705_", "_116706_", "_116707_", "_116725_", "_116726_",
+    "_116727_", "_116728_", "_116730_", "_116732_", "_116733_", "_116739_", "_116740_", "_116751_",
+    "_116754_", "_116755_", "_116756_", "_116757_", "_116760_", "_116764_", "_116765_", "_116766_",
+    "_117373_", "_117374_", "_117382_", "_117399_", "_117798_", "_117799_", "_117800_", "_117801_",
+    "_117805_", "fanout17248", "fanout17249", "fanout18034", "fanout38546", "rebuffer15874", "rebuffer15926", "rebuffer15973",
+    "rebuffer18737", "rebuffer19109", "rebuffer20861", "rebuffer20862", "rebuffer20863", "rebuffer20864", "rebuffer24096", "rebuffer24097",
+    "rebuffer24098", "rebuffer24099", "rebuffer24100", "rebuffer24773", "rebuffer26247", "rebuffer26275", "rebuffer26277", "rebuffer2801",
+    "rebuffer2802", "rebuffer2803", "rebuffer2804", "rebuffer2805", "rebuffer2806", "rebuffer2807", "rebuffer28589", "rebuffer28592",
+    "rebuffer28598", "rebuffer28601", "rebuffer28611", "rebuffer28620", "rebuffer28621", "rebuffer28625", "rebuffer3710", "rebuffer4301",
+    "rebuffer4306", "rebuffer4435", "rebuffer4436", "rebuffer4437", "rebuffer4438", "rebuffer4440", "rebuffer4441", "rebuffer4442",
+    "remap22311", "remap22317", "remap22321", "remap22322", "remap25502", "remap25503", "remap25542", "remap25543",
+    "remap25579", "remap25580", "remap25618", "remap25624", "remap25628", "remap25753", "remap25754", "remap25773",
+    "remap25776", "remap25777", "remap25780", "remap25797", "remap25800", "remap25801", "remap25802", "remap25803",
+    "remap25805", "remap25806", "remap25807", "remap25808", "remap25809", "remap25810", "remap25811", "remap25812",
+    "remap25813", "remap25820", "remap25821", "remap25822", "remap25823", "remap25824",
 ]
 reason = "the cones of the changed registers are swept and placed anew, and fill cells are taken out where the new cells go and placed again"
 
@@ -467,17 +426,17 @@ sources.VSS = [
     ["TopMetal1", 1989.28, 1325.0], ["TopMetal1", 2064.88, 1325.0], ["TopMetal1", 2140.48, 1325.0], ["TopMetal1", 2216.08, 1325.0],
 ]
 
-# Size of the ECO, against the cone of the changed registers in the patched netlist: 1,404 cells (make eco prints
+# Size of the ECO, against the cone of the changed registers in the patched netlist: 882 cells (make eco prints
 # it). The repair may add as many cells again, buffers and sized copies on the new wires, the swept old cone is no
 # larger than the new one, no cell of the base layout moves, and the rerouted nets are at most two for each cell
-# added, with the neighbours that the router moves.
+# that may be added, with the neighbours that the router moves.
 [[goal]]
 figure = "cells_added"
-max = 2808
+max = 1764
 
 [[goal]]
 figure = "cells_removed"
-max = 1404
+max = 882
 
 [[goal]]
 figure = "cells_moved"
@@ -485,7 +444,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 5616
+max = 3528
 
 # Hand-off views of the ECO, which make signoff builds before the run. The LEF abstract is release 1.2's committed
 # one, since the ECO changes no pin, shape or blockage; the Liberty views are the ECO's own.
