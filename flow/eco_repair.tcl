@@ -150,7 +150,13 @@ global_connect
 set counts [routing_counts eco]
 save_stage eco
 
-# Record the repair, and the patch's own cells and nets for the sign-off configuration
+# Record the repair, and every cell that the ECO added, for the picture
+set handle [open $results/eco_cells.txt w]
+foreach inst [$block getInsts] {
+    if {[dict exists $own [$inst getName]] && ![is_fill $inst]} { puts $handle [$inst getName] }
+}
+close $handle
+
 set handle [open $reports/eco.rpt w]
 foreach line $report_lines { puts $handle $line }
 puts $handle "Repair: $total_changed new, resized or moved cells, $total_nets nets routed again"
