@@ -246,3 +246,53 @@ One row per run that decided something. ``signoff.csv`` holds the main figures o
      - 0
      - 1,792,783
      - signoff-fifth.rst
+   * - ECO attempt 1: cone matched by structure, legalized from the mean place of its connections, repair on placed wires
+     - working tree before 6e7231a
+     - ECO routed, before the repair on extracted wires
+     - -2.138 (OpenROAD, sign-off's factors)
+     - -65.1
+     - +0.043
+     - -
+     - 0
+     - -
+     - signoff-sixth.rst
+   * - ECO attempt 2: logic reused by simulated value against the synthesized base netlist, placement for wire length
+     - working tree before 6e7231a
+     - ECO routed and repaired; not equivalent
+     - -0.773 (OpenROAD, sign-off's factors)
+     - -8.7
+     - +0.043
+     - -
+     - 0
+     - -
+     - signoff-sixth.rst
+   * - ECO attempt 3: as 2, placed by timing, repair at high effort in rounds
+     - 6e7231a
+     - ECO routed and repaired; not equivalent
+     - -0.318 (OpenROAD, sign-off's factors)
+     - -4.2
+     - +0.043
+     - -
+     - 0
+     - -
+     - signoff-sixth.rst
+   * - ECO attempt 4: logic reused against the layout's own netlist, reused cones at most one cell deeper
+     - working tree before 144df34
+     - ECO routed and repaired
+     - -0.480 (OpenROAD, sign-off's factors)
+     - -4.4
+     - +0.043
+     - -
+     - 0
+     - -
+     - signoff-sixth.rst
+   * - ECO attempt 5: as 4, reused cones at most eight cells deeper
+     - 144df34
+     - ECO routed and repaired
+     - -0.176 (OpenROAD, sign-off's factors)
+     - -0.5
+     - +0.043
+     - -
+     - 0
+     - -
+     - signoff-sixth.rst
