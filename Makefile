@@ -358,7 +358,8 @@ ci:
 
 # Whole sign-off of the ECO's routed layout and GDS, which is handed off, then the project's own checks of what
 # sign-off does not measure, on the ECO's layout where they read a layout, and the base configuration's checks that
-# the ECO's files could touch. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# the ECO's files could touch. SIGNOFF_FLAGS=--record renews runs/signoff.csv. The target fails unless the verdict is
+# SIGNOFF PASS, since the command's exit status is 0 for an OPEN verdict too.
 SIGNOFF_OUT ?= build/signoff/bbrx
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check_base check_base_fails check_current_fails check_layout check_layout_fails scan_shift scan_shift_fails \
@@ -366,7 +367,9 @@ OWN_CHECKS := check_base check_base_fails check_current_fails check_layout check
 	eco_xcheck eco_xcheck_fails eco_scan_shift_routed eco_scan_shift_routed_fails eco_check_routed eco_check_views \
 	eco_check_views_fails eco_equiv_routed
 signoff: gds timing_routed views eco_gds eco_timing_routed
-	@status=0; signoff run signoff/bbrx_eco.toml $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	@status=0; mkdir -p $(dir $(ECO_SIGNOFF_OUT)); \
+	signoff run signoff/bbrx_eco.toml $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) 2>&1 | tee $(ECO_SIGNOFF_OUT).log; \
+	grep -q '^SIGNOFF PASS bbrx_eco' $(ECO_SIGNOFF_OUT).log || { status=1; echo "signoff: bbrx_eco is not signed off"; }; \
 	signoff run signoff/bbrx.toml --only lock,design,rebuilt --out $(SIGNOFF_OUT)-base || status=1; \
 	failed=0; for step in $(OWN_CHECKS); do \
 		echo "signoff: $$step"; \
