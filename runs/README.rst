@@ -296,3 +296,13 @@ One row per run that decided something. ``signoff.csv`` holds the main figures o
      - 0
      - -
      - signoff-sixth.rst
+   * - sixth whole sign-off run with record (the ECO's layout, SIGNOFF OPEN on setup), then the release run, clean clone
+     - 17b168d
+     - whole sign-off, release
+     - -0.176 (sign-off)
+     - -0.535
+     - +0.043 (data), +0.208 (removal)
+     - 0
+     - 0
+     - 1,798,180
+     - signoff-sixth.rst

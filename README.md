@@ -2,55 +2,66 @@
 
 Changde-BBRX is the receive baseband of a DSRC chip: an 802.11p receiver for radios with two antennas each, sampled at 20 MS/s. For each radio (channel) it finds packets, keeps correlating during a packet so that it can restart on a later packet that is stronger by a programmable margin, and delivers the 52 used subcarriers of every OFDM symbol to the demapper, combined over both antennas by maximal-ratio combining. It is hardened as one flat block in IHP SG13G2 at 160 MHz. The number of channels is the parameter `CHANNELS` (1 to 3); the block is built with one channel, whose first synthesis came nearest the planned size (see `runs/synth-channels.rst`).
 
+Release 1.3 changes one function of release 1.2 by a functional ECO on its routed layout: the carrier-offset estimator's vectoring CORDIC now scales a weak vector up to 14 bits before its micro-rotations. Pins, outline, clock tree and the place of every cell of release 1.2 are kept. The ECO's layout is not signed off: sign-off's verdict is SIGNOFF OPEN, since five estimator registers miss setup at the slow corner by up to 0.176 ns (see Open items).
+
 ![Routed layout](doc/layout.png)
 
-The routed block at one channel (signal wires shown, supplies hidden): the preamble strip (two 256x64 buffers back to back) in the west, the second strip (reorder buffer and channel-estimate store) in the east, ADC ports on the west edge, demapper and MAC ports on the east edge, AHB, BIST and scan along the south edge and the core clock at the north-east corner.
+The routed block of release 1.3 at one channel (signal wires shown, supplies hidden): the preamble strip (two 256x64 buffers back to back) in the west, the second strip (reorder buffer and channel-estimate store) in the east, ADC ports on the west edge, demapper and MAC ports on the east edge, AHB, BIST and scan along the south edge and the core clock at the north-east corner. `doc/eco_layout.png` shows the placement with the ECO's 1,224 cells marked in green (south of the die's centre, beside the estimator's logic; the large green blocks are the memories); `make eco_marked_picture` draws it.
 
 ## Targets and results
 
-Each figure names the run that gave it and the commit of the scripts and RTL it ran. The block is flat, so sign-off's timing is its flat timing. The RTL is frozen at 2fd5406 (see the specification's RTL freeze section). The figures below come from release 1.2: `make signoff SIGNOFF_FLAGS=--record` in a clean clone of 37621fb (the layout flow of b6512e5 and the views that it builds), then the release run, recorded in `runs/signoff-fifth.rst` and `runs/signoff.csv`. The rows for power, scan and cells also hold the aims of release 1.2, set against the figures of release 1.1 (`runs/signoff-fourth.rst`).
+Each figure names the run that gave it and the commit of the scripts and RTL it ran. The block is flat, so sign-off's timing is its flat timing. The figures of release 1.3 come from `make signoff SIGNOFF_FLAGS=--record` in a clean clone of 17b168d with an empty `build/` (the "release 1.3 run"), recorded in `runs/signoff-sixth.rst` and `runs/signoff.csv` (rows `bbrx_eco`). That run rebuilt release 1.2's routed layout byte for byte, made the ECO on it and ran sign-off on the ECO's layout. The column for release 1.2 repeats its release run (clean clone of 37621fb, `runs/signoff-fifth.rst`). The RTL of the base layout is frozen at 2fd5406; the ECO's RTL is that RTL with `eco/cordic_scale_up.patch` applied (see the specification's RTL freeze section).
 
-| Target | Specification | Result | Run, commit |
+| Target | Specification | Release 1.3 (ECO), release 1.3 run, 17b168d | Release 1.2, 37621fb |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, record written; the release run SIGNOFF PASS, 31 passed; frozen, levels and faults not applicable | clean-clone whole sign-off run, 37621fb; release run, 37621fb |
-| Project's own checks | all pass | 17 of 17 steps pass (eight checks, each with its run on a bad input, and the layout check on the routed layout) | clean-clone whole sign-off run, 37621fb |
-| Core clock, setup | 6.25 ns, WNS >= 0 | +0.050 ns slow, +2.348 ns fast (func); 97,913 endpoints timed | clean-clone whole sign-off run, 37621fb |
-| Hold | >= 0 | +0.043 ns data and +0.208 ns removal at the fast corner, +0.226 ns slow; shift mode +0.043 ns fast | clean-clone whole sign-off run, 37621fb |
-| Capture loop single-cycle | 6.25 ns at both corners | setup +0.269 ns from the controller and +0.266 ns into it at the slow corner; hold +0.156 ns fast (`make timing_routed`) | clean-clone whole sign-off run, 37621fb |
-| Throughput | `symbol_cycles` <= 1280 | 1280 | bench `workload`; clean-clone whole sign-off run, 37621fb |
-| Power of the workload | (recorded); release 1.2 aims: at most 56.7 mW, clock at most 23.7 mW | 53.3 mW (clock 20.4 mW); release 1.1: 59.7 mW (clock 26.3 mW); split in `runs/power-breakdown-1.2.rst` | clean-clone whole sign-off run, 37621fb |
-| Bench | every run BENCH PASS | 12 of 12 pass (16 items) | clean-clone whole sign-off run, 37621fb |
-| Coverage | 90% of lines and branches | 97.6% of lines, 93.9% of branches | clean-clone whole sign-off run, 37621fb |
-| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 18 of 20; survivors 28, 94 and 98 listed in `runs/bench.rst` | clean-clone whole sign-off run, 37621fb |
-| Control outputs known after reset | none unknown | none unknown in 2,000 cycles (`make xcheck`) | clean-clone whole sign-off run, 37621fb |
-| Constellation error, three buffer wraps at 200 kHz | <= -18 dB | -23.6 dB worst symbol | bench `long_offset`, a38c27c |
-| Cells | about 110,000 (planned); release 1.2 aim: at most 95,000 placed, cell area below 1,870,113 um² | 75,412 after synthesis (74,328 without buffers and ties); 93,010 placed with scan, tree, repair, taps and fill (release 1.1: 99,156); cell area 1,792,783 um² | clean-clone whole sign-off run, 37621fb |
-| Outline | 1.6:1, 62% starting utilization; die 3,149,000 to 3,165,000 um² | 2250.72 x 1406.16 um (3,164,872 um²), 62.0% at the start, 68.8% routed | clean-clone whole sign-off run, 37621fb |
-| Scan | 16 chains, 15 on `clk_core`, one on `hclk`; release 1.2 aim: at most 1,500 buffers, delay cells and inverters between scan flops, shift hold met | 15 x 1036 to 1037 flops, 1 x 378 in the routed layout; every chain shifts in simulation in the placed netlist (`make scan_shift`) and in the routed hand-off netlist (`make scan_shift_routed`); 734 cells on the chains of the routed netlist, ports included (release 1.1: 6,246); shift hold +0.043 ns fast | clean-clone whole sign-off run, 37621fb |
-| Clock insertion, skew at every corner | <= 2.7 ns, <= 0.6 ns | 2.502 ns, 0.407 ns at the slow corner; 1.164 ns, 0.212 ns at the fast; both modes, scaled extracted wires (`make check_clocks`) | clean-clone whole sign-off run, 37621fb |
-| Port registers against the mean arrival | within 0.5 ns | 0.117 ns slow, 0.064 ns fast (shift mode 0.148 ns, 0.071 ns) | clean-clone whole sign-off run, 37621fb |
-| Memory clocks ahead of their read registers | every `A_CLK` no later | 0.464 to 0.550 ns ahead at the slow corner, 0.170 to 0.221 ns at the fast | clean-clone whole sign-off run, 37621fb |
-| Clock-path slew at every tree pin | <= 0.15 ns at every corner | 0 of 23,029 `clk_core` pins over; worst 0.139 ns slow, 0.089 ns fast; `hclk` 0.065 ns; sign-off's clock-pin slew at typical 59.1 ps | clean-clone whole sign-off run, 37621fb |
-| Static IR drop | <= 3% per rail | 0.133% on VDD, 0.172% on VSS, fed at the TopMetal2 crossings only | clean-clone whole sign-off run, 37621fb |
-| Current density | the technology LEF's DC limits | worst 0.239 of the limit (VSS Metal1), every supply segment judged (`make check_current`) | clean-clone whole sign-off run, 37621fb |
-| DRC, LVS, antennas | clean | 0 DRC violations with the extra rules, LVS clean (memories as black boxes), antennas clean | clean-clone whole sign-off run, 37621fb |
-| Router | no violation, no unrouted net | 0 and 0 (`make check_routed`) | clean-clone whole sign-off run, 37621fb |
-| Hand-off views | LEF, slow and fast Liberty equal to the rebuilt ones | rebuilt 3 of 3; each Liberty view within 2 ps of the routed timing at its corner (`make check_views`, 20 ps allowed) | clean-clone whole sign-off run, 37621fb |
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF OPEN**, 30 passed, open: slack (pending row `bbrx_eco:slack`); levels, faults and record not applicable. The base configuration's `--only lock,design,rebuilt` on the base layout: 3 of 3 passed. The release run: **SIGNOFF FAIL**, 31 passed, failed: slack | SIGNOFF PASS, 30 passed; the release run SIGNOFF PASS, 31 passed |
+| Project's own checks | all pass | 22 of 22 steps pass (each check with its run on a bad input, on the ECO's layout where a check reads a layout) | 17 of 17 |
+| Core clock, setup | 6.25 ns, WNS >= 0 | **-0.176 ns** slow on 5 of 33,045 endpoints (`x_q`, `y_q` of the estimator's CORDIC; 0.535 ns in all), +2.348 ns fast | +0.050 ns slow, +2.348 ns fast |
+| Hold | >= 0 | +0.043 ns data and +0.208 ns removal fast, +0.227 ns slow; shift mode +0.043 ns fast | the same |
+| Capture loop single-cycle | 6.25 ns at both corners | setup +0.270 ns from the controller and +0.174 ns into it at the slow corner; hold +0.156 ns fast (`make eco_timing_routed`) | +0.269, +0.266, +0.156 ns |
+| Carrier-offset estimator's CORDIC | within 0.1 kHz | 0.063 kHz worst over 27 octaves of `max(\|Sr\|, \|Si\|)`, 20,000 random angles each (`make cordic`) | 2.45 kHz worst, 12 of 27 octaves over (`make cordic_before_fails`) |
+| `STATUS3` on weak packets | within 3 kHz, bit-exact with the model | seven weak packets in `long_offset`, every estimate bit-exact; worst error 2.55 kHz, CORDIC share at most 0.032 kHz | the run stops at the first weak packet (CORDIC share 0.107 kHz) |
+| Throughput | `symbol_cycles` <= 1280 | 1280 | 1280 |
+| Power of the workload | within 1% of 53.3 mW | 53.30 mW (53.299; clock 20.4 mW), +0.005% | 53.30 mW (53.296) |
+| Bench | every run BENCH PASS | 12 of 12 pass (16 items) on the patched sources | 12 of 12 |
+| Coverage | 90% of lines and branches | 97.7% of lines (1,664 of 1,704), 94.1% of branches (714 of 759); no line or branch of the patch among the uncovered ones | 97.6%, 93.9% |
+| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 18 of 20; survivors 28, 94 and 98 | the same survivors |
+| Control outputs known after reset | none unknown | none unknown in 2,000 cycles on the patched RTL (`make eco_xcheck`) | none |
+| Equivalence | routed netlist equal to the RTL | the ECO's routed netlist equal to the patched RTL in two proofs, both EQUIVALENT (`make eco_equiv_routed`); sign-off's `equiv` 6 of 6 and `rtl` 7 of 7 | equal |
+| ECO size | own goals from the cone of 882 cells | 1,224 cells added (685 of the cone, 539 of the repair; at most 1,764), 614 removed (at most 882), 0 moved (at most 0), 0 resized, 2,523 nets rerouted (at most 3,528) | - |
+| Frozen layout | ports, pins, pin order, outline, clock tree, placement kept | 7 of 7, 0 changes each; the 614 swept cells under `except` | - |
+| Cells | about 110,000 (planned) | 75,717 after synthesis of the patched RTL; cell area 1,798,180 um², 69.0% of the core | 75,412; 1,792,783 um², 68.8% |
+| Outline | 1.6:1; die 3,149,000 to 3,165,000 um² | unchanged: 2250.72 x 1406.16 um (3,164,872 um²) | the same |
+| Scan | 16 chains, 15 on `clk_core`, one on `hclk` | unchanged flops and order; every chain shifts in the ECO's routed hand-off netlist (`make eco_scan_shift_routed`) and in the placed netlist, which the ECO does not change (`make scan_shift`); shift hold +0.043 ns | the same |
+| Clock insertion, skew | <= 2.7 ns, <= 0.6 ns | 2.502, 0.407 ns slow; 1.164, 0.212 ns fast, both modes (`make eco_check_clocks`) | the same |
+| Port registers against the mean arrival | within 0.5 ns | 0.117 ns slow, 0.064 ns fast (shift mode 0.149, 0.072 ns) | 0.117, 0.064 ns |
+| Memory clocks ahead of their read registers | every `A_CLK` no later | 0.464 to 0.550 ns ahead slow, 0.170 to 0.221 ns fast | the same |
+| Clock-path slew at every tree pin | <= 0.15 ns | worst 0.139 ns slow, 0.089 ns fast, `hclk` 0.065 ns; sign-off's clock-pin slew at typical 59.1 ps | the same |
+| Static IR drop | <= 3% per rail | 0.133% VDD, 0.172% VSS | the same |
+| Current density | the technology LEF's DC limits | worst 0.239 of the limit (VSS Metal1), every supply segment (`make eco_check_current`) | 0.239 |
+| DRC, LVS, antennas | clean | 0 DRC violations, LVS clean (memories as black boxes), antennas clean | clean |
+| Router | no violation, no unrouted net | 0, 0 and 0 antenna violations (`make eco_check_routed`) | 0 and 0 |
+| Hand-off views | LEF equal to release 1.2's, Liberty within 20 ps of the routed timing | the ECO's LEF equals `views/bbrx.lef` byte for byte; the ECO's Liberty views equal `views/eco/` and are within 2 ps of the routed timing at each corner (`make eco_check_views`) | 3 of 3 rebuilt, within 2 ps |
 
 ## Open items
 
-The block is signed off: `make signoff` in a clean clone gave SIGNOFF PASS and every one of the project's own checks passed. Every aim of release 1.2 was met (`runs/signoff-fifth.rst`). These items stay listed:
-
-* The ungated registers that hold constant data in the workload are the largest power cause left: 994 of the 2,158 ungated `clk_core` registers never change over the workload and take 6.86 mW of flop power, plus their share of the ungated trees, whose tree builder cells take 7.48 mW for all ungated registers. 721 of them are in the BIST logic, 678 of those the data, mask and address input registers at the south edge and beside each memory, and the rest are the configuration and status crossings and the capture counters. They have no clock gate in the RTL, which stays frozen at 2fd5406: the aims were met without an RTL change, so none was made.
-* Setup at the slow corner is +0.050 ns (release 1.1: +0.263 ns), on the path from the fast-Fourier buffer's read register `rd_data_q[46]` into the combiner's `imaginary_high[22]`, and hold at the fast corner +0.043 ns, on a BIST input of that memory. The capture loop has +0.266 ns of setup at the slow corner (release 1.1: +0.402 ns). All are met, with less margin than in release 1.1.
-* The closest clock pin is 11 ps inside the 0.15 ns slew limit at the slow corner (`clk_core_tap_1_1/A`, an H-tree input), so a layout change near that branch can bring the clock check's slew item back.
-* Skew at the slow corner is 0.407 ns as the specification defines it (one delay calculation). With the early derate on the earliest register it is 0.607 ns (0.303 ns fast; release 1.1: 0.681 ns), as the clock check's log of the release clone gives it. The specification leaves that spread to the timing checks, which pass.
-* Sign-off's register check proves 47,676 of 49,064 compare points and rests the other 1,388 (derotator outputs) on 20,000 random cycles. The project's equivalence run on the routed netlist (`make equiv_routed`, which CI runs; the log of the CI run of 9695f6b on the release layout is `tools/logs/equiv_routed.txt`) proves, with `scan_en` held at 0 and the registers left unpaired, all 162 outputs and 1,124 memory pins equal to the RTL, so it covers those registers through what they reach, but it does not pair them, so it does not prove the 1,388 points one by one. Both checks hold `scan_en` low.
+* **Setup at the slow corner misses on five registers of the ECO: -0.176 ns** (`y_q[17]`; also `y_q[16]` -0.132, `x_q[17]` -0.109, `x_q[16]` -0.066, `y_q[15]` -0.052 ns), listed in `signoff/pending` as `bbrx_eco:slack`, so the ECO's layout is not signed off. In release 1.2 the same register had +0.300 ns. Each path runs from a CORDIC register through the base layout's micro-rotation adder, which the ECO reuses, into three new cells before the register, where release 1.2 had two; on the worst path the new cells take 0.48 ns against 0.34, and two inverters that the ECO's repair put on the register's inverted output, which now also feeds new cells, add 0.17 ns. The repair on extracted wires, with the base layout held, found no step that gained. Five ECO layouts were built, each from a reading of the failing paths (-2.14, -0.77, -0.32, -0.48 and -0.18 ns; `runs/signoff-sixth.rst`). Not tried: rebuilding the last cells with the late carry as a mux select, or sizing base cells on the five paths, which the `cells_moved` goal and the frozen placement would have to allow.
+* The carrier-offset estimate on the weakest packets is limited by the rounding of the autocorrelator input, not by the CORDIC: 2.55 kHz worst in the bench against the 3 kHz bound. A packet decided late in its short training (161 samples in) gave an estimate 62 kHz off, with release 1.2 and with the ECO; the specification's bound covers decisions up to 95 samples in, and no run checks a late decision (`runs/bench.rst`).
+* The ECO's CI and `make signoff` leave out the base layout's own equivalence run and views check: the base layout is release 1.2's byte for byte (`make check_base`, SHA-256 1949bc15d371...), whose routed netlist was proved equal to the RTL and whose views were checked in that release; the base configuration's `rebuilt` check runs on it in every `make signoff`.
+* A direct proof of the ECO's routed netlist against the patched RTL with registers unpaired had not decided after 15 minutes and was stopped; the two proofs that `make eco_equiv_routed` runs (patched netlist against the patched RTL, routed netlist against the patched netlist with registers paired by name) stand in for it. All proofs hold `scan_en` low.
+* The ungated registers that hold constant data in the workload are the largest power cause left (994 of the 2,158 ungated `clk_core` registers, 6.86 mW of flop power; `runs/power-breakdown-1.2.rst`). The RTL stays frozen.
+* Hold at the fast corner is +0.043 ns on a BIST input of the reorder buffer, and the closest clock pin is 11 ps inside the 0.15 ns slew limit at the slow corner (`clk_core_tap_1_1/A`). Both are release 1.2's, unchanged by the ECO.
+* Skew at the slow corner is 0.407 ns as the specification defines it; with the early derate on the earliest register it is 0.607 ns, which the specification leaves to the timing checks.
+* Sign-off's register check proves 14,593 of 15,986 registers of the ECO and rests the other 1,393 compare points on 20,000 random cycles; the project's proofs cover them through what they reach. Both hold `scan_en` low.
 * Three mutants survive (28, 94 and 98, registers without reset that no in-specification stimulus shows); `runs/bench.rst` lists them with the bench's other known weaknesses.
 * The block is built and signed off at one channel; two and three channels are synthesized only (`runs/synth-channels.rst`).
 * The memory clock lead is modelled in the placed timing only: detailed placement's own repair does not read it (reason in `constraints/bbrx_placed.sdc`).
 * The routed timing and the hand-off views run in OpenROAD, since the router's own extraction read hold and setup too well and its timing-model writer leaves out some exceptions (`tools/README.rst`).
-* The shift simulations have no cell delays, so they show the chains' order and connection, not shift timing, which sign-off's shift mode checks. The routed run passes because the simulator lets each clock edge reach every flop before any output changes; a simulator that does not would show mismatches that are not in the netlist.
+* The shift simulations have no cell delays, so they show the chains' order and connection, not shift timing, which sign-off's shift mode checks.
+
+## Release 1.3
+
+Version 1.3 is the commit that adds this section. Its layout is built by the flow and ECO stage of commit 17b168d, from which the release run was made in a clean clone with an empty `build/`: `make signoff SIGNOFF_FLAGS=--record` rebuilt release 1.2's routed DEF (SHA-256 1949bc15d371...), made the ECO on it (the ECO's routed DEF has SHA-256 1a99d2b3c1fc...), gave **SIGNOFF OPEN** for `bbrx_eco` (30 passed, open: slack) with all 22 project check steps passing; `make views` rebuilt views equal to the committed ones; and `signoff run signoff/bbrx_eco.toml --release` gave **SIGNOFF FAIL** (31 passed, record included; failed: slack, since the release bars leave nothing open). The whole run took 106 minutes (6,390 s) on this machine: 83 minutes for `make signoff` (4,974 s: 8 for the base flow, 9 for the ECO with its synthesis, 6 for the routed timing and views, 51 for the sign-off command and 8 for the project's checks), 4 s for `make views` and 24 minutes (1,412 s) for the release run; a CI run shared the machine for the first 21 minutes. The exit status of that `make signoff` was 0 despite the OPEN verdict; `make signoff` now fails unless the verdict is SIGNOFF PASS. Release 1.3 is therefore handed off with its setup miss open, not signed off. `runs/signoff-sixth.rst` records the reason, the failing case before and after, the ECO's size, timing and power before and after, and the picture. The hand-off notes are `doc/integration.rst` (section Release 1.3): pins and LEF are unchanged, and the netlist, Liberty, SPEF and GDS are new. The views are `views/bbrx.lef`, `views/eco/bbrx_slow.lib` and `views/eco/bbrx_fast.lib` in the repository and the rest under `build/eco/views/` after `make views`.
 
 ## Release 1.2
 
@@ -64,9 +75,9 @@ You need the tools named in `tools/README.rst` (synthesis, place and route, simu
 
     make ci
 
-It runs `signoff run signoff/bbrx.toml --only lock,design,bench,coverage,mutants`, the four-state check that no control output is unknown after reset (and its run before reset, which must fail), the flow at full size through detailed placement (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed DEF, the layout and scan-shift checks with their runs on bad inputs that must fail, equivalence of the placed netlist, then the clock tree, routing and the last timing repair, the routed timing at both corners, the routed check (no unrouted net, no router or antenna violation, no negative slack that `signoff/pending` does not list) with its failing run, and equivalence of the routed netlist with the RTL. `.ci/run` installs what it needs and calls it. It also runs the placed timing's failing run (an unlisted setup miss). A run in a clean clone of 37621fb (the layout of release 1.2), with an empty home folder, took 24 minutes (1,441 s) on this machine with 17 of 17 steps passing, while a whole sign-off run shared the machine. A run of 9695f6b, the same layout, took 18 minutes (1,104 s) with 17 of 17 passing while only a reading job shared the machine.
+It runs 24 steps: sign-off's source checks (`signoff run signoff/bbrx.toml --only lock,design,bench` on the base sources, and `signoff run signoff/bbrx_eco.toml --only lock,design,bench,coverage,mutants` on the patched copy under `build/eco/src`), the CORDIC error test on the patched model and its failing run on release 1.2's model, the four-state check that no control output is unknown after reset (and its run before reset, which must fail), the base flow at full size through detailed placement (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply) with the placed timing's failing run, `signoff run --early` on the placed DEF, the layout and scan-shift checks with their runs on bad inputs, then the clock tree, routing and the last timing repair, the routed timing at both corners, the routed check (no unrouted net, no router or antenna violation, no negative slack that `signoff/pending` does not list) with its failing run, the check that the base layout is release 1.2's byte for byte with its failing run, and then the ECO (`make eco`), its routed timing, its routed check and its equivalence with the patched RTL. The base layout's own equivalence runs are left out, since `check_base` shows it is the layout that release 1.2 proved. `.ci/run` installs what it needs and calls it. A run in a clean clone of 17b168d, with an empty home folder, took 21 minutes (1,271 s) on this machine with 24 of 24 steps passing, while a whole sign-off run shared the machine.
 
-The whole sign-off is `make signoff`: it builds the layout, the GDS and the hand-off views, runs `signoff run signoff/bbrx.toml`, and then the project's own checks of what sign-off does not measure, each with its run on a bad input: DC current density of every supply segment from sign-off's IR analysis against the technology LEF (`check_current`), clock insertion, skew, port registers, memory clocks and clock-path slew in both modes at both corners on the scaled extracted wires (`check_clocks`), utilization, outline, macros, pins and scan chains (`check_layout`), the four-state reset check (`xcheck`), the shift through every chain of the placed netlist (`scan_shift`) and of the routed hand-off netlist (`scan_shift_routed`), the routed check (`check_routed`) and the Liberty views against the routed timing (`check_views`). `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. In a clean clone of 37621fb with an empty `build/` it took 81 minutes on this machine: 9 for the flow from synthesis to the last routed repair, 6 for the routed timing and the views, 58 for the sign-off command, most of it in DRC with the kit's extra rules, and 8 for the project's checks. A CI run shared the machine for 24 of those minutes. A clean-clone run of 2520024 was reported at 124 minutes, 68 of them in that DRC, so allow up to two hours.
+The whole sign-off is `make signoff`: it builds the base layout, the ECO's layout, their GDS and hand-off views, runs `signoff run signoff/bbrx_eco.toml` on the ECO's layout and `signoff run signoff/bbrx.toml --only lock,design,rebuilt` on the base layout, and then the project's own checks of what sign-off does not measure, each with its run on a bad input, on the ECO's layout where a check reads a layout: the base layout against release 1.2's SHA-256 (`check_base`), DC current density of every supply segment from sign-off's IR analysis against the technology LEF (`eco_check_current`), clock insertion, skew, port registers, memory clocks and clock-path slew in both modes at both corners on the scaled extracted wires (`eco_check_clocks`), utilization, outline, macros, pins and scan chains (`check_layout` on the placed design, `eco_check_layout_routed`), the four-state reset check (`eco_xcheck`), the shift through every chain of the placed netlist (`scan_shift`) and of the ECO's routed hand-off netlist (`eco_scan_shift_routed`), the routed check (`eco_check_routed`), the Liberty views against the routed timing (`eco_check_views`), the CORDIC error test (`cordic`, `cordic_before_fails`) and the ECO's equivalence (`eco_equiv_routed`). It fails unless the verdict is SIGNOFF PASS and every own check passes. `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. In a clean clone of 17b168d with an empty `build/` it took 83 minutes on this machine, 51 of them in the sign-off command, most of that in DRC with the kit's extra rules; allow up to two hours.
 
 | Target | What it makes |
 |---|---|
@@ -83,8 +94,14 @@ The whole sign-off is `make signoff`: it builds the layout, the GDS and the hand
 | `make gds` | the routed DEF merged with the cells' and memories' layouts, `build/flow/results/final.gds` |
 | `make views`, `make check_views` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC) in `build/views/` with a manifest, and the Liberty views against the routed timing at their corner |
 | `make check_clocks`, `make check_current` | the clock check in both modes at both corners, and the current-density check on the last `make signoff` run |
-| `make signoff` | the whole sign-off and the project's own checks |
-| `make picture` | the layout picture of the final layout |
+| `make check_base` | the base routed DEF against release 1.2's SHA-256 |
+| `make eco` | the ECO on the base routed layout: the patched sources under `build/eco/src`, their synthesis, the changed registers, their cones, the patch placed among locked cells, incremental routing and repair, in `build/eco/results/` |
+| `make eco_timing_routed`, `make eco_check_routed`, `make eco_equiv_routed` | the ECO's routed timing, its routed check, and its two equivalence proofs |
+| `make cordic`, `make cordic_before_fails` | the CORDIC error test on the patched model, and its failing run on release 1.2's model |
+| `make eco_views`, `make eco_check_views` (also run by `make views`) | the ECO's hand-off views in `build/eco/views/`, and its Liberty views against its routed timing |
+| `make eco_frozen_list` | the swept cells for the `[frozen]` except list of `signoff/bbrx_eco.toml` |
+| `make signoff` | the whole sign-off of the ECO's layout and the project's own checks |
+| `make picture`, `make eco_marked_picture` | the layout picture of the final layout, and the ECO's placement with its cells marked |
 
 Each stage reads the checkpoint of the stage before it and writes its own `.odb` and `.def` in `build/flow/results/`. A stage runs again only when the content of one of its inputs changes, so a fresh checkout with an older `build/` redoes nothing that it need not. `build/` is meant to be a link to a cache folder.
 
@@ -103,4 +120,6 @@ The clock check takes its slew limit from the layout constraints' `set_max_trans
 | `tools/` | the tools' command lines, the synthesis script and their versions |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `views/` | the committed hand-off views (LEF abstract, slow and fast Liberty), written by `make views` |
+| `views/` | the committed hand-off views of release 1.2 (LEF abstract, slow and fast Liberty), written by `make views`; `views/eco/` holds the ECO's slow and fast Liberty, whose LEF is release 1.2's |
+| `eco/`, `eco.mk` | the ECO's patches of the RTL, model and bench, the SHA-256 of the base layout, and the ECO's make rules |
+| `tests/cordic/` | the CORDIC error test |
