@@ -193,6 +193,11 @@ Picture
 
 ``doc/eco_layout.png`` (``make eco_marked_picture``) shows the ECO's placement with its 1,224 cells in green: they lie in and beside the estimator's logic south of the die's centre; the large green blocks are the memories. ``doc/layout.png`` is the ECO's routed layout. Both were drawn from the development build, whose ECO DEF is byte for byte the one of this run.
 
+Release 1.2 from its commit
+---------------------------
+
+In a clean clone of 9695f6b with an empty ``build/``, ``make route views`` took 15 minutes (883 s, 07:50 to 08:05, beside the end of the release run) and gave release 1.2's routed DEF byte for byte (SHA-256 1949bc15d371...) and views equal to the ones committed there. Sign-off was not run again on it.
+
 What went unchecked
 -------------------
 

@@ -63,6 +63,8 @@ Each figure names the run that gave it and the commit of the scripts and RTL it 
 
 Version 1.3 is the commit that adds this section. Its layout is built by the flow and ECO stage of commit 17b168d, from which the release run was made in a clean clone with an empty `build/`: `make signoff SIGNOFF_FLAGS=--record` rebuilt release 1.2's routed DEF (SHA-256 1949bc15d371...), made the ECO on it (the ECO's routed DEF has SHA-256 1a99d2b3c1fc...), gave **SIGNOFF OPEN** for `bbrx_eco` (30 passed, open: slack) with all 22 project check steps passing; `make views` rebuilt views equal to the committed ones; and `signoff run signoff/bbrx_eco.toml --release` gave **SIGNOFF FAIL** (31 passed, record included; failed: slack, since the release bars leave nothing open). The whole run took 106 minutes (6,390 s) on this machine: 83 minutes for `make signoff` (4,974 s: 8 for the base flow, 9 for the ECO with its synthesis, 6 for the routed timing and views, 51 for the sign-off command and 8 for the project's checks), 4 s for `make views` and 24 minutes (1,412 s) for the release run; a CI run shared the machine for the first 21 minutes. The exit status of that `make signoff` was 0 despite the OPEN verdict; `make signoff` now fails unless the verdict is SIGNOFF PASS. Release 1.3 is therefore handed off with its setup miss open, not signed off. `runs/signoff-sixth.rst` records the reason, the failing case before and after, the ECO's size, timing and power before and after, and the picture. The hand-off notes are `doc/integration.rst` (section Release 1.3): pins and LEF are unchanged, and the netlist, Liberty, SPEF and GDS are new. The views are `views/bbrx.lef`, `views/eco/bbrx_slow.lib` and `views/eco/bbrx_fast.lib` in the repository and the rest under `build/eco/views/` after `make views`.
 
+Release 1.2 still builds from its commit: in a clean clone of 9695f6b with an empty `build/`, `make route views` took 15 minutes (883 s) after the release 1.3 run and gave its routed DEF byte for byte (SHA-256 1949bc15d371...) and views equal to its committed `views/bbrx.lef`, `views/bbrx_slow.lib` and `views/bbrx_fast.lib`. Sign-off was not run again on it.
+
 ## Release 1.2
 
 Version 1.2 is the commit that adds this section. Its layout is built by the flow of commit b6512e5, and its committed views and layout picture are those of commit 593fc85; the clean clone was of 37621fb, which adds only the tools' steps table and the power breakdown's scripts to them. From that clone with an empty `build/`, `make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS (30 passed) with all 17 project check steps passing, `make views` rebuilt views equal to the committed ones, and `signoff run signoff/bbrx.toml --release` gave SIGNOFF PASS (31 passed, record included). The routed DEF of that clone has SHA-256 1949bc15d371... The whole run took 104 minutes (6,239 s) on this machine: 81 minutes for `make signoff`, 2 s for `make views` and 23 minutes for the release run. The targets table above is from those runs. Release 1.2 lowers the workload's power from 59.7 to 53.3 mW (clock 26.3 to 20.4 mW), the cells on the scan chains from 6,246 to 734, and the placed cells from 99,156 to 93,010, with every item that release 1.1 met still met; `runs/signoff-fifth.rst` gives the breakdown, the attempts and the before-and-after table. The hand-off notes are `doc/integration.rst`, and the views are `views/bbrx.lef`, `views/bbrx_slow.lib` and `views/bbrx_fast.lib` in the repository and the rest under `build/views/` after `make views`.
