@@ -77,7 +77,7 @@ You need the tools named in `tools/README.rst` (synthesis, place and route, simu
 
     make ci
 
-It runs 24 steps: sign-off's source checks (`signoff run signoff/bbrx.toml --only lock,design,bench` on the base sources, and `signoff run signoff/bbrx_eco.toml --only lock,design,bench,coverage,mutants` on the patched copy under `build/eco/src`), the CORDIC error test on the patched model and its failing run on release 1.2's model, the four-state check that no control output is unknown after reset (and its run before reset, which must fail), the base flow at full size through detailed placement (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply) with the placed timing's failing run, `signoff run --early` on the placed DEF, the layout and scan-shift checks with their runs on bad inputs, then the clock tree, routing and the last timing repair, the routed timing at both corners, the routed check (no unrouted net, no router or antenna violation, no negative slack that `signoff/pending` does not list) with its failing run, the check that the base layout is release 1.2's byte for byte with its failing run, and then the ECO (`make eco`), its routed timing, its routed check and its equivalence with the patched RTL. The base layout's own equivalence runs are left out, since `check_base` shows it is the layout that release 1.2 proved. `.ci/run` installs what it needs and calls it. A run in a clean clone of 17b168d, with an empty home folder, took 21 minutes (1,271 s) on this machine with 24 of 24 steps passing, while a whole sign-off run shared the machine.
+It runs 24 steps: sign-off's source checks (`signoff run signoff/bbrx.toml --only lock,design,bench` on the base sources, and `signoff run signoff/bbrx_eco.toml --only lock,design,bench,coverage,mutants` on the patched copy under `build/eco/src`), the CORDIC error test on the patched model and its failing run on release 1.2's model, the four-state check that no control output is unknown after reset (and its run before reset, which must fail), the base flow at full size through detailed placement (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply) with the placed timing's failing run, `signoff run --early` on the placed DEF, the layout and scan-shift checks with their runs on bad inputs, then the clock tree, routing and the last timing repair, the routed timing at both corners, the routed check (no unrouted net, no router or antenna violation, no negative slack that `signoff/pending` does not list) with its failing run, the check that the base layout is release 1.2's byte for byte with its failing run, and then the ECO (`make eco`), its routed timing, its routed check and its equivalence with the patched RTL. The base layout's own equivalence runs are left out, since `check_base` shows it is the layout that release 1.2 proved. `.ci/run` installs what it needs and calls it. A run in a clean clone of 17b168d, with an empty home folder, took 21 minutes (1,271 s) on this machine with 24 of 24 steps passing, while a whole sign-off run shared the machine. A run of a0ede97, the same flow, took 24 minutes (1,433 s) with 24 of 24 passing, with no other run on the machine and routing on eight cores.
 
 The whole sign-off is `make signoff`: it builds the base layout, the ECO's layout, their GDS and hand-off views, runs `signoff run signoff/bbrx_eco.toml` on the ECO's layout and `signoff run signoff/bbrx.toml --only lock,design,rebuilt` on the base layout, and then the project's own checks of what sign-off does not measure, each with its run on a bad input, on the ECO's layout where a check reads a layout: the base layout against release 1.2's SHA-256 (`check_base`), DC current density of every supply segment from sign-off's IR analysis against the technology LEF (`eco_check_current`), clock insertion, skew, port registers, memory clocks and clock-path slew in both modes at both corners on the scaled extracted wires (`eco_check_clocks`), utilization, outline, macros, pins and scan chains (`check_layout` on the placed design, `eco_check_layout_routed`), the four-state reset check (`eco_xcheck`), the shift through every chain of the placed netlist (`scan_shift`) and of the ECO's routed hand-off netlist (`eco_scan_shift_routed`), the routed check (`eco_check_routed`), the Liberty views against the routed timing (`eco_check_views`), the CORDIC error test (`cordic`, `cordic_before_fails`) and the ECO's equivalence (`eco_equiv_routed`). It fails unless the verdict is SIGNOFF PASS and every own check passes. `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. In a clean clone of 17b168d with an empty `build/` it took 83 minutes on this machine, 51 of them in the sign-off command, most of that in DRC with the kit's extra rules; allow up to two hours.
 
