@@ -1,0 +1,90 @@
+Release history
+===============
+
+Every release of ``bbrx`` is the flat block at one channel, built from the RTL frozen at 2fd5406. Release 1.3 applies the functional ECO ``eco/cordic_scale_up.patch`` to that RTL and makes it on release 1.2's routed layout. A release is the commit that added its section to the README. Its figures come from a whole sign-off run in a clean clone with an empty ``build/``: ``make signoff SIGNOFF_FLAGS=--record``, then ``make views`` and the release run, ``signoff run`` with ``--release`` on the same configuration. The README gives the current release and its targets, and the runs table (``runs/README.rst``) lists the runs before release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 22 18 18 10 14
+
+   * - Release
+     - Commit
+     - Layout
+     - Whole sign-off run
+     - Release run
+     - Own checks
+     - Signed off
+   * - 1.3
+     - fcaa74b
+     - flow and ECO stage of 17b168d
+     - SIGNOFF OPEN, 30 passed, open: slack
+     - SIGNOFF FAIL, 31 passed, failed: slack
+     - 22 of 22
+     - no, setup miss open
+   * - 1.2
+     - 9695f6b
+     - flow of b6512e5, views and picture of 593fc85, run from 37621fb
+     - SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 31 passed
+     - 17 of 17
+     - yes
+   * - 1.1
+     - d36232c
+     - flow of d8d1497, views and picture of 9a4c060
+     - SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 31 passed
+     - 16 of 16
+     - yes
+   * - 1.0
+     - 2520024
+     - 8a8fe9d
+     - SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 31 passed
+     - 13 of 14
+     - no, clock-path slew open
+
+Release 1.3
+-----------
+
+Release 1.3 changes one function of release 1.2 by a functional ECO on its routed layout. The carrier-offset estimator's vectoring CORDIC now scales a weak vector up to 14 bits before its micro-rotations. Pins, outline, clock tree and the place of every cell of release 1.2 are kept.
+
+The release is commit fcaa74b. Its layout is built by the flow and ECO stage of commit 17b168d, and the release run was made from a clean clone of 17b168d with an empty ``build/``. ``make signoff SIGNOFF_FLAGS=--record`` rebuilt release 1.2's routed DEF (SHA-256 1949bc15d371...) and made the ECO on it (the ECO's routed DEF has SHA-256 1a99d2b3c1fc...). It gave **SIGNOFF OPEN** for ``bbrx_eco`` (30 passed, open: slack), and all 22 project check steps passed. ``make views`` rebuilt views equal to the committed ones. ``signoff run signoff/bbrx_eco.toml --release`` gave **SIGNOFF FAIL** (31 passed, record included, failed: slack), because the release bars leave nothing open. Release 1.3 is therefore handed off with its setup miss open, not signed off.
+
+The whole run took 106 minutes (6,390 s) on this machine. ``make signoff`` took 83 minutes (4,974 s), of which 8 were for the base flow, 9 for the ECO with its synthesis, 6 for the routed timing and views, 51 for the sign-off command and 8 for the project's checks. ``make views`` took 4 s and the release run 24 minutes (1,412 s). A CI run shared the machine for the first 21 minutes. That CI run, in a clean clone of 17b168d with an empty home folder, took 21 minutes (1,271 s) with 24 of 24 steps passing.
+
+The exit status of that ``make signoff`` was 0 despite the OPEN verdict. Since commit 9e2857c, ``make signoff`` fails unless the verdict is SIGNOFF PASS.
+
+The run record "Functional ECO and release 1.3" (``runs/signoff-sixth.rst``) gives the reason, the failing case before and after, the ECO's size, timing and power before and after, and the pictures. ``doc/eco_layout.png`` shows the placement with the ECO's 1,224 cells marked in green, south of the die's centre beside the estimator's logic (the large green blocks are the memories). ``make eco_marked_picture`` draws it.
+
+The hand-off notes are in ``doc/integration.rst``, section Release 1.3. Pins and LEF are unchanged, and the netlist, Liberty, SPEF and GDS are new. The views in the repository are ``views/bbrx.lef``, ``views/eco/bbrx_slow.lib`` and ``views/eco/bbrx_fast.lib``, and ``make views`` writes the rest under ``build/eco/views/``.
+
+Release 1.2
+-----------
+
+Release 1.2 lowers the workload's power from 59.7 to 53.3 mW (clock 26.3 to 20.4 mW), the cells on the scan chains from 6,246 to 734 and the placed cells from 99,156 to 93,010. Every item that release 1.1 met is still met.
+
+The release is commit 9695f6b. Its layout is built by the flow of commit b6512e5, and its committed views and layout picture are those of commit 593fc85. The clean clone was of 37621fb, which adds only the tools' steps table and the power breakdown's scripts to them. From that clone with an empty ``build/``, ``make signoff SIGNOFF_FLAGS=--record`` gave **SIGNOFF PASS** (30 passed) with all 17 project check steps passing. ``make views`` rebuilt views equal to the committed ones, and ``signoff run signoff/bbrx.toml --release`` gave **SIGNOFF PASS** (31 passed, record included). The routed DEF of that clone has SHA-256 1949bc15d371... Release 1.2 is signed off, and the README's targets table keeps its figures beside the current ones.
+
+The whole run took 104 minutes (6,239 s) on this machine: 81 minutes for ``make signoff``, 2 s for ``make views`` and 23 minutes for the release run.
+
+The run record "Fifth whole sign-off run and release 1.2" (``runs/signoff-fifth.rst``) gives the power breakdown, the attempts and the before-and-after table. The hand-off notes are ``doc/integration.rst``. The views in the repository are ``views/bbrx.lef``, ``views/bbrx_slow.lib`` and ``views/bbrx_fast.lib``, and ``make views`` writes the rest under ``build/views/``.
+
+Release 1.2 still builds from its commit. In a clean clone of 9695f6b with an empty ``build/``, ``make route views`` took 15 minutes (883 s) after the release 1.3 run. It gave the routed DEF byte for byte (SHA-256 1949bc15d371...) and views equal to the committed ``views/bbrx.lef``, ``views/bbrx_slow.lib`` and ``views/bbrx_fast.lib``. Sign-off was not run again on it. The run record "Functional ECO and release 1.3" (section Release 1.2 from its commit) records this rebuild.
+
+Release 1.1
+-----------
+
+Release 1.1 closes the clock-path slew item that release 1.0 left open.
+
+The release is commit d36232c. Its layout is built by the flow of commit d8d1497, and its committed views and layout picture are those of commit 9a4c060, which the release does not change. From a clean clone of 9a4c060 with an empty ``build/``, ``make signoff SIGNOFF_FLAGS=--record`` gave **SIGNOFF PASS** (30 passed) with all 16 project check steps passing. ``make views`` rebuilt views equal to the committed ones, and ``signoff run signoff/bbrx.toml --release`` gave **SIGNOFF PASS** (31 passed, record included). The routed DEF of that clone has SHA-256 f17727b6... Release 1.1 is signed off.
+
+The run record is "Fourth whole sign-off run and release 1.1" (``runs/signoff-fourth.rst``). The hand-off notes were ``doc/integration.rst`` as of that commit, and the views were ``views/bbrx.lef``, ``views/bbrx_slow.lib`` and ``views/bbrx_fast.lib``, with the rest under ``build/views/`` after ``make views``.
+
+Release 1.1 still builds from its commit. In a clean clone of d36232c with an empty ``build/``, ``make route views`` took 15 minutes and gave the routed DEF of release 1.1 (SHA-256 f17727b6...) and views equal to its committed ones. Sign-off was not run again on it. The run record "Fifth whole sign-off run and release 1.2" records this rebuild (895 s).
+
+Release 1.0
+-----------
+
+The release is commit 2520024. Its figures come from commit 8a8fe9d, whose layout, GDS and views it does not change. From a clean clone of 8a8fe9d with an empty ``build/``, ``make signoff SIGNOFF_FLAGS=--record`` gave **SIGNOFF PASS** (30 passed) with 13 of the 14 project check steps passing. ``make views`` built every view, and ``signoff run signoff/bbrx.toml --release`` gave **SIGNOFF PASS** (31 passed, record included). The routed DEF of that clone has SHA-256 4c46a14a...
+
+The failed step was the project's clock check, on clock-path slew alone, so release 1.0 passed sign-off but is not signed off. It was released with the clock-path slew item open. The run record "Third whole sign-off run and release 1.0" (``runs/signoff-third.rst``) records the run and the miss, and "Fourth whole sign-off run and release 1.1" the fix. The views were ``views/bbrx.lef``, ``views/bbrx_slow.lib`` and ``views/bbrx_fast.lib``, with the rest under ``build/views/`` after ``make views``.

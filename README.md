@@ -2,11 +2,9 @@
 
 Changde-BBRX is the receive baseband of a DSRC chip: an 802.11p receiver for radios with two antennas each, sampled at 20 MS/s. For each radio (channel) it finds packets, keeps correlating during a packet so that it can restart on a later packet that is stronger by a programmable margin, and delivers the 52 used subcarriers of every OFDM symbol to the demapper, combined over both antennas by maximal-ratio combining. It is hardened as one flat block in IHP SG13G2 at 160 MHz. The number of channels is the parameter `CHANNELS` (1 to 3); the block is built with one channel, whose first synthesis came nearest the planned size (see `runs/synth-channels.rst`).
 
-Release 1.3 changes one function of release 1.2 by a functional ECO on its routed layout: the carrier-offset estimator's vectoring CORDIC now scales a weak vector up to 14 bits before its micro-rotations. Pins, outline, clock tree and the place of every cell of release 1.2 are kept. The ECO's layout is not signed off: sign-off's verdict is SIGNOFF OPEN, since five estimator registers miss setup at the slow corner by up to 0.176 ns (see Open items).
-
 ![Routed layout](doc/layout.png)
 
-The routed block of release 1.3 at one channel (signal wires shown, supplies hidden): the preamble strip (two 256x64 buffers back to back) in the west, the second strip (reorder buffer and channel-estimate store) in the east, ADC ports on the west edge, demapper and MAC ports on the east edge, AHB, BIST and scan along the south edge and the core clock at the north-east corner. `doc/eco_layout.png` shows the placement with the ECO's 1,224 cells marked in green (south of the die's centre, beside the estimator's logic; the large green blocks are the memories); `make eco_marked_picture` draws it.
+The routed block of release 1.3 at one channel (signal wires shown, supplies hidden): the preamble strip (two 256x64 buffers back to back) in the west, the second strip (reorder buffer and channel-estimate store) in the east, ADC ports on the west edge, demapper and MAC ports on the east edge, AHB, BIST and scan along the south edge and the core clock at the north-east corner.
 
 ## Targets and results
 
@@ -59,17 +57,11 @@ Each figure names the run that gave it and the commit of the scripts and RTL it 
 * The routed timing and the hand-off views run in OpenROAD, since the router's own extraction read hold and setup too well and its timing-model writer leaves out some exceptions (`tools/README.rst`).
 * The shift simulations have no cell delays, so they show the chains' order and connection, not shift timing, which sign-off's shift mode checks.
 
-## Release 1.3
+## Current release
 
-Version 1.3 is the commit that adds this section. Its layout is built by the flow and ECO stage of commit 17b168d, from which the release run was made in a clean clone with an empty `build/`: `make signoff SIGNOFF_FLAGS=--record` rebuilt release 1.2's routed DEF (SHA-256 1949bc15d371...), made the ECO on it (the ECO's routed DEF has SHA-256 1a99d2b3c1fc...), gave **SIGNOFF OPEN** for `bbrx_eco` (30 passed, open: slack) with all 22 project check steps passing; `make views` rebuilt views equal to the committed ones; and `signoff run signoff/bbrx_eco.toml --release` gave **SIGNOFF FAIL** (31 passed, record included; failed: slack, since the release bars leave nothing open). The whole run took 106 minutes (6,390 s) on this machine: 83 minutes for `make signoff` (4,974 s: 8 for the base flow, 9 for the ECO with its synthesis, 6 for the routed timing and views, 51 for the sign-off command and 8 for the project's checks), 4 s for `make views` and 24 minutes (1,412 s) for the release run; a CI run shared the machine for the first 21 minutes. The exit status of that `make signoff` was 0 despite the OPEN verdict; `make signoff` now fails unless the verdict is SIGNOFF PASS. Release 1.3 is therefore handed off with its setup miss open, not signed off. `runs/signoff-sixth.rst` records the reason, the failing case before and after, the ECO's size, timing and power before and after, and the picture. The hand-off notes are `doc/integration.rst` (section Release 1.3): pins and LEF are unchanged, and the netlist, Liberty, SPEF and GDS are new. The views are `views/bbrx.lef`, `views/eco/bbrx_slow.lib` and `views/eco/bbrx_fast.lib` in the repository and the rest under `build/eco/views/` after `make views`.
+Release 1.4 is in progress. It cuts the functional ECO of release 1.3 again to close that release's setup miss, and its figures are not known yet.
 
-Release 1.2 still builds from its commit: in a clean clone of 9695f6b with an empty `build/`, `make route views` took 15 minutes (883 s) after the release 1.3 run and gave its routed DEF byte for byte (SHA-256 1949bc15d371...) and views equal to its committed `views/bbrx.lef`, `views/bbrx_slow.lib` and `views/bbrx_fast.lib`. Sign-off was not run again on it.
-
-## Release 1.2
-
-Version 1.2 is the commit that adds this section. Its layout is built by the flow of commit b6512e5, and its committed views and layout picture are those of commit 593fc85; the clean clone was of 37621fb, which adds only the tools' steps table and the power breakdown's scripts to them. From that clone with an empty `build/`, `make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS (30 passed) with all 17 project check steps passing, `make views` rebuilt views equal to the committed ones, and `signoff run signoff/bbrx.toml --release` gave SIGNOFF PASS (31 passed, record included). The routed DEF of that clone has SHA-256 1949bc15d371... The whole run took 104 minutes (6,239 s) on this machine: 81 minutes for `make signoff`, 2 s for `make views` and 23 minutes for the release run. The targets table above is from those runs. Release 1.2 lowers the workload's power from 59.7 to 53.3 mW (clock 26.3 to 20.4 mW), the cells on the scan chains from 6,246 to 734, and the placed cells from 99,156 to 93,010, with every item that release 1.1 met still met; `runs/signoff-fifth.rst` gives the breakdown, the attempts and the before-and-after table. The hand-off notes are `doc/integration.rst`, and the views are `views/bbrx.lef`, `views/bbrx_slow.lib` and `views/bbrx_fast.lib` in the repository and the rest under `build/views/` after `make views`.
-
-Release 1.1 (commit d36232c, layout of d8d1497, views of 9a4c060) is recorded in `runs/signoff-fourth.rst`. It still builds from its commit: in a clean clone of d36232c with an empty `build/`, `make route views` took 15 minutes and gave the routed DEF of release 1.1 (SHA-256 f17727b6...) and views equal to its committed ones. Sign-off was not run again on it. Release 1.0 (commit 2520024, layout of 8a8fe9d) passed sign-off but failed the project's clock check on clock-path slew; `runs/signoff-third.rst` records it and `runs/signoff-fourth.rst` the fix.
+Release 1.3 (commit fcaa74b) is the layout that the targets table describes. It changes one function of release 1.2 by a functional ECO on its routed layout: the carrier-offset estimator's vectoring CORDIC now scales a weak vector up to 14 bits before its micro-rotations. Pins, outline, clock tree and the place of every cell of release 1.2 are kept. The ECO's layout is not signed off. Sign-off's verdict is SIGNOFF OPEN, because five estimator registers miss setup at the slow corner by up to 0.176 ns (see Open items). Release 1.2 (commit 9695f6b) is the last release signed off. `doc/release_history.rst` gives every release with its commit, verdict and run record, and `doc/integration.rst` the hand-off notes.
 
 ## Building and testing
 
@@ -77,7 +69,7 @@ You need the tools named in `tools/README.rst` (synthesis, place and route, simu
 
     make ci
 
-It runs 24 steps: sign-off's source checks (`signoff run signoff/bbrx.toml --only lock,design,bench` on the base sources, and `signoff run signoff/bbrx_eco.toml --only lock,design,bench,coverage,mutants` on the patched copy under `build/eco/src`), the CORDIC error test on the patched model and its failing run on release 1.2's model, the four-state check that no control output is unknown after reset (and its run before reset, which must fail), the base flow at full size through detailed placement (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply) with the placed timing's failing run, `signoff run --early` on the placed DEF, the layout and scan-shift checks with their runs on bad inputs, then the clock tree, routing and the last timing repair, the routed timing at both corners, the routed check (no unrouted net, no router or antenna violation, no negative slack that `signoff/pending` does not list) with its failing run, the check that the base layout is release 1.2's byte for byte with its failing run, and then the ECO (`make eco`), its routed timing, its routed check and its equivalence with the patched RTL. The base layout's own equivalence runs are left out, since `check_base` shows it is the layout that release 1.2 proved. `.ci/run` installs what it needs and calls it. A run in a clean clone of 17b168d, with an empty home folder, took 21 minutes (1,271 s) on this machine with 24 of 24 steps passing, while a whole sign-off run shared the machine. A run of a0ede97, the same flow, took 24 minutes (1,433 s) with 24 of 24 passing, with no other run on the machine and routing on eight cores.
+It runs 24 steps: sign-off's source checks (`signoff run signoff/bbrx.toml --only lock,design,bench` on the base sources, and `signoff run signoff/bbrx_eco.toml --only lock,design,bench,coverage,mutants` on the patched copy under `build/eco/src`), the CORDIC error test on the patched model and its failing run on release 1.2's model, the four-state check that no control output is unknown after reset (and its run before reset, which must fail), the base flow at full size through detailed placement (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply) with the placed timing's failing run, `signoff run --early` on the placed DEF, the layout and scan-shift checks with their runs on bad inputs, then the clock tree, routing and the last timing repair, the routed timing at both corners, the routed check (no unrouted net, no router or antenna violation, no negative slack that `signoff/pending` does not list) with its failing run, the check that the base layout is release 1.2's byte for byte with its failing run, and then the ECO (`make eco`), its routed timing, its routed check and its equivalence with the patched RTL. The base layout's own equivalence runs are left out, since `check_base` shows it is the layout that release 1.2 proved. `.ci/run` installs what it needs and calls it. A run of a0ede97 took 24 minutes (1,433 s) with 24 of 24 passing, with no other run on the machine and routing on eight cores.
 
 The whole sign-off is `make signoff`: it builds the base layout, the ECO's layout, their GDS and hand-off views, runs `signoff run signoff/bbrx_eco.toml` on the ECO's layout and `signoff run signoff/bbrx.toml --only lock,design,rebuilt` on the base layout, and then the project's own checks of what sign-off does not measure, each with its run on a bad input, on the ECO's layout where a check reads a layout: the base layout against release 1.2's SHA-256 (`check_base`), DC current density of every supply segment from sign-off's IR analysis against the technology LEF (`eco_check_current`), clock insertion, skew, port registers, memory clocks and clock-path slew in both modes at both corners on the scaled extracted wires (`eco_check_clocks`), utilization, outline, macros, pins and scan chains (`check_layout` on the placed design, `eco_check_layout_routed`), the four-state reset check (`eco_xcheck`), the shift through every chain of the placed netlist (`scan_shift`) and of the ECO's routed hand-off netlist (`eco_scan_shift_routed`), the routed check (`eco_check_routed`), the Liberty views against the routed timing (`eco_check_views`), the CORDIC error test (`cordic`, `cordic_before_fails`) and the ECO's equivalence (`eco_equiv_routed`). It fails unless the verdict is SIGNOFF PASS and every own check passes. `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. In a clean clone of 17b168d with an empty `build/` it took 83 minutes on this machine, 51 of them in the sign-off command, most of that in DRC with the kit's extra rules; allow up to two hours.
 
@@ -113,7 +105,7 @@ The clock check takes its slew limit from the layout constraints' `set_max_trans
 
 | Folder | Contents |
 |---|---|
-| `doc/` | the specification, the interface specification, the design review |
+| `doc/` | the specification, the interface specification, the integration notes, the design review and the release history |
 | `rtl/` | the RTL, one module per file; `rtl/files.f` lists it in order |
 | `model/` | the bit-exact, cycle-exact reference model |
 | `tb/`, `tests/cases/` | the self-checking testbench and its inputs |
