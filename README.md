@@ -65,13 +65,43 @@ Release 1.3 (commit fcaa74b) is the layout that the targets table describes. It 
 
 ## Building and testing
 
-You need the tools named in `tools/README.rst` (synthesis, place and route, simulation, equivalence), OpenROAD and KLayout, and the sign-off command `signoff`, which is the project's sign-off: only its SIGNOFF PASS signs the block off. The test command is
+You need the tools named in `tools/README.rst` (synthesis, place and route, simulation, equivalence), OpenROAD and KLayout, and the sign-off command `signoff`, which is the project's sign-off. Only its SIGNOFF PASS signs the block off. `tools/README.rst` also gives the tools' versions and which tool runs each step.
+
+The test command, which CI runs through `.ci/run` after installing what it needs, is
 
     make ci
 
-It runs 24 steps: sign-off's source checks (`signoff run signoff/bbrx.toml --only lock,design,bench` on the base sources, and `signoff run signoff/bbrx_eco.toml --only lock,design,bench,coverage,mutants` on the patched copy under `build/eco/src`), the CORDIC error test on the patched model and its failing run on release 1.2's model, the four-state check that no control output is unknown after reset (and its run before reset, which must fail), the base flow at full size through detailed placement (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply) with the placed timing's failing run, `signoff run --early` on the placed DEF, the layout and scan-shift checks with their runs on bad inputs, then the clock tree, routing and the last timing repair, the routed timing at both corners, the routed check (no unrouted net, no router or antenna violation, no negative slack that `signoff/pending` does not list) with its failing run, the check that the base layout is release 1.2's byte for byte with its failing run, and then the ECO (`make eco`), its routed timing, its routed check and its equivalence with the patched RTL. The base layout's own equivalence runs are left out, since `check_base` shows it is the layout that release 1.2 proved. `.ci/run` installs what it needs and calls it. A run of a0ede97 took 24 minutes (1,433 s) with 24 of 24 passing, with no other run on the machine and routing on eight cores.
+Its 24 steps fall into these groups, in this order:
 
-The whole sign-off is `make signoff`: it builds the base layout, the ECO's layout, their GDS and hand-off views, runs `signoff run signoff/bbrx_eco.toml` on the ECO's layout and `signoff run signoff/bbrx.toml --only lock,design,rebuilt` on the base layout, and then the project's own checks of what sign-off does not measure, each with its run on a bad input, on the ECO's layout where a check reads a layout: the base layout against release 1.2's SHA-256 (`check_base`), DC current density of every supply segment from sign-off's IR analysis against the technology LEF (`eco_check_current`), clock insertion, skew, port registers, memory clocks and clock-path slew in both modes at both corners on the scaled extracted wires (`eco_check_clocks`), utilization, outline, macros, pins and scan chains (`check_layout` on the placed design, `eco_check_layout_routed`), the four-state reset check (`eco_xcheck`), the shift through every chain of the placed netlist (`scan_shift`) and of the ECO's routed hand-off netlist (`eco_scan_shift_routed`), the routed check (`eco_check_routed`), the Liberty views against the routed timing (`eco_check_views`), the CORDIC error test (`cordic`, `cordic_before_fails`) and the ECO's equivalence (`eco_equiv_routed`). It fails unless the verdict is SIGNOFF PASS and every own check passes. `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. In a clean clone of 17b168d with an empty `build/` it took 83 minutes on this machine, 51 of them in the sign-off command, most of that in DRC with the kit's extra rules; allow up to two hours.
+1. Sign-off's source checks, `signoff run signoff/bbrx.toml --only lock,design,bench` on the base sources and `signoff run signoff/bbrx_eco.toml --only lock,design,bench,coverage,mutants` on the patched copy under `build/eco/src`.
+2. The CORDIC error test on the patched model, and its failing run on release 1.2's model.
+3. The four-state check that no control output is unknown after reset, and its run before reset, which must fail.
+4. The base flow at full size through detailed placement, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, and the placed timing with its failing run.
+5. `signoff run --early` on the placed DEF.
+6. The layout and scan-shift checks, with their runs on bad inputs.
+7. The clock tree, routing and the last timing repair, and the routed timing at both corners.
+8. The routed check (no unrouted net, no router or antenna violation, no negative slack that `signoff/pending` does not list), with its failing run.
+9. The check that the base layout is release 1.2's byte for byte, with its failing run.
+10. The ECO (`make eco`), its routed timing, its routed check and its equivalence with the patched RTL.
+
+The base layout's own equivalence runs are left out, since `check_base` shows it is the layout that release 1.2 proved. A run of a0ede97 took 24 minutes (1,433 s) on this machine with 24 of 24 steps passing, with no other run on the machine and routing on eight cores.
+
+The whole sign-off is `make signoff`. It builds the base layout, the ECO's layout, their GDS and hand-off views, and runs `signoff run signoff/bbrx_eco.toml` on the ECO's layout and `signoff run signoff/bbrx.toml --only lock,design,rebuilt` on the base layout. Then it runs the project's own checks of what sign-off does not measure, each with its run on a bad input, and on the ECO's layout where a check reads a layout:
+
+| Check | What it holds |
+|---|---|
+| `check_base` | the base layout against release 1.2's SHA-256 |
+| `eco_check_current` | DC current density of every supply segment, from sign-off's IR analysis, against the technology LEF |
+| `eco_check_clocks` | clock insertion, skew, port registers, memory clocks and clock-path slew in both modes at both corners, on the scaled extracted wires |
+| `check_layout`, `eco_check_layout_routed` | utilization, outline, macros, pins and scan chains, on the placed design and on the ECO's routed layout |
+| `eco_xcheck` | the four-state reset check |
+| `scan_shift`, `eco_scan_shift_routed` | the shift through every chain of the placed netlist and of the ECO's routed hand-off netlist |
+| `eco_check_routed` | the routed check |
+| `eco_check_views` | the Liberty views against the routed timing |
+| `cordic`, `cordic_before_fails` | the CORDIC error test |
+| `eco_equiv_routed` | the ECO's equivalence |
+
+`make signoff` fails unless the verdict is SIGNOFF PASS and every own check passes. `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. In the release 1.3 run (a clean clone of 17b168d with an empty `build/`) it took 83 minutes on this machine, 51 of them in the sign-off command, most of that in DRC with the kit's extra rules. Allow up to two hours.
 
 | Target | What it makes |
 |---|---|
