@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Registers whose next state a patch changes, from the word-level netlists of the RTL before and after it.
-
-Each bit gets a structural signature of its cone (cell type, parameters and input signatures, down to registers,
-memories, clock gates, ports and constants). A register is changed when the signature of its data, enable or
-reset input differs. The word-level netlists keep the RTL's structure, so only registers whose expressions the
-patch touches can differ.
-"""
+"""Registers that a patch changes"""
 import hashlib
 import json
 import sys
@@ -48,6 +42,8 @@ class Cones:
         kind = cell["type"]
         return kind in STATE_TYPES or not kind.startswith("$")
 
+    # Sign a bit by its cone (cell type, parameters and input signatures), down to registers, memories, clock gates,
+    # ports and constants
     def signature(self, bit):
         if isinstance(bit, str):
             return f"const {bit}"
@@ -116,6 +112,9 @@ def main():
         added = sorted(set(patched) - set(base))
         removed = sorted(set(base) - set(patched))
         sys.exit(f"eco_changed: the patch adds state {added[:10]} or removes {removed[:10]}")
+
+    # Mark a register changed where the signature of its data, enable or reset input differs. The word-level netlists
+    # keep the RTL's structure, so only registers whose expressions the patch touches can differ.
     changed = sorted(key for key in base if base[key] != patched[key])
     with open(out_path, "w") as handle:
         for key in changed:

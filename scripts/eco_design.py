@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the design description of the patched sources from design.json."""
+"""Design description of the patched sources"""
 import json
 import sys
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the cells that the ECO removed from the base layout into the [frozen] table's except list."""
+"""Except list of the ECO's frozen table"""
 import re
 import sys
 

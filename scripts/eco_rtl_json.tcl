@@ -1,4 +1,4 @@
-# Word-level netlist of the RTL, for the comparison of a patch
+# Word-level netlist of the RTL
 
 yosys -import
 foreach lib $::env(MACRO_LIBS_SLOW) { read_liberty -lib $lib }
