@@ -1,4 +1,4 @@
-# Functional ECO on the routed layout of release 1.2, included by the Makefile
+# Functional ECO on the routed layout of release 1.2
 
 ECO_BUILD := build/eco
 ECO_SRC := $(ECO_BUILD)/src

@@ -1,4 +1,4 @@
-# Functional ECO of bbrx: the patched cones in the routed layout
+# Patch of the functional ECO of bbrx
 
 source [file join [file dirname [info script]] common.tcl]
 
