@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# Equivalence of two netlists register by register, with the scan outputs taken off both
-# Usage: tools/equiv_paired.sh GOLDEN CANDIDATE WORK_DIR LIBERTY...
+# Equivalence of two netlists register by register
 set -euo pipefail
+
+# Take the golden and candidate netlists, a working folder and the Liberty files
 golden=$1
 candidate=$2
 work=$3
