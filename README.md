@@ -67,83 +67,8 @@ Release 1.3 (commit fcaa74b) is the layout that the targets table describes. It 
 
 You need the tools named in `tools/README.rst` (synthesis, place and route, simulation, equivalence), OpenROAD and KLayout, and the sign-off command `signoff`, which is the project's sign-off. Only its SIGNOFF PASS signs the block off. `tools/README.rst` also gives the tools' versions and which tool runs each step.
 
-The test command, which CI runs through `.ci/run` after installing what it needs, is
+The test command is `make ci`. It runs sign-off's source checks on the base and patched sources, the CORDIC and reset checks, the base flow at full size through routing with its timing and layout checks, and the ECO with its routed check and equivalence. A run of a0ede97 took 24 minutes (1,433 s) on this machine with 24 of 24 steps passing, with no other run on the machine and routing on eight cores.
 
-    make ci
+The whole sign-off is `make signoff`, which builds both layouts and their views, runs the sign-off command and the project's own checks, and fails unless the verdict is SIGNOFF PASS and every own check passes. In the release 1.3 run (a clean clone of 17b168d with an empty `build/`) it took 83 minutes on this machine.
 
-Its 24 steps fall into these groups, in this order:
-
-1. Sign-off's source checks, `signoff run signoff/bbrx.toml --only lock,design,bench` on the base sources and `signoff run signoff/bbrx_eco.toml --only lock,design,bench,coverage,mutants` on the patched copy under `build/eco/src`.
-2. The CORDIC error test on the patched model, and its failing run on release 1.2's model.
-3. The four-state check that no control output is unknown after reset, and its run before reset, which must fail.
-4. The base flow at full size through detailed placement, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, and the placed timing with its failing run.
-5. `signoff run --early` on the placed DEF.
-6. The layout and scan-shift checks, with their runs on bad inputs.
-7. The clock tree, routing and the last timing repair, and the routed timing at both corners.
-8. The routed check (no unrouted net, no router or antenna violation, no negative slack that `signoff/pending` does not list), with its failing run.
-9. The check that the base layout is release 1.2's byte for byte, with its failing run.
-10. The ECO (`make eco`), its routed timing, its routed check and its equivalence with the patched RTL.
-
-The base layout's own equivalence runs are left out, since `check_base` shows it is the layout that release 1.2 proved. A run of a0ede97 took 24 minutes (1,433 s) on this machine with 24 of 24 steps passing, with no other run on the machine and routing on eight cores.
-
-The whole sign-off is `make signoff`. It builds the base layout, the ECO's layout, their GDS and hand-off views, and runs `signoff run signoff/bbrx_eco.toml` on the ECO's layout and `signoff run signoff/bbrx.toml --only lock,design,rebuilt` on the base layout. Then it runs the project's own checks of what sign-off does not measure, each with its run on a bad input, and on the ECO's layout where a check reads a layout:
-
-| Check | What it holds |
-|---|---|
-| `check_base` | the base layout against release 1.2's SHA-256 |
-| `eco_check_current` | DC current density of every supply segment, from sign-off's IR analysis, against the technology LEF |
-| `eco_check_clocks` | clock insertion, skew, port registers, memory clocks and clock-path slew in both modes at both corners, on the scaled extracted wires |
-| `check_layout`, `eco_check_layout_routed` | utilization, outline, macros, pins and scan chains, on the placed design and on the ECO's routed layout |
-| `eco_xcheck` | the four-state reset check |
-| `scan_shift`, `eco_scan_shift_routed` | the shift through every chain of the placed netlist and of the ECO's routed hand-off netlist |
-| `eco_check_routed` | the routed check |
-| `eco_check_views` | the Liberty views against the routed timing |
-| `cordic`, `cordic_before_fails` | the CORDIC error test |
-| `eco_equiv_routed` | the ECO's equivalence |
-
-`make signoff` fails unless the verdict is SIGNOFF PASS and every own check passes. `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. In the release 1.3 run (a clean clone of 17b168d with an empty `build/`) it took 83 minutes on this machine, 51 of them in the sign-off command, most of that in DRC with the kit's extra rules. Allow up to two hours.
-
-| Target | What it makes |
-|---|---|
-| `make synth` | the netlist and its cell, flip-flop and area counts in `build/flow/synth/` |
-| `make place` | floorplan, scan flop swap, power grid, global placement, scan stitching, detailed placement |
-| `make timing_placed` | the placed timing report, capture loop included |
-| `make early`, `make check_layout` | sign-off's early checks and the layout check on the placed design |
-| `make cts` | the clock tree: designed trunk and H-tree, tree builder below the sub-taps |
-| `make route_global`, `make route_detail` | global routing, then detailed routing with the clock balanced again and timing repaired on the router's extraction |
-| `make route` | the last timing repair (`route_eco`) on the kit's extraction, scaled by corner as sign-off scales it |
-| `make timing_routed` | slack at the slow and fast corners and the capture loop alone, on the final layout (`build/flow/reports/timing_routed.rpt`) |
-| `make check_routed`, `make equiv_routed` | the routed check, and equivalence of the routed netlist with the RTL |
-| `make scan_shift`, `make scan_shift_routed` | the shift through every chain of the placed netlist and of the routed netlist that `make views` writes |
-| `make gds` | the routed DEF merged with the cells' and memories' layouts, `build/flow/results/final.gds` |
-| `make views`, `make check_views` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC) in `build/views/` with a manifest, and the Liberty views against the routed timing at their corner |
-| `make check_clocks`, `make check_current` | the clock check in both modes at both corners, and the current-density check on the last `make signoff` run |
-| `make check_base` | the base routed DEF against release 1.2's SHA-256 |
-| `make eco` | the ECO on the base routed layout: the patched sources under `build/eco/src`, their synthesis, the changed registers, their cones, the patch placed among locked cells, incremental routing and repair, in `build/eco/results/` |
-| `make eco_timing_routed`, `make eco_check_routed`, `make eco_equiv_routed` | the ECO's routed timing, its routed check, and its two equivalence proofs |
-| `make cordic`, `make cordic_before_fails` | the CORDIC error test on the patched model, and its failing run on release 1.2's model |
-| `make eco_views`, `make eco_check_views` (also run by `make views`) | the ECO's hand-off views in `build/eco/views/`, and its Liberty views against its routed timing |
-| `make eco_frozen_list` | the swept cells for the `[frozen]` except list of `signoff/bbrx_eco.toml` |
-| `make signoff` | the whole sign-off of the ECO's layout and the project's own checks |
-| `make picture`, `make eco_marked_picture` | the layout picture of the final layout, and the ECO's placement with its cells marked |
-
-Each stage reads the checkpoint of the stage before it and writes its own `.odb` and `.def` in `build/flow/results/`. A stage runs again only when the content of one of its inputs changes, so a fresh checkout with an older `build/` redoes nothing that it need not. `build/` is meant to be a link to a cache folder.
-
-The clock check takes its slew limit from the layout constraints' `set_max_transition -clock_path` (0.15 ns) and reads every pin of both trees; sign-off's clock check holds only the register clock pins to 150 ps at the typical corner.
-
-## Repository
-
-| Folder | Contents |
-|---|---|
-| `doc/` | the specification, the interface specification, the integration notes, the design review and the release history |
-| `rtl/` | the RTL, one module per file; `rtl/files.f` lists it in order |
-| `model/` | the bit-exact, cycle-exact reference model |
-| `tb/`, `tests/cases/` | the self-checking testbench and its inputs |
-| `constraints/` | SDC by mode (`func`, `shift`) and by clock and interface, and the layout flow's SDC |
-| `flow/` | one layout script per stage and the stage settings |
-| `tools/` | the tools' command lines, the synthesis script and their versions |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
-| `runs/` | the table of runs and a record of each run that decided something |
-| `views/` | the committed hand-off views of release 1.2 (LEF abstract, slow and fast Liberty), written by `make views`; `views/eco/` holds the ECO's slow and fast Liberty, whose LEF is release 1.2's |
-| `eco/`, `eco.mk` | the ECO's patches of the RTL, model and bench, the SHA-256 of the base layout, and the ECO's make rules |
-| `tests/cordic/` | the CORDIC error test |
+*Building and checking the block* (`doc/building.rst`) gives the CI steps, the own checks, every make target, the build folder and the repository layout.
