@@ -159,6 +159,47 @@ foreach name [dict keys $touched] {
 }
 puts "Sweep: $emptied nets left without pins removed"
 
+# Give the patch's cells a buffer of their own on each net of the base layout that still drives base cells, so
+# that the base cells keep their load, and the repair below finds no reason to buffer a base net
+set patch_names [dict create]
+foreach inst $new_cells { dict set patch_names [$inst getName] 1 }
+proc net_loads {net} {
+    set driver NULL
+    set base_loads {}
+    set patch_loads {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+            set driver $inst
+        } elseif {[$iterm isInputSignal] && ![is_diode $inst]} {
+            if {[dict exists $::patch_names [$inst getName]]} { lappend patch_loads $iterm } else { lappend base_loads $iterm }
+        }
+    }
+    return [list $driver $base_loads $patch_loads]
+}
+set isolation_master [$db findMaster sg13g2_buf_1]
+set isolated 0
+foreach name [lsort [dict keys $touched]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    lassign [net_loads $net] driver base_loads patch_loads
+    if {[llength $base_loads] == 0 || [llength $patch_loads] == 0} continue
+    if {$driver ne "NULL" && [dict exists $patch_names [$driver getName]]} continue
+    set buffer [odb::dbInst_create $block $isolation_master "eco_isolate_$isolated"]
+    set buffered [odb::dbNet_create $block "eco_isolate_net_$isolated"]
+    foreach iterm $patch_loads {
+        $iterm disconnect
+        $iterm connect $buffered
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered
+    lappend new_cells $buffer
+    dict set patch_names [$buffer getName] 1
+    dict set touched [$buffered getName] 1
+    incr isolated
+}
+puts "Isolation: $isolated buffers between nets of the base layout and the patch's cells"
+
 # Start each new cell at the mean place of the placed cells that it connects to, repeating so that cells joined only
 # to new cells follow them
 proc mean_place {inst placed} {
@@ -270,8 +311,12 @@ set held_objects {}
 foreach inst [$block getInsts] {
     if {![dict exists $new_names [$inst getName]] && ![$inst isDoNotTouch]} { lappend held_objects $inst }
 }
+# Hold the nets of the base layout that still drive base cells, so that the repair changes no base cell's load
 foreach net [$block getNets] {
-    if {![dict exists $touched [$net getName]] && ![$net isDoNotTouch]} { lappend held_objects $net }
+    if {[$net isDoNotTouch] || [$net isSpecial]} continue
+    lassign [net_loads $net] driver base_loads patch_loads
+    set base_driven [expr {$driver eq "NULL" || ![dict exists $patch_names [$driver getName]]}]
+    if {![dict exists $touched [$net getName]] || ($base_driven && [llength $base_loads] > 0)} { lappend held_objects $net }
 }
 foreach object $held_objects { $object setDoNotTouch 1 }
 set_opt_config -area_per_period $eco_area_per_period -effort high

@@ -85,8 +85,24 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         }
     }
     set held_objects {}
-    foreach object [concat [$block getInsts] [$block getNets]] {
+    foreach object [$block getInsts] {
         if {![dict exists $own [$object getName]] && ![$object isDoNotTouch]} { lappend held_objects $object }
+    }
+
+    # Hold the patch's nets that a base cell drives and a base cell reads, so that no base cell's load changes
+    foreach net [$block getNets] {
+        if {[$net isDoNotTouch] || [$net isSpecial]} continue
+        set base_driven 1
+        set base_loads 0
+        foreach iterm [$net getITerms] {
+            set inst_name [[$iterm getInst] getName]
+            if {[$iterm isOutputSignal]} {
+                set base_driven [expr {![dict exists $own $inst_name]}]
+            } elseif {[$iterm isInputSignal] && ![dict exists $own $inst_name] && ![string match "sg13g2_antenna*" [[[$iterm getInst] getMaster] getName]]} {
+                incr base_loads
+            }
+        }
+        if {![dict exists $own [$net getName]] || ($base_driven && $base_loads > 0)} { lappend held_objects $net }
     }
 
     global_route -start_incremental
