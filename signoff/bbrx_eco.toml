@@ -18,83 +18,55 @@ gds = "$build/results/final.gds"
 start = "build/flow/results/route_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
-    "_062288_", "_062290_", "_062291_", "_062361_", "_062362_", "_062363_", "_062384_", "_062385_",
-    "_062387_", "_062388_", "_062643_", "_062649_", "_062654_", "_062709_", "_062710_", "_062711_",
-    "_062713_", "_062744_", "_062745_", "_062761_", "_062763_", "_062764_", "_062773_", "_062775_",
-    "_062786_", "_062803_", "_062828_", "_062829_", "_062837_", "_062838_", "_062839_", "_062840_",
-    "_062841_", "_062842_", "_062843_", "_062846_", "_062847_", "_062848_", "_062849_", "_062850_",
-    "_062851_", "_062852_", "_062853_", "_062854_", "_062855_", "_062856_", "_062857_", "_062871_",
-    "_062874_", "_062875_", "_062876_", "_062877_", "_062878_", "_062879_", "_062881_", "_062888_",
-    "_062902_", "_062912_", "_062941_", "_062942_", "_062943_", "_062944_", "_062945_", "_062946_",
-    "_062947_", "_062948_", "_062949_", "_062950_", "_062952_", "_062953_", "_062954_", "_062955_",
-    "_062956_", "_062957_", "_062958_", "_062959_", "_062960_", "_062961_", "_062962_", "_062966_",
-    "_062967_", "_062973_", "_062974_", "_062981_", "_063019_", "_063038_", "_063039_", "_063042_",
-    "_063043_", "_063044_", "_063045_", "_063046_", "_063047_", "_063048_", "_063049_", "_063050_",
-    "_063051_", "_063052_", "_063056_", "_063057_", "_063058_", "_063059_", "_063061_", "_063074_",
-    "_063076_", "_063077_", "_063081_", "_063084_", "_063085_", "_063086_", "_063087_", "_063088_",
-    "_063115_", "_063116_", "_063150_", "_063152_", "_063159_", "_063161_", "_063162_", "_063163_",
-    "_063164_", "_063165_", "_063166_", "_063170_", "_063171_", "_076496_", "_076498_", "_076499_",
-    "_076500_", "_076501_", "_076502_", "_076503_", "_076506_", "_076507_", "_076508_", "_076509_",
-    "_076510_", "_076511_", "_077010_", "_077022_", "_077023_", "_077024_", "_077025_", "_077026_",
-    "_077030_", "_077033_", "_077034_", "_077035_", "_077036_", "_077037_", "_077038_", "_077039_",
-    "_077040_", "_077041_", "_077048_", "_077049_", "_077050_", "_077064_", "_077065_", "_077066_",
-    "_077067_", "_077068_", "_077069_", "_077070_", "_077071_", "_077072_", "_077073_", "_077074_",
-    "_077078_", "_077087_", "_077088_", "_077090_", "_077094_", "_077095_", "_077096_", "_077097_",
-    "_077100_", "_077101_", "_077103_", "_077105_", "_077106_", "_077107_", "_077109_", "_077110_",
-    "_077122_", "_077140_", "_077141_", "_077142_", "_077149_", "_077150_", "_077155_", "_090256_",
-    "_090257_", "_090338_", "_090339_", "_090343_", "_090346_", "_090347_", "_090348_", "_090361_",
-    "_090362_", "_090363_", "_090364_", "_090367_", "_090586_", "_090587_", "_090588_", "_090589_",
-    "_090590_", "_090925_", "_090926_", "_090928_", "_090929_", "_090930_", "_090932_", "_090964_",
-    "_090965_", "_090966_", "_090967_", "_090968_", "_090969_", "_091041_", "_091402_", "_091403_",
-    "_091404_", "_091469_", "_091471_", "_091690_", "_091693_", "_091694_", "_091695_", "_091696_",
-    "_091697_", "_091790_", "_095722_", "_095798_", "_095804_", "_095805_", "_095806_", "_095842_",
-    "_095864_", "_095866_", "_095874_", "_095875_", "_095883_", "_100355_", "_100397_", "_100398_",
-    "_100399_", "_100400_", "_100401_", "_100402_", "_100403_", "_100404_", "_100405_", "_100408_",
-    "_100409_", "_100420_", "_100421_", "_100422_", "_100423_", "_100424_", "_100425_", "_100426_",
-    "_100525_", "_100526_", "_100537_", "_100538_", "_100539_", "_100540_", "_100541_", "_100542_",
-    "_100543_", "_100544_", "_100545_", "_100546_", "_100547_", "_100548_", "_100557_", "_100558_",
-    "_100561_", "_100562_", "_100563_", "_100565_", "_100566_", "_100567_", "_100568_", "_100613_",
-    "_100614_", "_100615_", "_100617_", "_100618_", "_100619_", "_100620_", "_100621_", "_100622_",
-    "_100623_", "_100624_", "_100625_", "_100626_", "_100627_", "_100628_", "_100629_", "_100630_",
-    "_100631_", "_100632_", "_100633_", "_100641_", "_100643_", "_100644_", "_100645_", "_100646_",
-    "_100647_", "_102545_", "_102590_", "_107387_", "_107388_", "_107389_", "_107396_", "_107574_",
-    "_107586_", "_107588_", "_107591_", "_107592_", "_107594_", "_107595_", "_107596_", "_108660_",
-    "_108662_", "_108663_", "_108667_", "_108680_", "_108681_", "_108682_", "_108683_", "_108684_",
-    "_108685_", "_108686_", "_108687_", "_108699_", "_108707_", "_108727_", "_108744_", "_108745_",
-    "_108746_", "_108748_", "_108749_", "_108750_", "_108751_", "_108752_", "_108753_", "_108754_",
-    "_108755_", "_108756_", "_108757_", "_108758_", "_108760_", "_108761_", "_108769_", "_108779_",
-    "_108785_", "_108809_", "_108835_", "_108869_", "_108877_", "_111376_", "_111381_", "_111382_",
-    "_111383_", "_111384_", "_111385_", "_111448_", "_111449_", "_111551_", "_111559_", "_111563_",
-    "_112231_", "_112257_", "_112281_", "_112321_", "_112328_", "_112331_", "_112333_", "_112334_",
-    "_112335_", "_112343_", "_112352_", "_112356_", "_112364_", "_112366_", "_112367_", "_112369_",
-    "_113986_", "_113987_", "_113988_", "_113989_", "_113990_", "_113991_", "_113992_", "_113993_",
-    "_113994_", "_113995_", "_113996_", "_113997_", "_113998_", "_113999_", "_114000_", "_114001_",
-    "_114002_", "_114105_", "_114106_", "_114107_", "_114136_", "_114137_", "_114457_", "_114458_",
-    "_114526_", "_114527_", "_114538_", "_114541_", "_114564_", "_114565_", "_114566_", "_114570_",
-    "_114571_", "_114573_", "_114574_", "_114576_", "_114578_", "_114579_", "_114580_", "_114581_",
-    "_114582_", "_114583_", "_114584_", "_114585_", "_114586_", "_114589_", "_114590_", "_114596_",
-    "_114613_", "_114615_", "_114616_", "_114617_", "_114618_", "_114619_", "_114623_", "_114626_",
-    "_114627_", "_114628_", "_114645_", "_114646_", "_114650_", "_114651_", "_114656_", "_114658_",
-    "_114659_", "_114660_", "_114662_", "_114665_", "_114666_", "_114667_", "_114668_", "_114670_",
-    "_114671_", "_114672_", "_114673_", "_114675_", "_114678_", "_114679_", "_114682_", "_114683_",
-    "_114684_", "_114685_", "_114686_", "_114687_", "_114688_", "_114689_", "_114692_", "_114697_",
-    "_115649_", "_115651_", "_115652_", "_115666_", "_115667_", "_115668_", "_115670_", "_115671_",
-    "_115679_", "_116661_", "_116685_", "_116686_", "_116687_", "_116688_", "_116689_", "_116690_",
-    "_116691_", "_116703_", "_116704_", "_116705_", "_116706_", "_116707_", "_116725_", "_116726_",
-    "_116727_", "_116728_", "_116730_", "_116732_", "_116733_", "_116739_", "_116740_", "_116751_",
-    "_116754_", "_116755_", "_116756_", "_116757_", "_116760_", "_116764_", "_116765_", "_116766_",
-    "_117373_", "_117374_", "_117382_", "_117399_", "_117798_", "_117799_", "_117800_", "_117801_",
-    "_117805_", "fanout17248", "fanout17249", "fanout18034", "fanout38546", "rebuffer15874", "rebuffer15926", "rebuffer15973",
-    "rebuffer18737", "rebuffer19109", "rebuffer20861", "rebuffer20862", "rebuffer20863", "rebuffer20864", "rebuffer24096", "rebuffer24097",
-    "rebuffer24098", "rebuffer24099", "rebuffer24100", "rebuffer24773", "rebuffer26247", "rebuffer26275", "rebuffer26277", "rebuffer2801",
-    "rebuffer2802", "rebuffer2803", "rebuffer2804", "rebuffer2805", "rebuffer2806", "rebuffer2807", "rebuffer28589", "rebuffer28592",
-    "rebuffer28598", "rebuffer28601", "rebuffer28611", "rebuffer28620", "rebuffer28621", "rebuffer28625", "rebuffer3710", "rebuffer4301",
-    "rebuffer4306", "rebuffer4435", "rebuffer4436", "rebuffer4437", "rebuffer4438", "rebuffer4440", "rebuffer4441", "rebuffer4442",
-    "remap22311", "remap22317", "remap22321", "remap22322", "remap25502", "remap25503", "remap25542", "remap25543",
-    "remap25579", "remap25580", "remap25618", "remap25624", "remap25628", "remap25753", "remap25754", "remap25773",
-    "remap25776", "remap25777", "remap25780", "remap25797", "remap25800", "remap25801", "remap25802", "remap25803",
-    "remap25805", "remap25806", "remap25807", "remap25808", "remap25809", "remap25810", "remap25811", "remap25812",
-    "remap25813", "remap25820", "remap25821", "remap25822", "remap25823", "remap25824",
+    "_062710_", "_062803_", "_062828_", "_062829_", "_062839_", "_062840_", "_062841_", "_062846_",
+    "_062847_", "_062848_", "_062849_", "_062850_", "_062853_", "_062854_", "_062855_", "_062871_",
+    "_062875_", "_062878_", "_062879_", "_062888_", "_062902_", "_062941_", "_062942_", "_062949_",
+    "_062956_", "_062957_", "_062958_", "_062960_", "_062961_", "_062962_", "_062981_", "_063038_",
+    "_063039_", "_063042_", "_063043_", "_063044_", "_063045_", "_063047_", "_063048_", "_063052_",
+    "_063056_", "_063058_", "_063059_", "_063061_", "_063076_", "_063077_", "_063086_", "_063087_",
+    "_063115_", "_063116_", "_063150_", "_063152_", "_063159_", "_063161_", "_063165_", "_063170_",
+    "_063171_", "_076496_", "_076499_", "_076500_", "_076501_", "_076502_", "_076503_", "_076506_",
+    "_076507_", "_076511_", "_077010_", "_077026_", "_077030_", "_077033_", "_077034_", "_077035_",
+    "_077038_", "_077039_", "_077041_", "_077048_", "_077049_", "_077050_", "_077064_", "_077065_",
+    "_077067_", "_077068_", "_077069_", "_077070_", "_077071_", "_077072_", "_077073_", "_077078_",
+    "_077088_", "_077090_", "_077095_", "_077096_", "_077097_", "_077100_", "_077101_", "_077103_",
+    "_077105_", "_077140_", "_077141_", "_077149_", "_077150_", "_077155_", "_090257_", "_090338_",
+    "_090339_", "_090343_", "_090346_", "_090347_", "_090361_", "_090362_", "_090363_", "_090367_",
+    "_090586_", "_090587_", "_090588_", "_090589_", "_090590_", "_090925_", "_090926_", "_090928_",
+    "_090929_", "_090930_", "_090932_", "_090964_", "_090966_", "_090967_", "_090968_", "_091402_",
+    "_091403_", "_091469_", "_091471_", "_091690_", "_091693_", "_091694_", "_091695_", "_091696_",
+    "_091697_", "_091790_", "_095864_", "_095866_", "_095874_", "_095875_", "_095883_", "_100355_",
+    "_100397_", "_100398_", "_100399_", "_100400_", "_100402_", "_100403_", "_100404_", "_100405_",
+    "_100420_", "_100421_", "_100422_", "_100423_", "_100424_", "_100425_", "_100426_", "_100525_",
+    "_100526_", "_100537_", "_100538_", "_100539_", "_100540_", "_100541_", "_100542_", "_100543_",
+    "_100544_", "_100545_", "_100546_", "_100547_", "_100548_", "_100561_", "_100565_", "_100566_",
+    "_100567_", "_100568_", "_100613_", "_100614_", "_100615_", "_100617_", "_100618_", "_100620_",
+    "_100621_", "_100622_", "_100623_", "_100624_", "_100625_", "_100626_", "_100627_", "_100628_",
+    "_100629_", "_100630_", "_100631_", "_100632_", "_100633_", "_100641_", "_100643_", "_100644_",
+    "_100645_", "_100646_", "_100647_", "_107387_", "_107388_", "_107389_", "_107396_", "_107586_",
+    "_107588_", "_107591_", "_107592_", "_107594_", "_107595_", "_107596_", "_108660_", "_108662_",
+    "_108663_", "_108667_", "_108681_", "_108682_", "_108683_", "_108684_", "_108685_", "_108686_",
+    "_108687_", "_108699_", "_108707_", "_108727_", "_108744_", "_108748_", "_108749_", "_108750_",
+    "_108751_", "_108752_", "_108753_", "_108754_", "_108755_", "_108756_", "_108757_", "_108760_",
+    "_108761_", "_108769_", "_108785_", "_108809_", "_111376_", "_111381_", "_111382_", "_111383_",
+    "_111384_", "_111551_", "_111559_", "_111563_", "_112231_", "_112257_", "_112281_", "_112321_",
+    "_112331_", "_112333_", "_112334_", "_112335_", "_112352_", "_112356_", "_112364_", "_112366_",
+    "_112367_", "_113986_", "_113987_", "_113988_", "_113989_", "_113990_", "_113991_", "_113992_",
+    "_113993_", "_113994_", "_113995_", "_113996_", "_113997_", "_113998_", "_113999_", "_114000_",
+    "_114001_", "_114002_", "_114107_", "_114136_", "_114137_", "_114457_", "_114458_", "_114526_",
+    "_114527_", "_114538_", "_114541_", "_114570_", "_114571_", "_114573_", "_114574_", "_114583_",
+    "_114585_", "_114589_", "_114590_", "_114615_", "_114616_", "_114618_", "_114619_", "_114646_",
+    "_114656_", "_114659_", "_114662_", "_114665_", "_114666_", "_114667_", "_114668_", "_114670_",
+    "_114671_", "_114673_", "_114675_", "_114678_", "_114679_", "_114682_", "_114683_", "_114685_",
+    "_114686_", "_114687_", "_114688_", "_114689_", "_114697_", "_115651_", "_115652_", "_115666_",
+    "_115667_", "_115668_", "_115670_", "_115671_", "_116661_", "_116685_", "_116687_", "_116688_",
+    "_116689_", "_116704_", "_116705_", "_116706_", "_116730_", "_116732_", "_116751_", "_116755_",
+    "_116756_", "_117373_", "_117374_", "_117800_", "rebuffer15874", "rebuffer15926", "rebuffer15973", "rebuffer18737",
+    "rebuffer19109", "rebuffer24097", "rebuffer26247", "rebuffer26275", "rebuffer26277", "rebuffer2805", "rebuffer2806", "rebuffer28589",
+    "rebuffer28592", "rebuffer28598", "rebuffer28611", "rebuffer28625", "rebuffer4435", "rebuffer4436", "rebuffer4437", "rebuffer4438",
+    "rebuffer4442", "remap22317", "remap22321", "remap22322", "remap25502", "remap25503", "remap25542", "remap25543",
+    "remap25579", "remap25580", "remap25618", "remap25624", "remap25808", "remap25809", "remap25812", "remap25813",
+    "remap25821", "remap25822",
 ]
 reason = "the cones of the changed registers are swept and placed anew, and fill cells are taken out where the new cells go and placed again"
 
@@ -426,25 +398,30 @@ sources.VSS = [
     ["TopMetal1", 1989.28, 1325.0], ["TopMetal1", 2064.88, 1325.0], ["TopMetal1", 2140.48, 1325.0], ["TopMetal1", 2216.08, 1325.0],
 ]
 
-# Size of the ECO, against the cone of the changed registers in the patched netlist: 882 cells (make eco prints
-# it). The repair may add as many cells again, buffers and sized copies on the new wires, the swept old cone is no
-# larger than the new one, no cell of the base layout moves, and the rerouted nets are at most two for each cell
-# that may be added, with the neighbours that the router moves.
+# Size of the ECO, against the new logic that the cut asks for: 761 cells of the patched netlist and 224 buffers that
+# keep them off the nets of base cells (make eco prints both). The repair may add as many cells again, buffers and
+# sized copies on the new wires, the swept old logic is no larger than the new, no cell of the base layout moves or
+# changes size, and the rerouted nets are at most two for each cell that may be added, with the neighbours that the
+# router moves.
 [[goal]]
 figure = "cells_added"
-max = 1764
+max = 1970
 
 [[goal]]
 figure = "cells_removed"
-max = 882
+max = 761
 
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
 figure = "nets_rerouted"
-max = 3528
+max = 3940
 
 # Hand-off views of the ECO, which make signoff builds before the run. The LEF abstract is release 1.2's committed
 # one, since the ECO changes no pin, shape or blockage; the Liberty views are the ECO's own.
