@@ -6,7 +6,7 @@ Building and checking the block
 Tools
 -----
 
-You need the tools named in ``tools/README.rst`` (synthesis, place and route, simulation, equivalence), OpenROAD and KLayout, and the sign-off command ``signoff``, which is the project's sign-off. Only its SIGNOFF PASS signs the block off. ``tools/README.rst`` also gives the tools' versions and which tool runs each step.
+You need the tools named in ``tools/README.rst`` (synthesis, place and route, simulation, equivalence), OpenROAD and KLayout, Python 3 with NumPy (the ECO's cut search), and the sign-off command ``signoff``, which is the project's sign-off. Only its SIGNOFF PASS signs the block off. ``tools/README.rst`` also gives the tools' versions and which tool runs each step.
 
 Test command
 ------------
