@@ -90,7 +90,9 @@ proc eco_endpoint {endpoint reference} {
     }
     $iterm connect $net
     dict set ::touched [$net getName] 1
+    dict set ::moved_pins "$inst_name/$pin" 1
 }
+set moved_pins [dict create]
 
 # Apply the patch, with the global routes open for an incremental update
 global_route -start_incremental
@@ -172,7 +174,12 @@ proc net_loads {net} {
         if {[$iterm isOutputSignal]} {
             set driver $inst
         } elseif {[$iterm isInputSignal] && ![is_diode $inst]} {
-            if {[dict exists $::patch_names [$inst getName]]} { lappend patch_loads $iterm } else { lappend base_loads $iterm }
+            set name [$inst getName]
+            if {[dict exists $::patch_names $name] || [dict exists $::moved_pins "$name/[[$iterm getMTerm] getName]"]} {
+                lappend patch_loads $iterm
+            } else {
+                lappend base_loads $iterm
+            }
         }
     }
     return [list $driver $base_loads $patch_loads]
@@ -185,6 +192,20 @@ foreach name [lsort [dict keys $touched]] {
     lassign [net_loads $net] driver base_loads patch_loads
     if {[llength $base_loads] == 0 || [llength $patch_loads] == 0} continue
     if {$driver ne "NULL" && [dict exists $patch_names [$driver getName]]} continue
+
+    # Where the buffer would take the net over its fanout limit, the base loads with the most setup slack go behind it
+    set excess [expr {[llength $base_loads] + 1 - $max_fanout}]
+    if {$excess > 0} {
+        set ranked {}
+        foreach iterm $base_loads {
+            set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            lappend ranked [list [get_property [get_pins $pin_name] slack_max] $pin_name $iterm]
+        }
+        foreach item [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {$excess - 1}]] {
+            lappend patch_loads [lindex $item 2]
+            puts "Isolation: [lindex $item 1] goes behind the buffer on $name (slack [format %.3f [lindex $item 0]] ns)"
+        }
+    }
     set buffer [odb::dbInst_create $block $isolation_master "eco_isolate_$isolated"]
     set buffered [odb::dbNet_create $block "eco_isolate_net_$isolated"]
     foreach iterm $patch_loads {

@@ -6,10 +6,11 @@ source [file join [file dirname [info script]] routing_counts.tcl]
 
 # Aim setup and hold past zero by the margins of the base layout's last repair
 # On the first ECO layout, repair at normal effort took back every step at -0.77 ns; at high effort with more area
-# allowed for each unit of slack, one round took -0.51 ns to -0.36 ns.
+# allowed for each unit of slack, one round took -0.51 ns to -0.36 ns. With the cut at the point of difference, a
+# margin of 0.1 ns at 30 left the new start-value logic at +0.003 ns; 0.2 ns at 100 sized it to +0.09 ns.
 set eco_hold_margin 0.06
-set eco_setup_margin 0.1
-set eco_area_per_period 30
+set eco_setup_margin 0.2
+set eco_area_per_period 100
 set eco_rounds 2
 set eco_fill_reach 30.0
 
