@@ -14,7 +14,7 @@ bbrx,synth_cells,75412
 bbrx,timed_endpoints,97913
 bbrx,wire_length_um,4.54283e+06
 bbrx_eco,bench_symbol_cycles,1280
-bbrx_eco,cell_area_um2,1.79818e+06
+bbrx_eco,cell_area_um2,1.79916e+06
 bbrx_eco,core_area_um2,3.08594e+06
 bbrx_eco,die_area_um2,3.16487e+06
 bbrx_eco,excepted_endpoints,31714
@@ -22,8 +22,8 @@ bbrx_eco,exceptions,12
 bbrx_eco,hold_slack_ns,0.042532
 bbrx_eco,max_delays_ns,6.25
 bbrx_eco,period_ns,6.25
-bbrx_eco,power_mw,53.2991
-bbrx_eco,setup_slack_ns,-0.176172
+bbrx_eco,power_mw,53.2978
+bbrx_eco,setup_slack_ns,0.050356
 bbrx_eco,synth_cells,75717
 bbrx_eco,timed_endpoints,97913
-bbrx_eco,wire_length_um,4.57753e+06
+bbrx_eco,wire_length_um,4.57362e+06
