@@ -306,3 +306,83 @@ One row per run that decided something. ``signoff.csv`` holds the main figures o
      - 0
      - 1,798,180
      - signoff-sixth.rst
+   * - ECO cut at the point of difference, attempt 1: new logic free to read any register
+     - working tree before 830bc13
+     - ECO routed and repaired
+     - -0.668 (repair stage's own timing)
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - signoff-seventh.rst
+   * - ECO cut, attempt 2: new logic off the micro-rotation loop, deepest cut on the loop where none off it
+     - working tree before 830bc13
+     - ECO routed and repaired
+     - -0.526 (OpenROAD, sign-off's factors)
+     - -2.864
+     - +0.043
+     - -
+     - 0
+     - -
+     - signoff-seventh.rst
+   * - ECO cut, attempt 3: as 2 with two-input moves and joins, isolation buffers, base nets held
+     - working tree before 830bc13
+     - ECO routed and repaired
+     - -0.396 (OpenROAD, sign-off's factors)
+     - -0.851
+     - +0.043
+     - -
+     - 0
+     - -
+     - signoff-seventh.rst
+   * - ECO cut, attempt 4: as 3 with the start values kept as nets in synthesis
+     - working tree before 830bc13
+     - ECO routed and repaired
+     - -0.830 (OpenROAD, sign-off's factors)
+     - -15.7
+     - +0.043
+     - -
+     - 0
+     - -
+     - signoff-seventh.rst
+   * - ECO cut, attempt 5: as 3 with data inputs cut where no cut lies off the loop; its whole run stopped after sign-off's fanout check failed
+     - cb024ec
+     - ECO routed and repaired, sign-off up to the register proof
+     - +0.050 (OpenROAD, sign-off's factors; sign-off's slack passed)
+     - 0
+     - +0.043
+     - -
+     - 0
+     - -
+     - signoff-seventh.rst
+   * - ECO cut, attempt 6: as 5 with the isolation held to the fanout limit
+     - working tree before bb07c50
+     - ECO routed and repaired
+     - +0.003 (OpenROAD, sign-off's factors)
+     - 0
+     - +0.043
+     - -
+     - 0
+     - -
+     - signoff-seventh.rst
+   * - ECO cut, attempt 7: as 6 with the repair on extracted wires aimed 0.2 ns past zero
+     - bb07c50
+     - ECO routed and repaired
+     - +0.050 (OpenROAD, sign-off's factors)
+     - 0
+     - +0.043
+     - -
+     - 0
+     - -
+     - signoff-seventh.rst
+   * - seventh whole sign-off run with record (release 1.4, SIGNOFF PASS), then the release run (SIGNOFF PASS), clean clone
+     - f15e09f
+     - whole sign-off, release
+     - +0.050 (sign-off)
+     - 0
+     - +0.043 (data)
+     - 0
+     - 0
+     - 1,799,164
+     - signoff-seventh.rst
