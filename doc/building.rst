@@ -30,7 +30,7 @@ Its 24 steps fall into these groups, in this order:
 
 The base layout's own equivalence runs are left out, since ``check_base`` shows it is the layout that release 1.2 proved.
 
-A run of a0ede97 took 24 minutes (1,433 s) on this machine with 24 of 24 steps passing, with no other run on the machine and routing on eight cores.
+A run of a0ede97 took 24 minutes (1,433 s) on this machine with 24 of 24 steps passing, with no other run on the machine and routing on eight cores. A run of f15e09f took 22 minutes (1,339 s) with 24 of 24 steps passing, beside the release 1.4 run and with routing on seven other cores.
 
 Whole sign-off
 --------------
@@ -66,7 +66,7 @@ The whole sign-off is ``make signoff``. It builds the base layout, the ECO's lay
 
 The clock check takes its slew limit from the layout constraints' ``set_max_transition -clock_path`` (0.15 ns) and reads every pin of both trees. Sign-off's clock check holds only the register clock pins to 150 ps at the typical corner.
 
-``make signoff`` fails unless the verdict is SIGNOFF PASS and every own check passes. ``make signoff SIGNOFF_FLAGS=--record`` renews ``runs/signoff.csv``. In the release 1.3 run (a clean clone of 17b168d with an empty ``build/``) it took 83 minutes on this machine, 51 of them in the sign-off command, most of that in DRC with the kit's extra rules. Allow up to two hours.
+``make signoff`` fails unless the verdict is SIGNOFF PASS and every own check passes. ``make signoff SIGNOFF_FLAGS=--record`` renews ``runs/signoff.csv``. In the release 1.4 run (a clean clone of f15e09f with an empty ``build/``) it took 77 minutes on this machine, 45 of them in the sign-off command (2,670 s to its last item, DRC). Allow up to two hours.
 
 Make targets
 ------------

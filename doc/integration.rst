@@ -3,7 +3,31 @@ Integrating Changde-BBRX
 
 ``bbrx`` is the dual-antenna 802.11p receive baseband, hardened flat in IHP SG13G2 as one block. You place it whole, feed its supply stripes from TopMetal2, and connect its pins on three edges and its core clock at one corner. It is built with ``CHANNELS`` = 1, one radio with two antennas, and holds four SRAM macros. What the block does at its ports is in the interface specification, and the behaviour behind them in the specification.
 
-Unless a figure names another run, or the Release 1.3 section below gives it, it comes from the whole sign-off run of release 1.2 (``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit 37621fb), which gave SIGNOFF PASS on the routed and repaired layout (``route_eco.def``, SHA-256 1949bc15d371...), and after which every one of the project's own checks passed. The run record "Fifth whole sign-off run and release 1.2" describes it.
+Unless a figure names another run, or the Release 1.4 or Release 1.3 section below gives it, it comes from the whole sign-off run of release 1.2 (``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit 37621fb), which gave SIGNOFF PASS on the routed and repaired layout (``route_eco.def``, SHA-256 1949bc15d371...), and after which every one of the project's own checks passed. The run record "Fifth whole sign-off run and release 1.2" describes it.
+
+Release 1.4
+-----------
+
+Release 1.4 replaces release 1.3. It has the same function, the carrier-offset estimator's vectoring CORDIC scaling a weak vector up to 14 bits, made again as a functional ECO on release 1.2's routed layout with a cut that keeps the micro-rotation logic of release 1.2 (run record "ECO cut at the point of difference and release 1.4"). The figures come from its whole sign-off run (``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of f15e09f), which gave SIGNOFF PASS, as did the release run after it, and after which every one of the project's own checks passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - In release 1.4
+   * - Outline, pins, pin shapes, supply stripes
+     - unchanged; the ECO's LEF abstract equals release 1.2's ``views/bbrx.lef`` byte for byte
+   * - Clock tree, scan chains
+     - unchanged; no register was added, no cell of release 1.2 moved or changed size, and the chains keep their order. Two scan data inputs (``phase_q[0]``, ``y_q[13]``) are fed through one new buffer each, which adds delay on a shift path only
+   * - Netlist, SPEF, GDS
+     - new: 1,083 cells added and 386 removed in and beside the estimator, all other cells in their places; take them from ``build/eco/views`` after ``make views``
+   * - Liberty
+     - new views ``views/eco/bbrx_slow.lib`` and ``views/eco/bbrx_fast.lib``. Against release 1.2's views, the arcs of the ADC, demapper and MAC ports are unchanged and those of the AHB ports moved by at most 6.5 ps (``ahb_hrdata``). The setup arcs of the BIST and scan ports on the south edge, whose wires the ECO's routing moved round the new cells, moved by up to 74 ps at the slow corner and 21 ps at the fast (``bist_bm``; ``scan_out`` 23 and 10 ps)
+   * - Timing
+     - setup inside the block +0.050 ns at the slow corner, on release 1.2's worst endpoint; the ECO's registers +0.091 ns at worst. Hold, the port budgets and the clock tree are those of release 1.2 (hold +0.043 ns fast)
+   * - Function
+     - as release 1.3: the CORDIC's own error is at most 0.063 kHz in every octave of the vector's length, against up to 2.45 kHz in release 1.2
 
 Release 1.3
 -----------
