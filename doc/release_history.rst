@@ -1,7 +1,7 @@
 Release history
 ===============
 
-Every release of ``bbrx`` is the flat block at one channel, built from the RTL frozen at 2fd5406. Release 1.3 applies the functional ECO ``eco/cordic_scale_up.patch`` to that RTL and makes it on release 1.2's routed layout. A release is the commit that added its section to the README. Its figures come from a whole sign-off run in a clean clone with an empty ``build/``: ``make signoff SIGNOFF_FLAGS=--record``, then ``make views`` and the release run, ``signoff run`` with ``--release`` on the same configuration. The README gives the current release and its targets, and the runs table (``runs/README.rst``) lists the runs before release 1.0.
+Every release of ``bbrx`` is the flat block at one channel, built from the RTL frozen at 2fd5406. Releases 1.3 and 1.4 apply the functional ECO ``eco/cordic_scale_up.patch`` to that RTL and make it on release 1.2's routed layout. A release is the commit that added its section to the README. Its figures come from a whole sign-off run in a clean clone with an empty ``build/``: ``make signoff SIGNOFF_FLAGS=--record``, then ``make views`` and the release run, ``signoff run`` with ``--release`` on the same configuration. The README gives the current release and its targets, and the runs table (``runs/README.rst``) lists the runs before release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -14,6 +14,13 @@ Every release of ``bbrx`` is the flat block at one channel, built from the RTL f
      - Release run
      - Own checks
      - Signed off
+   * - 1.4
+     - @@C14
+     - flow and ECO stage of f15e09f
+     - SIGNOFF PASS, 31 passed
+     - SIGNOFF PASS, 32 passed
+     - 22 of 22
+     - yes
    * - 1.3
      - fcaa74b
      - flow and ECO stage of 17b168d
@@ -43,6 +50,17 @@ Every release of ``bbrx`` is the flat block at one channel, built from the RTL f
      - 13 of 14
      - no, clock-path slew open
 
+Release 1.4
+-----------
+
+Release 1.4 makes the functional ECO of release 1.3 again, with the same patch and function, on release 1.2's routed layout. Its cut keeps release 1.2's micro-rotation logic wherever the new start values can enter it, and its new cells sit behind buffers of their own, so that no base cell's load changes beyond the fanout limit. Pins, outline, clock tree and the place and size of every cell of release 1.2 are kept.
+
+The release is the commit that added its section to the README (@@C14). Its layout is built by the flow and ECO stage of commit f15e09f, and the release run was made from a clean clone of f15e09f with an empty ``build/``. ``make signoff SIGNOFF_FLAGS=--record`` rebuilt release 1.2's routed DEF (SHA-256 1949bc15d371...) and made the ECO on it (SHA-256 c36449952bad...). It gave **SIGNOFF PASS** for ``bbrx_eco`` (31 passed), and all 22 project check steps passed. ``make views`` rebuilt views equal to the committed ones, and ``signoff run signoff/bbrx_eco.toml --release`` gave **SIGNOFF PASS** (32 passed, record included). Setup at the slow corner is +0.050 ns, on release 1.2's worst endpoint, and the ECO's registers end at +0.091 ns at worst.
+
+The whole run took 99 minutes (5,928 s): ``make signoff`` 77 minutes (4,606 s), ``make views`` 4 s and the release run 22 minutes (1,318 s). A CI run of f15e09f shared the machine and passed 24 of 24 steps in 22 minutes (1,339 s).
+
+The run record "ECO cut at the point of difference and release 1.4" (``runs/signoff-seventh.rst``) gives the diagnosis of release 1.3's miss, the seven layouts of the new cut, the ECO's size, the figures before and after against releases 1.2 and 1.3, and what went unchecked. The record "Setup miss of the ECO's CORDIC paths, release 1.2 against release 1.3" (``runs/eco-diagnosis-1.3.rst``) gives the diagnosis in full. ``doc/eco_layout.png`` shows the placement with the ECO's 1,083 cells marked in green (``make eco_marked_picture``). The hand-off notes are in ``doc/integration.rst``, section Release 1.4.
+
 Release 1.3
 -----------
 
@@ -54,7 +72,7 @@ The whole run took 106 minutes (6,390 s) on this machine. ``make signoff`` took 
 
 The exit status of that ``make signoff`` was 0 despite the OPEN verdict. Since commit 9e2857c, ``make signoff`` fails unless the verdict is SIGNOFF PASS.
 
-The run record "Functional ECO and release 1.3" (``runs/signoff-sixth.rst``) gives the reason, the failing case before and after, the ECO's size, timing and power before and after, and the pictures. ``doc/eco_layout.png`` shows the placement with the ECO's 1,224 cells marked in green, south of the die's centre beside the estimator's logic (the large green blocks are the memories). ``make eco_marked_picture`` draws it.
+The run record "Functional ECO and release 1.3" (``runs/signoff-sixth.rst``) gives the reason, the failing case before and after, the ECO's size, timing and power before and after, and the pictures. Its picture showed the placement with the ECO's 1,224 cells marked in green, south of the die's centre beside the estimator's logic. Release 1.4's picture has since replaced it in ``doc/eco_layout.png``.
 
 The hand-off notes are in ``doc/integration.rst``, section Release 1.3. Pins and LEF are unchanged, and the netlist, Liberty, SPEF and GDS are new. The views in the repository are ``views/bbrx.lef``, ``views/eco/bbrx_slow.lib`` and ``views/eco/bbrx_fast.lib``, and ``make views`` writes the rest under ``build/eco/views/``.
 
