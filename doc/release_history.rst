@@ -15,7 +15,7 @@ Every release of ``bbrx`` is the flat block at one channel, built from the RTL f
      - Own checks
      - Signed off
    * - 1.4
-     - @@C14
+     - 72c2a0a
      - flow and ECO stage of f15e09f
      - SIGNOFF PASS, 31 passed
      - SIGNOFF PASS, 32 passed
@@ -55,7 +55,7 @@ Release 1.4
 
 Release 1.4 makes the functional ECO of release 1.3 again, with the same patch and function, on release 1.2's routed layout. Its cut keeps release 1.2's micro-rotation logic wherever the new start values can enter it, and its new cells sit behind buffers of their own, so that no base cell's load changes beyond the fanout limit. Pins, outline, clock tree and the place and size of every cell of release 1.2 are kept.
 
-The release is the commit that added its section to the README (@@C14). Its layout is built by the flow and ECO stage of commit f15e09f, and the release run was made from a clean clone of f15e09f with an empty ``build/``. ``make signoff SIGNOFF_FLAGS=--record`` rebuilt release 1.2's routed DEF (SHA-256 1949bc15d371...) and made the ECO on it (SHA-256 c36449952bad...). It gave **SIGNOFF PASS** for ``bbrx_eco`` (31 passed), and all 22 project check steps passed. ``make views`` rebuilt views equal to the committed ones, and ``signoff run signoff/bbrx_eco.toml --release`` gave **SIGNOFF PASS** (32 passed, record included). Setup at the slow corner is +0.050 ns, on release 1.2's worst endpoint, and the ECO's registers end at +0.091 ns at worst.
+The release is the commit that added its section to the README (72c2a0a). Its layout is built by the flow and ECO stage of commit f15e09f, and the release run was made from a clean clone of f15e09f with an empty ``build/``. ``make signoff SIGNOFF_FLAGS=--record`` rebuilt release 1.2's routed DEF (SHA-256 1949bc15d371...) and made the ECO on it (SHA-256 c36449952bad...). It gave **SIGNOFF PASS** for ``bbrx_eco`` (31 passed), and all 22 project check steps passed. ``make views`` rebuilt views equal to the committed ones, and ``signoff run signoff/bbrx_eco.toml --release`` gave **SIGNOFF PASS** (32 passed, record included). Setup at the slow corner is +0.050 ns, on release 1.2's worst endpoint, and the ECO's registers end at +0.091 ns at worst.
 
 The whole run took 99 minutes (5,928 s): ``make signoff`` 77 minutes (4,606 s), ``make views`` 4 s and the release run 22 minutes (1,318 s). A CI run of f15e09f shared the machine and passed 24 of 24 steps in 22 minutes (1,339 s).
 
