@@ -49,7 +49,7 @@ Release 1.3 is a functional ECO on the routed layout of release 1.2: the carrier
    * - Liberty
      - new views ``views/eco/bbrx_slow.lib`` and ``views/eco/bbrx_fast.lib``. Against release 1.2's views, the arcs of the ADC, demapper, MAC and AHB ports moved by at most 2.3 ps. The setup and hold arcs of the BIST and scan ports on the south edge, whose wires the ECO's routing moved round the new cells, moved by up to 91 ps at the slow corner and 26 ps at the fast (``bist_din``; ``scan_out`` 22 and 9 ps)
    * - Timing
-     - setup inside the block misses by 0.176 ns at the slow corner on five estimator registers (listed as open in the README); the port budgets, hold and the clock tree are those of release 1.2
+     - setup inside the block missed by 0.176 ns at the slow corner on five estimator registers, which release 1.4 closes; the port budgets, hold and the clock tree are those of release 1.2
    * - Function
      - ``STATUS3`` on weak packets: the CORDIC's own error is at most 0.063 kHz in every octave of the vector's length, against up to 2.45 kHz before; the estimate on the weakest packets is limited by the rounding of the lag products (2.55 kHz worst in the testbench, inside the 3 kHz bound)
 

@@ -447,7 +447,7 @@ RTL freeze
 
 The RTL is frozen at commit 2fd5406. Its last change put the channel estimator's job registers on the free clock and registered the raw-write select, after the first whole sign-off run missed setup by 0.344 ns from those registers into the estimate store's write staging. The outline above is that RTL's. From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, and its commit names it. Over the workload of release 1.2, the power breakdown shows 994 of the 2,158 ungated ``clk_core`` registers holding constant data, with 6.86 mW of flop power, 721 of them in the BIST logic (in release 1.1, the same count from that release's activity gave 6.89 mW); release 1.2 met its power aims in the layout, so the RTL was not changed for them and they stay the largest power cause left.
 
-Release 1.3 makes one functional change, as an ECO on the routed layout of release 1.2. Release 1.2's vectoring CORDIC only scaled ``S`` down, so a weak window reached the iterations with fewer than 14 bits. Where ``max(|Sr|, |Si|)`` was below 2^12 the CORDIC's error exceeded the 0.1 kHz bound (2.45 kHz from 2^7 and 0.20 kHz from 2^11 in ``make cordic_before_fails``). Four weak packets of the ``long_offset`` run failed on it. Release 1.3 scales the vector up as well, as the Vectoring CORDIC paragraph states, with no register added. The RTL change is in ``eco/cordic_scale_up.patch`` and the testbench's weak packets in ``eco/weak_offset_bench.patch``. The flow applies both to a copy of the RTL, model and testbench, so the frozen sources stay as they are, and the routed database of release 1.2 is rebuilt unchanged before the ECO is made on it.
+Release 1.3 makes one functional change, as an ECO on the routed layout of release 1.2. Release 1.2's vectoring CORDIC only scaled ``S`` down, so a weak window reached the iterations with fewer than 14 bits. Where ``max(|Sr|, |Si|)`` was below 2^12 the CORDIC's error exceeded the 0.1 kHz bound (2.45 kHz from 2^7 and 0.20 kHz from 2^11 in ``make cordic_before_fails``). Four weak packets of the ``long_offset`` run failed on it. Release 1.3 scales the vector up as well, as the Vectoring CORDIC paragraph states, with no register added. The RTL change is in ``eco/cordic_scale_up.patch`` and the testbench's weak packets in ``eco/weak_offset_bench.patch``. The flow applies both to a copy of the RTL, model and testbench, so the frozen sources stay as they are, and the routed database of release 1.2 is rebuilt unchanged before the ECO is made on it. Release 1.4 makes the same change again on that database, with a cut that keeps release 1.2's micro-rotation logic, and the RTL patch is unchanged.
 
 Verification
 ------------
