@@ -30,7 +30,7 @@ Its 24 steps fall into these groups, in this order:
 
 The base layout's own equivalence runs are left out, since ``check_base`` shows it is the layout that release 1.2 proved.
 
-A run of a0ede97 took 24 minutes (1,433 s) on this machine with 24 of 24 steps passing, with no other run on the machine and routing on eight cores. A run of f15e09f took 22 minutes (1,339 s) with 24 of 24 steps passing, beside the release 1.4 run and with routing on seven other cores.
+A run of a0ede97 took 24 minutes (1,433 s) on this machine with 24 of 24 steps passing, with no other run on the machine and routing on eight cores. A run of f15e09f took 22 minutes (1,339 s) with 24 of 24 steps passing, beside the release 1.4 run and with routing on seven other cores, and a run of 7f1fe96 21 minutes (1,258 s) alone on the machine.
 
 Whole sign-off
 --------------

@@ -55,7 +55,7 @@ Release 1.4 is the layout that the targets table describes, built by the flow an
 
 You need the tools named in `tools/README.rst` (synthesis, place and route, simulation, equivalence), OpenROAD and KLayout, Python 3 with NumPy, and the sign-off command `signoff`, which is the project's sign-off. Only its SIGNOFF PASS signs the block off. `tools/README.rst` also gives the tools' versions and which tool runs each step.
 
-The test command is `make ci`. It runs sign-off's source checks on the base and patched sources, the CORDIC and reset checks, the base flow at full size through routing with its timing and layout checks, and the ECO with its routed check and equivalence. A run of f15e09f took 22 minutes (1,339 s) on this machine with 24 of 24 steps passing, beside the release 1.4 run and with routing on seven cores.
+The test command is `make ci`. It runs sign-off's source checks on the base and patched sources, the CORDIC and reset checks, the base flow at full size through routing with its timing and layout checks, and the ECO with its routed check and equivalence. A run of 7f1fe96 took 21 minutes (1,258 s) on this machine with 24 of 24 steps passing, with no other run on the machine and routing on eight cores.
 
 The whole sign-off is `make signoff`, which builds both layouts and their views, runs the sign-off command and the project's own checks, and fails unless the verdict is SIGNOFF PASS and every own check passes. In the release 1.4 run it took 77 minutes on this machine.
 
