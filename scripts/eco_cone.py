@@ -1,23 +1,5 @@
 #!/usr/bin/env python3
-"""Functional patch of a routed layout, cut where the function first differs.
-
-1. Read the netlist of the base routed layout and the patched netlist, and simulate both on the same random
-   patterns, with registers, memories, clock gates and ports as inputs of the same name.
-2. Keep the old logic of each changed endpoint whose values change on no pattern.
-3. Find the changed registers that lie on a loop through the changed data inputs. New logic reads only other
-   registers, so that it lies on no path of the loop.
-4. Walk back from each changed data input through the base netlist. Keep each base cell whose output takes its new
-   function when one input, or two inputs of that cell, take other values wherever they decide the output. Stop
-   where a net of the patched netlist, or two of them joined in a new two-input cell, takes those values, and move
-   the asking input to new logic for it. Where no such cut exists, cut the data input itself.
-5. Copy the new logic from the patched netlist down to nets whose values a net of the layout also takes.
-6. Simulate the base netlist with the patch applied, and compare every endpoint with the patched netlist.
-7. Write the patch as Tcl for the layout tool, and a summary.
-
-The layout's own netlist is read, and not the one that it was built from, because its repairs rebuilt some logic
-under the old cell names. Equal values on the patterns do not prove equal functions, so the patched layout's
-netlist is proved equal to the patched RTL afterwards.
-"""
+"""Functional patch of a routed layout"""
 import argparse
 import itertools
 import json
@@ -480,6 +462,8 @@ def main():
     parser.add_argument("--cut-depth", type=int, default=6, help="base cells that the cut may keep before a data input")
     args = parser.parse_args()
 
+    # Read both netlists and the layout. The base netlist is the routed layout's own, and not the one that the
+    # layout was built from, because its repairs rebuilt some logic under the old cell names.
     print(f"eco_cone: reading {args.base}")
     base = Netlist(args.base)
     print(f"eco_cone: reading {args.patched}")
@@ -621,6 +605,7 @@ def main():
     ordered = sorted(patched_cone, key=lambda n: (patched_depth.get(n, 0), n))
     sources = [net for net in ordered if not reads_loop[net]]
 
+    # Cut where the function first differs
     mask = (1 << width) - 1
     depth_limit = 0 if args.cut == "data-input" else args.cut_depth
     kept_cells, moves, changed_nets = find_cut(base, patched_values, functions, mask, base_values, targets, endpoint_pins,
@@ -701,7 +686,9 @@ def main():
             if is_output(master, pin) and entry["pins"][pin] is None:
                 entry["pins"][pin] = {"net": new_nets[net]} if net in new_nets else {"open": True}
 
-    # Check the patched layout's netlist against the patched netlist on the same patterns
+    # Check the patched layout's netlist against the patched netlist on the same patterns. Equal values on the
+    # patterns do not prove equal functions, so the patched layout's netlist is proved equal to the patched RTL
+    # afterwards.
     print("eco_cone: simulating the base netlist with the patch")
     wrong, missing, unchanged = check_patch(base, new_cells, [((e["endpoint"][0], e["endpoint"][1]), e["source"]) for e in endpoints],
                                  functions, leaves, width, patched, patched_values)
@@ -733,6 +720,7 @@ def main():
             endpoint = " ".join("{" + part + "}" for part in item["endpoint"])
             handle.write(f"eco_endpoint {{{endpoint}}} {tcl_ref(item['source'])}\n")
 
+    # Write the summary
     registers = sorted({point[0] for point in changed if point[0] != "port"})
     summary = {
         "changed_endpoints": [" ".join(point) for point in changed],
