@@ -2,12 +2,22 @@
 
 `timescale 1ns/1ps
 
+// Channel count and top module of the design under test, which the
+// configuration gives as defines because the bench never overrides the
+// design's parameters
+`ifndef BBRX_CHANNELS
+`define BBRX_CHANNELS 1
+`endif
+`ifndef BBRX_TOP
+`define BBRX_TOP bbrx
+`endif
+
 module bbrx_tb;
   import bbrx_signal_pkg::*;
   import bbrx_model_pkg::*;
 
-  // The design's own CHANNELS, which the bench never overrides
-  localparam int CHANNELS = 1;
+  // The design's own CHANNELS, checked against PARAM at power-up
+  localparam int CHANNELS = `BBRX_CHANNELS;
 
   // Size per-channel queues and dynamic arrays for at least two channels,
   // because the simulator loses a dynamic array of a one-element array when
@@ -99,7 +109,7 @@ module bbrx_tb;
   real fabric_drive;
   real fabric_phase;
 
-  bbrx dut (
+  `BBRX_TOP dut (
     .clk_core(clk_core),
     .rst_core_n(rst_core_n),
     .hclk(hclk),
@@ -930,6 +940,17 @@ module bbrx_tb;
       reg_read(base(c) + STATUS0, value);
       reg_read(base(c) + STATUS3, value);
     end
+
+    // Require every channel's symbols to overlap channel 0's, so that the interval is measured with all busy
+    for (int c = 1; c < CHANNELS; c++) begin
+      int first;
+      int other;
+      find_capture(0, start[0], 20 * CYCLES_US, first);
+      find_capture(c, start[c], 20 * CYCLES_US, other);
+      if (captures[c][other].symbols[0].first_cycle > captures[0][first].symbols[$].first_cycle ||
+          captures[0][first].symbols[0].first_cycle > captures[c][other].symbols[$].first_cycle)
+        fail($sformatf("channel %0d received its symbols apart from channel 0's", c));
+    end
     if (symbol_cycles == 0 || symbol_cycles > 1280)
       fail($sformatf("symbol interval %0d cycles, limit 1280", symbol_cycles));
     $display("FIGURE symbol_cycles %0d", symbol_cycles);
@@ -969,7 +990,7 @@ module bbrx_tb;
     int arrival[8];
     int group[8];
     int margin[8];
-    bit [2:0] flags[8];
+    bit [3:0] flags[8];
     int second_offset[8];
     bit noise_set[CHANNELS];
     real noise[CHANNELS];
@@ -979,6 +1000,10 @@ module bbrx_tb;
     string file;
 
     file = "tests/cases/restart.memh";
+
+    // Take the cases of two channels where the design has them
+    if (CHANNELS > 1)
+      file = "tests/cases/restart_2ch.memh";
     foreach (words[n])
       words[n] = '0;
     $readmemh(file, words);
@@ -1007,7 +1032,7 @@ module bbrx_tb;
       arrival[k] = int'(w[2]);
       second_offset[k] = $signed(w[6]);
       margin[k] = int'(w[10]);
-      flags[k] = w[11][2:0];
+      flags[k] = w[11][3:0];
       group[k] = 0;
       for (int r = 0; r < 4; r++)
         if (resets[r] != 0 && first_start[k] >= resets[r])
@@ -1067,8 +1092,9 @@ module bbrx_tb;
 
   // Check one case: START, RESTART during the second packet's short
   // training, SYNC, the carrier-offset bound and, as the flags ask, the first
-  // symbol and a decision in the evaluation cycle
-  task automatic check_restart_case(int k, int c, int first_start, int arrival, int offset, bit [2:0] flags);
+  // symbol, a decision in the evaluation cycle and another channel in
+  // mid-packet at the RESTART
+  task automatic check_restart_case(int k, int c, int first_start, int arrival, int offset, bit [3:0] flags);
     longint distance;
     int first_capture;
     int second_capture;
@@ -1084,6 +1110,8 @@ module bbrx_tb;
     note($sformatf("case %0d: RESTART %0d cycles after the first decision", k, distance));
     if (flags[2] && distance != evaluation_distance(captures[c][first_capture]))
       fail($sformatf("case %0d: RESTART %0d cycles after the first decision misses the evaluation cycle", k, distance));
+    if (flags[3])
+      check_other_busy(k, c, captures[c][second_capture].start_cycle);
     wait_synced(c, second_capture, 45 * CYCLES_US);
 
     // Read the estimate once the status loop has renewed
@@ -1096,6 +1124,20 @@ module bbrx_tb;
       wait_symbols(c, second_capture, 1, 40 * CYCLES_US);
       note($sformatf("case %0d: first symbol of the new packet delivered", k));
     end
+  endtask
+
+  // Fail unless another channel has a capture open in the given cycle
+  task automatic check_other_busy(int k, int c, longint cycle);
+    int busy;
+    busy = -1;
+    for (int other = 0; other < CHANNELS; other++)
+      if (other != c)
+        foreach (captures[other][n])
+          if (captures[other][n].start_cycle < cycle && (!captures[other][n].ended || captures[other][n].end_cycle > cycle))
+            busy = other;
+    if (busy < 0)
+      fail($sformatf("case %0d: no other channel is in a packet at the RESTART on channel %0d", k, c));
+    note($sformatf("case %0d: channel %0d is in mid-packet at the RESTART", k, busy));
   endtask
 
   // End by power, by abort in SYNC and in RECEIVE, and by symbol limit, then
@@ -1115,6 +1157,7 @@ module bbrx_tb;
     logic [31:0] cfg2[CHANNELS];
     logic [31:0] value;
     longint abort_cycle;
+    int other;
     train_start = 262 * SAMPLES_US;
     make_air(train_start + TRAIN_BURSTS * 16 * SAMPLES_US);
     watchdog_us = train_start / SAMPLES_US + TRAIN_BURSTS * 16 + 100;
@@ -1137,6 +1180,14 @@ module bbrx_tb;
       air[0].add_packet(training, train_start + burst * 16 * SAMPLES_US, level, offset_hz, gain_re, gain_im,
                         phase, 16 * SAMPLES_US);
     end
+
+    // Give the other channels a packet that ends by power, one that is
+    // aborted in SYNC and one that ends by a limit of three symbols
+    for (int c = 1; c < CHANNELS; c++) begin
+      void'(place(c, 1, 3 * SAMPLES_US + 3 * c, 260.0, 65.0e3 - 30.0e3 * c));
+      void'(place(c, 0, 102 * SAMPLES_US + 3 * c, 280.0, -25.0e3 * c));
+      void'(place(c, 4, 185 * SAMPLES_US + 3 * c, 320.0, -45.0e3 * c));
+    end
     for (int c = 0; c < CHANNELS; c++)
       noise[c] = noise_for_snr(300.0, 28.0);
     finish_air(noise);
@@ -1144,6 +1195,8 @@ module bbrx_tb;
     // End the first packet by power with end_time 0, which acts as 1
     default_config(cfg0, cfg1, cfg2);
     cfg1[0] = make_cfg1(16, -4, 100, 0);
+    for (int c = 1; c < CHANNELS; c++)
+      cfg2[c] = make_cfg2(3, 8, 10);
     power_up(cfg0, cfg1, cfg2);
     find_capture(0, start[0], 20 * CYCLES_US, index[0]);
     wait_ended(0, index[0], 110 * CYCLES_US);
@@ -1164,6 +1217,18 @@ module bbrx_tb;
                      captures[0][index[1]].end_metric));
     note($sformatf("abort in SYNC ended %0d cycles after the write began",
                    captures[0][index[1]].end_cycle - abort_cycle));
+
+    // Abort the other channels in SYNC as well
+    for (int c = 1; c < CHANNELS; c++) begin
+      find_capture(c, 102 * SAMPLES_US + 3 * c, 20 * CYCLES_US, other);
+      if (!is_open(captures[c][other]) || is_receiving(captures[c][other]))
+        fail($sformatf("channel %0d is not in SYNC for its abort", c));
+      reg_write(base(c) + CMD, 32'h1);
+      wait_ended(c, other, 2 * CYCLES_US);
+      if (captures[c][other].end_code != END_ABORT || captures[c][other].end_metric != 0)
+        fail($sformatf("channel %0d abort in SYNC gave code %0d metric %0d", c, captures[c][other].end_code,
+                       captures[c][other].end_metric));
+    end
 
     // Its short training starts a new capture, which is aborted in RECEIVE
     // once its SIGNAL symbol is framed
@@ -1221,6 +1286,19 @@ module bbrx_tb;
     if (int'(value[31:16]) != ends_seen || ends_seen <= 512)
       fail($sformatf("END count %0d after %0d END events", value[31:16], ends_seen));
     check_counters(0);
+
+    // Check the other channels' power and limit ends
+    for (int c = 1; c < CHANNELS; c++) begin
+      find_capture(c, 3 * SAMPLES_US + 3 * c, 20 * CYCLES_US, other);
+      if (captures[c][other].end_code != END_POWER || captures[c][other].symbols.size() < 2)
+        fail($sformatf("channel %0d power end gave code %0d after %0d symbols", c, captures[c][other].end_code,
+                       captures[c][other].symbols.size()));
+      find_capture(c, 185 * SAMPLES_US + 3 * c, 20 * CYCLES_US, other);
+      if (captures[c][other].end_code != END_LIMIT || captures[c][other].symbols.size() != 3)
+        fail($sformatf("channel %0d limit end gave code %0d after %0d symbols", c, captures[c][other].end_code,
+                       captures[c][other].symbols.size()));
+      note($sformatf("channel %0d ended by power, abort and limit", c));
+    end
   endtask
 
   // A tone starts a capture that finds no long training
@@ -1312,6 +1390,10 @@ module bbrx_tb;
     packet[1] = place(0, 1, start[1], 280.0, 110.0e3);
     for (int c = 1; c < CHANNELS; c++)
       void'(place(c, 2, 4 * SAMPLES_US + c, 260.0, -80.0e3));
+
+    // Follow on the other channels with a packet after the reset
+    for (int c = 1; c < CHANNELS; c++)
+      void'(place(c, 0, 62 * SAMPLES_US + 3 * c, 240.0, 70.0e3 - 20.0e3 * c));
     for (int c = 0; c < CHANNELS; c++)
       noise[c] = noise_for_snr(280.0, 30.0);
     finish_air(noise);
@@ -1325,6 +1407,9 @@ module bbrx_tb;
     find_capture(0, start[0], 20 * CYCLES_US, index);
     wait_synced(0, index, 50 * CYCLES_US);
     wait_sample(0, 46 * SAMPLES_US);
+    for (int c = 1; c < CHANNELS; c++)
+      if (!is_receiving(captures[c].size() > 0 ? captures[c][$] : null))
+        fail($sformatf("channel %0d is not in RECEIVE at the core reset", c));
     note("core reset in RECEIVE");
     #((0.05 + 0.9 * rng.uniform()) * period_ns);
     rst_core_n = 1'b0;
@@ -1363,8 +1448,15 @@ module bbrx_tb;
     wait_synced(0, index, 45 * CYCLES_US);
     if (captures[0][index].start_code != START)
       fail("first packet after the core reset was not a START");
+    for (int c = 1; c < CHANNELS; c++) begin
+      find_capture(c, 62 * SAMPLES_US + 3 * c, 30 * CYCLES_US, index);
+      wait_synced(c, index, 45 * CYCLES_US);
+      if (captures[c][index].start_code != START)
+        fail($sformatf("channel %0d first packet after the core reset was not a START", c));
+    end
     fabric_cycles(80);
-    check_counters(0);
+    for (int c = 0; c < CHANNELS; c++)
+      check_counters(c);
   endtask
 
   // Fabric reset alone in mid-traffic, in SYNC and in RECEIVE
@@ -1907,6 +1999,7 @@ module bbrx_tb;
     real noise[CHANNELS];
     longint entry;
     int index;
+    int other[CHANNELS];
     int cuts_in_sync;
     make_air(152 * SAMPLES_US);
     void'(place(0, 2, 1 * SAMPLES_US, 300.0, 50.0e3));
@@ -1926,12 +2019,23 @@ module bbrx_tb;
     find_capture(0, 1 * SAMPLES_US, 20 * CYCLES_US, index);
     wait_synced(0, index, 45 * CYCLES_US);
     wait_sample(0, 60 * SAMPLES_US);
+    for (int c = 1; c < CHANNELS; c++) begin
+      other[c] = captures[c].size() - 1;
+      if (!is_open(captures[c].size() > 0 ? captures[c][$] : null))
+        fail($sformatf("channel %0d has no packet at BIST entry", c));
+    end
     note("BIST entry with a packet in RECEIVE");
     bist_enter();
     core_cycles(6);
     wait_ended(0, index, 100);
     if (captures[0][index].end_code != END_CUT)
       fail($sformatf("packet ended with code %0d on BIST entry", captures[0][index].end_code));
+
+    // Cut the other channels' packets in the same cycle
+    for (int c = 1; c < CHANNELS; c++)
+      if (captures[c][other[c]].end_code != END_CUT || captures[c][other[c]].end_cycle != captures[0][index].end_cycle)
+        fail($sformatf("channel %0d packet ended with code %0d in cycle %0d on BIST entry", c,
+                       captures[c][other[c]].end_code, captures[c][other[c]].end_cycle));
 
     // Write and read back every memory with full and partial masks
     for (int memory = 0; memory < 16; memory++) begin
