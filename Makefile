@@ -54,11 +54,16 @@ SIGNOFF_NAME ?= bbrx
 START_RESULTS ?= $(RESULTS)
 export FLOW_RESULTS := $(RESULTS)
 export FLOW_REPORTS := $(REPORTS)
-FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/clock_balance.tcl flow/scan_order.tcl flow/routing_counts.tcl $(SDC_FILES) $(wildcard tools/hooks/*.tcl)
+FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/channel_regions.tcl flow/cts_builder.tcl flow/clock_balance.tcl flow/scan_order.tcl flow/routing_counts.tcl $(SDC_FILES) $(wildcard tools/hooks/*.tcl)
+
+# A derivative's settings, read after flow/settings.tcl
+FLOW_SETTINGS ?=
+export FLOW_SETTINGS
+FLOW_COMMON += $(FLOW_SETTINGS)
 KIT_VIEWS := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)
 
 .PHONY: signoff power_breakdown check_current check_current_fails check_routed check_routed_fails equiv_routed signoff_sources all synth floorplan scan_swap pdn place_global scan_stitch place_detail place timing_placed timing_placed_fails cts \
-	route_global route_detail route timing_routed check_routed check_routed_fails equiv_routed gds check_clocks check_clocks_fails early check_layout check_layout_routed check_layout_fails design ci clean FORCE
+	route_global route_detail route timing_routed check_routed check_routed_fails equiv_routed gds check_clocks check_clocks_fails check_clocks_trial early check_layout check_layout_routed check_layout_fails design ci clean FORCE
 
 all: place timing_placed check_layout
 
@@ -96,7 +101,7 @@ route: $(RESULTS)/route_eco.odb
 # Run one layout stage on the checkpoint or netlist that it reads, with the layout tool or the one given third
 define layout_stage
 $(STAMPS)/$(1): $(2) FORCE
-	$$(call stamp,$(1),flow/$(1).tcl $(FLOW_COMMON) $(2),$$(or $(3),$$(LAYOUT)) $$(KIT_VIEWS))
+	$$(call stamp,$(1),flow/$(1).tcl $(FLOW_COMMON) $(2),$$(LAYOUT) $$(KIT_VIEWS))
 $(RESULTS)/$(1).odb: $(STAMPS)/$(1)
 	@mkdir -p $(LOGS)
 	@echo "Running $(1)"
@@ -128,7 +133,7 @@ TIMING_SCRIPTS := flow/timing_routed.tcl flow/capture_loop.tcl
 
 # Timing repair on those wires, routing again what it touches
 $(STAMPS)/route_eco: $(RESULTS)/route_detail.odb FORCE
-	$(call stamp,route_eco,flow/route_eco.tcl $(TIMING_SCRIPTS) $(FLOW_COMMON) $(RESULTS)/route_detail.odb,$(ROUTE) $(TIME_STAGE) $(KIT_VIEWS))
+	$(call stamp,route_eco,flow/route_eco.tcl $(TIMING_SCRIPTS) $(FLOW_COMMON) $(RESULTS)/route_detail.odb,$(LAYOUT) $(TIME_STAGE) $(KIT_VIEWS))
 $(RESULTS)/route_eco.odb: $(STAMPS)/route_eco
 	@mkdir -p $(LOGS)
 	$(call time_stage,route_detail)
@@ -272,22 +277,33 @@ check_clocks_fails: $(CLOCK_DEF) $(REPORTS)/timing_routed.rpt
 	@grep -E "^(FAIL|check_clocks:)" $(LOGS)/check_clocks_unextracted.log
 	@echo "check_clocks failed the layout without its wires as expected"
 
-# Sign-off's early checks on the placed DEF
-early: $(RESULTS)/place_detail.odb
-	signoff run signoff/bbrx.toml -D build=$(BUILD) --early $(RESULTS)/place_detail.def --out $(BUILD)/signoff-early
+# The same checks on the clock tree before routing, with estimated wires, in both modes at the slow and fast corners
+check_clocks_trial: $(RESULTS)/cts.odb
+	@mkdir -p $(LOGS)
+	@status=0; for mode in func shift; do for corner in slow fast; do \
+		CLOCK_DEF=$(RESULTS)/cts.def CLOCK_MODE=$$mode CLOCK_CORNER=$$corner $(CHECK_CLOCKS) > $(LOGS)/check_clocks_trial_$${mode}_$$corner.log 2>&1 || status=1; \
+		grep -E "^(PASS|FAIL|check_clocks|Error)" $(LOGS)/check_clocks_trial_$${mode}_$$corner.log; \
+	done; done; exit $$status
 
-# Floorplan and scan targets on the placed design
+# Sign-off's early checks on the placed DEF
+EARLY_CONFIG ?= signoff/bbrx.toml
+early: $(RESULTS)/place_detail.odb
+	signoff run $(EARLY_CONFIG) -D build=$(BUILD) --early $(RESULTS)/place_detail.def --out $(BUILD)/signoff-early
+
+# Floorplan and scan targets on the placed design, with the layers of the layout's own limits; at more than one
+# channel it also counts the nets that leave their channel's band
 CHECK_LAYOUT = openroad -no_splash -exit scripts/check_layout.tcl
+LAYOUT_LIMITS ?= signoff/$(SIGNOFF_NAME).limits.toml
 check_layout: $(RESULTS)/place_detail.odb
 	@mkdir -p $(LOGS)
-	CHECK_DEF=$(RESULTS)/place_detail.def CHECK_START_DEF=$(RESULTS)/scan_swap.def $(CHECK_LAYOUT) > $(LOGS)/check_layout.log 2>&1 \
+	CHECK_DEF=$(RESULTS)/place_detail.def CHECK_START_DEF=$(RESULTS)/scan_swap.def CHECK_LIMITS=$(LAYOUT_LIMITS) $(CHECK_LAYOUT) > $(LOGS)/check_layout.log 2>&1 \
 		|| { grep -E "^(PASS|FAIL|check_layout|Error)" $(LOGS)/check_layout.log; exit 1; }
 	@grep -E "^(PASS|FAIL|check_layout)" $(LOGS)/check_layout.log
 
 # The same targets on the routed layout, whose chains are stitched again along the clock tree
 check_layout_routed: $(RESULTS)/$(FINAL).odb
 	@mkdir -p $(LOGS)
-	CHECK_DEF=$(RESULTS)/$(FINAL).def CHECK_START_DEF=$(START_RESULTS)/scan_swap.def $(CHECK_LAYOUT) > $(LOGS)/check_layout_routed.log 2>&1 \
+	CHECK_DEF=$(RESULTS)/$(FINAL).def CHECK_START_DEF=$(START_RESULTS)/scan_swap.def CHECK_LIMITS=$(LAYOUT_LIMITS) $(CHECK_LAYOUT) > $(LOGS)/check_layout_routed.log 2>&1 \
 		|| { grep -E "^(PASS|FAIL|check_layout|Error)" $(LOGS)/check_layout_routed.log; exit 1; }
 	@grep -E "^(PASS|FAIL|check_layout)" $(LOGS)/check_layout_routed.log
 
@@ -298,7 +314,7 @@ check_layout_fails:
 	@echo "Checking that a bad floorplan fails"
 	@if CHECK_DEF=$(BAD_FLOORPLAN) CHECK_START_DEF=$(BAD_FLOORPLAN) $(CHECK_LAYOUT) > $(LOGS)/check_layout_fails.log 2>&1; then \
 		echo "check_layout passed a bad floorplan"; exit 1; fi
-	@for item in utilization outline placed macros pins port_layers supply_pins chains; do \
+	@for item in utilization outline placed macros macro_pins strip_ends halos channels pins port_layers supply_pins wires chains; do \
 		grep -q "^FAIL $$item " $(LOGS)/check_layout_fails.log || { echo "check_layout missed the bad $$item"; exit 1; }; done
 	@grep -E "^(FAIL|check_layout:)" $(LOGS)/check_layout_fails.log
 	@echo "check_layout failed the bad floorplan as expected"
@@ -347,12 +363,32 @@ design:
 CI_STEPS := signoff_sources eco_signoff_sources cordic cordic_before_fails xcheck xcheck_fails place timing_placed timing_placed_fails \
 	early check_layout check_layout_fails scan_shift scan_shift_fails route timing_routed check_routed check_routed_fails \
 	check_base check_base_fails eco eco_timing_routed eco_check_routed eco_equiv_routed
+
+# The two-channel derivative beside it, on cores of its own: its source checks, the flow through detailed routing
+# with the placed checks and early sign-off, the routed timing and checks, and the routed netlist's equivalence with
+# its RTL
+CI_2CH_STEPS := 2ch_place 2ch_timing_placed 2ch_early 2ch_check_layout 2ch_route 2ch_timing_routed \
+	2ch_check_routed 2ch_equiv_routed 2ch_signoff_sources
+CI_CPUS ?= 0-7
+CI_2CH_CPUS ?= 7-14
+CI_2CH_LOG := build/ci-2ch.log
+define ci_steps
+passed=0; failed=0; \
+for step in $(1); do \
+	echo "ci: $$step"; \
+	if $(MAKE) --no-print-directory $$step ROUTE_CPUS=$(2); then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+done
+endef
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-		echo "ci: $$step"; \
-		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
-	done; \
+	@mkdir -p build
+	@{ $(call ci_steps,$(CI_2CH_STEPS),$(CI_2CH_CPUS)); echo "ci-2ch: $$passed $$failed"; } > $(CI_2CH_LOG) 2>&1 & \
+	$(call ci_steps,$(CI_STEPS),$(CI_CPUS)); \
+	wait; \
+	echo "ci: the two-channel derivative's steps, run beside the above"; \
+	cat $(CI_2CH_LOG); \
+	set -- $$(sed -n 's/^ci-2ch: //p' $(CI_2CH_LOG)); \
+	test $$# -eq 2 || { echo "ci: the derivative's steps left no count"; set -- 0 1; }; \
+	passed=$$((passed + $$1)); failed=$$((failed + $$2)); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
@@ -569,3 +605,4 @@ check_views_fails: views $(VIEWS_CHECK)/routed_fast.txt
 	@grep -E "^(FAIL [a-z]+ +[0-9]+ ports|check_views:.*figures)" $(VIEWS_CHECK)/wrong_corner.log
 	@echo "check_views failed the slow view at the fast corner as expected"
 include eco.mk
+include derivative.mk

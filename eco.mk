@@ -80,7 +80,7 @@ $(ECO_RESULTS)/eco_patch.odb: $(ECO_STAMPS)/eco_patch
 # Detailed routing of the nets that the patch touched, with antenna repair and fill
 eco_route: $(ECO_RESULTS)/eco_route.odb
 $(ECO_STAMPS)/eco_route: $(ECO_RESULTS)/eco_patch.odb FORCE
-	$(call stamp,eco_route,flow/eco_route.tcl $(FLOW_COMMON) $(ECO_RESULTS)/eco_patch.odb,$(ROUTE) $(KIT_VIEWS))
+	$(call stamp,eco_route,flow/eco_route.tcl $(FLOW_COMMON) $(ECO_RESULTS)/eco_patch.odb,$(LAYOUT) $(KIT_VIEWS))
 $(ECO_RESULTS)/eco_route.odb: $(ECO_STAMPS)/eco_route
 	@echo "Running eco_route"
 	$(ECO_ENV) $(ROUTE) flow/eco_route.tcl > $(ECO_LOGS)/eco_route.log 2>&1 || { tail -30 $(ECO_LOGS)/eco_route.log; exit 1; }
@@ -91,7 +91,7 @@ $(ECO_RESULTS)/eco_route.odb: $(ECO_STAMPS)/eco_route
 # the base layout held, in rounds that route again what they change; its layout is the ECO's final one
 eco: $(ECO_RESULTS)/eco.odb
 $(ECO_STAMPS)/eco: $(ECO_RESULTS)/eco_route.odb FORCE
-	$(call stamp,eco,flow/eco_repair.tcl $(FLOW_COMMON) $(ECO_RESULTS)/eco_route.odb,$(ROUTE) $(KIT_VIEWS))
+	$(call stamp,eco,flow/eco_repair.tcl $(FLOW_COMMON) $(ECO_RESULTS)/eco_route.odb,$(LAYOUT) $(KIT_VIEWS))
 $(ECO_RESULTS)/eco.odb: $(ECO_STAMPS)/eco
 	@echo "Running eco_repair"
 	$(ECO_ENV) $(ROUTE) flow/eco_repair.tcl > $(ECO_LOGS)/eco_repair.log 2>&1 || { tail -30 $(ECO_LOGS)/eco_repair.log; exit 1; }

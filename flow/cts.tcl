@@ -11,6 +11,13 @@ set dbu [$block getDbUnitsPerMicron]
 set trunk_master [$db findMaster $trunk_buffer]
 set buffer_count 0
 
+# A derivative may leave the whole tree to the tree builder
+if {$tree_style eq "builder"} {
+    source [file join [file dirname [info script]] cts_builder.tcl]
+    save_stage cts
+    exit
+}
+
 # Place a cell at a point, snapped into the rows
 proc place_in_rows {inst x y} {
     set core [$::block getCoreArea]

@@ -89,7 +89,17 @@ set sync_nets [get_nets -hierarchical *stage1_q]
 puts "Synchronizer nets held: [llength $sync_nets]"
 set_dont_touch $sync_nets
 
+# Each channel's logic in its own band while the placer spreads it
+if {$channel_regions} {
+    source [file join [file dirname [info script]] channel_regions.tcl]
+    channel_regions $shared_density
+}
+
 global_placement -timing_driven -density $placement_density -random_seed $placement_seed
+
+if {$channel_regions} {
+    remove_channel_regions
+}
 
 # Free the read registers again for repair and legalization
 foreach inst [$block getInsts] {

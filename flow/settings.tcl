@@ -56,11 +56,16 @@ set signoff_cap_scale {slow 1.12 fast 0.88}
 set read_register rd_data_q
 set placement_density 0.68
 set placement_seed 1
+set channel_regions 0
+set shared_density 0.3
 
 # Clock tree
 set trunk_buffer sg13g2_buf_16
 set trunk_layers Metal4-Metal5
 set trunk_spacing 700.0
+set tree_style designed
+set builder_max_skew 0.25
+set memory_reach 300.0
 set sub_taps 16
 set chain_buffer sg13g2_buf_8
 set register_stages 4
@@ -99,3 +104,8 @@ set antenna_diode sg13g2_antennanp
 set antenna_margin 30
 set routed_hold_margin 0.2
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# A derivative's own values, over the ones above
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
+}

@@ -1,0 +1,60 @@
+# Clock tree of a derivative from the tree builder alone, sourced by cts.tcl
+#
+# The builder balances the trees behind the clock gates against the rest and copies gates where that pays. The
+# memories' clock pins come off the port first: each hangs through a buffer of its own on the tree net close by whose
+# time puts it macro_lead ahead of its earliest read register.
+
+set root [[$block findBTerm clk_core] getNet]
+set memories {}
+foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} { lappend memories $iterm }
+}
+foreach iterm $memories { $iterm disconnect }
+puts "Clock clk_core: [llength $memories] memory pins taken off the port"
+
+clock_tree_synthesis -buf_list $tree_buffers -sink_clustering_size $leaf_cluster -sink_clustering_max_diameter $leaf_diameter \
+    -max_skew $builder_max_skew -clone_clock_gates
+
+# Time the built tree
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+
+# Memories
+set ::candidates {}
+foreach inst [$block getInsts] {
+    if {![is_buffer $inst]} continue
+    set net [output_net $inst]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    dict set ::candidates [$net getName] [list $net {*}[net_timing $net]]
+}
+set ::gate_reach $memory_reach
+set buffers 0
+foreach iterm $memories { dict lappend memory_pins [$iterm getInst] $iterm }
+dict for {macro pins} $memory_pins {
+    set box [[$macro findITerm A_CLK] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set wanted [memory_wanted $macro]
+    set chosen [hang $pins $x $y $wanted clk_core_tmem_[incr buffers] 0]
+    puts [format "Memory %s: wants %.3f ns, onto %s" [$macro getName] $wanted $chosen]
+}
+
+# Stitch the core clock's chains again along the tree
+estimate_parasitics -placement
+order_scan_chains
+
+# Repair hold and setup with the built tree
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $placed_setup_margin
+detailed_placement
+check_placement
+
+# Report latency and skew of both clocks
+estimate_parasitics -placement
+report_clock_skew > $reports/cts_skew.rpt
+report_clock_latency -clock clk_core > $reports/cts_latency.rpt
+report_checks -path_delay min_max -group_path_count 5 -digits 3 > $reports/cts_paths.rpt
