@@ -50,7 +50,7 @@ The whole sign-off is ``make signoff``. It builds the base layout, the ECO's lay
    * - ``eco_check_clocks``
      - clock insertion, skew, port registers, memory clocks and clock-path slew in both modes at both corners, on the scaled extracted wires
    * - ``check_layout``, ``eco_check_layout_routed``
-     - utilization, outline, macros, pins and scan chains, on the placed design and on the ECO's routed layout
+     - utilization, outline, keep-outs, memory strips and the face of their pins, clear strip ends, pins by edge and channel band, routing layers, and scan chains with every flip-flop on one, on the placed design and on the ECO's routed layout. At more than one channel it also counts the nets that leave their channel's band, as a figure without a limit.
    * - ``eco_xcheck``
      - the four-state reset check
    * - ``scan_shift``, ``eco_scan_shift_routed``
@@ -64,7 +64,7 @@ The whole sign-off is ``make signoff``. It builds the base layout, the ECO's lay
    * - ``eco_equiv_routed``
      - the ECO's equivalence
 
-The clock check takes its slew limit from the layout constraints' ``set_max_transition -clock_path`` (0.15 ns) and reads every pin of both trees. Sign-off's clock check holds only the register clock pins to 150 ps at the typical corner.
+The clock check judges the port registers against the mean arrival of the registers in their own channel band. A register takes the band of the channel in its name, or else the band it is placed in. The clock check takes its slew limit from the layout constraints' ``set_max_transition -clock_path`` (0.15 ns) and reads every pin of both trees. Sign-off's clock check holds only the register clock pins to 150 ps at the typical corner.
 
 ``make signoff`` fails unless the verdict is SIGNOFF PASS and every own check passes. ``make signoff SIGNOFF_FLAGS=--record`` renews ``runs/signoff.csv``. In the release 1.4 run (a clean clone of f15e09f with an empty ``build/``) it took 77 minutes on this machine, 45 of them in the sign-off command (2,670 s to its last item, DRC). Allow up to two hours.
 
@@ -89,6 +89,8 @@ You can build each stage and run each check on its own.
      - sign-off's early checks and the layout check on the placed design
    * - ``make cts``
      - the clock tree: designed trunk and H-tree, tree builder below the sub-taps
+   * - ``make check_clocks_trial``
+     - the clock check in both modes at both corners on the clock tree before routing, with estimated wires
    * - ``make route_global``, ``make route_detail``
      - global routing, then detailed routing with the clock balanced again and timing repaired on the router's extraction
    * - ``make route``

@@ -257,8 +257,28 @@ foreach clock {clk_core hclk} {
     }
 }
 
-# Registers on port paths against the mean arrival of their clock
-# Only ports with a budget count: scan and the asynchronous core reset have none in functional mode.
+# Registers on port paths against the mean arrival of their clock's registers in the same channel band
+# A register takes the band of the channel in its name (g_chan[N]), or else the band that it is placed in, channel
+# 0's to the north. Only ports with a budget count: scan and the asynchronous core reset have none in functional mode.
+set channels [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp {^g_chan\\?\[(\d+)\\?\]} [$inst getName] -> channel]} { dict set channels $channel 1 }
+}
+set bands [expr {max(1, [dict size $channels])}]
+set core [$block getCoreArea]
+proc register_band {name} {
+    if {[regexp {^g_chan\\?\[(\d+)\\?\]} $name -> channel]} { return [list $channel name] }
+    set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst eq "NULL"} { set inst [$::block findInst $name] }
+    if {$inst eq "NULL"} { return [list none position] }
+    set box [$inst getBBox]
+    set middle [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set band [expr {int(([$::core yMax] - $middle) / ([$::core dy] / double($::bands)))}]
+    return [list [expr {min($::bands - 1, max(0, $band))}] position]
+}
+if {$bands > 1} {
+    puts "check_clocks: port registers judged in each of $bands channel bands, by the channel in their name or else by their place north or south of the core's middle"
+}
 set budgeted_inputs [get_ports {adc_* ahb_* bist_* hresetn}]
 set budgeted_outputs [get_ports {dm_* mac_* ahb_* bist_*}]
 if {$mode eq "shift"} {
@@ -271,30 +291,51 @@ foreach clock {clk_core hclk} {
         result ports 0 "no register clock pins found on $clock"
         continue
     }
-    set average [mean [lmap pin $pins {lindex $pin 1}]]
     set arrivals [dict create]
-    foreach pin $pins { dict set arrivals [get_full_name [get_cells -of_objects [lindex $pin 0 0]]] [lindex $pin 1] }
+    set band_arrivals [dict create]
+    foreach pin $pins {
+        set name [get_full_name [get_cells -of_objects [lindex $pin 0 0]]]
+        lassign [register_band $name] band how
+        dict set arrivals $name [list [lindex $pin 1] $band $how]
+        dict lappend band_arrivals $band [lindex $pin 1]
+    }
     set port_cells {}
     foreach path [find_timing_paths -from $budgeted_inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-        lappend port_cells [get_cells -of_objects [get_property $path endpoint]]
+        lappend port_cells [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
     }
     foreach path [find_timing_paths -to $budgeted_outputs -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-        lappend port_cells [get_cells -of_objects [get_property $path startpoint]]
+        lappend port_cells [get_full_name [get_cells -of_objects [get_property $path startpoint]]]
     }
-    set worst 0.0
-    set count 0
-    foreach cell $port_cells {
-        set name [get_full_name $cell]
-        if {![dict exists $arrivals $name]} continue
-        incr count
-        set offset [expr {[dict get $arrivals $name] - $average}]
-        if {abs($offset) > abs($worst)} { set worst $offset; set worst_name $name }
+    set groups [dict create]
+    foreach name [lsort -unique $port_cells] {
+        if {[dict exists $arrivals $name]} { dict lappend groups [lindex [dict get $arrivals $name] 1] $name }
     }
-    if {$count == 0} {
+    if {[dict size $groups] == 0} {
         result ports 0 "no port registers found on $clock"
-    } else {
-        result ports [expr {abs($worst) <= $port_window}] [format "%s: %d port registers, mean %.3f ns, worst %+.3f ns at %s, limit %.3f ns" \
-            $clock $count $average $worst $worst_name $port_window]
+        continue
+    }
+    if {[dict exists $band_arrivals none]} {
+        result ports 0 "$clock: [llength [dict get $band_arrivals none]] registers not found in the layout, so no band can be judged"
+        continue
+    }
+    foreach band [lsort [dict keys $groups]] {
+        set average [mean [dict get $band_arrivals $band]]
+        set worst 0.0
+        set worst_name ""
+        set by_name 0
+        set port_arrivals {}
+        foreach name [dict get $groups $band] {
+            lassign [dict get $arrivals $name] arrival - how
+            if {$how eq "name"} { incr by_name }
+            lappend port_arrivals $arrival
+            set offset [expr {$arrival - $average}]
+            if {$worst_name eq "" || abs($offset) > abs($worst)} { set worst $offset; set worst_name $name }
+        }
+        set count [llength [dict get $groups $band]]
+        set where [expr {$bands > 1 ? [format "band %d of %d (%d by name, %d by place), " $band $bands $by_name [expr {$count - $by_name}]] : ""}]
+        result ports [expr {abs($worst) <= $port_window}] [format "%s: %s%d port registers at mean %.3f ns against %.3f ns over %s %d registers, worst %+.3f ns at %s, limit %.3f ns" \
+            $clock $where $count [mean $port_arrivals] $average [expr {$bands > 1 ? "the band's" : "the clock's"}] \
+            [llength [dict get $band_arrivals $band]] $worst $worst_name $port_window]
     }
 }
 
