@@ -11,13 +11,6 @@ set dbu [$block getDbUnitsPerMicron]
 set trunk_master [$db findMaster $trunk_buffer]
 set buffer_count 0
 
-# A derivative may leave the whole tree to the tree builder
-if {$tree_style eq "builder"} {
-    source [file join [file dirname [info script]] cts_builder.tcl]
-    save_stage cts
-    exit
-}
-
 # Place a cell at a point, snapped into the rows
 proc place_in_rows {inst x y} {
     set core [$::block getCoreArea]
@@ -34,6 +27,13 @@ proc trunk_buffer {x y name} {
     place_in_rows $inst $x $y
     incr ::buffer_count
     return $inst
+}
+
+# A derivative may leave the whole tree to the tree builder
+if {$tree_style eq "builder"} {
+    source [file join [file dirname [info script]] cts_builder.tcl]
+    save_stage cts
+    exit
 }
 
 # Clock pins on the core clock's port: registers, clock gates and memories
@@ -296,37 +296,6 @@ foreach inst [$block getInsts] {
 puts "Fanout: $split buffers split nets over $max_fanout loads"
 
 # Repeat the tree builder's wires that must go round a memory
-# The memories block the vertical layers, so a net whose driver and load lie on either side of one was routed round
-# the memory's end: up to 1.6 mm of wire for 0.3 mm apart, and 0.28 ns of slew at the far load (slow corner). A
-# repeater halfway round halves each wire.
-proc detour_edge {x1 y1 x2 y2} {
-    set low [expr {min($y1, $y2)}]
-    set high [expr {max($y1, $y2)}]
-    set left 1e30
-    set right -1e30
-    foreach box $::memory_boxes {
-        lassign $box x0 y0 x1_box y1_box
-        if {$low < $y1_box && $high > $y0 && (($x1 > $x0 && $x1 < $x1_box) || ($x2 > $x0 && $x2 < $x1_box))} {
-            set left [expr {min($left, $x0)}]
-            set right [expr {max($right, $x1_box)}]
-        }
-    }
-    set margin [expr {int($::detour_margin * $::dbu)}]
-    set west [expr {$left - $margin}]
-    set east [expr {$right + $margin}]
-    set west_length [expr {abs($x1 - $west) + abs($x2 - $west)}]
-    set east_length [expr {abs($x1 - $east) + abs($x2 - $east)}]
-    return [expr {$west_length <= $east_length ? $west : $east}]
-}
-proc detour_middle {x1 y1 x2 y2 edge} {
-    set left [expr {(abs($x1 - $edge) + abs($y1 - $y2) + abs($edge - $x2)) / 2.0}]
-    if {$left <= abs($x1 - $edge)} { return [list [expr {$x1 + ($edge > $x1 ? $left : -$left)}] $y1] }
-    set left [expr {$left - abs($x1 - $edge)}]
-    if {$left <= abs($y1 - $y2)} { return [list $edge [expr {$y1 + ($y2 > $y1 ? $left : -$left)}]] }
-    set left [expr {$left - abs($y1 - $y2)}]
-    return [list [expr {$edge + ($x2 > $edge ? $left : -$left)}] $y2]
-}
-set detour_master [$db findMaster $detour_buffer]
 set tree_nets {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -335,31 +304,7 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL"} { lappend tree_nets $net }
     }
 }
-set detours 0
-foreach net $tree_nets {
-    lassign [[driver_of $net] getLocation] x1 y1
-    set groups {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        lassign [[$iterm getInst] getLocation] x2 y2
-        if {![blocked $x1 $y1 $x2 $y2]} continue
-        dict lappend groups [list [detour_edge $x1 $y1 $x2 $y2] [expr {$y2 > $y1}]] $iterm
-    }
-    dict for {key pins} $groups {
-        set xs [lmap pin $pins {lindex [[$pin getInst] getLocation] 0}]
-        set ys [lmap pin $pins {lindex [[$pin getInst] getLocation] 1}]
-        set x2 [mean $xs]
-        set y2 [mean $ys]
-        set repeater [odb::dbInst_create $block $detour_master clk_detour_[incr detours]]
-        place_in_rows $repeater {*}[detour_middle $x1 $y1 $x2 $y2 [lindex $key 0]]
-        foreach pin $pins { $pin disconnect }
-        set output [drive $repeater $net clk_detour_${detours}_net]
-        foreach pin $pins { $pin connect $output }
-        puts [format "Detour: %s repeats %d loads of %s, %.0f um apart, at %.0f %.0f" [$repeater getName] [llength $pins] \
-            [$net getName] [expr {(abs($x2 - $x1) + abs($y2 - $y1)) / $dbu}] {*}[lmap value [$repeater getLocation] {expr {$value / $dbu}}]]
-    }
-}
-puts "Detour: $detours repeaters"
+repeat_detours $tree_nets
 
 # Time the built tree
 set ::clock_tree_built 1

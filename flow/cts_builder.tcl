@@ -1,8 +1,8 @@
 # Clock tree of a derivative from the tree builder alone, sourced by cts.tcl
 #
 # The builder balances the trees behind the clock gates against the rest and copies gates where that pays. The
-# memories' clock pins come off the port first: each hangs through a buffer of its own on the tree net close by whose
-# time puts it macro_lead ahead of its earliest read register.
+# memories' clock pins come off the port first: each hangs through a buffer of its own, midway to the tree net close
+# by whose time puts it macro_lead ahead of its earliest read register.
 
 set root [[$block findBTerm clk_core] getNet]
 set memories {}
@@ -22,7 +22,18 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
+# Repeat the wires that must go round a memory
+set tree_nets {}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]] || [is_gate $inst]} {
+        set net [output_net $inst]
+        if {$net ne "NULL"} { lappend tree_nets $net }
+    }
+}
+repeat_detours $tree_nets
+
 # Memories
+estimate_parasitics -placement
 set ::candidates {}
 foreach inst [$block getInsts] {
     if {![is_buffer $inst]} continue
@@ -38,7 +49,7 @@ dict for {macro pins} $memory_pins {
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set wanted [memory_wanted $macro]
-    set chosen [hang $pins $x $y $wanted clk_core_tmem_[incr buffers] 0]
+    set chosen [hang $pins $x $y $wanted clk_core_tmem_[incr buffers] middle]
     puts [format "Memory %s: wants %.3f ns, onto %s" [$macro getName] $wanted $chosen]
 }
 
