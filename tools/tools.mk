@@ -27,7 +27,7 @@ check-tools:
 	done
 
 # Four-state simulation that checks the control outputs after reset
-XCHECK = poppy sim --seed 1 -DFUNCTIONAL --top bbrx_xcheck_tb
+XCHECK = poppy sim --seed 1 -DFUNCTIONAL $(addprefix -D,$(BENCH_DEFINES)) --top bbrx_xcheck_tb
 
 # Gate-level simulation of a shift through every scan chain
 SCAN_SIM = poppy sim --seed 1 -DFUNCTIONAL --top scan_shift_tb
