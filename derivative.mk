@@ -33,10 +33,11 @@ $(DERIV_DESIGN): $(DERIV_FILE_LIST)
 DERIV_SIGNOFF_OUT := build/signoff/bbrx_2ch
 DERIV_MAKE = $(MAKE) --no-print-directory BUILD=$(DERIV_BUILD) TOP=$(DERIV_TOP) FILE_LIST=$(DERIV_FILE_LIST) \
 	VIEWS=$(DERIV_BUILD)/views SCAN_ROUTED_DIR=$(DERIV_BUILD)/scan_routed SIGNOFF_OUT=$(DERIV_SIGNOFF_OUT) \
-	SIGNOFF_NAME=bbrx_2ch FLOW_SETTINGS=flow/settings_2ch.tcl EARLY_CONFIG=signoff/bbrx_2ch.toml
+	SIGNOFF_NAME=bbrx_2ch FLOW_SETTINGS=flow/settings_2ch.tcl EARLY_CONFIG=signoff/bbrx_2ch.toml \
+	BENCH_DEFINES='BBRX_CHANNELS=$(DERIV_CHANNELS) BBRX_TOP=$(DERIV_TOP)'
 DERIV_TARGETS := synth floorplan scan_swap pdn place_global scan_stitch place_detail place timing_placed early cts check_clocks_trial \
 	route_global route_detail route gds timing_routed check_routed check_layout check_layout_routed check_clocks \
-	check_current equiv_routed xcheck scan_shift scan_shift_routed views picture
+	check_current equiv_routed xcheck scan_shift scan_shift_routed views check_views picture
 .PHONY: $(addprefix 2ch_,$(DERIV_TARGETS))
 $(addprefix 2ch_,$(DERIV_TARGETS)): 2ch_%: 2ch_src
 	@$(DERIV_MAKE) $*

@@ -2,9 +2,17 @@
 
 `timescale 1ns/1ps
 
+`ifndef BBRX_CHANNELS
+`define BBRX_CHANNELS 1
+`endif
+`ifndef BBRX_TOP
+`define BBRX_TOP bbrx
+`endif
+
 module bbrx_xcheck_tb;
 
-  localparam int CHANNELS = 1;
+  // The design's own CHANNELS, from the same defines as the bench
+  localparam int CHANNELS = `BBRX_CHANNELS;
 
   logic clk_core = 1'b0;
   logic hclk = 1'b0;
@@ -46,7 +54,7 @@ module bbrx_xcheck_tb;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
 
-  bbrx dut (.*);
+  `BBRX_TOP dut (.*);
 
   always #3.125 clk_core = ~clk_core;
   always #6.25 hclk = ~hclk;
