@@ -501,8 +501,8 @@ VIEWS_ENV = VIEWS_DIR=$(VIEWS) VIEWS_DEF=$(RESULTS)/$(FINAL).def
 VIEWS_KIT := $(KIT_VIEWS) $(CELL_LIB_FAST) $(MACRO_LIBS_FAST)
 VIEWS_SPACE := $() $()
 VIEWS_GOALS := $(subst $(VIEWS_SPACE),+,$(or $(MAKECMDGOALS),all))
-VIEWS_FILES := $(VIEWS)/bbrx.gds $(VIEWS)/bbrx.lef $(VIEWS)/bbrx.v $(VIEWS)/bbrx_power.v $(VIEWS)/bbrx_slow.lib $(VIEWS)/bbrx_fast.lib \
-	$(VIEWS)/bbrx_slow.spef $(VIEWS)/bbrx_fast.spef $(VIEWS)/bbrx_func.sdc $(VIEWS)/bbrx_shift.sdc
+VIEWS_FILES := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_power.v $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib \
+	$(VIEWS)/$(TOP)_slow.spef $(VIEWS)/$(TOP)_fast.spef $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc
 
 # Note the commit, the state of the tree and the run that made each file
 define views_record
@@ -521,7 +521,7 @@ views: $(VIEWS_FILES)
 	@cat $(VIEWS)/manifest.txt
 
 # Keep the stamps and the files that pattern rules pass on, which make would otherwise delete after the run
-.PRECIOUS: $(VIEWS_STAMPS)/sdc_% $(VIEWS_STAMPS)/liberty_% $(VIEWS_STAMPS)/spef_% $(VIEWS)/work/bbrx_%_slews.sdc \
+.PRECIOUS: $(VIEWS_STAMPS)/sdc_% $(VIEWS_STAMPS)/liberty_% $(VIEWS_STAMPS)/spef_% $(VIEWS)/work/$(TOP)_%_slews.sdc \
 	$(RESULTS)/$(FINAL)_%.spef $(VIEWS)/check/routed_%.txt
 
 # Scaled wires of the routed timing
@@ -532,7 +532,7 @@ $(RESULTS)/$(FINAL)_%.spef: $(REPORTS)/timing_routed.rpt
 $(VIEWS_STAMPS)/gds: $(RESULTS)/final.gds FORCE
 	@mkdir -p $(VIEWS_STAMPS)
 	$(call stamp,views gds,$(RESULTS)/final.gds,copy)
-$(VIEWS)/bbrx.gds: $(VIEWS_STAMPS)/gds
+$(VIEWS)/$(TOP).gds: $(VIEWS_STAMPS)/gds
 	cp $(RESULTS)/final.gds $@
 	$(call views_record,$@)
 
@@ -540,31 +540,31 @@ $(VIEWS)/bbrx.gds: $(VIEWS_STAMPS)/gds
 $(VIEWS_STAMPS)/abstract: $(RESULTS)/$(FINAL).def FORCE
 	@mkdir -p $(VIEWS_STAMPS)
 	$(call stamp,views abstract,flow/views_abstract.tcl $(RESULTS)/$(FINAL).def,openroad $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS))
-$(VIEWS)/bbrx.lef: $(VIEWS_STAMPS)/abstract
+$(VIEWS)/$(TOP).lef: $(VIEWS_STAMPS)/abstract
 	@echo "Writing the abstract and netlists"
 	$(VIEWS_ENV) $(VIEWS_RUN) flow/views_abstract.tcl > $(VIEWS)/abstract.log 2>&1 || { tail -20 $(VIEWS)/abstract.log; exit 1; }
 	@grep -E "^(Antenna|Signal pins|Obstructions|Read)" $(VIEWS)/abstract.log
-	$(call views_record,$@ $(VIEWS)/bbrx.v $(VIEWS)/bbrx_power.v)
-$(VIEWS)/bbrx.v $(VIEWS)/bbrx_power.v: $(VIEWS)/bbrx.lef
+	$(call views_record,$@ $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_power.v)
+$(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_power.v: $(VIEWS)/$(TOP).lef
 	@test -f $@ || { echo "$@ was not written with $<"; exit 1; }
 
 # SDC of each mode, written out with its budgets; the functional one also gives the drivers' slews
 $(VIEWS_STAMPS)/sdc_%: $(RESULTS)/$(FINAL).def $(RESULTS)/$(FINAL)_slow.spef $(RESULTS)/$(FINAL)_fast.spef FORCE
 	@mkdir -p $(VIEWS_STAMPS)
 	$(call stamp,views $* SDC,flow/views_sdc.tcl $(SDC_FILES) $(SIGNOFF_SDC_DIR)/sdc.tcl $(filter-out FORCE,$^),openroad $(VIEWS_KIT))
-$(VIEWS)/bbrx_%.sdc: $(VIEWS_STAMPS)/sdc_%
+$(VIEWS)/$(TOP)_%.sdc: $(VIEWS_STAMPS)/sdc_%
 	@echo "Writing the $* constraints"
 	$(VIEWS_ENV) VIEWS_MODE=$* $(VIEWS_RUN) flow/views_sdc.tcl > $(VIEWS)/sdc_$*.log 2>&1 || { tail -20 $(VIEWS)/sdc_$*.log; exit 1; }
 	@grep "^Wrote" $(VIEWS)/sdc_$*.log
 	$(call views_record,$@)
-$(VIEWS)/work/bbrx_%_slews.sdc: $(VIEWS)/bbrx_func.sdc
+$(VIEWS)/work/$(TOP)_%_slews.sdc: $(VIEWS)/$(TOP)_func.sdc
 	@test -f $@ || { echo "$@ was not written with $<"; exit 1; }
 
 # Liberty model of each corner, in a session that reads that corner alone
-$(VIEWS_STAMPS)/liberty_%: $(RESULTS)/$(FINAL).def $(RESULTS)/$(FINAL)_%.spef $(VIEWS)/bbrx_func.sdc $(VIEWS)/work/bbrx_%_slews.sdc FORCE
+$(VIEWS_STAMPS)/liberty_%: $(RESULTS)/$(FINAL).def $(RESULTS)/$(FINAL)_%.spef $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/work/$(TOP)_%_slews.sdc FORCE
 	@mkdir -p $(VIEWS_STAMPS)
 	$(call stamp,views $* Liberty,flow/views_liberty.tcl $(filter-out FORCE,$^),openroad $(VIEWS_KIT))
-$(VIEWS)/bbrx_%.lib: $(VIEWS_STAMPS)/liberty_%
+$(VIEWS)/$(TOP)_%.lib: $(VIEWS_STAMPS)/liberty_%
 	@echo "Writing the $* Liberty model"
 	$(VIEWS_ENV) VIEWS_CORNER=$* $(VIEWS_RUN) flow/views_liberty.tcl > $(VIEWS)/liberty_$*.log 2>&1 || { tail -20 $(VIEWS)/liberty_$*.log; exit 1; }
 	@grep -E "^(Raw model|Measured|Wrote)" $(VIEWS)/liberty_$*.log
@@ -574,31 +574,31 @@ $(VIEWS)/bbrx_%.lib: $(VIEWS_STAMPS)/liberty_%
 $(VIEWS_STAMPS)/spef_%: $(RESULTS)/$(FINAL)_%.spef FORCE
 	@mkdir -p $(VIEWS_STAMPS)
 	$(call stamp,views $* SPEF,$<,copy)
-$(VIEWS)/bbrx_%.spef: $(VIEWS_STAMPS)/spef_%
+$(VIEWS)/$(TOP)_%.spef: $(VIEWS_STAMPS)/spef_%
 	cp $(RESULTS)/$(FINAL)_$*.spef $@
 	$(call views_record,$@)
 
 # Liberty views against the flat routed timing at their corner, in a wrapper with the kit's buffers
 VIEWS_CHECK := $(VIEWS)/check
 CHECK_VIEWS = $(VIEWS_RUN) scripts/check_views.tcl
-$(VIEWS_CHECK)/routed_%.txt: $(RESULTS)/$(FINAL).def $(RESULTS)/$(FINAL)_%.spef $(VIEWS)/work/bbrx_%_slews.sdc scripts/check_views.tcl $(SDC_FILES)
+$(VIEWS_CHECK)/routed_%.txt: $(RESULTS)/$(FINAL).def $(RESULTS)/$(FINAL)_%.spef $(VIEWS)/work/$(TOP)_%_slews.sdc scripts/check_views.tcl $(SDC_FILES)
 	@mkdir -p $(VIEWS_CHECK)
 	@echo "Timing the routed layout at the $* corner for the views check"
 	VIEWS_STEP=routed VIEWS_CORNER=$* VIEWS_FIGURES=$@ VIEWS_DEF=$(RESULTS)/$(FINAL).def VIEWS_SPEF=$(RESULTS)/$(FINAL)_$*.spef \
-		VIEWS_SLEWS=$(VIEWS)/work/bbrx_$*_slews.sdc $(CHECK_VIEWS) > $(VIEWS_CHECK)/routed_$*.log 2>&1 \
+		VIEWS_SLEWS=$(VIEWS)/work/$(TOP)_$*_slews.sdc $(CHECK_VIEWS) > $(VIEWS_CHECK)/routed_$*.log 2>&1 \
 		|| { tail -20 $(VIEWS_CHECK)/routed_$*.log; exit 1; }
 check_views: views $(VIEWS_CHECK)/routed_slow.txt $(VIEWS_CHECK)/routed_fast.txt
 	@status=0; for corner in slow fast; do \
-		VIEWS_STEP=model VIEWS_CORNER=$$corner VIEWS_FIGURES=$(VIEWS_CHECK)/routed_$$corner.txt VIEWS_LIB=$(VIEWS)/bbrx_$$corner.lib \
-			VIEWS_LEF=$(VIEWS)/bbrx.lef $(CHECK_VIEWS) > $(VIEWS_CHECK)/view_$$corner.log 2>&1 || status=1; \
+		VIEWS_STEP=model VIEWS_CORNER=$$corner VIEWS_FIGURES=$(VIEWS_CHECK)/routed_$$corner.txt VIEWS_LIB=$(VIEWS)/$(TOP)_$$corner.lib \
+			VIEWS_LEF=$(VIEWS)/$(TOP).lef $(CHECK_VIEWS) > $(VIEWS_CHECK)/view_$$corner.log 2>&1 || status=1; \
 		grep -E "^(PASS|FAIL|check_views|Error)" $(VIEWS_CHECK)/view_$$corner.log; \
 	done; exit $$status
 
 # The same check must fail on the slow view against the fast routed timing
 check_views_fails: views $(VIEWS_CHECK)/routed_fast.txt
 	@echo "Checking that the slow view fails against the fast routed timing"
-	@if VIEWS_STEP=model VIEWS_CORNER=fast VIEWS_FIGURES=$(VIEWS_CHECK)/routed_fast.txt VIEWS_LIB=$(VIEWS)/bbrx_slow.lib \
-		VIEWS_LEF=$(VIEWS)/bbrx.lef $(CHECK_VIEWS) > $(VIEWS_CHECK)/wrong_corner.log 2>&1; then \
+	@if VIEWS_STEP=model VIEWS_CORNER=fast VIEWS_FIGURES=$(VIEWS_CHECK)/routed_fast.txt VIEWS_LIB=$(VIEWS)/$(TOP)_slow.lib \
+		VIEWS_LEF=$(VIEWS)/$(TOP).lef $(CHECK_VIEWS) > $(VIEWS_CHECK)/wrong_corner.log 2>&1; then \
 		echo "check_views passed the slow view at the fast corner"; exit 1; fi
 	@for group in adc dm mac ahb; do \
 		grep -qE "^FAIL $$group +[0-9]+ ports" $(VIEWS_CHECK)/wrong_corner.log || { echo "check_views missed the wrong corner on $$group"; exit 1; }; done

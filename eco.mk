@@ -10,7 +10,8 @@ ECO_BASE_SOURCES := $(FILE_LIST) $(RTL_FILES) $(wildcard model/*.sv tb/*.sv)
 .PHONY: eco_src
 
 # The ECO's own stages call make again on the ECO's build folder, which must not see these rules
-ifeq ($(filter $(ECO_BUILD)%,$(BUILD)),)
+# The derivative's stages must not see them either, or its views would redo the ECO on its own layout.
+ifeq ($(filter $(ECO_BUILD)%,$(BUILD))$(filter-out bbrx,$(TOP)),)
 
 # Copy the RTL, model and bench and apply the patches, redone when the content of a source or patch changes
 eco_src: $(ECO_FILE_LIST) $(ECO_BUILD)/design.json

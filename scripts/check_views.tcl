@@ -1,6 +1,7 @@
-# Liberty views of bbrx against the routed timing
+# Liberty views of the block against the routed timing
 
 # The step, the corner and the files
+set top $::env(TOP)
 set step $::env(VIEWS_STEP)
 set corner $::env(VIEWS_CORNER)
 set figures_file $::env(VIEWS_FIGURES)
@@ -198,17 +199,17 @@ dict for {base bits} $buses {
     }
 }
 set handle [open $wrapper w]
-puts $handle "module bbrx_wrapper ([join $ports {, }]);"
+puts $handle "module ${top}_wrapper ([join $ports {, }]);"
 puts $handle [join $declarations \n]
 puts $handle [join $cells \n]
-puts $handle "  bbrx u_bbrx ([join $connections {, }]);"
+puts $handle "  $top u_$top ([join $connections {, }]);"
 puts $handle "endmodule"
 close $handle
 read_verilog $wrapper
-link_design bbrx_wrapper
+link_design ${top}_wrapper
 
 # Hold the abstract's pins to the view's
-set abstract_pins [llength [[[ord::get_db] findMaster bbrx] getMTerms]]
+set abstract_pins [llength [[[ord::get_db] findMaster $top] getMTerms]]
 set view_pins [expr {[llength $singles] + [llength [concat {*}[dict values $buses]]]}]
 puts "check_views: $::env(VIEWS_LEF) has $abstract_pins pins, the view $view_pins"
 if {$abstract_pins != $view_pins} {
@@ -223,7 +224,7 @@ set handle [open $figures_file]
 set routed [read $handle]
 close $handle
 lassign [compared_ports] inputs outputs
-set modelled [measure $inputs $outputs u_bbrx/]
+set modelled [measure $inputs $outputs u_$top/]
 puts "check_views: ports of the view with no arc: [join [dict keys $pathless]]"
 puts "check_views: [llength $inputs] inputs and [llength $outputs] outputs of the view against the routed layout at the $corner corner"
 puts [format "check_views: tolerance %.3f ns" $tolerance]
