@@ -92,3 +92,38 @@ Status on the routed layout
 ---------------------------
 
 The figures that the second whole sign-off run recorded for R10 and R11 (1.900 ns of insertion at the slow corner) were read with no extracted wires, since in-session extraction never reached the timer. Read again with the wires scaled for each corner, that layout had 3.202 ns of insertion at the slow corner, over the 2.7 ns limit, so R11 was open. On the layout of commit 8a8fe9d, rebuilt as ``runs/signoff-third.rst`` describes, the project's clock check gives ``clk_core`` 2.686 ns of insertion and 0.409 ns of skew at the slow corner and 1.284 ns and 0.230 ns at the fast corner, in both modes, which closes R11. Every memory clock pin arrives 0.356 to 0.509 ns ahead of the first of its read registers at the slow corner and 0.149 to 0.199 ns ahead at the fast corner, which closes R10. That tree still left 16 clock pins over the 0.15 ns slew limit at the slow corner and one at the fast corner. The layout of release 1.1 (``runs/signoff-fourth.rst``) has none over, with 2.475 ns of insertion and 0.493 ns of skew at the slow corner, 1.160 ns and 0.275 ns at the fast, and every memory clock pin 0.425 to 0.531 ns ahead of its read registers at the slow corner. R12's gate enables are timed in the capture loop's routed report, single-cycle, with +0.249 ns of setup at the slow corner and +0.126 ns of hold at the fast corner in release 1.0, and +0.402 ns and +0.163 ns in release 1.1. The layout of release 1.2 (``runs/signoff-fifth.rst``), with the ungated trees sized down, idle gate-chain stages removed and the chains stitched along the tree, keeps R10 to R12: 2.502 ns of insertion and 0.407 ns of skew at the slow corner and 1.164 ns and 0.212 ns at the fast, no clock pin over the slew limit (worst 0.139 ns), every memory clock pin 0.464 to 0.550 ns ahead of its read registers at the slow corner, and the capture loop single-cycle with +0.266 ns of setup at the slow corner and +0.156 ns of hold at the fast.
+
+Two-channel derivative
+----------------------
+
+The plan's section on the two-channel derivative ``bbrx_2ch`` was reviewed against the requirements and the whole plan. The outline (about 3,180 by 1,990 um at 62% and 1.6:1), the pin counts per edge, the capture loop, the early-clocked SRAM read and the port budgets were recomputed and hold. The four faults below were shown, the last of them by the first placement at two channels, which was made before ``CHANNELS`` was set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The first synthesis at two channels gave 151,431 cells (run record "First synthesis: cell count and CHANNELS"), and the sign-off command fits about 150,000 synthesized cells at 130 nm on this machine. The placed layout holds 180,000 to 185,000 cells. A check that runs out of memory or time leaves the derivative no way to sign off, and a smaller ``CHANNELS`` is no remedy for a two-channel block.
+     - high
+     - Capacity is measured first. Sign-off runs whole on the first routed layout, and its record gives each check's time and the peak memory. If a check cannot finish at a raised ``patience``, the flat derivative is set aside for a hierarchy of one channel partition placed twice, which is planned and reviewed again.
+     - the whole sign-off run of the first routed layout and its record, with each check's time and the run's peak memory (run record "Two-channel derivative, first pass", ``runs/first-pass-2ch.rst``)
+   * - D2
+     - The insertion estimate counted only the longer trunk. The clock path to the farthest register grows from 3.6 mm to 5.2 mm, and with 16 sub-taps each leaf tree spans about 795 by 497 um. Scaled at release 1.4's rates, the ungated registers alone arrive at about 2.76 ns, over the 2.7 ns limit, and cutting the gated trees does not shorten them.
+     - high
+     - The whole path is budgeted. The H-tree continues to 32 sub-taps, so that no tree below a sub-tap spans more than about 450 um, each large gated group gets a gate per region, and a trial tree on the first placement confirms the insertion before routing.
+     - the project's clock check on the trial trees and on the routed layout of the derivative, at every corner and mode (same record); the first pass misses the insertion limit, which stays open in ``signoff/pending``
+   * - D3
+     - A spare group with a tied flip-flop outside the chains is a non-scan register in a full-scan block, and with its clock tied it is an unconstrained endpoint, which fails CI on every landing.
+     - medium
+     - The derivative has no spare cells, and the integration notes state that a change after hand-off is a functional ECO on all layers.
+     - the layout check's scan figures (every flip-flop on a chain) on the derivative's placed and routed layouts: all 31,524 flip-flops on the 16 chains in both (same record)
+   * - D4
+     - Placed freely, the two channels spread over both bands. The first placement at two channels put the channel estimation and the combiner of one channel in both bands and missed by 1.19 ns on paths of 30 logic levels over long nets (run record "Placement at one channel").
+     - high
+     - Each channel's logic is held in its own band by a placement region, and the shared logic sits at the center of the south edge.
+     - the derivative's placed timing run, with its worst paths (+0.174 ns, the worst inside channel 0's band) and a count of nets that leave their channel's band (691, from the layout check; same record)

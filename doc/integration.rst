@@ -379,3 +379,12 @@ The table gives every known limit of the hand-off, with what was run and what wa
      - ``make check_views`` compares four port kinds and all other ports at their setup, hold and clock-to-output; it does not check the views' power data or their arcs in the shift mode, which the views do not model.
    * - Testbench
      - Three mutants survive (28, 94 and 98, on registers without reset), and 11 coverage points in code that constants switch off are not counted.
+
+Two-channel derivative
+----------------------
+
+``bbrx_2ch`` builds the function of release 1.4 at ``CHANNELS`` = 2 as a flat block of its own, for a chip that takes both radios into one block. Its layout cell and every hand-off view are named ``bbrx_2ch``, so that they are never mistaken for those of ``bbrx``. The clocks, resets, modes and port names are those of ``bbrx``, and every port that the interface specification sizes by ``CHANNELS`` is two channels wide (for example ``adc_valid[1:0]`` and ``adc_data[95:0]``). The block holds eight memories, and ``bist_sel`` numbers them 0 to 7 by the rule under "Test access". Its outline is derived in the specification (Floorplan and clocking plan).
+
+The derivative has no spare cells. A spare flip-flop would be a register outside the scan chains of a full-scan block and an endpoint with no clock, so a change after hand-off is made as a functional ECO on all layers, as release 1.4's was.
+
+The derivative is not signed off. Its first sign-off run is recorded in the run record "Two-channel derivative, first pass" (``runs/first-pass-2ch.rst``), and each of its misses is listed in ``signoff/pending``. Release 1.4's ``bbrx`` stays the hand-off, and the figures in the rest of this document are that block's.

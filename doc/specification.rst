@@ -422,7 +422,11 @@ The holding registers' paths into the other domain are bounded by ``set_max_dela
 Floorplan and clocking plan
 ---------------------------
 
-The outline is a rectangle of 1.6:1, sized for a starting utilization of 62% of the synthesized cells and the macros. At one channel, synthesis of the frozen RTL gives 1,352,951 um² of cells, which become 1,584,394 um² once every flip-flop is its scan twin, and the four macros take 330,031 um². At 62% the core needs 3,087,782 um², and with a 10 um margin on each side, rounded to whole rows and sites, the die is 2250.72 um by 1406.16 um (3,164,852 um²) and the core 2230.56 um by 1383.48 um (3,085,935 um², 62.0% at the start). The flow derives these numbers from each synthesis. Channel 0 fills the north band and channel 1 the south band. The AHB slave, the register file and the BIST mux sit along the south edge near its center. In each band the data flow runs west to east:
+The outline is a rectangle of 1.6:1, sized for a starting utilization of 62% of the synthesized cells and the macros. At one channel, synthesis of the frozen RTL gives 1,352,951 um² of cells, which become 1,584,394 um² once every flip-flop is its scan twin, and the four macros take 330,031 um². At 62% the core needs 3,087,782 um², and with a 10 um margin on each side, rounded to whole rows and sites, the die is 2250.72 um by 1406.16 um (3,164,852 um²) and the core 2230.56 um by 1383.48 um (3,085,935 um², 62.0% at the start). The flow derives these numbers from each synthesis.
+
+The two-channel derivative ``bbrx_2ch`` takes its outline by the same rule, 1.6:1 at a starting utilization of 62% of the synthesized cells with scan flip-flops and the eight macros. Its first synthesis and floorplan (``make 2ch_synth`` and ``make 2ch_floorplan`` on the sources of commit 2079c22, in ``build/2ch``) give 151,481 cells, of which 149,159 are not buffers or ties and 31,524 are flip-flops. They take 2,700,179 um², which becomes 3,158,177 um² once every flip-flop is its scan twin, and the eight macros take 660,061.5 um². At 62% the core needs 6,158,449 um², and with the same margins, rounded to whole rows and sites, the die is 3167.04 um by 1980.72 um (6,273,019 um²) and the core 3146.88 um by 1958.04 um (6,161,717 um² in 518 rows of 6556 sites, 62.0% at the start). As for ``bbrx``, the die must not grow, nor shrink by more than half a percent (to 6,241,654 um²).
+
+Channel 0 fills the north band and channel 1 the south band. The AHB slave, the register file and the BIST mux sit along the south edge near its center. In each band the data flow runs west to east:
 
 1. the ADC input registers, DC removal and decimators against the west edge, antenna 0 in the upper half of the band and antenna 1 in the lower half;
 2. the preamble strip, ``u_pbuf0`` mirrored with its pins facing north to antenna 0, and ``u_pbuf1`` below it with its pins facing south to antenna 1;
