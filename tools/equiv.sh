@@ -8,6 +8,7 @@ stages=$3
 work=$4
 shift 4
 libraries=("$@")
+top=${TOP:-bbrx}
 
 # The checker refuses paths through links and inputs in its working folder
 mkdir -p "$work"
@@ -20,7 +21,7 @@ mkdir -p "$inputs"
 echo "equiv: writing the reference"
 library_flags=()
 for library in "${libraries[@]}"; do library_flags+=(--lib "$library"); done
-gatesyn ref --top bbrx "${library_flags[@]}" --remove-port scan_out -o "$inputs/ref.v" \
+gatesyn ref --top "$top" "${library_flags[@]}" --remove-port scan_out -o "$inputs/ref.v" \
     --findings "$inputs/findings.txt" $(grep -v '^#' "$file_list") > "$work/ref.log" 2>&1
 
 # Netlist without the scan outputs, which stay as inner nets
@@ -44,8 +45,8 @@ cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
   - ['in/net.v', 'in/ref.v.boxes']
-verilog_design1_top: 'bbrx'
-verilog_design2_top: 'bbrx'
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
 liberty_files: [$(printf "'%s', " "${libraries[@]}" | sed 's/, $//')]
 mode: replace
 golden_x: free
