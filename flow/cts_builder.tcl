@@ -1,8 +1,8 @@
 # Clock tree of a derivative from the tree builder alone, sourced by cts.tcl
 #
 # The builder balances the trees behind the clock gates against the rest and copies gates where that pays. The
-# memories' clock pins come off the port first: each hangs through a buffer of its own, midway to the tree net close
-# by whose time puts it macro_lead ahead of its earliest read register.
+# memories' clock pins come off the port first: each hangs through a buffer of its own, midway to the ungated tree
+# net close by whose time puts it macro_lead ahead of its earliest read register.
 
 set root [[$block findBTerm clk_core] getNet]
 set memories {}
@@ -22,24 +22,19 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
-# Repeat the wires that must go round a memory
-set tree_nets {}
-foreach inst [$block getInsts] {
-    if {[string match clkbuf_* [$inst getName]] || [is_gate $inst]} {
-        set net [output_net $inst]
-        if {$net ne "NULL"} { lappend tree_nets $net }
-    }
-}
-repeat_detours $tree_nets
-
-# Memories
-estimate_parasitics -placement
+# A memory may hang only on the ungated tree, reached from the port through buffers alone: one hung behind a clock
+# gate in the first routed layout was clocked only while the gate's stage ran, and the equivalence check found it
 set ::candidates {}
-foreach inst [$block getInsts] {
-    if {![is_buffer $inst]} continue
-    set net [output_net $inst]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-    dict set ::candidates [$net getName] [list $net {*}[net_timing $net]]
+set queue [list $root]
+while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![is_buffer [$iterm getInst]]} continue
+        set output [output_net [$iterm getInst]]
+        if {$output eq "NULL"} continue
+        dict set ::candidates [$output getName] [list $output {*}[net_timing $output]]
+        lappend queue $output
+    }
 }
 set ::gate_reach $memory_reach
 set buffers 0
