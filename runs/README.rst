@@ -386,3 +386,33 @@ One row per run that decided something. ``signoff.csv`` holds the main figures o
      - 0
      - 1,799,164
      - signoff-seventh.rst
+   * - two-channel derivative: placement with channel regions, then clock-tree trials (designed tree five times, tree builder)
+     - 8361435
+     - detailed placement, trial trees
+     - +0.174 (placed)
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - first-pass-2ch.rst
+   * - two-channel derivative, first routed layout: a memory clocked behind a gate (routed netlist not equivalent); its whole sign-off run stopped when the machine ran out of memory
+     - 6351b4e
+     - routed, sign-off stopped after 17 minutes
+     - +0.100 (OpenROAD, sign-off's factors)
+     - 0
+     - +0.057
+     - 0
+     - -
+     - -
+     - first-pass-2ch.rst
+   * - two-channel derivative, routed layout and its first whole sign-off run
+     - eb3f257
+     - routed, whole sign-off
+     - +0.079 (sign-off)
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 3,595,110
+     - first-pass-2ch.rst

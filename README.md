@@ -44,8 +44,35 @@ Release 1.4 is a functional ECO on the routed layout of release 1.2, the last re
 * Hold at the fast corner is +0.043 ns on a BIST input of the reorder buffer, and the closest clock pin is 11 ps inside the 0.15 ns slew limit at the slow corner (`clk_core_tap_1_1/A`), both as in release 1.2. Skew at the slow corner is 0.407 ns as the specification defines it, 0.607 ns with the early derate on the earliest register.
 * Sign-off's register check rests 1,390 of 49,064 compare points on 20,000 random cycles; the project's proofs cover them through what they reach.
 * Three mutants survive (28, 94 and 98, registers without reset that no in-specification stimulus shows; `runs/bench.rst`).
-* The block is built and signed off at one channel; two and three channels are synthesized only (`runs/synth-channels.rst`).
+* The bench's `reset_min` run at seeds other than 1 fails on release 1.4's RTL (7 of 40 seeds from 2 to 41): after a `CFG0` write that changes `backoff` within six cycles of a decision, the replay loads its read pointer with the back-off of the live strobe, where the specification and the model take the one of the decision cycle. Seed 1, which the bench runs, does not meet the case at one channel; the derivative's bench meets it at seed 1 (`runs/bench-2ch.rst`). A fix needs an RTL change (an ECO) or a change of the specification and the model; neither is made.
+* The block is signed off at one channel. The two-channel derivative below is routed and judged once, not signed off.
 * The memory clock lead is modelled in the placed timing only (`constraints/bbrx_placed.sdc`), the routed timing and the hand-off views run in OpenROAD (`tools/README.rst`), and the shift simulations have no cell delays.
+
+## Two-channel derivative
+
+`bbrx_2ch` builds release 1.4's function at `CHANNELS` = 2, with eight memories, as a flat block of its own (`make 2ch_<target>` in `build/2ch`, configuration `signoff/bbrx_2ch.toml`). Its RTL is a patched copy (`derivative/bbrx_2ch.patch`); `rtl/` is unchanged. It is not signed off: its first pass (`runs/first-pass-2ch.rst`) measured what sign-off takes at this size, and every miss is listed under `bbrx_2ch:` in `signoff/pending`.
+
+Figures of the first pass, from the flow of eb3f257 (`make 2ch_route 2ch_gds 2ch_timing_routed`) and the project's checks on its layout, unless a row names another run:
+
+| Target | Specification | Derivative, first pass |
+|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (`signoff run signoff/bbrx_2ch.toml -j 6` at eb3f257): 25 passed; `record` failed (no row in `runs/signoff.csv` yet); bench, coverage, mutants and gate-level runs open on the `reset_min` miss; DRC, LVS, antennas, routing, equivalence, slack at every corner (+0.079 ns setup, +0.079 ns hold), IR drop (0.118%) and power (90.25 mW) passed |
+| Sign-off's capacity (review item D1) | every check within the machine's memory and its time-out | every check finished at six cores in 1 h 53 min, peak 41.1 GB of the machine's 47 GB (DRC 6,770 s); at all cores the first run ran out of memory after 17 minutes. Fits, with little margin (`runs/first-pass-2ch.rst`) |
+| Cells | about 150,000 synthesized, 180,000 to 185,000 placed with scan, tree and repair (plan) | 151,481 synthesized (149,159 without buffers and ties, 31,524 flip-flops; `make 2ch_synth`); 173,933 placed, 181,855 with the tree, 197,070 routed |
+| Outline | 1.6:1 at 62% with scan flip-flops and eight macros | 3167.04 x 1980.72 um (6,273,019 um²), 62.0% at the start (`make 2ch_floorplan`) |
+| Floorplan, pins, scan | channel bands, pins by edge and band, 16 chains | layout check 17 of 17 on the placed and 18 of 18 on the routed layout; all 31,524 flip-flops on a chain, no spare cells |
+| Placed timing (slow, scan, gates, derates, uncertainty) | within about 5% of 6.25 ns before routing | clk_core +0.174 ns; 691 nets of channel cells span both bands (`make 2ch_timing_placed 2ch_check_layout`) |
+| Core clock, setup and hold | WNS >= 0 | slow +0.079 / +0.312 ns, fast +2.146 / +0.079 ns (OpenROAD on sign-off's wire factors, `make 2ch_timing_routed`) |
+| Capture loop of each channel | single-cycle at both corners | slow setup +0.353 ns worst, fast hold +0.173 ns, worst over both channels |
+| Clock tree | insertion <= 2.7 ns (aim 2.4), skew <= 0.6 ns, slew <= 0.15 ns, port registers within 0.5 ns a band, `A_CLK` ahead | slow: insertion 3.202 ns worst, 2.864 ns mean (over), skew 0.521 ns, slew 0.257 ns at a leaf buffer with 20 pins over 0.15 ns (over), port registers within 0.168 ns in each band, every `A_CLK` 0.44 ns or more ahead; fast: all met but the slew (0.179 ns, 3 pins); the same in shift mode (the clock check's script on the routed layout, both modes and corners) |
+| Router, antennas | clean | 0 router violations, 0 antenna violations, 0 unrouted nets |
+| Equivalence | routed netlist equal to the RTL | the routed netlist equal to the derivative's RTL, EQUIVALENT with `scan_en` held low (`make 2ch_equiv_routed`, 57 s) |
+| Bench at two channels | 12 runs at most, every run BENCH PASS | 11 of 12 pass; `reset_min` fails on the pointer load's back-off (open item above); `symbol_cycles` 1280 worst over both busy channels (`runs/bench-2ch.rst`) |
+| CI | both designs side by side, aim 30 minutes | `.ci/run` on a clean clone of eb3f257 with an empty home: 33 of 33 steps passed (24 of release 1.4, 9 of the derivative) in 27 minutes (1,598 s), while the derivative's sign-off run and own checks shared the machine |
+
+![Routed layout of the derivative](doc/layout_2ch.png)
+
+The derivative's routed layout (signal wires shown, supplies hidden): channel 0's band to the north and channel 1's to the south, each with its preamble buffers in the west and reorder buffer and channel-estimate store in the east, ADC pins on the west edge and demapper and MAC pins on the east edge beside each band, AHB, BIST, scan, `hclk` and resets on the south edge, `clk_core` at the north-east corner.
 
 ## Current release
 
