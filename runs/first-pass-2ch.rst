@@ -1,7 +1,7 @@
 Two-channel derivative, first pass
 ==================================
 
-The derivative ``bbrx_2ch`` is release 1.4's function (the frozen RTL with ``eco/cordic_scale_up.patch``) at ``CHANNELS`` = 2, with eight memories, built flat by ``make 2ch_<target>`` in ``build/2ch``. This record covers its first pass from synthesis to a routed layout, GDS and the first whole sign-off run, which measures what the sign-off command can take at this size (review item D1). The layout was not closed; every miss of the sign-off run is listed under ``bbrx_2ch:`` in ``signoff/pending``.
+The derivative ``bbrx_2ch`` is release 1.4's function (the frozen RTL with ``eco/cordic_scale_up.patch``) at ``CHANNELS`` = 2, with eight memories, built flat by ``make 2ch_<target>`` in ``build/2ch``. This record covers its first pass from synthesis to a routed layout, GDS and the first whole sign-off run, which measures what the sign-off command can take at this size (review item D1). The layout was not closed; every miss of the sign-off run is listed under ``bbrx_2ch:`` in ``signoff/pending``, and the clock check's misses under ``check_clocks:bbrx_2ch:``.
 
 Runs: the flow of commit eb3f257 (``make 2ch_route 2ch_gds 2ch_timing_routed``), whose synthesis, floorplan and placement are unchanged since 8361435; the clock-tree trials ran on that placement. The sign-off run is ``signoff run signoff/bbrx_2ch.toml -j 6`` on that layout at eb3f257. Eight threads for every layout stage, routing pinned to cores 0 to 7.
 

@@ -50,7 +50,7 @@ Release 1.4 is a functional ECO on the routed layout of release 1.2, the last re
 
 ## Two-channel derivative
 
-`bbrx_2ch` builds release 1.4's function at `CHANNELS` = 2, with eight memories, as a flat block of its own (`make 2ch_<target>` in `build/2ch`, configuration `signoff/bbrx_2ch.toml`). Its RTL is a patched copy (`derivative/bbrx_2ch.patch`); `rtl/` is unchanged. It is not signed off: its first pass (`runs/first-pass-2ch.rst`) measured what sign-off takes at this size, and every miss is listed under `bbrx_2ch:` in `signoff/pending`.
+`bbrx_2ch` builds release 1.4's function at `CHANNELS` = 2, with eight memories, as a flat block of its own (`make 2ch_<target>` in `build/2ch`, configuration `signoff/bbrx_2ch.toml`). Its RTL is a patched copy (`derivative/bbrx_2ch.patch`); `rtl/` is unchanged. It is not signed off: its first pass (`runs/first-pass-2ch.rst`) measured what sign-off takes at this size, and every miss is listed in `signoff/pending` (sign-off's under `bbrx_2ch:`, the project's clock check under `check_clocks:bbrx_2ch:`).
 
 Figures of the first pass, from the flow of eb3f257 (`make 2ch_route 2ch_gds 2ch_timing_routed`) and the project's checks on its layout, unless a row names another run:
 
