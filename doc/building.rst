@@ -168,4 +168,4 @@ Two-channel derivative
 
 ``make 2ch_<target>`` runs a target of the block on the two-channel derivative ``bbrx_2ch`` in ``build/2ch``: it copies ``rtl/``, ``model/`` and ``tb/`` to ``build/2ch/src``, applies release 1.4's patch and ``derivative/bbrx_2ch.patch`` (top renamed, ``CHANNELS`` = 2), writes ``build/2ch/design.json``, and calls the same Makefile with the derivative's top, build folder, settings (``flow/settings_2ch.tcl`` over ``flow/settings.tcl``) and configuration (``signoff/bbrx_2ch.toml``). The targets are those of the block's flow and checks: ``2ch_synth`` to ``2ch_route``, ``2ch_gds``, ``2ch_timing_placed``, ``2ch_timing_routed``, ``2ch_early``, ``2ch_check_layout``, ``2ch_check_layout_routed``, ``2ch_check_clocks_trial``, ``2ch_check_clocks``, ``2ch_check_routed``, ``2ch_check_current`` (after a sign-off run), ``2ch_equiv_routed``, ``2ch_xcheck``, ``2ch_views``, ``2ch_check_views``, ``2ch_scan_shift_routed``, ``2ch_picture``, and ``2ch_signoff_sources``. The whole sign-off of the derivative is ``signoff run signoff/bbrx_2ch.toml -j 6``; at all cores it ran out of the machine's memory (``runs/first-pass-2ch.rst``). From synthesis to the routed timing took about 20 minutes on this machine, the sign-off run 1 h 53 min.
 
-``make ci`` runs the derivative's steps (``CI_2CH_STEPS``) beside release 1.4's, routing on cores 7 to 14 against 0 to 7. A clean-clone run of eb3f257 passed 33 of 33 steps in 27 minutes (1,598 s), with the derivative's sign-off run and own checks on the machine at the same time.
+``make ci`` runs the derivative's steps (``CI_2CH_STEPS``) beside release 1.4's, routing on cores 7 to 14 against 0 to 7. A clean-clone run of 624bcba, alone on the machine, passed 33 of 33 steps in 26 minutes (1,556 s); one of eb3f257 passed in 1,598 s with the derivative's sign-off run on the machine at the same time.

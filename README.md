@@ -68,7 +68,7 @@ Figures of the first pass, from the flow of eb3f257 (`make 2ch_route 2ch_gds 2ch
 | Router, antennas | clean | 0 router violations, 0 antenna violations, 0 unrouted nets |
 | Equivalence | routed netlist equal to the RTL | the routed netlist equal to the derivative's RTL, EQUIVALENT with `scan_en` held low (`make 2ch_equiv_routed`, 57 s) |
 | Bench at two channels | 12 runs at most, every run BENCH PASS | 11 of 12 pass; `reset_min` fails on the pointer load's back-off (open item above); `symbol_cycles` 1280 worst over both busy channels (`runs/bench-2ch.rst`) |
-| CI | both designs side by side, aim 30 minutes | `.ci/run` on a clean clone of eb3f257 with an empty home: 33 of 33 steps passed (24 of release 1.4, 9 of the derivative) in 27 minutes (1,598 s), while the derivative's sign-off run and own checks shared the machine |
+| CI | both designs side by side, aim 30 minutes | `.ci/run` on a clean clone of 624bcba with an empty home, alone on the machine: 33 of 33 steps passed (24 of release 1.4, 9 of the derivative) in 26 minutes (1,556 s); eb3f257 passed the same in 1,598 s beside the derivative's sign-off run |
 
 ![Routed layout of the derivative](doc/layout_2ch.png)
 
@@ -82,7 +82,7 @@ Release 1.4 is the layout that the targets table describes, built by the flow an
 
 You need the tools named in `tools/README.rst` (synthesis, place and route, simulation, equivalence), OpenROAD and KLayout, Python 3 with NumPy, and the sign-off command `signoff`, which is the project's sign-off. Only its SIGNOFF PASS signs the block off. `tools/README.rst` also gives the tools' versions and which tool runs each step.
 
-The test command is `make ci`. It runs sign-off's source checks on the base and patched sources, the CORDIC and reset checks, the base flow at full size through routing with its timing and layout checks, and the ECO with its routed check and equivalence. A run of 7f1fe96 took 21 minutes (1,258 s) on this machine with 24 of 24 steps passing, with no other run on the machine and routing on eight cores.
+The test command is `make ci`. It runs sign-off's source checks on the base and patched sources, the CORDIC and reset checks, the base flow at full size through routing with its timing and layout checks, and the ECO with its routed check and equivalence; beside them, on cores of its own, the two-channel derivative through detailed routing with its early sign-off, routed checks, equivalence and source checks. A run of 624bcba took 26 minutes (1,556 s) on this machine with 33 of 33 steps passing, with no other run on the machine.
 
 The whole sign-off is `make signoff`, which builds both layouts and their views, runs the sign-off command and the project's own checks, and fails unless the verdict is SIGNOFF PASS and every own check passes. In the release 1.4 run it took 77 minutes on this machine.
 
