@@ -76,3 +76,10 @@ load_ff = 20
 [[goal]]
 figure = "bench_symbol_cycles"
 max = 1280
+
+# Outline from the derivative's first synthesis: 1.6:1, 62% starting utilization of its cells with scan flops
+# and the eight macros (3167.04 x 1980.72 um); the die may not grow, nor shrink by more than half a percent
+[[goal]]
+figure = "die_area_um2"
+min = 6241600
+max = 6274000
