@@ -39,6 +39,9 @@ PROVE_LAYOUT = tools/equiv.sh
 # Layout hooks: steps that use the layout tool's own commands
 export ROUTED_REPAIR := tools/hooks/routed_repair.tcl
 
+# Top-level testbench, outside sign-off's own runs
+BENCH_SIM = poppy sim --seed 1 --timescale 1ns/1ps -DFUNCTIONAL $(addprefix -D,$(BENCH_DEFINES)) --top bbrx_tb
+
 # Error of the model's vectoring CORDIC by octave of the vector's length
 CORDIC_SIM = poppy sim --seed 1 --timescale 1ns/1ps --top bbrx_cordic_tb
 
