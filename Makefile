@@ -360,7 +360,7 @@ design:
 # routing and reset checks, the check that the base layout is release 1.2's, then the ECO on the routed layout with
 # its routed check and its equivalence with the patched RTL. The base layout's own equivalence runs are left out,
 # since it is release 1.2's byte for byte and its routed netlist was proved equal to the RTL in that release.
-CI_STEPS := signoff_sources eco_signoff_sources cordic cordic_before_fails xcheck xcheck_fails place timing_placed timing_placed_fails \
+CI_STEPS := signoff_sources eco_signoff_sources cordic cordic_before_fails backoff_1ch backoff_2ch backoff_before_fails xcheck xcheck_fails place timing_placed timing_placed_fails \
 	early check_layout check_layout_fails scan_shift scan_shift_fails route timing_routed check_routed check_routed_fails \
 	check_base check_base_fails eco eco_timing_routed eco_check_routed eco_equiv_routed
 
@@ -606,3 +606,4 @@ check_views_fails: views $(VIEWS_CHECK)/routed_fast.txt
 	@echo "check_views failed the slow view at the fast corner as expected"
 include eco.mk
 include derivative.mk
+include tests/backoff.mk

@@ -94,6 +94,17 @@ Configuration and commands
 
 Every write to ``CFG0`` to ``CFG2`` or ``CMD`` queues a transfer of the whole configuration to the core (specification, Configuration crossing). A ``CMD`` abort sets the channel's abort flag, which the next transfer carries and then clears. The core loads the configuration in one cycle, acts on it from the next, and treats a set abort flag as the channel's abort command in that next cycle. Several writes before a transfer starts are sent together, and a transfer that starts during a write's data phase carries the value from before it. The end of ``hresetn`` and the end of a core reset each queue a transfer, so the core always ends up on what a read returns.
 
+A decision takes one ``backoff`` for both its search window and its read-pointer load: the value that the core holds in the decision's cycle ``s + 6``, where ``s`` is the live strobe of the sample whose candidate decided (specification, Timing summary). The table gives the effect of a core load of a new ``backoff`` in each cycle from one before the live strobe to the decision. A load in cycle ``c`` is held from cycle ``c + 1``.
+
+=======================================  ==========================================================================
+Core load of the new ``backoff``         Effect on the decision in cycle ``s + 6``
+=======================================  ==========================================================================
+``s - 1`` to ``s + 5``                   window bounds and read pointer both from the new value
+``s + 6`` (the decision's own cycle)     window bounds and read pointer both from the old value; the new value serves the next decision
+=======================================  ==========================================================================
+
+Release 1.4 (``bbrx``) differs for a load in cycles ``s`` to ``s + 5``: its window bounds take the new value and its read pointer the old one, so the replay starts at the old offset while the search window assumes the new one. The two-channel derivative ``bbrx_2ch`` follows the table (integration notes, Release 1.4).
+
 AHB-Lite transfers
 ------------------
 

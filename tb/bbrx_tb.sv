@@ -170,6 +170,7 @@ module bbrx_tb;
   bbrx_random filler;
   bbrx_air air[CHANNELS];
   string test_name;
+  string next_test;
   int seed;
   longint core_cycle;
   longint fabric_cycle;
@@ -2106,12 +2107,300 @@ module bbrx_tb;
     core_cycles(2 * CYCLES_US);
   endtask
 
+  // Configuration loads and decisions as the model takes them, in the model's
+  // cycles, so that the back-off cases can check where each load landed. The
+  // model's state is read between edges, where the last edge's cycle is one
+  // less than its count.
+  bit watch_ack;
+  longint load_cycle;
+  int load_count;
+  int load_backoff[LANES];
+  longint decision_cycle[LANES];
+  longint decision_strobe[LANES];
+  int decision_count[LANES];
+  int decision_window[LANES];
+  int decision_pointer[LANES];
+
+  always @(negedge clk_core)
+    if (model != null) begin
+      if (!watch_ack && model.ack) begin
+        load_cycle = model.cycles - 1;
+        load_count++;
+        for (int c = 0; c < CHANNELS; c++)
+          load_backoff[c] = int'(model.channel[c].cfg0[22:16]);
+      end
+      watch_ack = model.ack;
+      watch_decisions();
+    end
+
+  function automatic void watch_decisions();
+    for (int c = 0; c < CHANNELS; c++)
+      if (model.channel[c].event_stage_valid &&
+          (model.channel[c].event_stage_code == EVENT_START || model.channel[c].event_stage_code == EVENT_RESTART)) begin
+        decision_cycle[c] = model.cycles - 1;
+        decision_strobe[c] = model.channel[c].strobe_cycle;
+        decision_count[c]++;
+        decision_window[c] = model.channel[c].window_backoff;
+        decision_pointer[c] = (model.channel[c].strobe_position - model.channel[c].read_pointer) & 511;
+      end
+  endfunction
+
+  // Back-off changes loaded by the core in each cycle from s - 1 to s + 6
+  // around a decision. Each case packet is captured once, aborted in SYNC, and
+  // captured again at the first full window after the first decision's clear,
+  // exactly 32 live strobes later, which places the case's decision in a known
+  // cycle. The new back-off is written so that the crossing loads it in the
+  // case's cycle, with the ADC stream moved by one cycle where the load's
+  // phase against hclk needs it.
+  localparam int BACKOFF_CASES = 8;
+  localparam int BACKOFF_PERIOD = 100 * SAMPLES_US;
+  localparam int BACKOFF_FIRST = 40 * SAMPLES_US;
+
+  function automatic string strobe_relative(longint offset);
+    return (offset < 0) ? $sformatf("s-%0d", -offset) : $sformatf("s+%0d", offset);
+  endfunction
+
+  // Crossing idle, with nothing queued on the bus or in the register file
+  function automatic bit crossing_idle();
+    return !model.queue && !model.req && !model.ack_stage1 && !model.ack_stage2 && !model.ack &&
+           !model.req_stage1 && !model.req_stage2 && !model.write_phase && !model.write_apply;
+  endfunction
+
+  // Start a write half a core period after an hclk edge, clear of the bus
+  // master's own step, and return the model cycle in which it was queued
+  task automatic timed_write(logic [11:0] addr, logic [31:0] data, output longint pushed, output int loads);
+    int id;
+    logic [31:0] unused;
+    logic error;
+    if (!crossing_idle())
+      fail($sformatf("configuration crossing busy before the write of %h to %h", data, addr));
+    loads = load_count;
+    pushed = model.cycles;
+    id = ahb.push(1'b1, 2'b10, addr, 1'b1, 3'd2, data);
+    ahb.wait_done(id, unused, error);
+    if (error)
+      fail($sformatf("write of %h to %h answered ERROR", data, addr));
+  endtask
+
+  task automatic hclk_half_step();
+    @(posedge hclk);
+    #(0.5 * period_ns);
+  endtask
+
+  task automatic wait_load(int loads, int timeout);
+    longint deadline;
+    deadline = core_cycle + timeout;
+    while (load_count == loads) begin
+      if (core_cycle > deadline)
+        fail("the configuration transfer did not reach the core");
+      core_cycles(1);
+    end
+    if (load_count != loads + 1)
+      fail($sformatf("%0d configuration loads where one was written", load_count - loads));
+  endtask
+
+  task automatic wait_crossing_idle(int timeout);
+    longint deadline;
+    deadline = core_cycle + timeout;
+    while (!crossing_idle()) begin
+      if (core_cycle > deadline)
+        fail("configuration crossing stays busy");
+      core_cycles(1);
+    end
+  endtask
+
+  // Fail unless another channel has a capture open
+  task automatic check_other_open(int c, int k);
+    int busy;
+    busy = -1;
+    for (int other = 0; other < CHANNELS; other++)
+      if (other != c && captures[other].size() > 0 && is_open(captures[other][$]))
+        busy = other;
+    if (busy < 0)
+      fail($sformatf("back-off case %0d: no other channel is in a packet at channel %0d's decision", k, c));
+    note($sformatf("back-off case %0d: channel %0d is in a packet at the decision", k, busy));
+  endtask
+
+  // One case: capture, abort, then a decision 32 strobes after the first, with
+  // the new back-off loaded in cycle s + offset
+  task automatic backoff_case(int c, int k, int start, int offset, int backoff, output int index);
+    int first;
+    int loads;
+    int old_backoff;
+    int expected;
+    int decisions;
+    longint pushed;
+    longint latency;
+    longint decision;
+    longint target;
+    logic [31:0] cfg0;
+
+    // Show the channel's buffer read register on bist_dout, antenna by case
+    bist_sel = 4'(4 * c + k % 2);
+    find_capture(c, start, 20 * CYCLES_US, first);
+    if (captures[c][first].start_code != START || decision_count[c] == 0)
+      fail($sformatf("back-off case %0d: channel %0d packet began with code %0d", k, c, captures[c][first].start_code));
+    decision = decision_cycle[c];
+
+    // Abort in SYNC, which also measures the crossing's latency for this alignment
+    wait_crossing_idle(4 * CYCLES_US);
+    hclk_half_step();
+    timed_write(base(c) + CMD, 32'h1, pushed, loads);
+    wait_load(loads, 2 * CYCLES_US);
+    latency = load_cycle - pushed;
+    wait_ended(c, first, 2 * CYCLES_US);
+    if (captures[c][first].end_code != END_ABORT)
+      fail($sformatf("back-off case %0d: abort in SYNC gave code %0d", k, captures[c][first].end_code));
+
+    // The next decision comes at the first full window, 32 strobes after the first
+    decision += 32 * 16;
+    target = decision - 6 + offset;
+    wait_crossing_idle(4 * CYCLES_US);
+    hclk_half_step();
+    if ((target - latency - model.cycles) % 2 != 0) begin
+      adc_gaps[c].push_back(9);
+      decision++;
+      target++;
+    end
+    while (model.cycles < target - latency)
+      hclk_half_step();
+    if (model.cycles != target - latency)
+      fail($sformatf("back-off case %0d: missed the write for cycle %0d", k, target));
+
+    // Change the back-off and nothing else
+    old_backoff = int'(model.channel[c].cfg0[22:16]);
+    cfg0 = (shadow[c][0] & ~32'h007F_0000) | (32'(backoff) << 16);
+    decisions = decision_count[c];
+    timed_write(base(c) + CFG0, cfg0, pushed, loads);
+    shadow[c][0] = cfg0 & CFG0_MASK;
+    wait_load(loads, 2 * CYCLES_US);
+    if (load_backoff[c] != backoff || old_backoff == backoff)
+      fail($sformatf("back-off case %0d: the load took back-off %0d, written %0d over %0d", k, load_backoff[c],
+                     backoff, old_backoff));
+    while (decision_count[c] == decisions && model.cycles <= decision + 1)
+      core_cycles(1);
+    if (decision_count[c] != decisions + 1 || decision_cycle[c] != decision)
+      fail($sformatf("back-off case %0d: channel %0d decided in cycle %0d, expected %0d", k, c, decision_cycle[c], decision));
+    if (decision_cycle[c] != decision_strobe[c] + 6 || load_cycle - decision_strobe[c] != offset)
+      fail($sformatf("back-off case %0d: the load landed in cycle %s, not %s", k,
+                     strobe_relative(load_cycle - decision_strobe[c]), strobe_relative(offset)));
+
+    // A load up to s + 5 serves this decision, one in its own cycle the next
+    expected = (offset <= 5) ? backoff : old_backoff;
+    note($sformatf("back-off case %0d: channel %0d back-off %0d to %0d loaded in cycle %s, decision in cycle s+6 takes %0d",
+                   k, c, old_backoff, backoff, strobe_relative(offset), expected));
+    if (decision_window[c] != expected || decision_pointer[c] != expected)
+      fail($sformatf("back-off case %0d: the model took %0d for the window and %0d for the pointer, expected %0d", k,
+                     decision_window[c], decision_pointer[c], expected));
+    wait_captures(c, first + 2, 20);
+    index = first + 1;
+    if (captures[c][index].start_code != START)
+      fail($sformatf("back-off case %0d: second capture began with code %0d", k, captures[c][index].start_code));
+
+    // The bench's own window check at SYNC takes the back-off of the decision
+    captures[c][index].backoff = expected;
+    if (CHANNELS > 1)
+      check_other_open(c, k);
+  endtask
+
+  task automatic test_backoff_write();
+    bbrx_packet packet[LANES][BACKOFF_CASES];
+    int start[LANES][BACKOFF_CASES];
+    int index[LANES][BACKOFF_CASES];
+    int backoff[BACKOFF_CASES];
+    real noise[CHANNELS];
+    int spacing;
+    backoff = '{57, 20, 80, 45, 8, 70, 33, 96};
+    spacing = BACKOFF_PERIOD / CHANNELS;
+    load_count = 0;
+    for (int c = 0; c < CHANNELS; c++)
+      decision_count[c] = 0;
+    make_air(BACKOFF_FIRST + BACKOFF_CASES * BACKOFF_PERIOD + 40 * SAMPLES_US);
+    watchdog_us = int'($realtime / 1000.0) + (BACKOFF_FIRST + BACKOFF_CASES * BACKOFF_PERIOD) / SAMPLES_US + 80;
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int k = 0; k < BACKOFF_CASES; k++) begin
+        start[c][k] = BACKOFF_FIRST + k * BACKOFF_PERIOD + c * spacing;
+        packet[c][k] = place(c, 0, start[c][k], 280.0 + 10.0 * k, 20.0e3 * (k - 3) - 35.0e3 * c);
+      end
+      noise[c] = noise_for_snr(280.0, 30.0);
+    end
+
+    // Keep the last channel in a packet at channel 0's first case
+    if (CHANNELS > 1)
+      void'(place(CHANNELS - 1, 0, 2 * SAMPLES_US, 290.0, 15.0e3));
+    finish_air(noise);
+    default_power_up();
+
+    for (int k = 0; k < BACKOFF_CASES; k++)
+      for (int c = 0; c < CHANNELS; c++)
+        backoff_case(c, k, start[c][k], k - 1, backoff[(k + 3 * c) % BACKOFF_CASES], index[c][k]);
+
+    // Every case packet reaches the outputs whole and ends by power
+    for (int c = 0; c < CHANNELS; c++)
+      for (int k = 0; k < BACKOFF_CASES; k++) begin
+        wait_ended(c, index[c][k], 100 * CYCLES_US);
+        if (!captures[c][index[c][k]].synced || captures[c][index[c][k]].symbols.size() < packet[c][k].symbols ||
+            captures[c][index[c][k]].end_code != END_POWER)
+          fail($sformatf("back-off case %0d: channel %0d delivered %0d of %0d symbols and ended with code %0d", k, c,
+                         captures[c][index[c][k]].symbols.size(), packet[c][k].symbols, captures[c][index[c][k]].end_code));
+      end
+    note($sformatf("%0d back-off cases on each of %0d channels, loads in cycles s-1 to s+6", BACKOFF_CASES, CHANNELS));
+  endtask
+
   // Stop a run that hangs, after 500 us at the nominal period or the longer
   // time that a test sets
   task automatic watchdog();
     while ($realtime < watchdog_us * CYCLES_US * period_ns)
       #(CYCLES_US * period_ns);
     fail($sformatf("watchdog expired at core cycle %0d", core_cycle));
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "long_offset": test_long_offset();
+      "restart": test_restart();
+      "ends": test_ends();
+      "nosync": test_nosync();
+      "noisy_timing": test_noisy_timing();
+      "reset_core": test_reset_core();
+      "reset_fabric": test_reset_fabric();
+      "reset_min": test_reset_min();
+      "overrun": test_overrun();
+      "ahb": test_ahb();
+      "bist": test_bist();
+      "backoff_write": test_backoff_write();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  // Assert both resets and return the inputs and the bench's per-channel
+  // state to their values at time zero
+  task automatic reset_bench();
+    core_cycles(1);
+    #(0.3 * period_ns);
+    rst_core_n = 1'b0;
+    hresetn = 1'b0;
+    core_cycles(8);
+    for (int c = 0; c < CHANNELS; c++) begin
+      adc_mode[c] = 0;
+      adc_next[c] = core_cycle + 16 + 3 * c;
+      adc_index[c] = 0;
+      adc_gap[c] = 8;
+      adc_gaps[c].delete();
+      adc_last_accept[c] = -1000;
+      adc_drops[c] = 0;
+      adc_counting[c] = 1'b0;
+      partial[c] = null;
+      shadow[c] = '{CFG0_RESET, CFG1_RESET, CFG2_RESET};
+    end
+    bist_en = 1'b0;
+    bist_sel = '0;
+    bist_men = 1'b0;
+    bist_wen = 1'b0;
+    bist_ren = 1'b0;
+    scan_mode = 1'b0;
+    timing_check = 1'b1;
   endtask
 
   // Set up, start the clocks and run the test that +test names
@@ -2147,22 +2436,17 @@ module bbrx_tb;
     if (!bbrx_packet::lts_signs_match(LTS_REAL, LTS_IMAG))
       fail("long training signs of the generator disagree with the correlator words");
     note($sformatf("seed %0d, core period %.3f ns", seed, period_ns));
-    case (test_name)
-      "workload": test_workload();
-      "long_offset": test_long_offset();
-      "restart": test_restart();
-      "ends": test_ends();
-      "nosync": test_nosync();
-      "noisy_timing": test_noisy_timing();
-      "reset_core": test_reset_core();
-      "reset_fabric": test_reset_fabric();
-      "reset_min": test_reset_min();
-      "overrun": test_overrun();
-      "ahb": test_ahb();
-      "bist": test_bist();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    run_test();
     note($sformatf("done at core cycle %0d", core_cycle));
+
+    // Follow with a second test from reset where +then names one
+    if ($value$plusargs("then=%s", next_test)) begin
+      reset_bench();
+      test_name = next_test;
+      note("both domains reset for this test");
+      run_test();
+      note($sformatf("done at core cycle %0d", core_cycle));
+    end
     if (mismatches > 0)
       fail($sformatf("%0d mismatches with the model", mismatches));
     $display("BENCH PASS");
