@@ -54,7 +54,7 @@ SIGNOFF_NAME ?= bbrx
 START_RESULTS ?= $(RESULTS)
 export FLOW_RESULTS := $(RESULTS)
 export FLOW_REPORTS := $(REPORTS)
-FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/channel_regions.tcl flow/cts_builder.tcl flow/clock_balance.tcl flow/scan_order.tcl flow/routing_counts.tcl $(SDC_FILES) $(wildcard tools/hooks/*.tcl)
+FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/channel_regions.tcl flow/cts_builder.tcl flow/cts_regions.tcl flow/clock_balance.tcl flow/scan_order.tcl flow/routing_counts.tcl $(SDC_FILES) $(wildcard tools/hooks/*.tcl)
 
 # A derivative's settings, read after flow/settings.tcl
 FLOW_SETTINGS ?=
@@ -96,7 +96,7 @@ place: place_detail
 cts: $(RESULTS)/cts.odb
 route_global: $(RESULTS)/route_global.odb
 route_detail: $(RESULTS)/route_detail.odb
-route: $(RESULTS)/route_eco.odb
+route: $(RESULTS)/$(FINAL).odb
 
 # Run one layout stage on the checkpoint or netlist that it reads, with the layout tool or the one given third
 define layout_stage
@@ -141,6 +141,18 @@ $(RESULTS)/route_eco.odb: $(STAMPS)/route_eco
 	@echo "Running route_eco"
 	$(ROUTE) flow/route_eco.tcl > $(LOGS)/route_eco.log 2>&1 || { tail -30 $(LOGS)/route_eco.log; exit 1; }
 	@cat $(REPORTS)/route_eco.rpt
+
+# A second repair on the first one's own extracted wires, for a layout whose repair left a miss in the nets that it
+# routed again; the derivative ends its flow here
+$(STAMPS)/route_close: $(RESULTS)/route_eco.odb FORCE
+	$(call stamp,route_close,flow/route_eco.tcl $(TIMING_SCRIPTS) $(FLOW_COMMON) $(RESULTS)/route_eco.odb,$(LAYOUT) $(TIME_STAGE) $(KIT_VIEWS))
+$(RESULTS)/route_close.odb: $(STAMPS)/route_close
+	@mkdir -p $(LOGS)
+	$(call time_stage,route_eco)
+	@grep -hE "^(slow|fast) " $(REPORTS)/timing_route_eco_slow.rpt $(REPORTS)/timing_route_eco_fast.rpt
+	@echo "Running route_close"
+	ECO_FROM=route_eco ECO_TO=route_close $(ROUTE) flow/route_eco.tcl > $(LOGS)/route_close.log 2>&1 || { tail -30 $(LOGS)/route_close.log; exit 1; }
+	@cat $(REPORTS)/route_close.rpt
 
 # Every stage writes its DEF beside its checkpoint
 $(RESULTS)/%.def: $(RESULTS)/%.odb

@@ -29,9 +29,14 @@ proc trunk_buffer {x y name} {
     return $inst
 }
 
-# A derivative may leave the whole tree to the tree builder
+# A derivative may leave the whole tree to the tree builder, or build it by regions
 if {$tree_style eq "builder"} {
     source [file join [file dirname [info script]] cts_builder.tcl]
+    save_stage cts
+    exit
+}
+if {$tree_style eq "regions"} {
+    source [file join [file dirname [info script]] cts_regions.tcl]
     save_stage cts
     exit
 }

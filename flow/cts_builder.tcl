@@ -12,8 +12,27 @@ foreach iterm [$root getITerms] {
 foreach iterm $memories { $iterm disconnect }
 puts "Clock clk_core: [llength $memories] memory pins taken off the port"
 
+# Price the builder's wires on the layers that the tree above its leaves is routed on
+set_routing_layers -signal $signal_layers -clock $builder_layers
 clock_tree_synthesis -buf_list $tree_buffers -sink_clustering_size $leaf_cluster -sink_clustering_max_diameter $leaf_diameter \
     -max_skew $builder_max_skew -clone_clock_gates
+
+# Route the tree's nets above the leaves at double width and spacing
+# The builder's own rule only doubles the spacing, and its nets of 0.8 to 2 mm at single width left up to 0.26 ns of
+# slew at the slow corner on the first routed layout.
+create_ndr -name clock_double -width [list Metal2:Metal5 $clock_wire_width] -spacing [list Metal2:Metal5 $clock_wire_spacing]
+set wide_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set leaf 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![is_buffer [$iterm getInst]] && ![is_gate [$iterm getInst]]} { set leaf 1; break }
+    }
+    if {$leaf || [driver_of $net] eq "NULL"} continue
+    assign_ndr -ndr clock_double -net [$net getName]
+    incr wide_nets
+}
+puts "Wide clock wires: $wide_nets nets above the leaves"
 
 # Time the built tree
 set ::clock_tree_built 1

@@ -15,10 +15,13 @@ set eco_setup_margin 0.05
 set clock_slew_aim 0.135
 set clock_slew_buffer sg13g2_buf_16
 
+# The stage repairs the detailed routes by default; a second pass on its own result closes what its routing left
+set from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route_detail"}]
+set to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "route_eco"}]
 set ::clock_tree_built 1
-open_stage route_detail
+open_stage $from
 foreach corner {slow fast} {
-    read_spef -corner $corner $results/route_detail_$corner.spef
+    read_spef -corner $corner $results/${from}_$corner.spef
 }
 
 proc slack_line {label} {
@@ -122,27 +125,27 @@ puts "ECO: $changed new, resized or moved cells, [dict size $touched] nets route
 global_route -end_incremental
 
 lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -output_drc $reports/route_eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+detailed_route -output_drc $reports/${to}_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 
 # Close what the routing left: diodes where a rerouted net breaks the antenna rule, and the router again
 # Rerouted clock and scan wires of several hundred microns broke the antenna rule on three nets in one trial, and
 # one spacing knot stayed open, while the global routes' repair had left none.
 for {set round 1} {$round <= 2} {incr round} {
-    lassign [routing_counts route_eco_round$round] violations antennas unrouted
+    lassign [routing_counts ${to}_round$round] violations antennas unrouted
     puts "Closing round $round: $violations router violations, $antennas antenna violations"
     if {$violations == 0 && $antennas == 0} break
     if {$antennas > 0} { puts "Antenna diodes: [repair_antennas $antenna_diode -ratio_margin $antenna_margin]" }
-    detailed_route -output_drc $reports/route_eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+    detailed_route -output_drc $reports/${to}_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 }
 filler_placement $filler_cells
 global_connect
 
 # Count the router's violations, antenna violations and unrouted nets
-set counts [routing_counts route_eco]
+set counts [routing_counts $to]
 
-save_stage route_eco
+save_stage $to
 
-set handle [open $reports/route_eco.rpt w]
+set handle [open $reports/$to.rpt w]
 puts $handle $before
 puts $handle "ECO: $changed new, resized or moved cells, [dict size $touched] nets routed again"
 write_routing_counts $handle $counts

@@ -65,6 +65,7 @@ set trunk_layers Metal4-Metal5
 set trunk_spacing 700.0
 set tree_style designed
 set builder_max_skew 0.25
+set builder_layers Metal2-Metal5
 set memory_reach 300.0
 set sub_taps 16
 set chain_buffer sg13g2_buf_8
