@@ -127,3 +127,103 @@ The plan's section on the two-channel derivative ``bbrx_2ch`` was reviewed again
      - high
      - Each channel's logic is held in its own band by a placement region, and the shared logic sits at the center of the south edge.
      - the derivative's placed timing run, with its worst paths (+0.174 ns, the worst inside channel 0's band) and a count of nets that leave their channel's band (691, from the layout check; same record)
+
+Clock tree of the derivative
+----------------------------
+
+The derivative's tree by regions (specification, Floorplan and clocking plan) was reviewed in its first version from the specification alone, before any layout was routed with it. Each finding was worked as a concrete case at the slow corner with the kit's slow Liberty tables and assumed wire values. Items C2, C5, C10 and part of C1 changed the plan before it was built. The figures in the last column come from the routed layout and the runs that the run record "Clock tree of the two-channel derivative" lists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The latest part, 128 registers behind a gate copy with two cluster levels, hung straight on its leaf, added up to 2.95 ns with the 5% derate: trunk 0.72 ns, five H-tree levels 1.16 ns, the leaf's net, the gate and its buffer and three cluster stages. The first version gave 2.840 ns on estimated wires, over the 2.7 ns limit.
+     - high
+     - A driver for each long branch (C2), an ``sg13g2_buf_8`` beside the gate (C5) and no buffers at the fourth H-tree level, whose branches are 245 um, took the trial to 2.596 ns. Parts of at most 64 registers were tried and gained nothing on the trial.
+     - the project's clock check at every corner and mode on the routed layout
+   * - C2
+     - One driver for the two 787 um branches of the second H-tree level drives 0.38 pF and leaves 0.168 ns of slew at the far end, as the first version's 14 pins over the limit showed.
+     - high
+     - Each half more than 400 um from its parent's centre gets a driver of its own beside the parent, driven from the parent's input.
+     - the clock check's slew at every tree pin on the routed layout, and sign-off's electrical check
+   * - C3
+     - The H-tree's nodes on the band mid-lines fall on the memory strips, so a branch that crosses a strip must go round its end (a 600 um detour adds about 0.03 ns and loads its driver).
+     - medium
+     - Not changed in the plan. The routed layout is read for clock nets much longer than their Manhattan length and for slew at the strips.
+     - the clock check's slew and skew on the routed layout
+   * - C4
+     - A stage net with six loads spread over a region takes 0.21 to 0.25 ns, not the 0.14 to 0.155 ns of a lightly loaded stage, and reaches 0.158 ns of slew with six buffer loads over 1,200 um.
+     - medium
+     - The stage delay is measured on each pass and the parts are moved by their measured miss; the stage buffers stand at the middle of their loads.
+     - the clock check's slew and skew on the routed layout
+   * - C5
+     - The gate's output drives 0.021 pF at most within 0.15 ns of slew; with an ``sg13g2_buf_16`` (16 fF) beside it, the slew is 0.146 ns at 20 um of wire.
+     - high
+     - An ``sg13g2_buf_8`` beside each gate copy.
+     - the clock check's slew at every gate output on the routed layout, and sign-off's electrical check
+   * - C6
+     - An ``sg13g2_buf_8`` driving eight cluster buffers over 450 to 600 um would leave up to 0.169 ns of slew.
+     - medium
+     - The levels above the cluster buffers are ``sg13g2_buf_16`` (as the plan's "all of ``sg13g2_buf_16`` but where stated" already gave).
+     - the clock check's slew on the routed layout
+   * - C7
+     - The ladder's tolerance of 0.6 of a stage leaves parts up to 0.09 ns either side of the target, and gated and ungated parts differ by 1.5 stages, so 0.30 to 0.33 ns of the 0.6 ns skew limit is used.
+     - medium
+     - Kept: the skew limit holds. The kept pass is the one whose latest part came earliest.
+     - the clock check's skew at both corners and modes on the routed layout
+   * - C8
+     - Port registers sit in small parts within about 0.16 ns of their band's mean, inside the 500 ps window, but the mean arrival at the ports rises from release 1.4's 2.17 ns to 2.6 to 2.8 ns, which the chip's clock plan must take.
+     - medium
+     - The integration notes give the derivative's clock latency at the port registers for each corner.
+     - the clock check's port figures, sign-off's clock check and timing on the port paths, and the integration notes
+   * - C9
+     - A memory hung on a head, part or cluster net arrives 0 to 0.2 ns ahead of its read registers, not 0.5 ns; one hung below a gate copy would be clocked only while the gate is on.
+     - high
+     - Memories hang after the last ladder pass, only on nets reached from the port through buffers alone, midway to the net whose time gives the 0.5 ns lead.
+     - the clock check's lead for each memory at both corners, the equivalence check and the gate-level BIST run
+   * - C10
+     - Six fixed ladder passes with no rule for which is kept can end on a worse pass than an earlier one.
+     - medium
+     - The pass whose latest part came earliest is kept and rebuilt; every pass is logged.
+     - the tree stage's log (``build/2ch/logs/cts.log``)
+   * - C11
+     - The plan's figures are on estimated wires; sign-off's capacitance factor alone would take the worst part from about 2.92 to 3.06 ns with the derate.
+     - high
+     - The tree is judged on the routed layout with the extracted wires scaled as sign-off reads them.
+     - the clock check on the routed layout at every corner and mode
+   * - C12
+     - A leaf's input net holds two leaves and their twins, so more than three twins a leaf breaks the fanout limit of 8.
+     - medium
+     - At most three twins a leaf; a crowded leaf takes up to eight loads itself.
+     - sign-off's electrical check (fanout) on the routed layout
+   * - C13
+     - About 590 gate copies: a copy wired to another enable, or with its scan enable tied off, could pass a check that compares data alone.
+     - high
+     - Each copy takes the original's enable and scan-enable nets; the routed netlist is proven equal to the RTL with the clock function of every register compared.
+     - the equivalence check of the routed netlist, and the gate-level runs on the routed netlist in sign-off
+   * - C14
+     - The decision's enable paths now reach every copy of the gates that they drive, across a band of up to 3 mm.
+     - medium
+     - The flow repairs the enable nets with the rest; the gating checks are timed.
+     - sign-off's timing at the slow corner (clock-gating setup) and the capture loop's routed report
+   * - C15
+     - Registers in different regions part high in the tree, so shift hold between neighbours on a chain is charged the variation of long unshared paths.
+     - medium
+     - The chains are stitched again along the tree after it is built, as for ``bbrx``.
+     - sign-off's hold at the fast corner in both modes, and the routed scan shift
+   * - C16
+     - The plan gives no clock power; each gate copy's clock pin toggles every cycle (about 1.6 mW for all copies).
+     - medium
+     - The workload power is read from sign-off's power check.
+     - sign-off's power check on the routed layout
+   * - C17
+     - Double-width clock nets use about three tracks where only Metal5 crosses the memories.
+     - medium
+     - The global route's overflow is read; leaf nets stay at the default width.
+     - the global route's congestion report and the router's violation count on the routed layout

@@ -29,6 +29,8 @@ Release 1.4 replaces release 1.3. It has the same function, the carrier-offset e
    * - Function
      - as release 1.3: the CORDIC's own error is at most 0.063 kHz in every octave of the vector's length, against up to 2.45 kHz in release 1.2
 
+Release 1.4 has one known difference from the interface specification (Configuration and commands). When the core loads a new ``backoff`` in the cycles from the live strobe ``s`` to ``s + 5`` of a candidate that then decides, the decision takes the new value for its search window and the old one for its read pointer, so the replay starts at the old offset. The specification takes the decision cycle's value for both, and the two-channel derivative does so. The directed bench case ``make backoff_before_fails`` shows the fault at a load in cycle ``s``. The bench's ``reset_min`` run, whose configuration writes land at random cycles, meets it at 6 of 40 seeds in sign-off's simulator (seeds 2, 14, 15, 29, 35 and 40) and at 5 of 40 in the team's simulator (7, 14, 23, 27 and 35), and passes at seed 1, the seed that sign-off runs (run record "Back-off of the pointer load"). A system that changes ``backoff`` only in a write that leaves the channel disabled, and enables the channel with a later write that keeps ``backoff``, never meets the case. A fix needs a functional ECO of release 1.4, which is not planned.
+
 Release 1.3
 -----------
 
