@@ -227,10 +227,36 @@ Bench changes since 3711ad9
    * - ``tests/cases/check_layout/bad_floorplan.def``
      - more faults for the layout check to fail on (channel band, strip, halo, blockage, TopMetal2 wire). The earlier faults stay.
 
+Sign-off's source checks at two channels
+----------------------------------------
+
+``signoff run signoff/bbrx_2ch.toml --only lock,design,bench,coverage,mutants -j 4`` in a clean clone of 5cd8a10 (after ``make 2ch_src``), 11.5 minutes: design 14 of 14, bench 12 of 12 runs (``reset_min +seed=1`` and ``ahb`` followed by ``backoff_write`` among them), coverage 97.65% of lines (1,664 of 1,704) and 93.94% of branches (713 of 759), mutants 29 of 30 (at least 26) and 16 of 20 control mutants (at least 14). The only failures were the pending rows for the ``reset_min`` miss, which now fail nothing and were removed. Lock was not compared in the clone, which has no locked limits beside it; the whole sign-off run compares it.
+
+Five mutants survive. Each was worked through the specification and the RTL for a port-visible case, and none got a new test:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Survivor
+     - Why no run sees it
+   * - 7: a bit of one pair sum of channel 1's long-training correlator stuck at 0
+     - The fault lowers one of 64 correlator terms by 2 when that bit is set. The correlator is seen only through the SYNC metric's log steps, the winning index and SYNC against NOSYNC, and the runs' metrics lie above 30, where one unit seldom moves a log step. Faint packets at levels 8 to 9 (SYNC metrics 16 to 29) caught it once in about 14 packets, depending on the noise draw, so no such stimulus was kept.
+   * - 99: derotator ``out_valid`` not reset
+     - Its next value is ``turn_q == 15``, and ``turn_q`` resets on the same reset with an ungated clock, so the first edge in reset loads the reset value; its load, the correlator, is held in reset two edges longer.
+   * - 104: estimator ``sample_count_q`` not reset
+     - The count matters only while the estimator is armed, and the edge that arms it also clears the count.
+   * - 106: preamble buffer 1's ``capture_q`` stuck at 1
+     - The designs differ only between a core reset and that memory's first read, where the mutant shows the last read from before the reset on ``bist_dout``. The model leaves the read register unknown after reset and the specification states no value, so the bench has no basis for a check.
+   * - 107: the framer's ``drop`` stuck at 0 for a slot
+     - A decision never meets a framed slot, and a BIST cut that does sends one extra slot that the next decision clears. A short BIST visit timed onto a framed slot in RECEIVE, with ``bist_sel`` on channel 1's FFT buffer, may show the extra read; it was not written or tried.
+
+These survivors are listed as open items. The design was not changed for any of them.
+
 What was not run or checked
 ---------------------------
 
-* Sign-off's coverage, mutants and gate-level runs were not run with this bench, at either channel count.
+* Sign-off's coverage and mutants at one channel and its gate-level runs at either channel count were not run with this bench here; the derivative's whole sign-off run covers its own.
 * The landing check reads the model's crossing. The RTL's load cycle is seen only through the outputs, which match the model in every cycle.
 * Release 1.4's RTL stops at its first failing case (``s + 0``), so its behaviour for loads in ``s + 1`` to ``s + 5`` is not seen one case at a time. Release 1.4's RTL at two channels was not run.
 * A first version of the model watch read the model just before and after its edge in the bench's clock block. Sign-off's simulator then missed a load at two channels where Poppy saw it, so the watch now reads between edges.
