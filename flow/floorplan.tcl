@@ -43,6 +43,8 @@ set linear [expr {2.0 * $margin * (1.0 + $aspect_ratio)}]
 set height [expr {($linear + sqrt($linear * $linear - 4.0 * $aspect_ratio * (4.0 * $margin * $margin - $core_target))) / (2.0 * $aspect_ratio)}]
 set rows [expr {int(round(($height - 2.0 * $margin_y) / $row_height))}]
 set sites [expr {int(round(($aspect_ratio * $height - 2.0 * $margin_x) / $site_width))}]
+# A block whose outline was handed off keeps its rows and sites, so that a later synthesis cannot move its edges
+if {[llength $core_rows_sites] == 2} { lassign $core_rows_sites rows sites }
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2.0 * $margin_x}]

@@ -1,5 +1,9 @@
 # Layout settings of the two-channel derivative bbrx_2ch, over those of bbrx
 
+# Outline of the first synthesis, 3167.04 x 1980.72 um (specification, Floorplan and clocking plan), which the
+# sign-off limits hold; the fixed RTL's synthesis would have sized the die 4.8 um wider
+set core_rows_sites {518 6556}
+
 # Placement: each channel held in its band during global placement
 set channel_regions 1
 
