@@ -376,11 +376,12 @@ CI_STEPS := signoff_sources eco_signoff_sources cordic cordic_before_fails backo
 	early check_layout check_layout_fails scan_shift scan_shift_fails route timing_routed check_routed check_routed_fails \
 	check_base check_base_fails eco eco_timing_routed eco_check_routed eco_equiv_routed
 
-# The two-channel derivative beside it, on cores of its own: its source checks, the flow through detailed routing
-# with the placed checks and early sign-off, the routed timing and checks, and the routed netlist's equivalence with
-# its RTL
+# The two-channel derivative beside it, on cores of its own: its source checks, the flow through routing and its
+# closing repair with the placed checks and early sign-off, and the routed timing and checks
+# The routed netlist's equivalence took over 15 minutes once the tree copied the clock gates, and the mutants about
+# 12, so both are left to the derivative's release run, whose sign-off runs them.
 CI_2CH_STEPS := 2ch_place 2ch_timing_placed 2ch_early 2ch_check_layout 2ch_route 2ch_timing_routed \
-	2ch_check_routed 2ch_equiv_routed 2ch_signoff_sources
+	2ch_check_routed 2ch_signoff_sources
 CI_CPUS ?= 0-7
 CI_2CH_CPUS ?= 7-14
 CI_2CH_LOG := build/ci-2ch.log

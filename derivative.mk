@@ -42,9 +42,9 @@ DERIV_TARGETS := synth floorplan scan_swap pdn place_global scan_stitch place_de
 $(addprefix 2ch_,$(DERIV_TARGETS)): 2ch_%: 2ch_src
 	@$(DERIV_MAKE) $*
 
-# Sign-off's source checks on the derivative: its bench at two channels, with coverage and mutants
+# Sign-off's source checks on the derivative: its bench at two channels, with coverage
 .PHONY: 2ch_signoff_sources
 2ch_signoff_sources: 2ch_src
-	signoff run signoff/bbrx_2ch.toml --only lock,design,bench,coverage,mutants --out build/signoff-2ch-ci
+	signoff run signoff/bbrx_2ch.toml --only lock,design,bench,coverage --out build/signoff-2ch-ci
 
 endif

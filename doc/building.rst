@@ -15,10 +15,10 @@ CI runs ``.ci/run``, which installs what it needs and then runs the test command
 
     make ci
 
-Its 24 steps fall into these groups, in this order:
+Its steps for release 1.4 fall into these groups, in this order:
 
 1. Sign-off's source checks, ``signoff run signoff/bbrx.toml --only lock,design,bench`` on the base sources and ``signoff run signoff/bbrx_eco.toml --only lock,design,bench,coverage,mutants`` on the patched copy under ``build/eco/src``.
-2. The CORDIC error test on the patched model, and its failing run on release 1.2's model.
+2. The CORDIC error test on the patched model, and its failing run on release 1.2's model; the directed back-off cases on the fixed RTL at one and two channels (``backoff_1ch``, ``backoff_2ch``), and their failing run on release 1.4's RTL (``backoff_before_fails``).
 3. The four-state check that no control output is unknown after reset, and its run before reset, which must fail.
 4. The base flow at full size through detailed placement, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, and the placed timing with its failing run.
 5. ``signoff run --early`` on the placed DEF.
@@ -166,6 +166,13 @@ Repository layout
 Two-channel derivative
 ----------------------
 
-``make 2ch_<target>`` runs a target of the block on the two-channel derivative ``bbrx_2ch`` in ``build/2ch``: it copies ``rtl/``, ``model/`` and ``tb/`` to ``build/2ch/src``, applies release 1.4's patch and ``derivative/bbrx_2ch.patch`` (top renamed, ``CHANNELS`` = 2), writes ``build/2ch/design.json``, and calls the same Makefile with the derivative's top, build folder, settings (``flow/settings_2ch.tcl`` over ``flow/settings.tcl``) and configuration (``signoff/bbrx_2ch.toml``). The targets are those of the block's flow and checks: ``2ch_synth`` to ``2ch_route``, ``2ch_gds``, ``2ch_timing_placed``, ``2ch_timing_routed``, ``2ch_early``, ``2ch_check_layout``, ``2ch_check_layout_routed``, ``2ch_check_clocks_trial``, ``2ch_check_clocks``, ``2ch_check_routed``, ``2ch_check_current`` (after a sign-off run), ``2ch_equiv_routed``, ``2ch_xcheck``, ``2ch_views``, ``2ch_check_views``, ``2ch_scan_shift_routed``, ``2ch_picture``, and ``2ch_signoff_sources``. The whole sign-off of the derivative is ``signoff run signoff/bbrx_2ch.toml -j 6``; at all cores it ran out of the machine's memory (``runs/first-pass-2ch.rst``). From synthesis to the routed timing took about 20 minutes on this machine, the sign-off run 1 h 53 min.
+``make 2ch_<target>`` runs a target of the block on the two-channel derivative ``bbrx_2ch`` in ``build/2ch``: it copies ``rtl/``, ``model/`` and ``tb/`` to ``build/2ch/src``, applies release 1.4's patch, ``derivative/pointer_backoff.patch`` (the pointer load takes the decision cycle's back-off) and ``derivative/bbrx_2ch.patch`` (top renamed, ``CHANNELS`` = 2), writes ``build/2ch/design.json``, and calls the same Makefile with the derivative's top, build folder, settings (``flow/settings_2ch.tcl`` over ``flow/settings.tcl``) and configuration (``signoff/bbrx_2ch.toml``). The targets are those of the block's flow and checks: ``2ch_synth`` to ``2ch_route``, ``2ch_gds``, ``2ch_timing_placed``, ``2ch_timing_routed``, ``2ch_early``, ``2ch_check_layout``, ``2ch_check_layout_routed``, ``2ch_check_clocks_trial``, ``2ch_check_clocks``, ``2ch_check_routed``, ``2ch_check_current`` (after a sign-off run), ``2ch_equiv_routed``, ``2ch_xcheck``, ``2ch_views``, ``2ch_check_views``, ``2ch_scan_shift_routed``, ``2ch_picture``, and ``2ch_signoff_sources``. The derivative's flow ends with ``route_close``, a second timing repair on the first repair's own extracted wires, and its routed DEF is ``build/2ch/results/route_close.def``. Its release is built and signed off in a clean clone with an empty ``build/``, in this order::
 
-``make ci`` runs the derivative's steps (``CI_2CH_STEPS``) beside release 1.4's, routing on cores 7 to 14 against 0 to 7. A clean-clone run of 624bcba, alone on the machine, passed 33 of 33 steps in 26 minutes (1,556 s); one of eb3f257 passed in 1,598 s with the derivative's sign-off run on the machine at the same time.
+    make 2ch_route 2ch_gds 2ch_timing_routed 2ch_views
+    signoff run signoff/bbrx_2ch.toml --record -j 6
+    make 2ch_check_clocks 2ch_check_layout_routed 2ch_check_routed 2ch_check_current 2ch_equiv_routed \
+        2ch_check_views 2ch_scan_shift_routed 2ch_xcheck 2ch_picture
+
+Sign-off compares the views under ``build/2ch/views`` with the committed ``views/2ch``. Run it alone on the machine at six jobs: at all cores it ran out of the machine's memory (``runs/first-pass-2ch.rst``). From synthesis to the routed timing takes about 34 minutes on eight cores, the views about 10 minutes and the sign-off run about two hours.
+
+``make ci`` runs the derivative's steps (``CI_2CH_STEPS``) beside release 1.4's, routing on cores 7 to 14 against 0 to 7: its placement with the placed checks and early sign-off, the routing with its closing repair, the routed timing and check, and sign-off's source checks (bench and coverage). The routed netlist's equivalence, which took over 15 minutes once the tree copied the clock gates, and the mutants, about 12 minutes at two channels, are left to the derivative's release run, whose sign-off runs both. The back-off cases run at one and two channels on release 1.4's side. @@CI2@@

@@ -122,14 +122,105 @@ The plan of trial 22 was reviewed from the specification alone before any layout
 The flow's tree
 ---------------
 
-``make 2ch_cts`` on the fixed RTL's placement: 182 gates cut into 770 parts with 588 copies, 217 ungated parts, 7,026 buffers in the parts' trees, a trunk of four buffers, 32 leaves and 315 ladder buffers. The ladder passes, from the stage's log::
+Three layouts were routed with the tree by regions, each through ``make 2ch_route 2ch_gds 2ch_timing_routed`` and read by the project's clock check on the scaled extracted wires (functional mode, slow corner unless a row says otherwise):
 
-    Ladder pass 1: latest part 2.376 ns
-    Ladder pass 2: 314 buffers, parts from 2.171 to 2.694 ns, latest straight on its leaf 2.383 ns, stage 0.153 ns
-    Ladder pass 3: 316 buffers, parts from 2.155 to 2.605 ns, latest straight on its leaf 2.393 ns, stage 0.150 ns
-    Ladder pass 4: 315 buffers, parts from 2.222 to 2.541 ns, latest straight on its leaf 2.393 ns, stage 0.150 ns
-    Ladder pass 5: 316 buffers, parts from 2.230 to 2.614 ns, latest straight on its leaf 2.393 ns, stage 0.149 ns
-    Ladder pass 6: 323 buffers, parts from 2.142 to 2.569 ns, latest straight on its leaf 2.393 ns, stage 0.149 ns
-    Ladders of pass 4 kept, latest part 2.541 ns
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 10 20 20
 
-The passes do not settle: moving a part changes the loads of its stage nets, so each pass moves 60 to 130 parts again, and the pass kept is the best of six, not a fixed point.
+   * - Layout
+     - Insertion max / mean (ns)
+     - Skew (ns)
+     - Slew worst (ns), pins over
+     - Slow setup / fast hold (ns)
+   * - first, the plan as built after the review (trial 28), die 3171.84 um wide
+     - 2.443 / 2.299
+     - 0.374
+     - 0.239, 13
+     - +0.175 / +0.045
+   * - repeaters round memory rows on the H-tree, four loads a leaf, parts and clusters split by memory rows (af23fbf's tree), die 3171.84 um wide
+     - 2.561 / 2.393
+     - 0.334
+     - 0.157, 2
+     - +0.263 / +0.094
+   * - the same tree with the handed-off outline, 3167.04 um wide (af23fbf, released)
+     - 2.721 / 2.402
+     - 0.479
+     - 0.184, 14
+     - +0.066 / +0.118
+
+The first two layouts were built on a die that the fixed RTL's synthesis had sized 4.8 um wider than the handed-off outline (the locked outline goal allows at most 6,274,000 um²). Held to the outline, the placement changed, and with it every part's place and the ladders. The released layout's tree is in the stage's log::
+
+    Gates: 182 split into 1008 parts with 826 copies
+    Ungated registers: 218 parts
+    Part trees: 7308 buffers
+    Trunk: 4 buffers, H-tree: 32 leaves
+    Detour: 6 repeaters
+    Ladder pass 1: latest part 2.490 ns
+    Ladder pass 4: 731 buffers, parts from 2.383 to 2.594 ns, latest straight on its leaf 2.489 ns, stage 0.136 ns
+    Ladder pass 6: 738 buffers, parts from 2.384 to 2.586 ns, latest straight on its leaf 2.489 ns, stage 0.136 ns
+    Ladders of pass 6 kept, latest part 2.586 ns
+
+On extracted wires the released tree is 0.1 ns faster on average than its estimate (2.402 against 2.5 ns), since the double-width nets have half the resistance that the estimate prices, but its latest registers, channel 1's reorder buffer behind a part that the ladders set on estimated wires, come at 2.721 ns, 21 ps over the limit. At the fast corner it has 1.344 ns of insertion, 0.290 ns of skew and 0.140 ns of slew, and the port registers lie within 0.188 ns of their band's mean at both corners in both modes; every memory's ``A_CLK`` is 0.563 ns or more ahead of its first read register at the slow corner and 0.225 ns at the fast. Fourteen pins on seven nets miss the slew limit at the slow corner, by 3 to 34 ps: five region leaves in the east of both bands, whose three or four stage buffers stand on both sides of the second memory strip, and two H-tree branches of 440 and 790 um. Both misses stay in ``signoff/pending``. The ladders were judged on estimated wires only; setting them again on the global routes or the extracted wires, and a twin driver for each leaf whose loads straddle a strip, were not tried.
+
+Timing closure
+--------------
+
+The routed layout is repaired twice on extracted wires. ``route_eco`` repairs the detailed routes and routes the touched nets again; on the first layout with this tree that rerouting took one net 2 mm round a congested area, and a buffer of size 2 drove it (0.415 pF, 1.29 ns of slew), which left -0.238 ns on 48 endpoints of channel 1's channel estimation. ``route_close`` runs the same repair on ``route_eco``'s own extracted wires and took that layout to +0.079 ns in 20 s. On the released layout it changed 34 cells and rerouted 65 nets (slow setup +0.071 to +0.066 ns, fast hold +0.100 to +0.118 ns, from its log).
+
+Routed timing of the released layout (``make 2ch_timing_routed``, OpenROAD on sign-off's wire factors)::
+
+    slow  Setup WNS    0.066 ns  TNS      0.000 ns  0 failing endpoints
+    slow  Hold  WNS    0.350 ns  TNS      0.000 ns  0 failing endpoints
+    Capture loop slow setup    0.318 ns from the controller,    0.306 ns into it,    0.341 ns from it into the antenna paths
+    Capture loop slow hold     0.513 ns from the controller,    0.513 ns into it,    0.517 ns from it into the antenna paths
+    fast  Setup WNS    2.307 ns  TNS      0.000 ns  0 failing endpoints
+    fast  Hold  WNS    0.118 ns  TNS      0.000 ns  0 failing endpoints
+    Capture loop fast setup    2.372 ns from the controller,    3.757 ns into it,    3.766 ns from it into the antenna paths
+    Capture loop fast hold     0.133 ns from the controller,    0.133 ns into it,    0.164 ns from it into the antenna paths
+
+The capture loop of each channel is single-cycle at both corners: the figures are the worst over both channels' controllers.
+
+The ten worst ``clk_core`` setup endpoints at the slow corner and the five worst hold endpoints at the fast corner, from an OpenROAD session of their own on ``route_close.def`` and its scaled wires, one corner a session:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Slack (ns)
+     - Path
+     - Cause and fix
+   * - +0.066
+     - channel 1 ``u_chan_est.sum_lane[2][5]`` to ``scaled_lane[2][23]``
+     - the channel-estimate scaling, 28 cells and 5.5 ns of logic with two nets of 0.14 to 0.22 pF, launched 0.30 ns later than captured; met after both repairs, no further fix
+   * - +0.145, +0.146, +0.180
+     - the same start to ``scaled_lane[2][20]``, ``[22]``, ``[21]``
+     - the same path
+   * - +0.161, +0.183
+     - ``u_fftbuf.rd_data_q`` of channel 1 and 0 to ``u_mrc.real_high``
+     - the memory read register into the combiner's multiply; the read register sits at the strip's pins, the combiner beside them; met
+   * - +0.171
+     - channel 1 ``u_chan_est.phase[0]`` to ``sum_lane[1][15]``
+     - the estimate's phase rotation into the sums; met
+   * - +0.190, +0.193, +0.193
+     - ``u_chest.rd_data_q`` to ``u_mrc`` of both channels
+     - the channel-estimate store's read into the combiner; met
+   * - hold +0.118
+     - channel 1 ``u_fftbuf.stage_mask_q[10]`` to the memory's ``A_BM[10]``
+     - the memory's clock leads its staging registers on purpose (0.225 ns or more at the fast corner), which the hold at its inputs pays; the repairs' hold margin keeps it above zero
+   * - hold +0.119, +0.122, +0.129, +0.130
+     - channel 1 ``u_pbuf0`` staging and BIST registers to its ``A_BIST_DIN``, ``A_DIN`` and ``A_BM`` pins
+     - the same cause
+
+Runs
+----
+
+* The trials: see above. The routed layouts: ``make 2ch_route 2ch_gds 2ch_timing_routed`` on the working tree before 57bd25d (first row), at ec784fa (second row) and af23fbf (third row), routing on eight threads. The clock check: ``scripts/check_clocks.tcl`` on ``route_eco.def`` of each layout in both modes at both corners for the released one, in functional mode at the slow corner for the others.
+* The worst paths: ``report_checks`` and ``find_timing_paths`` on ``route_close.def`` with ``route_close_slow.spef`` and ``route_close_fast.spef``.
+
+What went unchecked
+-------------------
+
+* The trials read the slow corner in functional mode only, with estimated wires.
+* The clock check of the three routed layouts was read on ``route_eco.def``. ``route_close`` changed 34 cells of the released layout; the release run's own clock check reads ``route_close.def``.
+* The ladders are set on estimated wires; no pass on global-route or extracted wires was tried. The memory buffers hang midway to their nets as in the first pass, and one of them was among the slew misses of the second layout.
