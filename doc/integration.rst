@@ -389,7 +389,7 @@ Two-channel derivative
 
 The derivative has no spare cells. A spare flip-flop would be a register outside the scan chains of a full-scan block and an endpoint with no clock, so a change after hand-off is made as a functional ECO on all layers, as release 1.4's was.
 
-Release 2.0 hands off the derivative. Its layout is built by the flow of commit af23fbf, and the figures below come from the release run in a clean clone of commit 1bd57f7 (run record "Release 2.0 of the two-channel derivative"), unless a row names another run. The pointer load of its replay takes the back-off of the decision's cycle, as the interface specification states, where release 1.4's takes that of the live strobe (section Release 1.4).
+Release 2.0 hands off the derivative. Its layout is built by the flow of commit af23fbf, and the figures below come from the release run, a clean clone of af23fbf moved to 1bd57f7 once its views were committed (run record "Release 2.0 of the two-channel derivative"), unless a row names another run. The pointer load of its replay takes the back-off of the decision's cycle, as the interface specification states, where release 1.4's takes that of the live strobe (section Release 1.4).
 
 .. list-table::
    :header-rows: 1
@@ -407,6 +407,10 @@ Release 2.0 hands off the derivative. Its layout is built by the flow of commit 
      - ``clk_core``: 2.350 ns (channel 0's band) and 2.476 ns (channel 1's band) at the slow corner, 1.111 ns and 1.183 ns at the fast corner, every port register within 0.188 ns of its band's mean (the project's clock check on ``route_eco.def``); insertion 2.721 ns at worst at the slow corner, 21 ps over the specification's 2.7 ns (listed in ``signoff/pending``), skew 0.479 ns.
    * - Timing inside the block
      - setup +0.066 ns at the slow corner, hold +0.118 ns at the fast corner, both capture loops single-cycle
+   * - Power at the workload
+     - 130.81 mW, clock network 66.41 mW (sign-off's power check)
+   * - Static IR drop
+     - 0.171% (2.05 mV) of the block's own, with the supply fed at the 779 VDD and 840 VSS points where the chip's TopMetal2 straps cross its stripes; current density at most 0.238 of the technology LEF's limit
    * - Spare cells
      - none; a change after hand-off is a functional ECO on all layers
 

@@ -416,3 +416,43 @@ One row per run that decided something. ``signoff.csv`` holds the main figures o
      - 0
      - 3,595,110
      - first-pass-2ch.rst
+   * - clock diagnosis of the first routed tree
+     - 5cd8a10
+     - routed (first pass's layout)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - clock-diagnosis-2ch.rst
+   * - clock-tree trials and the tree by regions, three routed layouts
+     - working tree before 57bd25d, ec784fa, af23fbf
+     - routed
+     - +0.175, +0.263, +0.066
+     - 0
+     - +0.045, +0.094, +0.118 (fast)
+     - 0
+     - -
+     - -
+     - clock-tree-2ch.rst
+   * - back-off of the pointer load, directed case and 40 seeds
+     - b4b1ecb
+     - bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - bench-backoff.rst
+   * - release 2.0 of the derivative, clean-clone release run
+     - af23fbf (flow), 1bd57f7 (sign-off)
+     - routed, whole sign-off, SIGNOFF PASS
+     - +0.066 (sign-off)
+     - 0
+     - +0.118
+     - 0
+     - 0
+     - 3,765,477
+     - release-2.0.rst

@@ -222,5 +222,5 @@ What went unchecked
 -------------------
 
 * The trials read the slow corner in functional mode only, with estimated wires.
-* The clock check of the three routed layouts was read on ``route_eco.def``. ``route_close`` changed 34 cells of the released layout; the release run's own clock check reads ``route_close.def``.
+* The clock check of the three routed layouts was read on ``route_eco.def``. For the released layout ``make 2ch_check_clocks`` also read ``route_close.def``, after ``route_close`` had changed 34 cells: the same figures but 0.480 ns of skew and 0.185 ns of slew.
 * The ladders are set on estimated wires; no pass on global-route or extracted wires was tried. The memory buffers hang midway to their nets as in the first pass, and one of them was among the slew misses of the second layout.
