@@ -175,4 +175,4 @@ Two-channel derivative
 
 Sign-off compares the views under ``build/2ch/views`` with the committed ``views/2ch``. Run it alone on the machine at six jobs: at all cores it ran out of the machine's memory (``runs/first-pass-2ch.rst``). From synthesis to the routed timing takes about 34 minutes on eight cores, the views about 10 minutes and the sign-off run about two hours.
 
-``make ci`` runs the derivative's steps (``CI_2CH_STEPS``) beside release 1.4's, routing on cores 7 to 14 against 0 to 7: its placement with the placed checks and early sign-off, the routing with its closing repair, the routed timing and check, and sign-off's source checks (bench and coverage). The routed netlist's equivalence, which took over 15 minutes once the tree copied the clock gates, and the mutants, about 12 minutes at two channels, are left to the derivative's release run, whose sign-off runs both. The back-off cases run at one and two channels on release 1.4's side.
+``make ci`` runs the derivative's steps (``CI_2CH_STEPS``) beside release 1.4's, routing on cores 7 to 14 against 0 to 7: its placement with the placed checks and early sign-off, the routing with its closing repair, the routed timing and check, and sign-off's source checks (bench and coverage). The routed netlist's equivalence, which took over 15 minutes once the tree copied the clock gates, and the mutants, about 12 minutes at two channels, are left to the derivative's release run, whose sign-off runs both. The back-off cases run at one and two channels on release 1.4's side. A clean-clone run of 25a29d5, alone on the machine, passed 35 of 35 steps in 50 minutes (3,005 s), over the 30-minute aim of both designs; the derivative's side sets the time.

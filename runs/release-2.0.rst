@@ -119,4 +119,4 @@ What went unchecked
 * The views check and the routed scan shift were not run on the released layout.
 * The project's clock check misses the insertion limit by 21 ps and the slew limit on seven nets at the slow corner (``signoff/pending``).
 * Five mutants survive, with the reasons in the run record "Back-off of the pointer load".
-* The CI time of the release commit is in the README and the build guide.
+* CI: a clean-clone run of 25a29d5 passed 35 of 35 steps in 3,005 s, over the 30-minute aim; the CI of the landing commit, which changes only records and documents after it, was not timed here.

@@ -51,6 +51,6 @@ Release 1.4 is the block `bbrx` at one channel with four macros, a functional EC
 
 You need the tools named in `tools/README.rst` (synthesis, place and route, simulation, equivalence), OpenROAD and KLayout, Python 3 with NumPy, and the sign-off command `signoff`, which is the project's sign-off. Only its SIGNOFF PASS signs a block off. `tools/README.rst` also gives the tools' versions and which tool runs each step.
 
-The test command is `make ci`. It runs sign-off's source checks, the CORDIC, back-off and reset checks, release 1.4's flow at full size through routing with its timing and layout checks and the ECO with its routed check and equivalence; beside them, on cores of its own, the derivative through routing and its closing repair with its early sign-off, routed checks and source checks (bench and coverage).
+The test command is `make ci`. It runs sign-off's source checks, the CORDIC, back-off and reset checks, release 1.4's flow at full size through routing with its timing and layout checks and the ECO with its routed check and equivalence; beside them, on cores of its own, the derivative through routing and its closing repair with its early sign-off, routed checks and source checks (bench and coverage). A clean-clone `.ci/run` of 25a29d5 with an empty home, alone on the machine, passed 35 of 35 steps in 50 minutes (3,005 s), over the 30-minute aim: the derivative's side, with its closing repair and its bench and coverage now running in full, sets the time; later commits change only records and documents.
 
 `make 2ch_<target>` runs a target on the derivative in `build/2ch`; the release run's commands are in *Building and checking the block* (`doc/building.rst`), which also gives the CI steps, the own checks, every make target and the repository layout. Release 1.4's whole sign-off is `make signoff`.
