@@ -131,10 +131,13 @@ package bbrx_model_pkg;
       if (sr == 0 && si == 0)
         return 0;
       shift = bit_length((magnitude_abs(sr) > magnitude_abs(si)) ? magnitude_abs(sr) : magnitude_abs(si)) - 14;
-      if (shift < 0)
-        shift = 0;
-      x = sr >>> shift;
-      y = si >>> shift;
+      if (shift < 0) begin
+        x = sr <<< -shift;
+        y = si <<< -shift;
+      end else begin
+        x = sr >>> shift;
+        y = si >>> shift;
+      end
       z = 0;
       if (x < 0) begin
         x = -x;

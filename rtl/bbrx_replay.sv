@@ -24,7 +24,7 @@ module bbrx_replay (
   output logic [8:0]  read_pos
 );
 
-  logic [8:0] start_q;
+  logic [8:0] strobe_pos_q;
   logic       start_clk;
   logic [8:0] pointer_q;
   logic [8:0] pointer_d;
@@ -34,7 +34,7 @@ module bbrx_replay (
   logic       sample_clk;
   logic [31:0] half_word;
 
-  // Prepare the start position of a capture before its decision
+  // Hold the live position of the last strobe, so the decision subtracts the back-off of its own cycle
   bbrx_clock_gate u_start_gate (
     .clk     (clk),
     .enable  (live_valid),
@@ -44,16 +44,16 @@ module bbrx_replay (
 
   always_ff @(posedge start_clk or negedge rst_n) begin
     if (!rst_n) begin
-      start_q <= 9'd0;
+      strobe_pos_q <= 9'd0;
     end else begin
-      start_q <= live_pos - {2'd0, backoff};
+      strobe_pos_q <= live_pos;
     end
   end
 
   // Load the pointer on a decision, move it back on the sync, step it on a read
   always_comb begin
     if (load) begin
-      pointer_d = start_q;
+      pointer_d = strobe_pos_q - {2'd0, backoff};
     end else if (rewind) begin
       pointer_d = pointer_q - rewind_delta;
     end else begin
