@@ -30,6 +30,7 @@ module bbrx_capture_ctrl (
   input  logic [15:0] step_theta,
 
   input  logic        eval,
+  input  logic        best_found,
   input  logic [7:0]  best_metric,
   input  logic [8:0]  best_index,
 
@@ -156,7 +157,7 @@ module bbrx_capture_ctrl (
     end
   end
 
-  assign sync_ok = best_metric >= sync_level_q;
+  assign sync_ok = best_found & (best_metric >= sync_level_q);
 
   // Rank the outcomes of this cycle, a decision first
   logic quiet;

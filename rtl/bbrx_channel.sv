@@ -95,6 +95,7 @@ module bbrx_channel (
   logic        step_load;
   logic [15:0] step_theta;
   logic        eval;
+  logic        best_found;
   logic [7:0]  best_metric;
   logic [8:0]  best_index;
   logic        limit_pending;
@@ -365,6 +366,7 @@ module bbrx_channel (
     .step_load        (step_load),
     .step_theta       (step_theta),
     .eval             (eval),
+    .best_found       (best_found),
     .best_metric      (best_metric),
     .best_index       (best_index),
     .limit_pending    (limit_pending),
@@ -419,6 +421,7 @@ module bbrx_channel (
     .clear       (decide),
     .backoff     (window_backoff),
     .eval        (eval),
+    .best_found  (best_found),
     .best_metric (best_metric),
     .best_index  (best_index)
   );

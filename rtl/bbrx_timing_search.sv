@@ -13,6 +13,7 @@ module bbrx_timing_search (
   input  logic [6:0]  backoff,
 
   output logic        eval,
+  output logic        best_found,
   output logic [7:0]  best_metric,
   output logic [8:0]  best_index
 );
@@ -69,7 +70,6 @@ module bbrx_timing_search (
   logic [8:0]  count_q;
   logic [14:0] best_q;
   logic [8:0]  best_index_q;
-  logic        have_q;
   logic        in_window;
   logic        better;
   logic        closing;
@@ -77,7 +77,7 @@ module bbrx_timing_search (
   assign window_first = {2'd0, backoff} + 9'd136;
   assign window_last = {2'd0, backoff} + 9'd295;
   assign in_window = (count_q >= window_first) && (count_q <= window_last);
-  assign better = !have_q || (score_q > best_q);
+  assign better = score_q > best_q;
   assign closing = score_valid && (count_q == window_last);
 
   bbrx_clock_gate u_search_gate (
@@ -92,12 +92,10 @@ module bbrx_timing_search (
       count_q <= 9'd0;
       best_q <= 15'd0;
       best_index_q <= 9'd0;
-      have_q <= 1'b0;
     end else if (clear) begin
       count_q <= 9'd0;
       best_q <= 15'd0;
       best_index_q <= 9'd0;
-      have_q <= 1'b0;
     end else begin
       if (count_q != 9'h1ff) begin
         count_q <= count_q + 9'd1;
@@ -105,7 +103,6 @@ module bbrx_timing_search (
       if (in_window && better) begin
         best_q <= score_q;
         best_index_q <= count_q;
-        have_q <= 1'b1;
       end
     end
   end
@@ -139,8 +136,10 @@ module bbrx_timing_search (
 
   always_ff @(posedge metric_clk or negedge rst_n) begin
     if (!rst_n) begin
+      best_found <= 1'b0;
       best_metric <= 8'd0;
     end else begin
+      best_found <= best_q != 15'd0;
       best_metric <= best_level;
     end
   end
