@@ -1657,8 +1657,6 @@ package bbrx_model_pkg;
       sreq = 0;
       sack_stage1 = 0;
       sack_stage2 = 0;
-      core_reset_flag_stage1 = 0;
-      core_reset_flag_stage2 = 0;
       core_reset_flag_previous = 0;
       for (int c = 0; c < CHANNELS; c++)
         for (int k = 0; k < 4; k++)
@@ -1681,6 +1679,8 @@ package bbrx_model_pkg;
       write_apply_address = 0;
       write_apply_size = 0;
       write_apply_data = '0;
+      core_reset_flag_stage1 = 0;
+      core_reset_flag_stage2 = 0;
       for (int c = 0; c < CHANNELS; c++) begin
         cfg[c][0] = CFG0_RESET;
         cfg[c][1] = CFG1_RESET;
@@ -2056,18 +2056,18 @@ package bbrx_model_pkg;
       write_phase_address = next_address;
       write_phase_size = next_size;
 
-      // synchronizers
+      // synchronizers; the core reset's runs from hresetn itself
       if (crossing_running) begin
         ack_stage2 = ack_stage1;
         ack_stage1 = ack;
         sack_stage2 = sack_stage1;
         sack_stage1 = sack;
         core_reset_flag_previous = core_reset_flag_stage2;
-        core_reset_flag_stage2 = core_reset_flag_stage1;
-        core_reset_flag_stage1 = !core_running;
       end else begin
         reset_fabric_crossing();
       end
+      core_reset_flag_stage2 = core_reset_flag_stage1;
+      core_reset_flag_stage1 = !core_running;
       fabric_reset_stage2 = fabric_reset_stage1;
       fabric_reset_stage1 = 1;
       update_fabric_ports();

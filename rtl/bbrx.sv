@@ -147,6 +147,7 @@ module bbrx #(
     .CHANNELS (CHANNELS)
   ) u_cfg_cross (
     .hclk          (hclk),
+    .hresetn       (hresetn),
     .fabric_rst_n  (fabric_rst_n),
     .fabric_config (fabric_config),
     .send          (config_send),

@@ -6,6 +6,7 @@ module bbrx_cfg_cross
   parameter int CHANNELS = 2
 ) (
   input  logic                            hclk,
+  input  logic                            hresetn,
   // The reset also stops the holding register, which has no reset of its own.
   /* verilator lint_off SYNCASYNCNET */
   input  logic                            fabric_rst_n,
@@ -51,12 +52,13 @@ module bbrx_cfg_cross
     .q     (ack_seen)
   );
 
-  // Reset to running, so channel accesses in the first cycles after hresetn are answered
+  // Reset to running, so channel accesses in the first cycles after hresetn are answered.
+  // It takes hresetn itself, as the bus slave does, so it samples the core reset from the first edge after hresetn.
   bbrx_sync2 #(
     .RESET_VALUE (1'b1)
   ) u_core_reset_sync (
     .clk   (hclk),
-    .rst_n (fabric_rst_n),
+    .rst_n (hresetn),
     .d     (core_rst_n),
     .q     (core_running)
   );
