@@ -994,10 +994,10 @@ package bbrx_model_pkg;
       u_head = (u_head + 1) % 48;
       if (fill < 32)
         fill++;
-      // the estimate takes the second full window after the decision
-      if (estimator_count < 64) begin
+      // the estimate takes the window that ends at the 80th sample after the decision
+      if (estimator_count < 80) begin
         estimator_count++;
-        fill_completed = (estimator_count == 64);
+        fill_completed = (estimator_count == 80);
       end
       write_pending = (live_position % 2 == 1);
       write_address = live_position / 2;

@@ -65,17 +65,17 @@ module bbrx_cfo_estimator (
     end
   endfunction
 
-  // Take S = C0 + C1 at the second full window after the decision, the 64th sample
+  // Take S = C0 + C1 at the 80th sample after the decision
   logic        armed_q;
   logic        capture;
   logic        count_clk;
-  logic [5:0]  sample_count_q;
+  logic [6:0]  sample_count_q;
   logic        sum_clk;
   logic [26:0] sum_re_q;
   logic [26:0] sum_im_q;
   logic [3:0]  phase_q;
 
-  assign capture = armed_q & fresh & ~arm & (sample_count_q == 6'd63);
+  assign capture = armed_q & fresh & ~arm & (sample_count_q == 7'd79);
 
   bbrx_clock_gate u_count_gate (
     .clk     (clk),
@@ -86,11 +86,11 @@ module bbrx_cfo_estimator (
 
   always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
-      sample_count_q <= 6'd0;
+      sample_count_q <= 7'd0;
     end else if (arm) begin
-      sample_count_q <= 6'd0;
-    end else if (sample_count_q != 6'd63) begin
-      sample_count_q <= sample_count_q + 6'd1;
+      sample_count_q <= 7'd0;
+    end else if (sample_count_q != 7'd79) begin
+      sample_count_q <= sample_count_q + 7'd1;
     end
   end
 
