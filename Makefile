@@ -367,14 +367,12 @@ xcheck_fails:
 design:
 	python3 scripts/design_files.py design.json $(FILE_LIST)
 
-# Continuous integration: sign-off's source checks on the base and the patched sources, the CORDIC's error with its
-# failing run on release 1.2's model, the flow through detailed routing, early sign-off, the project's layout, scan,
-# routing and reset checks, the check that the base layout is release 1.2's, then the ECO on the routed layout with
-# its routed check and its equivalence with the patched RTL. The base layout's own equivalence runs are left out,
-# since it is release 1.2's byte for byte and its routed netlist was proved equal to the RTL in that release.
-CI_STEPS := signoff_sources eco_signoff_sources cordic cordic_before_fails backoff_1ch backoff_2ch backoff_before_fails xcheck xcheck_fails place timing_placed timing_placed_fails \
-	early check_layout check_layout_fails scan_shift scan_shift_fails route timing_routed check_routed check_routed_fails \
-	check_base check_base_fails eco eco_timing_routed eco_check_routed eco_equiv_routed
+# Continuous integration: sign-off's source checks, the model's CORDIC with its failing run, the mended faults' cases
+# at one to three channels with their failing runs, the four-state check, the flow through detailed routing with
+# early sign-off and the project's layout, scan, routing and timing checks, and the routed netlist's equivalence
+CI_STEPS := signoff_sources cordic cordic_before_fails faults faults_before_fail xcheck xcheck_fails place timing_placed \
+	timing_placed_fails early check_layout check_layout_fails scan_shift scan_shift_fails route timing_routed check_routed \
+	check_routed_fails equiv_routed
 
 # The two-channel derivative beside it, on cores of its own: its source checks, the flow through routing and its
 # closing repair with the placed checks and early sign-off, and the routed timing and checks
@@ -405,21 +403,18 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Whole sign-off of the ECO's routed layout and GDS, which is handed off, then the project's own checks of what
-# sign-off does not measure, on the ECO's layout where they read a layout, and the base configuration's checks that
-# the ECO's files could touch. SIGNOFF_FLAGS=--record renews runs/signoff.csv. The target fails unless the verdict is
-# SIGNOFF PASS, since the command's exit status is 0 for an OPEN verdict too.
+# Whole sign-off of the routed layout and GDS, then the project's own checks of what sign-off does not measure.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv. The target fails unless the verdict is SIGNOFF PASS, since the
+# command's exit status is 0 for an OPEN verdict too.
 SIGNOFF_OUT ?= build/signoff/bbrx
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := check_base check_base_fails check_current_fails check_layout check_layout_fails scan_shift scan_shift_fails \
-	check_routed_fails cordic cordic_before_fails eco_check_current eco_check_clocks eco_check_clocks_fails eco_check_layout_routed \
-	eco_xcheck eco_xcheck_fails eco_scan_shift_routed eco_scan_shift_routed_fails eco_check_routed eco_check_views \
-	eco_check_views_fails eco_equiv_routed
-signoff: gds timing_routed views eco_gds eco_timing_routed
-	@status=0; mkdir -p $(dir $(ECO_SIGNOFF_OUT)); \
-	signoff run signoff/bbrx_eco.toml $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) 2>&1 | tee $(ECO_SIGNOFF_OUT).log; \
-	grep -q '^SIGNOFF PASS bbrx_eco' $(ECO_SIGNOFF_OUT).log || { status=1; echo "signoff: bbrx_eco is not signed off"; }; \
-	signoff run signoff/bbrx.toml --only lock,design,rebuilt --out $(SIGNOFF_OUT)-base || status=1; \
+OWN_CHECKS := check_current check_current_fails check_clocks check_clocks_fails check_layout check_layout_fails \
+	check_layout_routed scan_shift scan_shift_fails scan_shift_routed scan_shift_routed_fails check_routed check_routed_fails \
+	xcheck xcheck_fails check_views check_views_fails equiv_routed cordic cordic_before_fails faults faults_before_fail
+signoff: gds timing_routed views
+	@status=0; mkdir -p $(dir $(SIGNOFF_OUT)); \
+	signoff run signoff/bbrx.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log; \
+	grep -q '^SIGNOFF PASS bbrx' $(SIGNOFF_OUT).log || { status=1; echo "signoff: bbrx is not signed off"; }; \
 	failed=0; for step in $(OWN_CHECKS); do \
 		echo "signoff: $$step"; \
 		$(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "signoff: $$step failed"; }; \
@@ -427,12 +422,9 @@ signoff: gds timing_routed views eco_gds eco_timing_routed
 	echo "signoff: $$failed of the project's own checks failed"; \
 	test $$status -eq 0 -a $$failed -eq 0
 
-# The base RTL is unchanged since release 1.2, so its coverage and mutants are left to that release's record; the
-# patched sources get every source check
+# Sign-off's source checks
 signoff_sources:
-	signoff run signoff/bbrx.toml --only lock,design,bench --out build/signoff-ci
-eco_signoff_sources: eco_src
-	signoff run signoff/bbrx_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff-eco-ci
+	signoff run signoff/bbrx.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 clean:
 	rm -rf $(BUILD)/synth $(RESULTS) $(REPORTS) $(LOGS) $(STAMPS)
@@ -617,6 +609,5 @@ check_views_fails: views $(VIEWS_CHECK)/routed_fast.txt
 		grep -qE "^FAIL $$group +[0-9]+ ports" $(VIEWS_CHECK)/wrong_corner.log || { echo "check_views missed the wrong corner on $$group"; exit 1; }; done
 	@grep -E "^(FAIL [a-z]+ +[0-9]+ ports|check_views:.*figures)" $(VIEWS_CHECK)/wrong_corner.log
 	@echo "check_views failed the slow view at the fast corner as expected"
-include eco.mk
 include derivative.mk
-include tests/backoff.mk
+include tests/faults.mk

@@ -1,11 +1,11 @@
-# Two-channel derivative bbrx_2ch: release 1.4's function at CHANNELS = 2, a flat block of its own
+# Two-channel derivative bbrx_2ch: the block at CHANNELS = 2, a flat block of its own
 
 DERIV_TOP := bbrx_2ch
 DERIV_CHANNELS := 2
 DERIV_BUILD := build/2ch
 DERIV_SRC := $(DERIV_BUILD)/src
 DERIV_STAMPS := $(DERIV_BUILD)/stamps
-DERIV_PATCHES := eco/cordic_scale_up.patch $(wildcard eco/weak_offset_bench.patch) derivative/pointer_backoff.patch derivative/bbrx_2ch.patch
+DERIV_PATCHES := derivative/bbrx_2ch.patch
 DERIV_FILE_LIST := $(DERIV_SRC)/rtl/files.f
 DERIV_DESIGN := $(DERIV_BUILD)/design.json
 DERIV_SOURCES := $(FILE_LIST) $(RTL_FILES) $(wildcard model/*.sv tb/*.sv)
@@ -15,7 +15,7 @@ DERIV_SOURCES := $(FILE_LIST) $(RTL_FILES) $(wildcard model/*.sv tb/*.sv)
 # The derivative's own stages call make again on its build folder, which must not see these rules
 ifeq ($(filter $(DERIV_BUILD)%,$(BUILD)),)
 
-# Copy the RTL, model and bench, apply release 1.4's patch and the derivative's, redone when a source's content changes
+# Copy the RTL, model and bench and apply the derivative's patch, redone when a source's content changes
 2ch_src: $(DERIV_FILE_LIST) $(DERIV_DESIGN)
 $(DERIV_STAMPS)/src: FORCE
 	@mkdir -p $(DERIV_STAMPS)

@@ -87,7 +87,7 @@
       "+test=reset_fabric",
       "+test=reset_min +seed=1",
       "+test=overrun",
-      "+test=ahb",
+      "+test=ahb +then=backoff_write",
       "+test=bist"
     ]
   },

@@ -1,4 +1,5 @@
-# Functional ECO on the routed layout of release 1.2
+# Functional ECO on the routed layout of release 1.2, which made release 1.4. Not included in the build: both blocks
+# are laid out from rtl/, which holds the ECO's function. Its stages run at commit 7f11e1c.
 
 ECO_BUILD := build/eco
 ECO_SRC := $(ECO_BUILD)/src

@@ -3,7 +3,7 @@
 # Floorplan
 set utilization 0.62
 set aspect_ratio 1.6
-set core_rows_sites {}
+set core_rows_sites {366 4647}
 set core_margin 10.0
 set site CoreSite
 set signal_layers Metal1-Metal5

@@ -24,13 +24,6 @@ design["model"] = moved(design["model"])
 if int(channels) > 1:
     design["bench"]["data"] = design["bench"]["data"] + ["tests/cases/restart_2ch.memh"]
 
-# Back-off loads around a decision, which the derivative's sources take in the decision's cycle. Sign-off takes at
-# most twelve runs, so the cases follow the AHB run from reset within the same run.
-runs = design["bench"]["plusargs"]
-if "+test=ahb" not in runs:
-    sys.exit(f"derivative_design: {design_path} has no +test=ahb run for the back-off cases to follow")
-design["bench"]["plusargs"] = [f"{run} +then=backoff_write" if run == "+test=ahb" else run for run in runs]
-
 # The bench takes its channel count and the module it instantiates from defines, since it never overrides the
 # design's parameters
 own = ("BBRX_CHANNELS=", "BBRX_TOP=")
