@@ -3,8 +3,7 @@
 `timescale 1ns/1ps
 
 // Channel count and top module of the design under test, which the
-// configuration gives as defines because the bench never overrides the
-// design's parameters
+// configuration gives as defines
 `ifndef BBRX_CHANNELS
 `define BBRX_CHANNELS 1
 `endif
@@ -121,7 +120,12 @@ module bbrx_tb;
   real fabric_drive;
   real fabric_phase;
 
+  // Override the channel count only where asked, since a synthesized netlist has no parameter left
+`ifdef BBRX_SET_CHANNELS
+  `BBRX_TOP #(.CHANNELS(CHANNELS)) dut (
+`else
   `BBRX_TOP dut (
+`endif
     .clk_core(clk_core),
     .rst_core_n(rst_core_n),
     .hclk(hclk),
@@ -2470,6 +2474,385 @@ module bbrx_tb;
     note($sformatf("%0d back-off cases on each of %0d channels, loads in cycles s-1 to s+6", BACKOFF_CASES, CHANNELS));
   endtask
 
+  // Short trainings with nothing after them, searched over a window of zero
+  // scores while lts_offset of -128 puts the scaled threshold at 0. Each
+  // channel in turn is the only one enabled and the others get the same
+  // trainings. A weaker training after each END shows that the channel
+  // compares against det_thr again.
+  localparam int ZERO_TRAINING = 88;
+  localparam int ZERO_GAP = 2000;
+  localparam int ZERO_ROUND = 2 * ZERO_TRAINING + ZERO_GAP + 1000;
+  localparam int ZERO_FIRST = 10 * SAMPLES_US;
+  localparam real ZERO_LEVEL = 300.0;
+  localparam real ZERO_WEAK_LEVEL = 60.0;
+
+  function automatic logic [31:0] zero_window_cfg1();
+    return make_cfg1(int'(CFG1_RESET[4:0]), -128, int'(CFG1_RESET[23:16]), int'(CFG1_RESET[31:24]));
+  endfunction
+
+  // Follow one capture of a training to its END/NOSYNC and the channel to IDLE
+  task automatic zero_window_capture(int c, int start, int index);
+    bbrx_capture capture;
+    longint deadline;
+    logic [31:0] status;
+    int samples;
+    capture = captures[c][index];
+    if (capture.start_code != START)
+      fail($sformatf("channel %0d training began with code %0d, expected START", c, capture.start_code));
+
+    // Count ADC samples up to the one that decided (port, s = a + 4, decision at s + 6, event two cycles later)
+    samples = int'((capture.start_cycle - 13 - adc_cycle[c][start]) / 8) + 1;
+    note($sformatf("channel %0d decided %0d ADC samples into the %0d-sample training", c, samples, ZERO_TRAINING));
+    if (samples > ZERO_TRAINING)
+      fail($sformatf("channel %0d decided after the training had stopped", c));
+
+    // Fail at a SYNC as soon as it is seen
+    deadline = capture.start_cycle + evaluation_distance(capture) + 100;
+    while (!capture.ended) begin
+      if (capture.synced)
+        fail($sformatf("channel %0d SYNC metric %0d from a search window of zero scores, expected END/NOSYNC", c,
+                       capture.sync_metric));
+      if (captures[c].size() > index + 1 || core_cycle > deadline)
+        fail($sformatf("channel %0d capture did not end at its window evaluation", c));
+      core_cycles(1);
+    end
+    if (capture.end_code != END_NOSYNC || capture.end_metric != 0)
+      fail($sformatf("channel %0d capture ended with code %0d metric %0d, expected END/NOSYNC metric 0", c,
+                     capture.end_code, capture.end_metric));
+    if (model.channel[c].best_score != 0)
+      fail($sformatf("channel %0d search window held a score of %0d in the model, so it was not all zero", c,
+                     model.channel[c].best_score));
+    note($sformatf("channel %0d END code NOSYNC metric 0, %0d cycles after the decision", c,
+                   capture.end_cycle - capture.start_cycle));
+
+    // Read the state once the status loop has renewed
+    fabric_cycles(80);
+    reg_read(base(c) + STATUS0, status);
+    if (status[1:0] != 2'd0)
+      fail($sformatf("channel %0d STATUS0 shows state %0d after END/NOSYNC, expected IDLE", c, status[1:0]));
+    check_counters(c);
+    note($sformatf("channel %0d in IDLE by STATUS0", c));
+  endtask
+
+  // Strong training, zeros, then a weaker training that only det_thr lets through
+  task automatic zero_window_round(int c, int start);
+    longint deadline;
+    int first;
+    int second;
+    int threshold;
+    int held;
+    int limit;
+
+    // Let mismatches with the model pass until the round ends, so that the
+    // explicit checks name the fault
+    held = mismatches;
+    limit = mismatch_limit;
+    mismatch_limit = 1 << 30;
+
+    find_capture(c, start, 20 * CYCLES_US, first);
+    zero_window_capture(c, start, first);
+    threshold = captures[c][first].start_metric + int'(CFG1_RESET[4:0]);
+    if (threshold > 255)
+      threshold = 255;
+
+    wait_sample(c, start + ZERO_TRAINING + ZERO_GAP + 1);
+    deadline = adc_cycle[c][start + ZERO_TRAINING + ZERO_GAP] + 17 * CYCLES_US;
+    while (captures[c].size() <= first + 1) begin
+      if (core_cycle > deadline)
+        fail($sformatf("channel %0d took no decision on a weaker training after END/NOSYNC, so it did not return to det_thr %0d",
+                       c, int'(shadow[c][0][31:24])));
+      core_cycles(1);
+    end
+    second = first + 1;
+    if (captures[c][second].start_metric >= threshold)
+      fail($sformatf("channel %0d weaker training has metric %0d, not below the packet threshold %0d", c,
+                     captures[c][second].start_metric, threshold));
+    note($sformatf("channel %0d decided on metric %0d, below the threshold %0d of the capture before", c,
+                   captures[c][second].start_metric, threshold));
+    zero_window_capture(c, start + ZERO_TRAINING + ZERO_GAP, second);
+
+    mismatch_limit = limit;
+    if (mismatches > held)
+      fail($sformatf("channel %0d: %0d mismatches with the model around the window evaluations", c, mismatches - held));
+  endtask
+
+  task automatic test_zero_window();
+    logic [31:0] cfg0[CHANNELS];
+    logic [31:0] cfg1[CHANNELS];
+    logic [31:0] cfg2[CHANNELS];
+    real noise[CHANNELS];
+    int start[LANES];
+    make_air(ZERO_FIRST + CHANNELS * ZERO_ROUND);
+    watchdog_us = int'($realtime / 1000.0) + (ZERO_FIRST + CHANNELS * ZERO_ROUND) / SAMPLES_US + 20;
+
+    // Put every round's trainings on every channel, with no noise, so the air is exactly 0 between them
+    for (int r = 0; r < CHANNELS; r++) begin
+      start[r] = ZERO_FIRST + r * ZERO_ROUND;
+      for (int c = 0; c < CHANNELS; c++) begin
+        void'(place(c, 0, start[r], ZERO_LEVEL, 0.0, ZERO_TRAINING));
+        void'(place(c, 0, start[r] + ZERO_TRAINING + ZERO_GAP, ZERO_WEAK_LEVEL, 0.0, ZERO_TRAINING));
+      end
+    end
+    for (int c = 0; c < CHANNELS; c++)
+      noise[c] = 0.0;
+    finish_air(noise);
+
+    default_config(cfg0, cfg1, cfg2);
+    for (int c = 0; c < CHANNELS; c++) begin
+      cfg0[c] = (c == 0) ? CFG0_RESET | 32'h1 : CFG0_RESET;
+      cfg1[c] = zero_window_cfg1();
+    end
+    power_up(cfg0, cfg1, cfg2);
+
+    for (int r = 0; r < CHANNELS; r++) begin
+      // Enable channel r alone
+      if (r > 0) begin
+        reg_write(base(r - 1) + CFG0, CFG0_RESET);
+        shadow[r - 1][0] = CFG0_RESET;
+        reg_write(base(r) + CFG0, CFG0_RESET | 32'h1);
+        shadow[r][0] = CFG0_RESET | 32'h1;
+        settle_config();
+        if (adc_index[r] >= start[r])
+          fail($sformatf("channel %0d was enabled after its training had begun", r));
+      end
+      note($sformatf("channel %0d enabled alone, lts_offset -128", r));
+      zero_window_round(r, start[r]);
+    end
+
+    // Every channel gave START and END/NOSYNC twice, in its own round, and never SYNC
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (events[c].size() != 4 || events[c][0].code != START || events[c][1].code != END_NOSYNC ||
+          events[c][2].code != START || events[c][3].code != END_NOSYNC)
+        fail($sformatf("channel %0d gave %0d events, expected START and END/NOSYNC twice", c, events[c].size()));
+      check_signature(c);
+    end
+    note($sformatf("%0d channels ended two zero windows each with END/NOSYNC", CHANNELS));
+  endtask
+
+  // Core reset falling just after a fabric reset, seen from AHB. hresetn is
+  // low for four hclk cycles and the slave takes its first transfer at edge
+  // E0. rst_core_n falls between E(k) and E(k+1) and stays low for 50 ns. The
+  // fall lands mid-cycle, so in a zero-delay simulation the synchronizer's
+  // first flop takes it at E(k+1) and GSTATUS[0] rises at E(k+2): the address
+  // phase at E(k+3) is the first to see it, and the third edge allowed for an
+  // asynchronous arrival never applies. Its fall follows by the same rule two
+  // hclk edges after the core's synchronized release.
+  localparam int GSTATUS_SCAN = 0;
+  localparam int GSTATUS_STATUS_READS = 1;
+  localparam int GSTATUS_CONFIG_WRITES = 2;
+
+  bit gstatus_watch;
+  real gstatus_taken_time[$];
+  logic [11:0] gstatus_taken_address[$];
+
+  // Note the address phases that the slave takes
+  always @(posedge hclk)
+    if (gstatus_watch && hresetn && ahb_hsel && ahb_hready && ahb_htrans[1]) begin
+      gstatus_taken_time.push_back($realtime);
+      gstatus_taken_address.push_back(ahb_haddr);
+    end
+
+  task automatic reset_gstatus_round(int round, int kind, int fall, int c);
+    logic [11:0] address[$];
+    bit write[$];
+    logic [31:0] data[$];
+    int ids[$];
+    logic [31:0] values[$];
+    logic errors[$];
+    real hclk_period;
+    real edge_zero;
+    real release_time;
+    int first_seen;
+    int last_seen;
+    int held;
+    int limit;
+    int errored;
+    string kind_name;
+
+    // Queue the transfers of the round's kind
+    case (kind)
+      GSTATUS_SCAN: begin
+        kind_name = "GSTATUS reads";
+        for (int n = 0; n < fall + 4; n++)
+          address.push_back(GSTATUS);
+        address.push_back(base(c) + STATUS0);
+        address.push_back(base(c) + CFG1);
+        for (int n = 0; n < 8; n++)
+          address.push_back(GSTATUS);
+        address.push_back(base(c) + STATUS0);
+      end
+      GSTATUS_STATUS_READS: begin
+        kind_name = "STATUS0 reads";
+        for (int n = 0; n < 14; n++)
+          address.push_back(base(c) + STATUS0);
+      end
+      default: begin
+        kind_name = "CFG1 writes";
+        for (int n = 0; n < fall + 6; n++)
+          address.push_back(base(c) + CFG1);
+        for (int n = 0; n < 8; n++)
+          address.push_back(GSTATUS);
+      end
+    endcase
+    foreach (address[n]) begin
+      write.push_back(address[n] == base(c) + CFG1);
+      data.push_back(make_cfg1(1 + n, -1 - n, 80 + n, 20 + n));
+    end
+
+    // Let mismatches with the model pass until the checks below have named the fault
+    held = mismatches;
+    limit = mismatch_limit;
+    mismatch_limit = 1 << 30;
+
+    // Fabric reset for four hclk cycles, released with the transfers queued for E0
+    hclk_period = 2.0 * period_ns;
+    @(posedge hclk);
+    #(fabric_drive / 2.0);
+    hresetn = 1'b0;
+    repeat (4) @(posedge hclk);
+    #(fabric_drive / 2.0);
+    hresetn = 1'b1;
+    for (int other = 0; other < CHANNELS; other++)
+      shadow[other] = '{CFG0_RESET, CFG1_RESET, CFG2_RESET};
+    gstatus_taken_time.delete();
+    gstatus_taken_address.delete();
+    gstatus_watch = 1'b1;
+    foreach (address[n])
+      ids.push_back(ahb.push(1'b1, 2'b10, address[n], write[n], 3'd2, data[n]));
+
+    // Core reset of 50 ns from mid-cycle after E(fall), alongside the transfers
+    fork
+      begin
+        @(posedge hclk);
+        edge_zero = $realtime;
+        repeat (fall) @(posedge hclk);
+        #(((fall % 2 == 0) ? 0.35 : 0.5) * hclk_period);
+        rst_core_n = 1'b0;
+        #(8.0 * period_ns);
+        rst_core_n = 1'b1;
+        repeat (2) @(posedge clk_core);
+        release_time = $realtime;
+      end
+      foreach (ids[n]) begin
+        logic [31:0] value;
+        logic error;
+        ahb.wait_done(ids[n], value, error);
+        values.push_back(value);
+        errors.push_back(error);
+      end
+    join
+    gstatus_watch = 1'b0;
+
+    // Edges at which an address phase sees GSTATUS[0] set
+    first_seen = fall + 3;
+    last_seen = int'($ceil((release_time - edge_zero) / hclk_period)) + 1;
+    if (gstatus_taken_time.size() != address.size())
+      fail($sformatf("round %0d: the slave took %0d address phases for %0d transfers", round,
+                     gstatus_taken_time.size(), address.size()));
+
+    // Check each transfer against the edge that took it
+    errored = 0;
+    foreach (address[n]) begin
+      int edge_index;
+      bit seen;
+      string what;
+      edge_index = int'($floor((gstatus_taken_time[n] - edge_zero) / hclk_period + 0.5));
+      seen = edge_index >= first_seen && edge_index <= last_seen;
+      what = (address[n] == GSTATUS) ? "GSTATUS read" : write[n] ? "CFG1 write" : "STATUS0 read";
+      if (gstatus_taken_address[n] !== address[n])
+        fail($sformatf("round %0d: address phase %0d took %h, queued %h", round, n, gstatus_taken_address[n],
+                       address[n]));
+      if (n == 0 && edge_index != 0)
+        fail($sformatf("round %0d: the first transfer after hresetn was taken at E%0d, not E0", round, edge_index));
+      if (address[n] == GSTATUS) begin
+        if (errors[n] !== 1'b0)
+          fail($sformatf("round %0d: GSTATUS read sampled at E%0d answered ERROR", round, edge_index));
+        if (values[n][0] !== seen)
+          fail($sformatf("round %0d: GSTATUS read sampled at E%0d shows bit 0 %s, expected %s (core reset fell between E%0d and E%0d, GSTATUS[0] expected from E%0d to E%0d)",
+                         round, edge_index, values[n][0] ? "set" : "clear", seen ? "set" : "clear", fall, fall + 1,
+                         first_seen, last_seen));
+      end else begin
+        if (errors[n] !== seen)
+          fail($sformatf("round %0d: channel %0d %s sampled at E%0d answered %s, expected %s (core reset fell between E%0d and E%0d, GSTATUS[0] expected from E%0d to E%0d)",
+                         round, c, what, edge_index, response_name(errors[n]), response_name(seen), fall, fall + 1,
+                         first_seen, last_seen));
+        if (seen && !write[n] && values[n] !== 32'h0)
+          fail($sformatf("round %0d: errored STATUS0 read at E%0d returned %h", round, edge_index, values[n]));
+        if (seen)
+          errored++;
+
+        // Keep the last write answered OKAY
+        if (write[n] && !seen)
+          shadow[c][1] = data[n] & CFG1_MASK;
+      end
+    end
+    if (errored == 0)
+      fail($sformatf("round %0d: no channel access fell while GSTATUS[0] was set", round));
+    note($sformatf("round %0d, %s on channel %0d: core reset fell between E%0d and E%0d, GSTATUS[0] seen from E%0d to E%0d, %0d channel accesses answered ERROR",
+                   round, kind_name, c, fall, fall + 1, first_seen, last_seen, errored));
+
+    mismatch_limit = limit;
+    if (mismatches > held)
+      fail($sformatf("round %0d: %0d mismatches with the model", round, mismatches - held));
+
+    // Configuration as a read returns it, a write answered ERROR not kept
+    settle_config();
+    for (int other = 0; other < CHANNELS; other++) begin
+      for (int r = 0; r < 3; r++)
+        check_shadow(other, r);
+      check_signature(other);
+    end
+  endtask
+
+  task automatic test_reset_gstatus();
+    bbrx_packet packet[CHANNELS];
+    real noise[CHANNELS];
+    int later[CHANNELS];
+    int index;
+    int round;
+    make_air(125 * SAMPLES_US);
+    for (int c = 0; c < CHANNELS; c++) begin
+      void'(place(c, 1, SAMPLES_US + 3 * c, 280.0, 40.0e3 - 30.0e3 * c, 8 * SAMPLES_US));
+      later[c] = 60 * SAMPLES_US + 5 * c;
+      packet[c] = place(c, 2, later[c], 260.0 + 10.0 * c, -50.0e3 + 20.0e3 * c);
+      noise[c] = noise_for_snr(270.0, 30.0);
+    end
+    finish_air(noise);
+    default_power_up();
+
+    // Begin in a capture of a short training, then sweep the fall over three cycles for each kind of transfer
+    find_capture(0, SAMPLES_US, 20 * CYCLES_US, index);
+    note("core resets after fabric resets, from a capture in SYNC");
+    round = 0;
+    for (int kind = 0; kind < 3; kind++)
+      for (int fall = 0; fall < 3; fall++) begin
+        reset_gstatus_round(round, kind, fall, round % CHANNELS);
+        round++;
+      end
+
+    // Enable the channels again and receive a packet on each
+    if (adc_index[0] >= later[0] - 4 * SAMPLES_US)
+      fail("the reset rounds ran into the packets that follow them");
+    for (int c = 0; c < CHANNELS; c++)
+      configure(c, CFG0_RESET | 32'h1, CFG1_RESET, CFG2_RESET);
+    settle_config();
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int r = 0; r < 3; r++)
+        check_shadow(c, r);
+      check_signature(c);
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      find_capture(c, later[c], 20 * CYCLES_US, index);
+      if (captures[c][index].start_code != START)
+        fail($sformatf("channel %0d first packet after the resets began with code %0d", c, captures[c][index].start_code));
+      wait_symbols(c, index, packet[c].symbols, 100 * CYCLES_US);
+    end
+    fabric_cycles(80);
+    for (int c = 0; c < CHANNELS; c++)
+      check_counters(c);
+    note($sformatf("%0d rounds, then a packet received on each of %0d channels", round, CHANNELS));
+  endtask
+
   // Stop a run that hangs, after 500 us at the nominal period or the longer
   // time that a test sets
   task automatic watchdog();
@@ -2478,11 +2861,182 @@ module bbrx_tb;
     fail($sformatf("watchdog expired at core cycle %0d", core_cycle));
   endtask
 
+  // Restarts on a packet 6 dB stronger arriving 10 us into a short training at another offset. The earlier short
+  // training runs about 20 samples past a decision 38 to 40 samples into the new packet, so every estimate is
+  // checked against the new packet's offset as well as against the model.
+  localparam int RESTART_OFFSET_RUNS = 18;
+  localparam int RESTART_OFFSET_FIRST = 10 * SAMPLES_US;
+  localparam int RESTART_OFFSET_SPACING = 140 * SAMPLES_US;
+  localparam int RESTART_OFFSET_STAGGER = 8 * SAMPLES_US;
+  localparam int RESTART_OFFSET_ARRIVAL = 10 * SAMPLES_US;
+  localparam real RESTART_OFFSET_EARLIER_LEVEL = 200.0;
+  localparam real RESTART_OFFSET_LATER_LEVEL = 400.0;
+  localparam real RESTART_OFFSET_EARLIER_HZ = 30.0e3;
+  localparam real RESTART_OFFSET_LATER_HZ = -40.0e3;
+  localparam longint RESTART_OFFSET_SEED = 64'd40030;
+
+  // Antenna gains of 1 and 0.8 at random phases
+  function automatic void restart_offset_gains(output real gain_re[2], output real gain_im[2]);
+    real magnitude[2];
+    magnitude = '{1.0, 0.8};
+    for (int a = 0; a < 2; a++) begin
+      real angle;
+      angle = 2.0 * PI * rng.uniform();
+      gain_re[a] = magnitude[a] * $cos(angle);
+      gain_im[a] = magnitude[a] * $sin(angle);
+    end
+  endfunction
+
+  // Count the live samples of a packet up to the one whose candidate decided. The event reaches the port 13 cycles
+  // after that sample was driven: port register, decimator (s = a + 4), candidate and decision (s + 6), event
+  // stages (two cycles).
+  task automatic restart_offset_decision(int c, int index, int arrival, output int decision);
+    longint driven;
+    driven = captures[c][index].start_cycle - 13;
+    decision = -1;
+    for (int n = arrival; n < arrival + 400 && n < adc_cycle[c].size(); n++)
+      if (adc_cycle[c][n] == driven)
+        decision = (n - arrival) / 2 + 1;
+    if (decision < 1)
+      fail($sformatf("channel %0d decision at cycle %0d matches no sample of the packet at ADC sample %0d", c,
+                     captures[c][index].start_cycle, arrival));
+  endtask
+
+  task automatic test_restart_offset();
+    bbrx_packet later[LANES][RESTART_OFFSET_RUNS];
+    int start[LANES][RESTART_OFFSET_RUNS];
+    int arrival[LANES][RESTART_OFFSET_RUNS];
+    int index[LANES][RESTART_OFFSET_RUNS];
+    int misses[LANES];
+    real worst_error[LANES];
+    real worst_symbol[LANES];
+    real noise[CHANNELS];
+    logic [31:0] cfg0[CHANNELS];
+    logic [31:0] cfg1[CHANNELS];
+    logic [31:0] cfg2[CHANNELS];
+    int total_misses;
+    string counts;
+
+    // Build the scene from a fixed seed, whatever +seed says
+    rng = new(RESTART_OFFSET_SEED);
+    make_air(RESTART_OFFSET_FIRST + RESTART_OFFSET_RUNS * RESTART_OFFSET_SPACING + 10 * SAMPLES_US);
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int k = 0; k < RESTART_OFFSET_RUNS; k++) begin
+        bbrx_packet earlier;
+        real gain_re[2];
+        real gain_im[2];
+        start[c][k] = RESTART_OFFSET_FIRST + k * RESTART_OFFSET_SPACING + c * (RESTART_OFFSET_STAGGER + 1);
+        arrival[c][k] = start[c][k] + RESTART_OFFSET_ARRIVAL + (k + c) % 4;
+
+        // Send the earlier packet's short training alone
+        earlier = new(0, rng);
+        restart_offset_gains(gain_re, gain_im);
+        air[c].add_packet(earlier, start[c][k], RESTART_OFFSET_EARLIER_LEVEL, RESTART_OFFSET_EARLIER_HZ, gain_re,
+                          gain_im, 2.0 * PI * rng.uniform(), 2 * earlier.sts_length);
+        later[c][k] = new(2, rng);
+        restart_offset_gains(gain_re, gain_im);
+        air[c].add_packet(later[c][k], arrival[c][k], RESTART_OFFSET_LATER_LEVEL, RESTART_OFFSET_LATER_HZ, gain_re,
+                          gain_im, 2.0 * PI * rng.uniform());
+      end
+      noise[c] = noise_for_snr(RESTART_OFFSET_LATER_LEVEL, 30.0);
+      misses[c] = 0;
+      worst_error[c] = 0.0;
+      worst_symbol[c] = -99.0;
+    end
+    finish_air(noise);
+    watchdog_us = int'($realtime / 1000.0) + RESTART_OFFSET_FIRST / SAMPLES_US +
+                  RESTART_OFFSET_RUNS * RESTART_OFFSET_SPACING / SAMPLES_US + 100;
+
+    // Configure end_thr 117 and end_time 40, otherwise the defaults
+    for (int c = 0; c < CHANNELS; c++) begin
+      cfg0[c] = make_cfg0(1'b1, 10, 12, 32, 64);
+      cfg1[c] = make_cfg1(16, -4, 117, 40);
+      cfg2[c] = CFG2_RESET;
+    end
+    power_up(cfg0, cfg1, cfg2);
+    note($sformatf("%0d restarts on each of %0d channels: short training at level %.0f and %+.0f kHz, then a packet at level %.0f and %+.0f kHz, 10 us in",
+                   RESTART_OFFSET_RUNS, CHANNELS, RESTART_OFFSET_EARLIER_LEVEL, RESTART_OFFSET_EARLIER_HZ / 1.0e3,
+                   RESTART_OFFSET_LATER_LEVEL, RESTART_OFFSET_LATER_HZ / 1.0e3));
+
+    for (int k = 0; k < RESTART_OFFSET_RUNS; k++) begin
+      // Read each channel's estimate while its new packet is received
+      for (int c = 0; c < CHANNELS; c++) begin
+        int first;
+        int decision;
+        real estimate;
+        real error;
+        find_capture(c, start[c][k], 20 * CYCLES_US, first);
+        if (captures[c][first].start_code != START)
+          fail($sformatf("channel %0d restart %0d: the short training gave code %0d, not START", c, k,
+                         captures[c][first].start_code));
+        find_capture(c, arrival[c][k], 20 * CYCLES_US, index[c][k]);
+        if (captures[c][index[c][k]].start_code != RESTART || index[c][k] != first + 1)
+          fail($sformatf("channel %0d restart %0d: the stronger packet gave code %0d, not RESTART", c, k,
+                         captures[c][index[c][k]].start_code));
+        if (CHANNELS > 1)
+          check_other_busy(k, c, captures[c][index[c][k]].start_cycle);
+        restart_offset_decision(c, index[c][k], arrival[c][k], decision);
+        wait_synced(c, index[c][k], 45 * CYCLES_US);
+        fabric_cycles(100);
+        read_offset(c, estimate);
+        error = estimate - RESTART_OFFSET_LATER_HZ;
+        if (error < 0.0)
+          error = -error;
+        if (error > worst_error[c])
+          worst_error[c] = error;
+        if (error > OFFSET_BOUND_HZ)
+          misses[c]++;
+        note($sformatf("channel %0d restart %0d arrival +%0d samples decision %0d estimate %.2f kHz error %.2f kHz%s", c, k,
+                       arrival[c][k] - start[c][k] - RESTART_OFFSET_ARRIVAL, decision, estimate / 1.0e3,
+                       error / 1.0e3, (error > OFFSET_BOUND_HZ) ? " over 3 kHz" : ""));
+      end
+
+      // Measure the data symbols once each packet has ended by power
+      for (int c = 0; c < CHANNELS; c++) begin
+        bbrx_capture capture;
+        real worst;
+        wait_ended(c, index[c][k], 100 * CYCLES_US);
+        capture = captures[c][index[c][k]];
+        if (capture.end_code != END_POWER || capture.symbols.size() != later[c][k].symbols)
+          fail($sformatf("channel %0d restart %0d: %0d of %0d symbols delivered, end code %0d", c, k,
+                         capture.symbols.size(), later[c][k].symbols, capture.end_code));
+        worst = -99.0;
+        for (int s = 1; s < later[c][k].symbols; s++) begin
+          real error_db;
+          error_db = symbol_error_db(capture.symbols[s], later[c][k], s, -2);
+          if (error_db > worst)
+            worst = error_db;
+        end
+        if (worst > worst_symbol[c])
+          worst_symbol[c] = worst;
+        note($sformatf("channel %0d restart %0d worst data symbol %.1f dB", c, k, worst));
+      end
+    end
+
+    // Check the carrier-offset bound over every restart, then the constellation bound
+    total_misses = 0;
+    counts = "";
+    for (int c = 0; c < CHANNELS; c++) begin
+      note($sformatf("channel %0d: %0d of %0d estimates more than 3 kHz from %.0f kHz, worst error %.2f kHz, worst data symbol %.1f dB",
+                     c, misses[c], RESTART_OFFSET_RUNS, RESTART_OFFSET_LATER_HZ / 1.0e3, worst_error[c] / 1.0e3,
+                     worst_symbol[c]));
+      total_misses += misses[c];
+      counts = {counts, $sformatf("%s%0d on channel %0d", (c > 0) ? ", " : "", misses[c], c)};
+    end
+    if (total_misses > 0)
+      fail($sformatf("%0d of %0d carrier-offset estimates are more than 3 kHz from the new packet's offset (%s)",
+                     total_misses, RESTART_OFFSET_RUNS * CHANNELS, counts));
+    for (int c = 0; c < CHANNELS; c++)
+      for (int k = 0; k < RESTART_OFFSET_RUNS; k++)
+        check_constellation(c, index[c][k], later[c][k], -2);
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
       "long_offset": test_long_offset();
       "restart": test_restart();
+      "restart_offset": test_restart_offset();
       "ends": test_ends();
       "nosync": test_nosync();
       "noisy_timing": test_noisy_timing();
@@ -2493,6 +3047,8 @@ module bbrx_tb;
       "ahb": test_ahb();
       "bist": test_bist();
       "backoff_write": test_backoff_write();
+      "zero_window": test_zero_window();
+      "reset_gstatus": test_reset_gstatus();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask

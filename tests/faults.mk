@@ -12,11 +12,11 @@ FAULT_JOBS ?= 4
 FAULT_PATCH_backoff_write := tests/faults/pointer_backoff.patch
 FAULT_MARK_backoff_write := back-off case 1: channel 0 back-off .* loaded in cycle s\+0,
 FAULT_PATCH_zero_window := tests/faults/zero_window.patch
-FAULT_MARK_zero_window := zero_window: BENCH FAIL
+FAULT_MARK_zero_window := zero_window: BENCH FAIL channel 0 SYNC metric 0 from a search window of zero scores
 FAULT_PATCH_reset_gstatus := tests/faults/core_reset_sync.patch
-FAULT_MARK_reset_gstatus := reset_gstatus: BENCH FAIL
+FAULT_MARK_reset_gstatus := reset_gstatus: BENCH FAIL round 0: GSTATUS read sampled at E3 shows bit 0 clear
 FAULT_PATCH_restart_offset := tests/faults/estimator_window.patch
-FAULT_MARK_restart_offset := restart_offset: BENCH FAIL
+FAULT_MARK_restart_offset := restart_offset: BENCH FAIL [1-4] of 18 carrier-offset estimates are more than 3 kHz
 
 FAULT_RUNS := $(foreach case,$(FAULT_CASES),$(foreach channels,$(FAULT_CHANNELS),$(case)_$(channels)))
 FAULT_LOGS := $(addprefix $(FAULTS_BUILD)/rtl/,$(addsuffix .log,$(FAULT_RUNS)))
@@ -34,7 +34,7 @@ fault_runs: $(FAULT_LOGS)
 $(FAULT_LOGS): $(FAULTS_BUILD)/rtl/%.log: FORCE
 	@mkdir -p $(dir $@)
 	@echo "Running $(lastword $(subst _, ,$*))-channel $(patsubst %_$(lastword $(subst _, ,$*)),%,$*) on the RTL"
-	@$(BENCH_SIM) -DBBRX_CHANNELS=$(lastword $(subst _, ,$*)) -DBBRX_TOP=bbrx -f $(FILE_LIST) $(KIT_MODELS) $(FAULTS_BENCH) \
+	@$(BENCH_SIM) -DBBRX_CHANNELS=$(lastword $(subst _, ,$*)) -DBBRX_TOP=bbrx -DBBRX_SET_CHANNELS -f $(FILE_LIST) $(KIT_MODELS) $(FAULTS_BENCH) \
 		+test=$(patsubst %_$(lastword $(subst _, ,$*)),%,$*) > $@.run 2>&1 \
 		|| { grep -E "BENCH FAIL|MISMATCH|rror" $@.run | head -5; echo "$* failed"; exit 1; }
 	@tail -1 $@.run | grep -q "BENCH PASS" || { tail -5 $@.run; echo "$* ended without BENCH PASS"; exit 1; }
@@ -49,7 +49,7 @@ $(FAULT_BEFORE): %_before_fails:
 	@cp -r rtl model tb $(FAULTS_BUILD)/$*_before/
 	@patch -s -d $(FAULTS_BUILD)/$*_before -p1 < $(FAULT_PATCH_$*) || { echo "$(FAULT_PATCH_$*) does not apply"; exit 1; }
 	@sed -i 's#^rtl/#$(FAULTS_BUILD)/$*_before/rtl/#' $(FAULTS_BUILD)/$*_before/rtl/files.f
-	@if $(BENCH_SIM) -DBBRX_CHANNELS=1 -DBBRX_TOP=bbrx -f $(FAULTS_BUILD)/$*_before/rtl/files.f $(KIT_MODELS) \
+	@if $(BENCH_SIM) -DBBRX_CHANNELS=1 -DBBRX_TOP=bbrx -DBBRX_SET_CHANNELS -f $(FAULTS_BUILD)/$*_before/rtl/files.f $(KIT_MODELS) \
 		$(addprefix $(FAULTS_BUILD)/$*_before/,$(FAULTS_BENCH)) +test=$* > $(FAULTS_BUILD)/$*_before.log 2>&1; then \
 		echo "$* passed with its fault put back"; exit 1; fi
 	@grep -E "BENCH FAIL|MISMATCH" $(FAULTS_BUILD)/$*_before.log | head -3
