@@ -81,10 +81,10 @@
       "+test=long_offset",
       "+test=restart",
       "+test=ends",
-      "+test=nosync",
+      "+test=nosync +then=zero_window",
       "+test=noisy_timing",
       "+test=reset_core",
-      "+test=reset_fabric",
+      "+test=reset_fabric +then=reset_gstatus",
       "+test=reset_min +seed=1",
       "+test=overrun",
       "+test=ahb +then=backoff_write",

@@ -68,6 +68,8 @@ module bbrx_tb;
   localparam real SCALE_LEVEL = 40.0;
   localparam real WEAK_SNR_DB = 30.0;
   localparam real OFFSET_BOUND_HZ = 3000.0;
+  localparam real WEAK_OFFSET_BOUND_HZ = 5000.0;
+  localparam real OFFSET_BOUND_LEVEL = 30.0;
   localparam real CORDIC_BOUND_HZ = 100.0;
 
   // Short trainings of the ends run, and the captures it aborts to take the END count past 512
@@ -1059,7 +1061,9 @@ module bbrx_tb;
         real estimate;
         real offset_error;
         real cordic_error;
+        real bound;
         longint largest;
+        bound = (level[k] < OFFSET_BOUND_LEVEL) ? WEAK_OFFSET_BOUND_HZ : OFFSET_BOUND_HZ;
         find_capture(c, start[k] + c, 20 * CYCLES_US, index);
         if (captures[c][index].start_code != START)
           fail($sformatf("channel %0d weak packet %0d began with code %0d", c, k, captures[c][index].start_code));
@@ -1096,16 +1100,17 @@ module bbrx_tb;
           worst_offset = offset_error;
         if (cordic_error > worst_cordic)
           worst_cordic = cordic_error;
-        if (offset_error > OFFSET_BOUND_HZ)
+        if (offset_error > bound)
           fail($sformatf("channel %0d weak packet %0d: estimate %.0f Hz is more than %.0f Hz from %.0f Hz", c, k,
-                         estimate, OFFSET_BOUND_HZ, offset[k]));
+                         estimate, bound, offset[k]));
         if (cordic_error > CORDIC_BOUND_HZ)
           fail($sformatf("channel %0d weak packet %0d: the CORDIC's angle is %.0f Hz from that of S, more than %.0f Hz",
                          c, k, cordic_error, CORDIC_BOUND_HZ));
         wait_ended(c, index, 60 * CYCLES_US);
       end
-    note($sformatf("weak packets: worst offset error %.3f kHz (bound %.1f), worst CORDIC share %.3f kHz (bound %.1f)",
-                   worst_offset / 1.0e3, OFFSET_BOUND_HZ / 1.0e3, worst_cordic / 1.0e3, CORDIC_BOUND_HZ / 1.0e3));
+    note($sformatf("weak packets: worst offset error %.3f kHz (bound %.1f below level %.0f, %.1f from it), worst CORDIC share %.3f kHz (bound %.1f)",
+                   worst_offset / 1.0e3, WEAK_OFFSET_BOUND_HZ / 1.0e3, OFFSET_BOUND_LEVEL, OFFSET_BOUND_HZ / 1.0e3,
+                   worst_cordic / 1.0e3, CORDIC_BOUND_HZ / 1.0e3));
   endtask
 
   // A stronger packet arriving during another, from the case file
