@@ -2959,7 +2959,7 @@ module bbrx_tb;
       cfg2[c] = CFG2_RESET;
     end
     power_up(cfg0, cfg1, cfg2);
-    note($sformatf("%0d restarts on each of %0d channels: short training at level %.0f and %+.0f kHz, then a packet at level %.0f and %+.0f kHz, 10 us in",
+    note($sformatf("%0d restarts on each of %0d channels: short training at level %.0f and %.0f kHz, then a packet at level %.0f and %.0f kHz, 10 us in",
                    RESTART_OFFSET_RUNS, CHANNELS, RESTART_OFFSET_EARLIER_LEVEL, RESTART_OFFSET_EARLIER_HZ / 1.0e3,
                    RESTART_OFFSET_LATER_LEVEL, RESTART_OFFSET_LATER_HZ / 1.0e3));
 
