@@ -55,12 +55,12 @@ Port timing budgets count from the mean clock arrival at the port registers: ADC
 ADC samples
 ~~~~~~~~~~~
 
-A channel accepts a registered ``adc_valid`` when at least 8 cycles have passed since its last accepted sample, and drops it otherwise, counting the drop in ``STATUS0.overrun``. The first valid after a core reset is accepted. ``adc_data`` is read only with an accepted valid. During a core reset the ADC ports are ignored.
+A channel accepts a registered ``adc_valid`` when at least 8 cycles have passed since its last accepted sample, and drops it otherwise, counting the drop in ``STATUS0.overrun``. The first valid after a core reset is accepted. ``adc_data`` is read only with an accepted valid. During a core reset the ADC ports are ignored. The receive path advances only on accepted samples, so while ``adc_valid`` pauses, a packet's remaining symbols and its END wait for samples.
 
 Demapper and MAC outputs
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``dm_valid`` and ``mac_event_valid`` are high for one cycle per output or event. The data ports of each hold their last values between outputs, and reset to 0. A channel's combined outputs and events follow the order and cycle rules of the specification. Outputs of different channels are independent.
+``dm_valid`` and ``mac_event_valid`` are high for one cycle per output or event. The data ports of each, ``dm_last`` included, hold their last values between outputs, and reset to 0. A channel's combined outputs and events follow the order and cycle rules of the specification. Outputs of different channels are independent.
 
 Register map
 ------------
@@ -103,8 +103,6 @@ Core load of the new ``backoff``         Effect on the decision in cycle ``s + 6
 ``s + 6`` (the decision's own cycle)     window bounds and read pointer both from the old value; the new value serves the next decision
 =======================================  ==========================================================================
 
-Release 1.4 (``bbrx``) differs for a load in cycles ``s`` to ``s + 5``: its window bounds take the new value and its read pointer the old one, so the replay starts at the old offset while the search window assumes the new one. The two-channel derivative ``bbrx_2ch`` follows the table (integration notes, Release 1.4).
-
 AHB-Lite transfers
 ------------------
 
@@ -129,14 +127,14 @@ An ERROR response is two cycles: ``ahb_hreadyout`` low with ``ahb_hresp`` high, 
 
 Byte and halfword writes change only their lanes (byte at ``haddr[1:0]`` on ``hwdata[8 haddr[1:0] + 7 : 8 haddr[1:0]]``). A ``CMD`` byte write to lane 0 with bit 0 set aborts, and other lanes do nothing.
 
-Core reset as seen from AHB. ``GSTATUS[0]`` follows the core's synchronized reset through a two-flop synchronizer on ``hclk``, which the fabric reset sets to "running" so that a channel access in the first cycle after ``hresetn`` is answered. It rises two or three ``hclk`` edges after ``rst_core_n`` falls and falls two or three ``hclk`` edges after the core's reset releases (two ``clk_core`` edges after ``rst_core_n`` rises). Channel accesses whose address phase sees it set get ERROR. A configuration write accepted before it was set is kept in the register file and sent after the core reset ends.
+Core reset as seen from AHB. ``GSTATUS[0]`` follows the core's synchronized reset through a two-flop synchronizer on ``hclk``, which ``hresetn`` itself sets to "running" so that a channel access in the first cycle after ``hresetn`` is answered. It rises at the second or third ``hclk`` edge after ``rst_core_n`` falls, also when the fall comes in the first cycles after ``hresetn``, and falls at the second or third ``hclk`` edge after the core's reset releases (two ``clk_core`` edges after ``rst_core_n`` rises). Channel accesses whose address phase is sampled after the edge at which it rises, up to the edge at which it falls, get ERROR. A configuration write accepted before it was set is kept in the register file and sent after the core reset ends.
 
 BIST
 ----
 
 BIST drives the macros' own BIST pins. The ``bist_`` inputs are registered at the south edge and once more beside each memory, and ``bist_dout`` is the selected memory's read register, muxed and registered at the south edge. A BIST read on the ports in cycle ``t`` reaches ``bist_dout`` in cycle ``t + 5``. ``bist_dout`` reloads every cycle from the read register of the memory that ``bist_sel`` named five cycles earlier, and reads 0 for a ``bist_sel`` that names no memory.
 
-``bist_en`` reaches every macro's ``A_BIST_EN`` two cycles after the port. The macro allows no access in the cycle before or after ``A_BIST_EN`` changes, so in those two cycles the wrapper holds both its functional and BIST enables low: a BIST access that falls in them is dropped, and a staged functional write waits. While BIST is on, functional reads and writes are dropped, every channel is held in IDLE, and a packet in flight ends with END/CUT. ``bist_men``, ``bist_wen`` and ``bist_ren`` act only on the memory that ``bist_sel`` names. Leaving BIST restarts every channel from IDLE.
+``bist_en`` reaches every macro's ``A_BIST_EN`` two cycles after the port. The macro allows no access in the cycle before or after ``A_BIST_EN`` changes, so in those two cycles the wrapper holds both its functional and BIST enables low: a BIST access that falls in them is dropped, and a staged functional write waits. While BIST is on, functional reads and writes are dropped, every channel is held in IDLE, and a packet in flight ends with END/CUT. ``bist_men``, ``bist_wen`` and ``bist_ren`` act only while ``bist_en`` is high, and only on the memory that ``bist_sel`` names. Leaving BIST restarts every channel from IDLE.
 
 Scan
 ----

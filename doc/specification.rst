@@ -167,7 +167,7 @@ The decision is one cycle: registered metrics and threshold, one compare each, a
 Carrier-offset estimator
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-After a decision the estimator waits for the second full window after the clear, which ends at the 64th live sample after the decision (the window of the 33rd to 64th). At that sample's ``s + 6`` it takes ``S = C0 + C1`` and computes its angle ``theta`` (16-bit, 2π/2^16 units) with the vectoring CORDIC below. ``theta`` is the rotation over 16 samples, so in units of 2π/2^20 it is the phase step per sample, and the step register loads ``theta`` directly at the edge that ends cycle ``s + 20``. A restarted packet's offset is therefore never measured over an earlier packet's short training. The first full window is not used because after a restart 10 us into a packet (decided about 40 samples into the new one) the earlier packet's short training still runs up to 20 samples past the decision, and with offsets of +30 and -40 kHz it moved the estimate by 17 kHz. The second window's lagged samples start 17 samples after the decision and end by the 64th, which lies inside the new short training for every decision up to 95 samples into it. A decision in the cycle that takes ``S``, or before the step loads, cancels that estimate, and the new decision's estimate follows its own first full window. The estimate is visible in status register ``STATUS3``.
+After a decision the estimator waits for the window that ends at the 80th live sample after the decision (the lag-16 products of the 49th to 80th samples, whose lagged samples are the 33rd to 64th). At that sample's ``s + 6`` it takes ``S = C0 + C1`` and computes its angle ``theta`` (16-bit, 2π/2^16 units) with the vectoring CORDIC below. ``theta`` is the rotation over 16 samples, so in units of 2π/2^20 it is the phase step per sample, and the step register loads ``theta`` directly at the edge that ends cycle ``s + 20``. The window is placed so that a restarted packet's offset is never measured over an earlier packet's short training. After a restart 10 us into a packet, decided about 40 samples into the new one, the earlier packet's short training runs up to 22 samples past the decision, and the decimator's 11 taps carry it about 5 samples further, so the window's lagged samples must start after the 27th. The window ends by the 80th sample, which lies inside the new short training for every decision up to 80 samples into it. A decision in the cycle that takes ``S``, or before the step loads, cancels that estimate, and the new decision's estimate follows its own window. The estimate is visible in status register ``STATUS3``.
 
 Vectoring CORDIC. For ``S = 0`` the estimate is 0. Otherwise let ``L`` be the bit length of ``max(|Sr|, |Si|)`` and ``n = L - 14``. Where ``n > 0`` the vector is shifted right, ``X = Sr >>> n`` and ``Y = Si >>> n``. Where ``n < 0`` it is shifted left by ``-n``, ``X = Sr * 2^(-n)`` and ``Y = Si * 2^(-n)``, and where ``n = 0``, ``X = Sr`` and ``Y = Si``. If ``X < 0`` the vector is negated and ``z`` starts at ``-32768``, otherwise at 0. For ``i = 0`` to 15, with ``d = +1`` for ``Y >= 0`` and ``-1`` otherwise::
 
@@ -191,7 +191,7 @@ Each antenna rotates its replay sample ``x`` (sample index ``i``) by ``-phi``, w
 
     phi = ((step * i) >>> 4) mod 2^16
 
-``step`` is the phase step in force at cycle ``r + 2`` of the read. After a decision it is 0 until the estimator loads it: the samples with index 0 to 64 are rotated with step 0 and index 65 onwards with the estimate. Because the phase follows the sample index and the index moves back with every backward move of the read pointer, a sample read twice gets the same rotation, and the 512-sample wrap of the buffer address never sets the phase.
+``step`` is the phase step in force at cycle ``r + 2`` of the read. After a decision it is 0 until the estimator loads it: the samples with index 0 to 80 are rotated with step 0 and index 81 onwards with the estimate. Because the phase follows the sample index and the index moves back with every backward move of the read pointer, a sample read twice gets the same rotation, and the 512-sample wrap of the buffer address never sets the phase.
 
 Rotation CORDIC. Let ``t = (-phi)`` as a 16-bit signed value. If ``t > 16384`` the sample is multiplied by ``j`` (``(I, Q) -> (-Q, I)``) and ``t -= 16384``; if ``t < -16384`` it is multiplied by ``-j`` (``(I, Q) -> (Q, -I)``) and ``t += 16384``. ``X = 4 I`` and ``Y = 4 Q`` (18-bit). For ``i = 0`` to 13, with ``d = +1`` for ``t >= 0`` and ``-1`` otherwise::
 
@@ -235,7 +235,7 @@ Counting rewound samples ``j' = 0, 1, 2, ...`` from ``best_pos - 130``, frame 0 
 
 Each framed sample gives two FFT slots, antenna 0 in cycle ``r + 21`` and antenna 1 in cycle ``r + 29``. Framed samples are numbered ``J = 0, 1, 2, ...`` over the frames only.
 
-A frame ``k >= 2`` starts only if no end is pending for it (see Packet end). Otherwise, at that frame's first sample, the framer starts the flush instead: two frames of zero slots, at one framed sample per live strobe and with no guard interval.
+A frame starts at the edge that ends ``r + 20`` of its first sample. There frame ``k >= 2`` is compared with ``max_symbols``: if it is nonzero and ``k > max_symbols + 1``, the flush replaces the frame, and from frame ``max_symbols + 1`` on the limit is pending for the END code even if ``max_symbols`` changes later. A frame ``k >= 2`` starts only if no end is pending for it (see Packet end). Otherwise, at that frame's first sample, the framer starts the flush instead: two frames of zero slots, at one framed sample per live strobe and with no guard interval.
 
 FFT
 ~~~
@@ -312,7 +312,7 @@ Code    Name              Metric
 1       START             ``cur``
 2       RESTART           ``cur``
 3       SYNC              ``lg(best)``
-4       END, POWER        frames 2 onwards framed, saturated at 255
+4       END, POWER        frames 2 onwards that have started, saturated at 255
 5       END, LIMIT        as for POWER
 6       END, ABORT        as for POWER
 7       END, CUT          as for POWER (0 in SYNC)
@@ -357,7 +357,7 @@ Sample index. The longest packet (4,095 bytes at 3 Mb/s) is about 109,700 sample
 Control priority and configuration timing
 -----------------------------------------
 
-A channel takes at most one control action per cycle, in this order: a decision, a BIST cut, the end after a flush, an abort in SYNC, the window evaluation. A later one in the same cycle is dropped (the abort in SYNC is then dropped, because the decision starts a new capture). Only a decision arms or cancels the carrier-offset estimator, so an end does not stop an estimate in progress from loading the step. State, counters and the last SYNC metric change at the edge that ends the event's cycle. If two end causes arrive in the same cycle, power is recorded before the limit and the limit before an abort. The limit becomes pending when frame ``max_symbols + 1`` starts, and an abort stops every frame whose first sample is read after the cycle of the abort command. After a decision or a cut in cycle ``d``, outputs already on their way to ``dm_`` leave up to cycle ``d + 1`` and later ones are dropped. In IDLE the decision compares against ``det_thr`` as currently configured.
+A channel takes at most one control action per cycle, in this order: a decision, a BIST cut, the end after a flush, an abort in SYNC, the window evaluation. A later one in the same cycle is dropped (the abort in SYNC is then dropped, because the decision starts a new capture). Only a decision arms or cancels the carrier-offset estimator, so an end does not stop an estimate in progress from loading the step. State, counters and the last SYNC metric change at the edge that ends the event's cycle. Power becomes pending in cycle ``s + 7`` of its ``end_time``-th low sample, the limit in cycle ``r + 20`` of the first sample of frame ``max_symbols + 1``, and an abort in the cycle after the abort command. If two end causes become pending in the same cycle, power is recorded before the limit and the limit before an abort. An abort stops every frame whose first sample is read after the cycle of the abort command. After a decision or a cut in cycle ``d``, outputs already on their way to ``dm_`` leave up to cycle ``d + 1`` and later ones are dropped. In IDLE the decision compares against ``det_thr`` as currently configured.
 
 A configuration field is taken in the cycle where it is used, so a change in mid-packet takes effect from there:
 
@@ -369,7 +369,7 @@ Field                                                                           
 ``enable``, ``det_thr``, ``margin``, ``backoff`` (pointer load), ``end_thr``, ``end_time``  ``s + 6``
 ``backoff`` (window bounds)                                                                 ``s + 6`` of the decision, held for the capture
 ``max_symbols``                                                                             ``r + 20`` of a frame's first sample
-``lts_offset``                                                                              ``r_w + 31``
+``lts_offset``                                                                              ``r_w + 30``
 ``out_shift``, ``weight_shift``                                                             ``r + 47``
 ==========================================================================================  ===============================================
 
@@ -389,7 +389,7 @@ Decimated sample (live strobe)         ``s = a + 4``           fixed
 Write request staged                   ``s + 2``               fixed
 Candidate registers                    ``s + 6``               fixed
 Decision (loads at the cycle's edge)   ``s + 6``               fixed
-Step register loaded by the estimator  ``s + 20``              fixed (in force from sample index 65)
+Step register loaded by the estimator  ``s + 20``              fixed (in force from sample index 81)
 Buffer read                            ``r = s + 7``           fixed
 Replay register                        ``r + 3``               fixed
 Derotated sample                       ``r + 20``              plan
@@ -415,7 +415,7 @@ fabric, ``hclk``       if not ``sreq`` and not ``sync(sack)``: ``sreq <= 1``; el
 core, ``clk_core``     if ``sync(sreq)`` and not ``sack``: ``shold <= status snapshot``, ``sack <= 1``; else if not ``sync(sreq)`` and ``sack``: ``sack <= 0``
 =====================  ==========================================================================================
 
-``queue`` is set by every configuration write and abort command (at the register write), by the release of the fabric side's reset (its reset value is 1), and at the ``hclk`` edge after the one where ``GSTATUS[0]`` falls (the fabric side has seen the core reset end). A write in the same edge as a transfer's start is carried by the next transfer. The fabric side of both crossings (``queue``, ``req``, ``sreq``, the fabric synchronizers and the status registers) is reset by the synchronized copy of ``hresetn``. The core side (``ack``, ``sack``, the core synchronizers and the core configuration, which resets to the register file's reset values) is reset by the core reset. The status snapshot is the core's status values in the cycle of the load.
+``queue`` is set by every configuration write and abort command (at the register write), by the release of the fabric side's reset (its reset value is 1), and at the ``hclk`` edge after the one where ``GSTATUS[0]`` falls (the fabric side has seen the core reset end). A write in the same edge as a transfer's start is carried by the next transfer. The fabric side of both crossings (``queue``, ``req``, ``sreq``, the acknowledge synchronizers and the status registers) is reset by the synchronized copy of ``hresetn``. The synchronizer that carries the core reset to ``GSTATUS[0]`` is reset by ``hresetn`` itself, as the AHB slave and the register file are, so it samples the core reset from the first ``hclk`` edge after ``hresetn`` rises. The core side (``ack``, ``sack``, the core synchronizers and the core configuration, which resets to the register file's reset values) is reset by the core reset. The status snapshot is the core's status values in the cycle of the load.
 
 The holding registers' paths into the other domain are bounded by ``set_max_delay -ignore_clock_latency`` of 6.25 ns. The handshake guarantees at least two destination cycles between a change of a holding register and its capture.
 
@@ -469,9 +469,9 @@ The reference model ``model/bbrx_model_pkg.sv`` is a bit-exact, cycle-exact mode
 
 Constellation error. With 30 dB SNR per antenna, flat independent antenna gains and QPSK data, the combined output's error vector after removing each symbol's common phase with its four pilots (carriers ±7 and ±21) is bounded by these terms: noise after combining, about -33 dB; the channel estimate's noise, averaged over two training symbols and three carriers, about -31 dB; the bias of smoothing over three carriers while the window starts three samples early (a phase slope across carriers), about -24 dB; inter-carrier interference from a residual offset of 3 kHz, about -29 dB; the DC-removal loop's wander, which a large offset moves onto carrier +1 (about -12 dB on that carrier, -29 dB over the 48 data carriers); fixed-point rounding of the 16-bit FFT and the combiner, below -45 dB. Their sum is about -21 dB. Every data symbol must therefore stay within **-18 dB** of RMS constellation error, a margin of about 3 dB, which the bench's worst symbols (-20 to -24 dB) confirm. A phase jump at a buffer wrap at 200 kHz (86 degrees inside a window) alone gives worse than -12 dB, so the bound shows the fault of review finding R1.
 
-Carrier-offset error. The estimate uses 32 lag-16 products of two antennas. At 20 dB SNR the angle's standard deviation is about ``1/sqrt(2 * 64 * 100) = 0.009`` rad over 16 samples, 0.9 kHz, and the quantization of the step (9.5 Hz) and the CORDIC add little. The CORDIC's own error, ``theta`` against the exact angle of the same ``S``, must stay within **0.1 kHz** at every size of ``S`` (one LSB of ``theta`` is 9.54 Hz). The CORDIC error test (``tests/cordic/bbrx_cordic_tb.sv``, run by ``make cordic``) draws 20,000 random angles in each octave of ``max(|Sr|, |Si|)``, from 2^0 to the 27-bit limit, and its worst octave gives 0.063 kHz (6.6 LSB). At an RMS level of 15 ADC LSB, about the weakest packet that the default ``det_thr`` of 64 captures, the autocorrelator input ``u = sat10(rnd(z, 4))`` is only about 4 LSB RMS (``15 * 4 / 16``). There the rounding of ``u``, from which the lag products are formed, dominates the error. In the ``long_offset`` run at 30 dB SNR the worst weak packet is 2.55 kHz off, mostly from that rounding, and only 0.45 kHz inside the bound below. The estimate read from ``STATUS3`` (``f = step * 10 MHz / 2^20``) must be within **3 kHz** of the offset of the packet being received. After a restart, an estimate taken over the earlier packet's short training would be tens of kHz off (review finding R5).
+Carrier-offset error. The estimate uses 32 lag-16 products of two antennas. At 20 dB SNR the angle's standard deviation is about ``1/sqrt(2 * 64 * 100) = 0.009`` rad over 16 samples, 0.9 kHz, and the quantization of the step (9.5 Hz) and the CORDIC add little. The CORDIC's own error, ``theta`` against the exact angle of the same ``S``, must stay within **0.1 kHz** at every size of ``S`` (one LSB of ``theta`` is 9.54 Hz). The CORDIC error test (``tests/cordic/bbrx_cordic_tb.sv``, run by ``make cordic``) draws 20,000 random angles in each octave of ``max(|Sr|, |Si|)``, from 2^0 to the 27-bit limit, and its worst octave gives 0.063 kHz (6.6 LSB). Levels in this section are the complex RMS of each antenna's ADC samples over the packet, and an SNR is the ratio of that power to the noise in the 52 used carriers at 10 MS/s. At 15 LSB, about the weakest packet that the default ``det_thr`` of 64 captures, the autocorrelator input ``u = sat10(rnd(z, 4))`` is only about 4 LSB RMS (``15 * 4 / 16``). There the rounding of ``u``, from which the lag products are formed, dominates the error. The estimate read from ``STATUS3`` (``f = step * 10 MHz / 2^20``) must be within **3 kHz** of the offset of the packet being received at 30 LSB or more with 30 dB SNR, and within **5 kHz** from 15 LSB. At 15 LSB and 30 dB SNR the error has an RMS of 1.2 kHz and exceeds 3 kHz in about 1.4% of packets (run record "Mended faults of releases 1.4 and 2.0"). After a restart, an estimate taken over the earlier packet's short training would be tens of kHz off (review finding R5).
 
-The 3 kHz bound holds for decisions up to 95 samples into the short training, for which the estimator's window lies inside it (see Carrier-offset estimator). Near the detection threshold a decision can come up to 167 samples in (see Derived sizes and margins), and the window then reaches past the short training. A packet decided 161 samples in gave an estimate 62 kHz off, in release 1.2 and in release 1.3 alike. This is a known limit of the estimator, and no bench run checks it.
+These bounds hold for decisions up to 80 samples into the short training, for which the estimator's window lies inside it (see Carrier-offset estimator). Near the detection threshold a decision can come up to 167 samples in (see Derived sizes and margins), and the window then reaches past the short training, so the estimate can be tens of kHz off. This is a known limit of the estimator, and no bench run checks it.
 
 The testbench runs, each ending in ``BENCH PASS``:
 
@@ -479,17 +479,19 @@ The testbench runs, each ending in ``BENCH PASS``:
 Run                  What it checks
 ===================  ======================================================================================
 ``workload``         both channels continuously loaded; prints ``FIGURE symbol_cycles N``, the longest interval between the first outputs of consecutive symbols of one packet (limit 1,280)
-``long_offset``      a packet over three buffer wraps at 200 kHz; the constellation-error bound; then six weak packets (RMS level 15, 30 dB SNR) at +3, -4, +120, -150, +295 and -300 kHz and one at level 40 and -20 kHz whose ``max(|Sr|, |Si|)`` is 13 bits long; each ``STATUS3``, read over AHB, against the 3 kHz bound and against the angle of its ``S`` within the CORDIC's 0.1 kHz
+``long_offset``      a packet over three buffer wraps at 200 kHz; the constellation-error bound; then six weak packets (RMS level 15, 30 dB SNR) at +3, -4, +120, -150, +295 and -300 kHz and one at level 40 and -20 kHz whose ``max(|Sr|, |Si|)`` is 13 bits long; each ``STATUS3``, read over AHB, against the bound for its level and against the angle of its ``S`` within the CORDIC's 0.1 kHz
 ``restart``          a packet 6 dB stronger 10, 20 and 30 us into another, with different offsets; restart and sync checked to the cycle; the carrier-offset bound on the second packet (inputs in ``tests/cases/``)
 ``ends``             end by power, by symbol limit and by abort; every framed symbol reaches ``dm_`` before the end event; then 520 captures aborted in SYNC, which take the END count past 512
-``nosync``           a tone that correlates at lag 16 starts a capture with no long training; END/NOSYNC, then a weaker packet is received
+``nosync``           a tone that correlates at lag 16 starts a capture with no long training; END/NOSYNC, then a weaker packet is received; then ``zero_window``: with ``lts_offset`` -128, a short training that stops after the decision, then zeros, ends with END/NOSYNC and metric 0, and ``det_thr`` is in force again
 ``noisy_timing``     noisy packets whose two long-training peaks are equal; the timing search and the constellation-error bound
 ``reset_core``       core reset alone in mid-traffic, with an AHB access and ADC samples in the first cycle after it ends
-``reset_fabric``     fabric reset alone in mid-traffic, with AHB accesses in the first cycle after it ends
+``reset_fabric``     fabric reset alone in mid-traffic, with AHB accesses in the first cycle after it ends; then ``reset_gstatus``: a core reset falling in each of the first three cycles after a fabric reset, with back-to-back reads of ``GSTATUS``, reads of ``STATUS0`` and writes of ``CFG1``, each checked against the edge at which ``GSTATUS[0]`` rises
 ``reset_min``        both resets at their minimum length, alone and together, from random traffic states, and in each cycle of a configuration transfer; the configuration signature equals what a read returns
 ``overrun``          ADC valids closer than 8 cycles
-``ahb``              AHB accesses of every size, misaligned, unmapped, IDLE and BUSY between transfers, back-to-back read after write, ERROR during a core reset
+``ahb``              AHB accesses of every size, misaligned, unmapped, IDLE and BUSY between transfers, back-to-back read after write, ERROR during a core reset; then ``backoff_write``: a core load of a new ``backoff`` in each cycle from ``s - 1`` to ``s + 6`` of a deciding strobe
 ``bist``             BIST entry and exit while packets flow, at every phase of the 32-cycle write slot; END/CUT; BIST write and read-back through ``bist_dout``
 ===================  ======================================================================================
+
+The directed cases ``zero_window``, ``reset_gstatus``, ``backoff_write`` and ``restart_offset`` also run alone at one, two and three channels (``make faults``), and each fails on a copy of the RTL with its fault put back (``make faults_before_fail``). ``restart_offset`` runs 18 restarts per channel by a packet at 400 LSB and -40 kHz, 10 us into a short training at 200 LSB and +30 kHz, and checks every estimate against the 3 kHz bound; it is too long for sign-off's runs.
 
 An assertion in each memory wrapper fails if a macro enable is high in the cycle before or after ``A_BIST_EN`` changes.
