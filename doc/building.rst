@@ -1,12 +1,12 @@
 Building and checking the block
 ===============================
 
-``bbrx`` is built by make from its own checkout. The flow runs at full size from synthesis through placement, the clock tree and routing to the GDS and the hand-off views, and the functional ECO is then made on the routed base layout. You check the block with two commands: ``make ci``, the test command that CI runs, and ``make signoff``, the whole sign-off.
+``bbrx`` is built by make from its own checkout. The flow runs at full size from synthesis through placement, the clock tree and routing to the GDS and the hand-off views. You check the block with two commands: ``make ci``, the test command that CI runs, and ``make signoff``, the whole sign-off.
 
 Tools
 -----
 
-You need the tools named in ``tools/README.rst`` (synthesis, place and route, simulation, equivalence), OpenROAD and KLayout, Python 3 with NumPy (the ECO's cut search), and the sign-off command ``signoff``, which is the project's sign-off. Only its SIGNOFF PASS signs the block off. ``tools/README.rst`` also gives the tools' versions and which tool runs each step.
+You need the tools named in ``tools/README.rst`` (synthesis, place and route, simulation, equivalence), OpenROAD and KLayout, Python 3 with NumPy, and the sign-off command ``signoff``, which is the project's sign-off. Only its SIGNOFF PASS signs the block off. ``tools/README.rst`` also gives the tools' versions and which tool runs each step.
 
 Test command
 ------------
@@ -15,27 +15,26 @@ CI runs ``.ci/run``, which installs what it needs and then runs the test command
 
     make ci
 
-Its steps for release 1.4 fall into these groups, in this order:
+Its steps for ``bbrx`` fall into these groups, in this order:
 
-1. Sign-off's source checks, ``signoff run signoff/bbrx.toml --only lock,design,bench`` on the base sources and ``signoff run signoff/bbrx_eco.toml --only lock,design,bench,coverage,mutants`` on the patched copy under ``build/eco/src``.
-2. The CORDIC error test on the patched model, and its failing run on release 1.2's model; the directed back-off cases on the fixed RTL at one and two channels (``backoff_1ch``, ``backoff_2ch``), and their failing run on release 1.4's RTL (``backoff_before_fails``).
+1. Sign-off's source checks, ``signoff run signoff/bbrx.toml --only lock,design,bench,coverage,mutants``.
+2. The CORDIC error test on the model, and its failing run on a copy that scales down only; the directed cases of the mended faults at one, two and three channels (``make faults``), and each one's failing run on a copy with its fault put back (``make faults_before_fail``).
 3. The four-state check that no control output is unknown after reset, and its run before reset, which must fail.
-4. The base flow at full size through detailed placement, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, and the placed timing with its failing run.
+4. The flow at full size through detailed placement, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, and the placed timing with its failing run.
 5. ``signoff run --early`` on the placed DEF.
 6. The layout and scan-shift checks, with their runs on bad inputs.
 7. The clock tree, routing and the last timing repair, and the routed timing at both corners.
 8. The routed check (no unrouted net, no router or antenna violation, no negative slack that ``signoff/pending`` does not list), with its failing run.
-9. The check that the base layout is release 1.2's byte for byte, with its failing run.
-10. The ECO (``make eco``), its routed timing, its routed check and its equivalence with the patched RTL.
+9. The routed netlist's equivalence with the RTL.
 
-The base layout's own equivalence runs are left out, since ``check_base`` shows it is the layout that release 1.2 proved.
+The derivative's steps run beside them on cores of their own (below).
 
-A run of a0ede97 took 24 minutes (1,433 s) on this machine with 24 of 24 steps passing, with no other run on the machine and routing on eight cores. A run of f15e09f took 22 minutes (1,339 s) with 24 of 24 steps passing, beside the release 1.4 run and with routing on seven other cores, and a run of 7f1fe96 21 minutes (1,258 s) alone on the machine.
+Release 1.4's ECO on the routed layout of release 1.2 (``eco.mk``, ``eco/``, ``flow/eco_*.tcl``, ``scripts/eco_*``, ``signoff/bbrx_eco.toml``) is not part of the build, since ``rtl/`` holds its function and both blocks are laid out anew. It runs at commit 7f11e1c.
 
 Whole sign-off
 --------------
 
-The whole sign-off is ``make signoff``. It builds the base layout, the ECO's layout, their GDS and hand-off views, and runs ``signoff run signoff/bbrx_eco.toml`` on the ECO's layout and ``signoff run signoff/bbrx.toml --only lock,design,rebuilt`` on the base layout. Then it runs the project's own checks of what sign-off does not measure, each with its run on a bad input, and on the ECO's layout where a check reads a layout.
+The whole sign-off is ``make signoff``. It builds the layout, its GDS and hand-off views, and runs ``signoff run signoff/bbrx.toml``. Then it runs the project's own checks of what sign-off does not measure, each with its run on a bad input.
 
 .. list-table::
    :header-rows: 1
@@ -43,26 +42,26 @@ The whole sign-off is ``make signoff``. It builds the base layout, the ECO's lay
 
    * - Check
      - What it holds
-   * - ``check_base``
-     - the base layout against release 1.2's SHA-256
-   * - ``eco_check_current``
+   * - ``check_current``
      - DC current density of every supply segment, from sign-off's IR analysis, against the technology LEF
-   * - ``eco_check_clocks``
+   * - ``check_clocks``
      - clock insertion, skew, port registers, memory clocks and clock-path slew in both modes at both corners, on the scaled extracted wires
-   * - ``check_layout``, ``eco_check_layout_routed``
-     - utilization, outline, keep-outs, memory strips and the face of their pins, clear strip ends, pins by edge and channel band, routing layers, and scan chains with every flip-flop on one, on the placed design and on the ECO's routed layout. At more than one channel it also counts the nets that leave their channel's band, as a figure without a limit.
-   * - ``eco_xcheck``
+   * - ``check_layout``, ``check_layout_routed``
+     - utilization, outline, keep-outs, memory strips and the face of their pins, clear strip ends, pins by edge and channel band, routing layers, and scan chains with every flip-flop on one, on the placed design and on the routed layout. At more than one channel it also counts the nets that leave their channel's band, as a figure without a limit.
+   * - ``xcheck``
      - the four-state reset check
-   * - ``scan_shift``, ``eco_scan_shift_routed``
-     - the shift through every chain of the placed netlist and of the ECO's routed hand-off netlist
-   * - ``eco_check_routed``
+   * - ``scan_shift``, ``scan_shift_routed``
+     - the shift through every chain of the placed netlist and of the routed hand-off netlist
+   * - ``check_routed``
      - the routed check
-   * - ``eco_check_views``
+   * - ``check_views``
      - the Liberty views against the routed timing
+   * - ``equiv_routed``
+     - the routed netlist's equivalence with the RTL
    * - ``cordic``, ``cordic_before_fails``
      - the CORDIC error test
-   * - ``eco_equiv_routed``
-     - the ECO's equivalence
+   * - ``faults``, ``faults_before_fail``
+     - the mended faults' cases
 
 The clock check judges the port registers against the mean arrival of the registers in their own channel band. A register takes the band of the channel in its name, or else the band it is placed in. The clock check takes its slew limit from the layout constraints' ``set_max_transition -clock_path`` (0.15 ns) and reads every pin of both trees. Sign-off's clock check holds only the register clock pins to 150 ps at the typical corner.
 
@@ -107,22 +106,14 @@ You can build each stage and run each check on its own.
      - the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC) in ``build/views/`` with a manifest, and the Liberty views against the routed timing at their corner
    * - ``make check_clocks``, ``make check_current``
      - the clock check in both modes at both corners, and the current-density check on the last ``make signoff`` run
-   * - ``make check_base``
-     - the base routed DEF against release 1.2's SHA-256
-   * - ``make eco``
-     - the ECO on the base routed layout: the patched sources under ``build/eco/src``, their synthesis, the changed registers, their cones, the patch placed among locked cells, incremental routing and repair, in ``build/eco/results/``
-   * - ``make eco_timing_routed``, ``make eco_check_routed``, ``make eco_equiv_routed``
-     - the ECO's routed timing, its routed check, and its two equivalence proofs
    * - ``make cordic``, ``make cordic_before_fails``
-     - the CORDIC error test on the patched model, and its failing run on release 1.2's model
-   * - ``make eco_views``, ``make eco_check_views`` (also run by ``make views``)
-     - the ECO's hand-off views in ``build/eco/views/``, and its Liberty views against its routed timing
-   * - ``make eco_frozen_list``
-     - the swept cells for the ``[frozen]`` except list of ``signoff/bbrx_eco.toml``
+     - the CORDIC error test on the model, and its failing run on a copy that scales down only
+   * - ``make faults``, ``make faults_before_fail``
+     - the mended faults' directed cases at one, two and three channels, four at a time, and each one's failing run on a copy with its fault put back (``tests/faults/``)
    * - ``make signoff``
-     - the whole sign-off of the ECO's layout and the project's own checks
-   * - ``make picture``, ``make eco_marked_picture``
-     - the layout picture of the final layout, and the ECO's placement with its cells marked
+     - the whole sign-off of the layout and the project's own checks
+   * - ``make picture``
+     - the layout picture of the final layout
 
 Build folder and stage reruns
 -----------------------------
@@ -157,16 +148,16 @@ Repository layout
    * - ``runs/``
      - the table of runs and a record of each run that decided something
    * - ``views/``
-     - the committed hand-off views of release 1.2 (LEF abstract, slow and fast Liberty), written by ``make views``; ``views/eco/`` holds the ECO's slow and fast Liberty, whose LEF is release 1.2's
-   * - ``eco/``, ``eco.mk``
-     - the ECO's patches of the RTL, model and bench, the SHA-256 of the base layout, and the ECO's make rules
-   * - ``tests/cordic/``
-     - the CORDIC error test
+     - the committed hand-off views of ``bbrx`` (LEF abstract, slow and fast Liberty), written by ``make views``, and those of ``bbrx_2ch`` in ``views/2ch/``
+   * - ``tests/``
+     - the CORDIC error test, the four-state check, the mended faults' make rules and the patches that put each fault back, and the inputs of the layout checks' failing runs
+   * - ``eco/``, ``eco.mk``, ``derivative/pointer_backoff.patch``
+     - release 1.4's ECO and the derivative's back-off patch, which run at commit 7f11e1c and are not part of the build
 
 Two-channel derivative
 ----------------------
 
-``make 2ch_<target>`` runs a target of the block on the two-channel derivative ``bbrx_2ch`` in ``build/2ch``: it copies ``rtl/``, ``model/`` and ``tb/`` to ``build/2ch/src``, applies release 1.4's patch, ``derivative/pointer_backoff.patch`` (the pointer load takes the decision cycle's back-off) and ``derivative/bbrx_2ch.patch`` (top renamed, ``CHANNELS`` = 2), writes ``build/2ch/design.json``, and calls the same Makefile with the derivative's top, build folder, settings (``flow/settings_2ch.tcl`` over ``flow/settings.tcl``) and configuration (``signoff/bbrx_2ch.toml``). The targets are those of the block's flow and checks: ``2ch_synth`` to ``2ch_route``, ``2ch_gds``, ``2ch_timing_placed``, ``2ch_timing_routed``, ``2ch_early``, ``2ch_check_layout``, ``2ch_check_layout_routed``, ``2ch_check_clocks_trial``, ``2ch_check_clocks``, ``2ch_check_routed``, ``2ch_check_current`` (after a sign-off run), ``2ch_equiv_routed``, ``2ch_xcheck``, ``2ch_views``, ``2ch_check_views``, ``2ch_scan_shift_routed``, ``2ch_picture``, and ``2ch_signoff_sources``. The derivative's flow ends with ``route_close``, a second timing repair on the first repair's own extracted wires, and its routed DEF is ``build/2ch/results/route_close.def``. Its release is built and signed off in a clean clone with an empty ``build/``, in this order::
+``make 2ch_<target>`` runs a target of the block on the two-channel derivative ``bbrx_2ch`` in ``build/2ch``: it copies ``rtl/``, ``model/`` and ``tb/`` to ``build/2ch/src``, applies ``derivative/bbrx_2ch.patch`` (top renamed, ``CHANNELS`` = 2), writes ``build/2ch/design.json``, and calls the same Makefile with the derivative's top, build folder, settings (``flow/settings_2ch.tcl`` over ``flow/settings.tcl``) and configuration (``signoff/bbrx_2ch.toml``). The targets are those of the block's flow and checks: ``2ch_synth`` to ``2ch_route``, ``2ch_gds``, ``2ch_timing_placed``, ``2ch_timing_routed``, ``2ch_early``, ``2ch_check_layout``, ``2ch_check_layout_routed``, ``2ch_check_clocks_trial``, ``2ch_check_clocks``, ``2ch_check_routed``, ``2ch_check_current`` (after a sign-off run), ``2ch_equiv_routed``, ``2ch_xcheck``, ``2ch_views``, ``2ch_check_views``, ``2ch_scan_shift_routed``, ``2ch_picture``, and ``2ch_signoff_sources``. The derivative's flow ends with ``route_close``, a second timing repair on the first repair's own extracted wires, and its routed DEF is ``build/2ch/results/route_close.def``. Its release is built and signed off in a clean clone with an empty ``build/``, in this order::
 
     make 2ch_route 2ch_gds 2ch_timing_routed 2ch_views
     signoff run signoff/bbrx_2ch.toml --record -j 6
@@ -175,4 +166,4 @@ Two-channel derivative
 
 Sign-off compares the views under ``build/2ch/views`` with the committed ``views/2ch``. Run it alone on the machine at six jobs: at all cores it ran out of the machine's memory (``runs/first-pass-2ch.rst``). From synthesis to the routed timing takes about 34 minutes on eight cores, the views about 10 minutes and the sign-off run about two hours.
 
-``make ci`` runs the derivative's steps (``CI_2CH_STEPS``) beside release 1.4's, routing on cores 7 to 14 against 0 to 7: its placement with the placed checks and early sign-off, the routing with its closing repair, the routed timing and check, and sign-off's source checks (bench and coverage). The routed netlist's equivalence, which took over 15 minutes once the tree copied the clock gates, and the mutants, about 12 minutes at two channels, are left to the derivative's release run, whose sign-off runs both. The back-off cases run at one and two channels on release 1.4's side. A clean-clone run of 25a29d5, alone on the machine, passed 35 of 35 steps in 50 minutes (3,005 s), over the 30-minute aim of both designs; the derivative's side sets the time.
+``make ci`` runs the derivative's steps (``CI_2CH_STEPS``) beside those of ``bbrx``, routing on cores 7 to 14 against 0 to 7: its placement with the placed checks and early sign-off, the routing with its closing repair, the routed timing and check, and sign-off's source checks (bench and coverage). The routed netlist's equivalence, which took over 15 minutes once the tree copied the clock gates, and the mutants, about 12 minutes at two channels, are left to the derivative's release run, whose sign-off runs both. The mended faults' cases run at one to three channels on the side of ``bbrx``. A clean-clone run of 25a29d5, alone on the machine, passed 35 of 35 steps in 50 minutes (3,005 s), over the 30-minute aim of both designs; the derivative's side sets the time.

@@ -422,7 +422,7 @@ The holding registers' paths into the other domain are bounded by ``set_max_dela
 Floorplan and clocking plan
 ---------------------------
 
-The outline is a rectangle of 1.6:1, sized for a starting utilization of 62% of the synthesized cells and the macros. At one channel, synthesis of the frozen RTL gives 1,352,951 um² of cells, which become 1,584,394 um² once every flip-flop is its scan twin, and the four macros take 330,031 um². At 62% the core needs 3,087,782 um², and with a 10 um margin on each side, rounded to whole rows and sites, the die is 2250.72 um by 1406.16 um (3,164,852 um²) and the core 2230.56 um by 1383.48 um (3,085,935 um², 62.0% at the start). The flow derives these numbers from each synthesis.
+The outline is a rectangle of 1.6:1, sized for a starting utilization of 62% of the synthesized cells and the macros. At one channel, synthesis of the frozen RTL gives 1,352,951 um² of cells, which become 1,584,394 um² once every flip-flop is its scan twin, and the four macros take 330,031 um². At 62% the core needs 3,087,782 um², and with a 10 um margin on each side, rounded to whole rows and sites, the die is 2250.72 um by 1406.16 um (3,164,852 um²) and the core 2230.56 um by 1383.48 um (3,085,935 um², 62.0% at the start), 366 rows of 4647 sites. Since the block was handed off, the flow keeps those rows and sites (``core_rows_sites`` in the settings) and no longer sizes the die from each synthesis.
 
 The two-channel derivative ``bbrx_2ch`` takes its outline by the same rule, 1.6:1 at a starting utilization of 62% of the synthesized cells with scan flip-flops and the eight macros. Its first synthesis and floorplan (``make 2ch_synth`` and ``make 2ch_floorplan`` on the sources of commit 2079c22, in ``build/2ch``) give 151,481 cells, of which 149,159 are not buffers or ties and 31,524 are flip-flops. They take 2,700,179 um², which becomes 3,158,177 um² once every flip-flop is its scan twin, and the eight macros take 660,061.5 um². At 62% the core needs 6,158,449 um², and with the same margins, rounded to whole rows and sites, the die is 3167.04 um by 1980.72 um (6,273,019 um²) and the core 3146.88 um by 1958.04 um (6,161,717 um² in 518 rows of 6556 sites, 62.0% at the start). As for ``bbrx``, the die must not grow, nor shrink by more than half a percent (to 6,241,654 um²).
 
@@ -460,7 +460,7 @@ RTL freeze
 
 The RTL is frozen at commit 2fd5406. Its last change put the channel estimator's job registers on the free clock and registered the raw-write select, after the first whole sign-off run missed setup by 0.344 ns from those registers into the estimate store's write staging. The outline above is that RTL's. From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, and its commit names it. Over the workload of release 1.2, the power breakdown shows 994 of the 2,158 ungated ``clk_core`` registers holding constant data, with 6.86 mW of flop power, 721 of them in the BIST logic (in release 1.1, the same count from that release's activity gave 6.89 mW); release 1.2 met its power aims in the layout, so the RTL was not changed for them and they stay the largest power cause left.
 
-Release 1.3 makes one functional change, as an ECO on the routed layout of release 1.2. Release 1.2's vectoring CORDIC only scaled ``S`` down, so a weak window reached the iterations with fewer than 14 bits. Where ``max(|Sr|, |Si|)`` was below 2^12 the CORDIC's error exceeded the 0.1 kHz bound (2.45 kHz from 2^7 and 0.20 kHz from 2^11 in ``make cordic_before_fails``). Four weak packets of the ``long_offset`` run failed on it. Release 1.3 scales the vector up as well, as the Vectoring CORDIC paragraph states, with no register added. The RTL change is in ``eco/cordic_scale_up.patch`` and the testbench's weak packets in ``eco/weak_offset_bench.patch``. The flow applies both to a copy of the RTL, model and testbench, so the frozen sources stay as they are, and the routed database of release 1.2 is rebuilt unchanged before the ECO is made on it. Release 1.4 makes the same change again on that database, with a cut that keeps release 1.2's micro-rotation logic, and the RTL patch is unchanged.
+Releases 1.3 and 1.4 were functional ECOs on the routed layout of release 1.2: the vectoring CORDIC scales ``S`` up as well as down, as the Vectoring CORDIC paragraph states, since a vector scaled down only reached the iterations with fewer than 14 bits and missed the 0.1 kHz bound below 2^12 (2.45 kHz from 2^7, ``make cordic_before_fails`` on a model that scales down only). The RTL now holds that change, the mends of four faults found later (run record "Mended faults of releases 1.4 and 2.0"), and the read-pointer load from the decision's own ``backoff``, and both blocks are laid out from it.
 
 Verification
 ------------
