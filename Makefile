@@ -56,8 +56,8 @@ export FLOW_RESULTS := $(RESULTS)
 export FLOW_REPORTS := $(REPORTS)
 FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/channel_regions.tcl flow/cts_builder.tcl flow/cts_regions.tcl flow/clock_balance.tcl flow/scan_order.tcl flow/routing_counts.tcl $(SDC_FILES) $(wildcard tools/hooks/*.tcl)
 
-# A derivative's settings, read after flow/settings.tcl
-FLOW_SETTINGS ?=
+# The block's own settings, read after flow/settings.tcl: bbrx's, or a derivative's
+FLOW_SETTINGS ?= flow/settings_1ch.tcl
 export FLOW_SETTINGS
 FLOW_COMMON += $(FLOW_SETTINGS)
 KIT_VIEWS := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)
@@ -143,7 +143,7 @@ $(RESULTS)/route_eco.odb: $(STAMPS)/route_eco
 	@cat $(REPORTS)/route_eco.rpt
 
 # A second repair on the first one's own extracted wires, for a layout whose repair left a miss in the nets that it
-# routed again; the derivative ends its flow here
+# routed again
 $(STAMPS)/route_close: $(RESULTS)/route_eco.odb FORCE
 	$(call stamp,route_close,flow/route_eco.tcl $(TIMING_SCRIPTS) $(FLOW_COMMON) $(RESULTS)/route_eco.odb,$(LAYOUT) $(TIME_STAGE) $(KIT_VIEWS))
 $(RESULTS)/route_close.odb: $(STAMPS)/route_close
@@ -153,6 +153,19 @@ $(RESULTS)/route_close.odb: $(STAMPS)/route_close
 	@echo "Running route_close"
 	ECO_FROM=route_eco ECO_TO=route_close $(ROUTE) flow/route_eco.tcl > $(LOGS)/route_close.log 2>&1 || { tail -30 $(LOGS)/route_close.log; exit 1; }
 	@cat $(REPORTS)/route_close.rpt
+
+# Clock skew repair on the closing repair's extracted wires: registers that launch the last setup misses take their
+# clock one level up the tree where their margins allow; the derivative ends its flow here
+$(STAMPS)/route_skew: $(RESULTS)/route_close.odb FORCE
+	$(call stamp,route_skew,flow/route_skew.tcl $(TIMING_SCRIPTS) $(FLOW_COMMON) $(RESULTS)/route_close.odb,$(LAYOUT) $(TIME_STAGE) $(KIT_VIEWS))
+$(RESULTS)/route_skew.odb: $(STAMPS)/route_skew
+	@mkdir -p $(LOGS)
+	$(call time_stage,route_close)
+	@grep -hE "^(slow|fast) " $(REPORTS)/timing_route_close_slow.rpt $(REPORTS)/timing_route_close_fast.rpt
+	@echo "Running route_skew"
+	$(ROUTE) flow/route_skew.tcl > $(LOGS)/route_skew.log 2>&1 || { tail -30 $(LOGS)/route_skew.log; exit 1; }
+	@grep -E "^(Registers|Skew)" $(LOGS)/route_skew.log
+	@cat $(REPORTS)/route_skew.rpt
 
 # Every stage writes its DEF beside its checkpoint
 $(RESULTS)/%.def: $(RESULTS)/%.odb
