@@ -447,9 +447,7 @@ Channel 0 fills the north band and channel 1 the south band. The AHB slave, the 
 
 The macros block Metal1 to Metal4 and Metal5 runs horizontally, so no signal crosses a strip from north to south. The ends of each strip are left clear for the traffic between its sides, and narrow channels between macros get soft placement blockages.
 
-``clk_core`` enters on the north edge next to the north-east corner. A trunk of ``sg13g2_buf_16`` on Metal4 and Metal5 carries it to the center of the registers' bounding box, and an H-tree continues to 16 sub-taps. Each level of the H-tree splits its half at the median register, so every sub-tap serves about the same number of ungated registers, and each buffer stands at the median of its half's registers, clear of the memories. The first split is north and south, so that the two long branches leave the trunk's end in the channel between the memory columns: the memories block Metal4, the vertical routing layer, and a branch that crossed the memory band elsewhere was routed round it. The trunk's end and the two first-level buffers then move to the midpoint of the two buffers that each drives, so that neither branch is much longer than the other. The tree builder balances only below each sub-tap, with at most 300 um between its buffers. Where one of its nets has a driver and a load on either side of a memory, the router must take the wire round the memory's end, so an ``sg13g2_buf_16`` repeater is placed halfway along that way round.
-
-Most registers sit behind clock gates, and the tree behind the largest gates takes up to 1.5 ns, against 0.3 ns under a sub-tap. Each sub-tap therefore drives two short chains of buffers. The register chain holds the ungated registers back until the largest gated groups can meet them, and its length is trimmed region by region. The gate chain gives the region's gates and macros places to hang at the time that each needs. Every gate and every macro hangs on its own ``sg13g2_buf_16`` within 900 um, never across the memory band, so that its wire loads that buffer and not the tree. The trunk and the first H-tree level carry only their own branches: each of their buffers has an early twin beside it, driven from the same net, and a gate or macro that needs that early a clock hangs on the twin. Deeper H-tree nets, the sub-taps and the gate chains take the buffers directly. The 900 um count from the net's driver and its tree cells, never from another gate's buffer, which may move later. Each of these nets takes at most eight loads. Once the gates and memories hang, the stages at the end of each gate chain that nothing hangs on are removed, since they would clock nothing. Below each register chain the tree builder's cells are sized down to the smallest of ``sg13g2_buf_4`` and ``sg13g2_buf_8`` that keeps the slew at their loads under 0.1 ns on estimated wires. These trees are clocked in every cycle, and with ``sg13g2_buf_8`` leaves driving five registers each they took 44% of the clock network's power for 14% of the registers. A tree net that the tree builder leaves with more than eight loads is split in strips across its longer side, each strip behind a ``sg13g2_buf_8``. The designed nets and the wires of these buffers are routed at twice the width and spacing, against the slew of their long wires at the slow corner. A gate's buffer is chosen so that its registers arrive with the ungated ones. A macro's buffer is chosen so that its clock pin arrives 0.5 ns ahead of the earliest of its read registers, which raises the one-cycle read margin from 0.23 ns and cuts the hold that the macro inputs need. The flow balances the tree again on the global routes and on the extracted detailed routes, by the same rules, and the last repair on the routed layout gives a clock buffer below ``sg13g2_buf_16`` that size where its loads see more than 0.135 ns of slew at the slow corner. A clock gate, which comes in one size, gets a ``sg13g2_buf_16`` beside it in that case. A flow check holds every ``A_CLK`` no later than each of its read registers. ``hclk`` enters on the south edge beside the AHB pins. Insertion delay is limited to 2.7 ns and skew to 0.6 ns at every corner, and registers on port paths to 500 ps of the mean arrival. The project's clock check reads these on the routed layout, in functional and shift mode at the slow and fast corners, from the extracted wires with sign-off's capacitance factor for the corner and with the 5% late derate on every clock path. Insertion is the latest arrival at a register's clock pin. Skew is the latest less the earliest of those arrivals, over the registers behind gates and the ungated ones, in one delay calculation; the spread between early and late derates is left to the timing checks. The memories' clock pins and the clock gates' own clock pins are left out of both figures, because each is clocked early on purpose: a memory's pin must stay ahead of every one of its read registers, which the check reports as the memory's lead, and a gate's pin leads its registers by the tree behind it. Sign-off's clock check counts every sink, the memories included, and judges only the port registers against their mean. On the layout of release 1.2 it gave a mean arrival of 2.167 ns at the port registers and 0.388 ns of skew at the slow corner, where the project's check gives 2.502 ns of insertion and 0.407 ns of skew (release 1.1: 2.126 ns and 0.469 ns against 2.475 ns and 0.493 ns).
+``clk_core`` enters on the north edge next to the north-east corner. Both blocks build its tree by regions as described above, with the same settings. At one channel the five halvings give 32 regions of 279 um by 346 um, and the trunk and H-tree reach their centres from the pin. ``hclk`` keeps the tree builder. The designed trunk and H-tree to 16 sub-taps with the tree builder below them, which ``bbrx`` used up to release 1.4, took 3.39 ns of insertion and 1.29 ns of skew on the placement of the mended RTL, with 9 to 12 buffer levels under the channel estimator's gates (run record "Mended faults of releases 1.4 and 2.0").
 
 Scan uses 16 chains, 15 on ``clk_core`` and one on ``hclk``, first stitched by location after the first global placement, so that placement sees their wires. Once the clock tree is built, the 15 ``clk_core`` chains are stitched again in the order of a walk down the tree: each flop is followed by one on the same leaf, or else on the nearest branch, and later branches come first. The walk is cut into 15 chains of equal length, each run from its end nearer the south edge and handed to the scan ports in their order along that edge. Two neighbours whose clock paths part high in the tree are charged the on-chip variation of both parted paths by the shift hold check. With the chains stitched by location, three hops in four were of that kind, and hold repair had put 6,178 buffers and delay cells between two scan flops. Stitched along the tree, 12,937 of the 15,930 hops join two flops on one leaf, and the routed layout of release 1.2 has 630 cells between two scan flops. No chain mixes clocks or ends on a synchronizer's first stage, and ``scan_en`` is buffered as a tree. The layout check reads the chains in the placed and in the routed layout.
 
