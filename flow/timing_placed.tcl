@@ -69,7 +69,7 @@ foreach net {VDD VSS} {
     if {[catch {check_power_grid -net $net} message]} { lappend faults "supply $net: $message" }
 }
 
-# Negative setup slack fails unless the pending list names placed timing
+# Negative setup slack fails unless the pending list names placed timing, of every block or of this one
 set pending_rows {}
 set pending [open $::env(PENDING_FILE)]
 foreach line [split [read $pending] \n] {
@@ -78,8 +78,8 @@ foreach line [split [read $pending] \n] {
 close $pending
 foreach clock {clk_core hclk} {
     set worst [get_property [lindex [find_timing_paths -path_group $clock -path_delay max -group_path_count 1] 0] slack]
-    if {$worst < 0 && "timing_placed" ni $pending_rows} {
-        lappend faults [format "setup slack %.3f ns on %s, and %s does not list timing_placed" $worst $clock $::env(PENDING_FILE)]
+    if {$worst < 0 && "timing_placed" ni $pending_rows && "timing_placed:$::env(TOP)" ni $pending_rows} {
+        lappend faults [format "setup slack %.3f ns on %s, and %s does not list timing_placed:%s" $worst $clock $::env(PENDING_FILE) $::env(TOP)]
     }
 }
 
