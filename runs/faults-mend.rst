@@ -75,3 +75,39 @@ Window, level         Seeds     Weak packets     Over 3 kHz  Worst       RMS err
 ====================  ========  ===============  ==========  ==========  ================
 
 A run stops at its first failure, so a failing seed counts only the packets up to it. Both windows exceed 3 kHz at 15 LSB in about 1.4% of packets, from the rounding of the autocorrelator's input. The specification therefore bounds the estimate at 5 kHz from 15 LSB and 3 kHz from 30 LSB (Verification, Carrier-offset error), and the bench checks each weak packet against the bound for its level. The 5 kHz figure rests on these runs; no packet at 15 LSB was seen above 4.11 kHz with the new window.
+
+Layouts
+-------
+
+Both blocks were laid out anew from the mended RTL, with their handed-off outlines held by fixed rows and sites (``bbrx`` 366 rows of 4647 sites, ``bbrx_2ch`` 518 of 6556).
+
+``bbrx`` with its designed tree. A clean clone of ab8c7a7 (``make signoff SIGNOFF_FLAGS="--record -j 6"``, 4,226 s) rebuilt the layout of the development build and its views, and gave SIGNOFF PASS (30 passed), setup +0.144 ns at the slow corner, hold +0.038 ns at the fast, 53.89 mW. Of the project's own checks only the clock check failed, and far: the tree builder had hung 9 to 12 buffer levels under the channel estimator's gates (``u_sum_gate``, ``u_scaled_gate``)::
+
+    FAIL insertion  clk_core: max 3.390 ns at g_chan[0].u_channel.u_chan_est.scaled_lane[0][15]$_DFF_PN0_/CLK, mean 2.284 ns
+    FAIL skew       clk_core: 1.290 ns from g_chan[0].u_channel.u_timing_search.line_q[50][1]$_DFF_PN0_/CLK (2.100 ns) ...
+    FAIL slew       clk_core: 22978 pins, worst 0.159 ns (rise) at g_chan[0].u_channel.u_mrc.u_bin_gate.u_cell/CLK (gate), 5 over 0.150 ns
+
+Release 1.2's RTL still gives 2.502 ns with the same script, so the designed tree depends on where the placement puts the gated registers. A trial with the derivative's tree by regions and its settings unchanged (``build/flow-try``) gave the figures below, and ``bbrx`` now builds its tree that way (``flow/settings_1ch.tcl``). A review of that change from the requirements, the plan and the specification found that at one channel the first halving falls in the estimator channel, so four regions' leaf nets go round the end of ``u_fftbuf`` or ``u_chest`` (design review C18). That is where the slew misses are. It was not fixed in this release.
+
+=========================  ====================  ======================
+Slow corner, func mode     Designed tree         Tree by regions
+=========================  ====================  ======================
+Insertion, max / mean      3.390 / 2.284 ns      2.194 / 2.031 ns
+Skew                       1.290 ns              0.312 ns
+Slew, pins over 0.15 ns    0.159 ns, 5           0.181 ns, 5
+Setup / hold (fast)        +0.144 / +0.038 ns    +0.072 / +0.024 ns
+=========================  ====================  ======================
+
+``bbrx_2ch``. The flow of 28c1a4c reached -0.068 ns at the slow corner after detailed routing, -0.084 ns after the first repair on extracted wires and -0.093 ns after the closing repair (22 endpoints). Every failing path started at ``g_chan[1].u_channel.u_chan_est.phase[3]`` or ``phase[2]`` and ran through 45 cells into the combiner's ``real_*`` registers. The closing repair undid each step it tried, also with pin swaps and logic rebuilding allowed and with area priced 20 times higher (trials in ``build/2ch-try``, not kept). The two registers had 1.6 ns of setup slack into them and 0.35 ns of hold slack out of them at the fast corner. The new last stage ``route_skew`` moves such registers one level up the tree, which made their clock 0.125 ns earlier::
+
+    Skew moved g_chan[1].u_channel.u_chan_est.phase[3]$_DFF_PN0_: worst launch -0.094 ns, leaf clk_core_g1151_l0_12 0.125 ns, setup into it 1.670 ns, hold out of it 0.346 ns
+    Skew moved g_chan[1].u_channel.u_chan_est.phase[2]$_DFF_PN0_: worst launch -0.082 ns, leaf clk_core_g1151_l0_12 0.124 ns, setup into it 1.608 ns, hold out of it 0.349 ns
+    slow  Setup WNS    0.004 ns  TNS      0.000 ns  0 failing endpoints
+    fast  Hold  WNS    0.099 ns  TNS      0.000 ns  0 failing endpoints
+
+Its first version took only the worst path into each endpoint, moved ``phase[3]`` alone and left -0.078 ns from ``phase[2]``; it now takes up to 32 paths into each. The derivative's clock check on that layout gives 2.622 ns of insertion (mean 2.388 ns) and 0.387 ns of skew at the slow corner, within the limits that release 2.0 missed by 21 ps, and 8 pins over the slew limit (0.227 ns) at the slow corner and 2 (0.176 ns) at the fast.
+
+Surviving mutants
+-----------------
+
+Sign-off's mutants on ``bbrx`` left four survivors (the check passes at 28 of 30 and 9 of 10): 23, ``u_timing_search.best_found`` never reset; 28, ``u_cfg_cross.u_ack_sync.stage1_q`` never reset; 94, ``u_derotator.out_valid`` never reset; 98, ``u_cfo_estimator.sample_count_q`` never reset. No test was added for them. ``best_found`` is written in the cycle that closes every search window, before the evaluation that reads it, and ``sample_count_q`` is cleared by every decision before the estimator is armed, so neither reset can reach a port; 28 and 94 were not analysed.
