@@ -3,57 +3,50 @@ Integrating Changde-BBRX
 
 ``bbrx`` is the dual-antenna 802.11p receive baseband, hardened flat in IHP SG13G2 as one block. You place it whole, feed its supply stripes from TopMetal2, and connect its pins on three edges and its core clock at one corner. It is built with ``CHANNELS`` = 1, one radio with two antennas, and holds four SRAM macros. What the block does at its ports is in the interface specification, and the behaviour behind them in the specification.
 
-Unless a figure names another run, or the Release 1.4 or Release 1.3 section below gives it, it comes from the whole sign-off run of release 1.2 (``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit 37621fb), which gave SIGNOFF PASS on the routed and repaired layout (``route_eco.def``, SHA-256 1949bc15d371...), and after which every one of the project's own checks passed. The run record "Fifth whole sign-off run and release 1.2" describes it.
+Unless a figure names another run, it comes from the whole sign-off run of release 1.5, ``make signoff SIGNOFF_FLAGS="--record -j 6"`` in the development checkout on the layout that commit 0706e1e hands off (flow of 5b82404), not in a clean clone. It gave SIGNOFF PASS (30 passed) on the routed and repaired layout (``route_eco.def``, SHA-256 85d46f89efcf...). Of the project's 22 own check steps, 20 passed. The clock check failed on clock-path slew at the slow corner (under "Clock entry and latency"), and the routed netlist's equivalence with the RTL left 436 compare points undecided after its 30 minutes (under "What was not checked"). ``make signoff`` therefore failed, and release 1.5 is not signed off. The run record "Mended faults of releases 1.4 and 2.0" describes the layout.
 
-Release 1.4
+Release 1.5
 -----------
 
-Release 1.4 replaces release 1.3. It has the same function, the carrier-offset estimator's vectoring CORDIC scaling a weak vector up to 14 bits, made again as a functional ECO on release 1.2's routed layout with a cut that keeps the micro-rotation logic of release 1.2 (run record "ECO cut at the point of difference and release 1.4"). The figures come from its whole sign-off run (``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of f15e09f), which gave SIGNOFF PASS, as did the release run after it, and after which every one of the project's own checks passed.
+Release 1.5 is a new layout of ``bbrx`` from the RTL in ``rtl/``, which holds the function of release 1.4, the read-pointer load from the decision's own ``backoff`` and the mends of four faults (run record "Mended faults of releases 1.4 and 2.0"). Releases 1.3 and 1.4 were functional ECOs on the routed layout of release 1.2, and the release history describes them.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Item
-     - In release 1.4
-   * - Outline, pins, pin shapes, supply stripes
-     - unchanged; the ECO's LEF abstract equals release 1.2's ``views/bbrx.lef`` byte for byte
-   * - Clock tree, scan chains
-     - unchanged; no register was added, no cell of release 1.2 moved or changed size, and the chains keep their order. Two scan data inputs (``phase_q[0]``, ``y_q[13]``) are fed through one new buffer each, which adds delay on a shift path only
-   * - Netlist, SPEF, GDS
-     - new: 1,083 cells added and 386 removed in and beside the estimator, all other cells in their places; take them from ``build/eco/views`` after ``make views``
-   * - Liberty
-     - new views ``views/eco/bbrx_slow.lib`` and ``views/eco/bbrx_fast.lib``. Against release 1.2's views, the arcs of the ADC, demapper and MAC ports are unchanged and those of the AHB ports moved by at most 6.5 ps (``ahb_hrdata``). The setup arcs of the BIST and scan ports on the south edge, whose wires the ECO's routing moved round the new cells, moved by up to 74 ps at the slow corner and 21 ps at the fast (``bist_bm``; ``scan_out`` 23 and 10 ps)
+     - In release 1.5
+   * - Outline, supply stripes
+     - unchanged: 2250.72 x 1406.16 um in 366 rows of 4647 sites, with the same TopMetal1 stripes, so the TopMetal2 straps under "Supply connection" stand
+   * - Pins
+     - every port keeps its edge, layer and pin shape, but the floorplan placed the pins afresh for the new netlist. Against release 1.2's LEF abstract, 418 of the 445 signal pins moved along their edge, 135 of them by more than 100 um and ``bist_bm[41]`` by 799 um, and the order of the bits along each edge changed. ``clk_core`` and the 16 ``scan_in`` pins kept their places. Take every position from the new LEF abstract. The pin map below was generated from the new DEF.
+   * - Netlist, Liberty, LEF, SPEF, GDS, SDC
+     - all new. ``views/bbrx.lef``, ``views/bbrx_slow.lib`` and ``views/bbrx_fast.lib`` are in the repository, and ``make views`` writes the rest under ``build/views``. The ECO views of releases 1.3 and 1.4 (``views/eco/``) no longer exist.
+   * - Clock tree
+     - built by regions, as the derivative's, with 32 regions of 279 by 346 um (specification, Floorplan and clocking plan). The mean clock arrival at the registers is 1.934 ns at the slow corner, against 2.167 ns in release 1.2, so balance the chip's tree again with the figures under "Clock entry and latency"
+   * - Scan chains
+     - 16 chains of the same lengths, in a new order that follows the new tree
    * - Timing
-     - setup inside the block +0.050 ns at the slow corner, on release 1.2's worst endpoint; the ECO's registers +0.091 ns at worst. Hold, the port budgets and the clock tree are those of release 1.2 (hold +0.043 ns fast)
-   * - Function
-     - as release 1.3: the CORDIC's own error is at most 0.063 kHz in every octave of the vector's length, against up to 2.45 kHz in release 1.2
+     - setup +0.073 ns at the slow corner and hold +0.024 ns at the fast corner, the worst of both modes, with the port budgets under "Port budgets"
+   * - Power
+     - 61.45 mW at the workload, 28.08 mW of it in the clock network (release 1.2: 53.30 and 20.40 mW)
 
-Release 1.4 has one known difference from the interface specification (Configuration and commands). When the core loads a new ``backoff`` in the cycles from the live strobe ``s`` to ``s + 5`` of a candidate that then decides, the decision takes the new value for its search window and the old one for its read pointer, so the replay starts at the old offset. The specification takes the decision cycle's value for both, and the two-channel derivative does so. The directed bench case ``make backoff_before_fails`` shows the fault at a load in cycle ``s``. The bench's ``reset_min`` run, whose configuration writes land at random cycles, meets it at 6 of 40 seeds in sign-off's simulator (seeds 2, 14, 15, 29, 35 and 40) and at 5 of 40 in the team's simulator (7, 14, 23, 27 and 35), and passes at seed 1, the seed that sign-off runs (run record "Back-off of the pointer load"). A system that changes ``backoff`` only in a write that leaves the channel disabled, and enables the channel with a later write that keeps ``backoff``, never meets the case. A fix needs a functional ECO of release 1.4, which is not planned.
-
-Release 1.3
------------
-
-Release 1.3 is a functional ECO on the routed layout of release 1.2: the carrier-offset estimator's vectoring CORDIC now scales a weak vector up to 14 bits before its micro-rotations (see the specification's Vectoring CORDIC and RTL freeze sections). For the chip this changes the following. The figures come from the whole sign-off run of release 1.3 (``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of 17b168d), which gave SIGNOFF OPEN: the layout is handed off with the setup miss below open, not signed off (run record "Functional ECO and release 1.3").
+The function is that of release 1.4, with its CORDIC that scales a weak vector up to 14 bits. The four mends show at the ports as follows.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
-   * - Item
-     - In release 1.3
-   * - Outline, pins, pin shapes, supply stripes
-     - unchanged; the ECO's LEF abstract equals release 1.2's ``views/bbrx.lef`` byte for byte, so a floorplan built on release 1.2's LEF stands
-   * - Clock tree, scan chains
-     - unchanged; no register was added, and no cell of release 1.2 moved
-   * - Netlist, SPEF, GDS
-     - new: 1,224 cells added and 614 removed in and beside the estimator, all other cells in their places; take them from ``build/eco/views`` after ``make views``
-   * - Liberty
-     - new views ``views/eco/bbrx_slow.lib`` and ``views/eco/bbrx_fast.lib``. Against release 1.2's views, the arcs of the ADC, demapper, MAC and AHB ports moved by at most 2.3 ps. The setup and hold arcs of the BIST and scan ports on the south edge, whose wires the ECO's routing moved round the new cells, moved by up to 91 ps at the slow corner and 26 ps at the fast (``bist_din``; ``scan_out`` 22 and 9 ps)
-   * - Timing
-     - setup inside the block missed by 0.176 ns at the slow corner on five estimator registers, which release 1.4 closes; the port budgets, hold and the clock tree are those of release 1.2
-   * - Function
-     - ``STATUS3`` on weak packets: the CORDIC's own error is at most 0.063 kHz in every octave of the vector's length, against up to 2.45 kHz before; the estimate on the weakest packets is limited by the rounding of the lag products (2.55 kHz worst in the testbench, inside the 3 kHz bound)
+   * - Case
+     - At the ports of release 1.5
+   * - A long-training search window whose scores are all zero (for example with ``lts_offset`` at -128)
+     - END with code NOSYNC, then IDLE with ``det_thr`` in force again, where the block used to send SYNC with metric 0 and frame the zeros (specification, Long-training cross-correlator and timing search)
+   * - A core reset that falls in the first cycles after a fabric reset
+     - ``GSTATUS[0]`` rises at the second or third ``hclk`` edge after ``rst_core_n`` falls, as after any core reset, and channel accesses sampled after that edge get ERROR. It used to rise up to four edges late, and accesses in between got OKAY (interface specification, AHB-Lite transfers).
+   * - The carrier-offset estimate in ``STATUS3`` after any decision
+     - taken over the window that ends at the 80th sample after the decision, 16 samples later than before, so that a packet that restarts another 10 us in is not measured over the earlier short training. The estimate must be within 3 kHz of the offset from 30 LSB and within 5 kHz from 15 LSB (specification, Carrier-offset estimator and Verification).
+   * - A core load of a new ``backoff`` in cycles ``s`` to ``s + 5`` of a strobe whose candidate decides
+     - the new value serves both the search window and the read-pointer load, so the replay starts at the new offset (interface specification, Configuration and commands)
 
 The block
 ---------
@@ -64,7 +57,7 @@ Item              Value
 Die               2250.72 x 1406.16 um (3,164,872 um²), origin at the lower-left corner
 Core              2230.56 x 1383.48 um
 Macros            ``u_pbuf0``, ``u_pbuf1`` and ``u_chest`` (256x64), ``u_fftbuf`` (64x64)
-Placed cells      93,010, 68.8% utilization
+Placed cells      104,871, 72.8% utilization
 Signal routing    Metal1 to Metal5, with no wire on TopMetal1 or TopMetal2
 Power grid        Metal1 rails, Metal5 and TopMetal1 stripes
 Left to the chip  TopMetal2
@@ -79,73 +72,77 @@ The table below was generated by ``scripts/pin_map.py`` from the PINS section of
 
 .. Generated by scripts/pin_map.py from build/flow/results/route_eco.def; do not edit by hand.
 
-=====  ==========================  =========  ======  ====  ====================
-Edge   Port                        Direction  Layer   Pins  Span (um)
-=====  ==========================  =========  ======  ====  ====================
-North  ``clk_core``                input      Metal2  1     x 2190.72
-East   ``dm_carrier[0..5]``        output     Metal3  6     y 501.90 to 508.62
-East   ``dm_last[0]``              output     Metal3  1     y 497.70
-East   ``mac_event_code[0..2]``    output     Metal3  3     y 330.54 to 334.74
-East   ``mac_event_metric[0..7]``  output     Metal3  8     y 322.14 to 332.22
-East   ``mac_event_valid[0]``      output     Metal3  1     y 329.70
-East   ``dm_valid[0]``             output     Metal3  1     y 266.70
-East   ``dm_q[0..15]``             output     Metal3  16    y 152.46 to 183.54
-East   ``dm_i[0..15]``             output     Metal3  16    y 123.90 to 143.22
-East   ``dm_weight[0..11]``        output     Metal3  12    y 56.70 to 67.62
-South  ``scan_in[0,10]``           input      Metal2  2     x 20.64 to 21.60
-South  ``bist_din[0..63]``         input      Metal2  64    x 573.60 to 1954.08
-South  ``scan_out[0..15]``         output     Metal2  16    x 773.28 to 790.56
-South  ``bist_addr[0,2..7]``       input      Metal2  7     x 799.20 to 1087.20
-South  ``bist_bm[0..63]``          input      Metal2  64    x 804.96 to 1960.80
-South  ``scan_en``                 input      Metal2  1     x 925.92
-South  ``bist_wen``                input      Metal2  1     x 999.84
-South  ``bist_ren``                input      Metal2  1     x 1019.04
-South  ``ahb_hwdata[0..31]``       input      Metal2  32    x 1106.40 to 1188.00
-South  ``bist_dout[0..63]``        output     Metal2  64    x 1125.60 to 1447.20
-South  ``ahb_haddr[0..11]``        input      Metal2  12    x 1181.28 to 1281.12
-South  ``ahb_hsize[0..2]``         input      Metal2  3     x 1183.20 to 1232.16
-South  ``hresetn``                 input      Metal2  1     x 1186.08
-South  ``hclk``                    input      Metal2  1     x 1206.24
-South  ``ahb_hrdata[0..31]``       output     Metal2  32    x 1210.08 to 1321.44
-South  ``bist_sel[0..3]``          input      Metal2  4     x 1225.44 to 1228.32
-South  ``ahb_hwrite``              input      Metal2  1     x 1237.92
-South  ``ahb_hready``              input      Metal2  1     x 1238.88
-South  ``ahb_hsel``                input      Metal2  1     x 1239.84
-South  ``ahb_htrans[0,1]``         input      Metal2  2     x 1240.80 to 1394.40
-South  ``ahb_hreadyout``           output     Metal2  1     x 1245.60
-South  ``ahb_hresp``               output     Metal2  1     x 1246.56
-South  ``scan_mode``               input      Metal2  1     x 1325.28
-South  ``rst_core_n``              input      Metal2  1     x 1332.00
-South  ``bist_men``                input      Metal2  1     x 1590.24
-South  ``bist_addr[1]``            input      Metal2  1     x 1627.68
-South  ``bist_en``                 input      Metal2  1     x 1632.48
-South  ``scan_in[1..9,11..15]``    input      Metal2  14    x 2203.68 to 2229.60
-West   ``adc_data[0..47]``         input      Metal3  48    y 683.34 to 1028.58
-West   ``adc_valid[0]``            input      Metal3  1     y 762.30
-=====  ==========================  =========  ======  ====  ====================
+=====  =============================  =========  ======  ====  ====================
+Edge   Port                           Direction  Layer   Pins  Span (um)
+=====  =============================  =========  ======  ====  ====================
+North  ``clk_core``                   input      Metal2  1     x 2190.72
+East   ``dm_carrier[0..5]``           output     Metal3  6     y 494.34 to 506.10
+East   ``dm_last[0]``                 output     Metal3  1     y 492.66
+East   ``mac_event_code[0..2]``       output     Metal3  3     y 338.94 to 343.14
+East   ``mac_event_metric[0..7]``     output     Metal3  8     y 316.26 to 335.58
+East   ``mac_event_valid[0]``         output     Metal3  1     y 333.06
+East   ``dm_valid[0]``                output     Metal3  1     y 199.50
+East   ``dm_i[0..15]``                output     Metal3  16    y 167.58 to 195.30
+East   ``dm_q[0..15]``                output     Metal3  16    y 123.06 to 146.58
+East   ``dm_weight[0..11]``           output     Metal3  12    y 77.70 to 87.78
+South  ``scan_in[0,10]``              input      Metal2  2     x 20.64 to 21.60
+South  ``bist_din[0]``                input      Metal2  1     x 270.24
+South  ``bist_bm[0..63]``             input      Metal2  64    x 528.48 to 1963.68
+South  ``bist_din[1..46,49..52,54]``  input      Metal2  51    x 611.04 to 1413.60
+South  ``bist_addr[6,7]``             input      Metal2  2     x 648.48 to 654.24
+South  ``scan_out[0..15]``            output     Metal2  16    x 823.20 to 840.48
+South  ``bist_addr[0..5]``            input      Metal2  6     x 962.40 to 1130.40
+South  ``scan_en``                    input      Metal2  1     x 1065.12
+South  ``bist_men``                   input      Metal2  1     x 1108.32
+South  ``bist_wen``                   input      Metal2  1     x 1109.28
+South  ``bist_dout[0..63]``           output     Metal2  64    x 1119.84 to 1383.84
+South  ``ahb_hwdata[0..31]``          input      Metal2  32    x 1136.16 to 1214.88
+South  ``ahb_haddr[0..11]``           input      Metal2  12    x 1194.72 to 1246.56
+South  ``ahb_hsize[0..2]``            input      Metal2  3     x 1197.60 to 1239.84
+South  ``hresetn``                    input      Metal2  1     x 1216.80
+South  ``ahb_hsel``                   input      Metal2  1     x 1240.80
+South  ``ahb_hready``                 input      Metal2  1     x 1241.76
+South  ``ahb_htrans[0,1]``            input      Metal2  2     x 1242.72 to 1394.40
+South  ``hclk``                       input      Metal2  1     x 1244.64
+South  ``ahb_hwrite``                 input      Metal2  1     x 1247.52
+South  ``ahb_hrdata[0..31]``          output     Metal2  32    x 1248.48 to 1342.56
+South  ``ahb_hreadyout``              output     Metal2  1     x 1251.36
+South  ``ahb_hresp``                  output     Metal2  1     x 1252.32
+South  ``bist_sel[0..3]``             input      Metal2  4     x 1254.24 to 1260.96
+South  ``bist_en``                    input      Metal2  1     x 1331.04
+South  ``scan_mode``                  input      Metal2  1     x 1371.36
+South  ``rst_core_n``                 input      Metal2  1     x 1373.28
+South  ``bist_ren``                   input      Metal2  1     x 1642.08
+South  ``bist_din[47,48,53,55..63]``  input      Metal2  12    x 1797.60 to 1954.08
+South  ``scan_in[1..9,11..15]``       input      Metal2  14    x 2203.68 to 2229.60
+West   ``adc_data[0..47]``            input      Metal3  48    y 683.34 to 994.98
+West   ``adc_valid[0]``               input      Metal3  1     y 765.66
+=====  =============================  =========  ======  ====  ====================
 
 Clock entry and latency
 -----------------------
 
 Both clocks enter as single pins and drive the block's own trees. ``clk_core`` runs at 160 MHz (6.25 ns) and ``hclk`` at 80 MHz (12.5 ns). They are asynchronous, and the block crosses between them itself. In the scan shift mode both run at 25 MHz (40 ns). Sign-off timed each clock pin driven by ``sg13g2_buf_8``.
 
-The block's tree delivers the clock to the port registers some time after it reaches the pin, and every port budget counts from the mean of that arrival. Build the chip's tree so that it reaches the block's clock pin earlier than the chip's own registers by the mean arrival below, as for a sink with its own insertion delay. The Liberty views already carry the block's insertion in every arc, so your static timing needs no added latency for the block. The figure is for your clock tree builder.
+The block's tree delivers the clock to its registers some time after it reaches the pin, and every port budget counts from the mean of that arrival. Build the chip's tree so that it reaches the block's clock pin earlier than the chip's own registers by the mean arrival below, as for a sink with its own insertion delay. The Liberty views already carry the block's insertion in every arc, so your static timing needs no added latency for the block. The figure is for your clock tree builder.
 
 ========  =======  ====================  ===================================
 Clock     Corner   Mean arrival at the   Largest offset of a port register
-                   port registers (ns)   from the mean (ns)
+                   registers (ns)        from the mean (ns)
 ========  =======  ====================  ===================================
-clk_core  slow     2.167                 0.141 (limit 0.5)
-clk_core  typical  1.410                 0.096
-clk_core  fast     0.986                 0.068
-hclk      slow     0.537                 0.007
-hclk      typical  0.343                 0.007
-hclk      fast     0.237                 0.007
+clk_core  slow     1.934                 0.142 (limit 0.5)
+clk_core  typical  1.267                 0.091
+clk_core  fast     0.895                 0.064
+hclk      slow     0.468                 0.126
+hclk      typical  0.295                 0.081
+hclk      fast     0.199                 0.056
 ========  =======  ====================  ===================================
 
 These figures are from sign-off's clock check in the functional mode of the whole sign-off run, and the shift mode gives the same arrivals.
 
-The project's clock check (``make check_clocks``) reads the routed layout with the extracted wires scaled for each corner as sign-off scales them, in both modes. On this layout it gives ``clk_core`` 2.502 ns of insertion (mean 2.275 ns) and 0.407 ns of skew at the slow corner, 1.164 ns (mean 1.035 ns) and 0.212 ns at the fast corner, and ``hclk`` 0.574 ns and 0.017 ns at the slow corner. With the early derate on the earliest register, ``clk_core`` skew at the slow corner is 0.607 ns. Every memory clock pin arrives 0.464 to 0.550 ns ahead of its first read register at the slow corner and 0.170 to 0.221 ns at the fast. No clock tree pin is over the 0.15 ns slew limit: the worst is 0.139 ns at the slow corner and 0.089 ns at the fast. Sign-off's own clock check reports 0.388 ns of skew on ``clk_core`` at the slow corner, with the memories' clock pins among the sinks.
+The project's clock check (``make check_clocks``) reads the routed layout with the extracted wires scaled for each corner as sign-off scales them, in both modes. On this layout it gives ``clk_core`` 2.194 ns of insertion (mean 2.031 ns) and 0.312 ns of skew at the slow corner, 1.038 ns (mean 0.939 ns) and 0.165 ns at the fast corner, and ``hclk`` 0.524 ns and 0.165 ns at the slow corner. With the early derate on the earliest register, ``clk_core`` skew at the slow corner is 0.491 ns. Every memory clock pin arrives 0.392 to 0.429 ns ahead of its first read register at the slow corner and 0.150 to 0.189 ns at the fast. Sign-off's own clock check reports 0.297 ns of skew on ``clk_core`` at the slow corner, over the 15,553 register clock pins.
+
+Clock-path slew misses its 0.15 ns limit at the slow corner on 5 pins, 0.181 ns at worst (``clk_core_r11_s1_2/A``), at the first ladder stages and one gate of regions 11 and 14, whose leaf nets run round the memories of the estimator channel (design review C18). The fast corner has 0.136 ns at worst and no pin over. This is an open item in ``signoff/pending``, and the clock check fails on it.
 
 Resets
 ------
@@ -176,30 +173,30 @@ A shorter reset is outside the specification. Both resets may overlap in any ord
 Port budgets
 ------------
 
-Every budget is an input or output delay counted from the mean clock arrival at the block's port registers. For an input, the max delay is the latest time after that clock edge at which the chip may change the pin, and the min delay the earliest. For an output, the max delay is the time that the chip's capture needs before the next edge, and the min delay the hold time that it needs after the edge. The functional budgets are those of the specification: ADC inputs 3.1 ns, demapper outputs 2.2 ns, MAC outputs 2.8 ns and AHB 5.0 ns each way. BIST and scan ports take 40% of their clock's period each way, and in the shift mode every port takes 40% of the 40 ns shift period. Sign-off timed every input driven by ``sg13g2_buf_2`` and every output loaded with 20 fF, and each port is buffered at its pin.
+Every budget is an input or output delay counted from the mean clock arrival at the block's registers. For an input, the max delay is the latest time after that clock edge at which the chip may change the pin, and the min delay the earliest. For an output, the max delay is the time that the chip's capture needs before the next edge, and the min delay the hold time that it needs after the edge. The functional budgets are those of the specification: ADC inputs 3.1 ns, demapper outputs 2.2 ns, MAC outputs 2.8 ns and AHB 5.0 ns each way. BIST and scan ports take 40% of their clock's period each way, and in the shift mode every port takes 40% of the 40 ns shift period. Sign-off timed every input driven by ``sg13g2_buf_2`` and every output loaded with 20 fF, and each port is buffered at its pin.
 
-The tables were generated by ``scripts/port_budgets.py`` from the output folder of the release run, which signs off the same layout as the whole sign-off run and writes into the same folder. Slack is in ns at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners. A port counts as timed when a path from or to it was the worst path at one of its endpoints, so that the report gives its slack. Of the AHB inputs, ``ahb_haddr[0]``, ``ahb_haddr[1]``, ``ahb_hsel``, ``ahb_hsize[2]`` and ``ahb_htrans[1]`` reach only endpoints where another path is worst, so their slack is at least that of those endpoints, all of which passed; ``ahb_htrans[0]`` is not read at all. For the resets, setup includes recovery and hold includes removal. "none" means that no path of that kind is timed (``rst_core_n`` has no hold check), and "held" that the mode holds the pin constant. After a whole sign-off run you can renew the tables with ``python3 scripts/port_budgets.py build/signoff/bbrx``.
+The tables were generated by ``scripts/port_budgets.py`` from the output folder of the whole sign-off run. Slack is in ns at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners. A port counts as timed when a path from or to it was the worst path at one of its endpoints, so that the report gives its slack. Of the AHB inputs, ``ahb_haddr[0]``, ``ahb_hready``, ``ahb_hsize[1]`` and ``ahb_hsize[2]`` reach only endpoints where another path is worst, so their slack is at least that of those endpoints, all of which passed; ``ahb_htrans[0]`` is not read at all. For the resets, setup includes recovery and hold includes removal. "none" means that no path of that kind is timed (``rst_core_n`` has no hold check), and "held" that the mode holds the pin constant. After a whole sign-off run you can renew the tables with ``python3 scripts/port_budgets.py build/signoff/bbrx``.
 
-.. Generated by scripts/port_budgets.py from build/signoff/bbrx (verdict PASS, routed DEF 1949bc15d371); do not edit by hand.
+.. Generated by scripts/port_budgets.py from build/signoff/bbrx (verdict PASS, routed DEF 85d46f89efcf); do not edit by hand.
 
 Mode ``func``:
 
 ===================  ==========  ========  ====================  ==========  ==========  =========  =========
 Ports                Timed       Clock     Max / min delay (ns)  Setup slow  Setup fast  Hold slow  Hold fast
 ===================  ==========  ========  ====================  ==========  ==========  =========  =========
-ADC inputs           49 of 49    clk_core  3.1 / 0               +1.508      +2.348      +0.543     +0.203
-demapper outputs     52 of 52    clk_core  2.2 / 0               +2.445      +3.342      +0.803     +0.275
-MAC outputs          12 of 12    clk_core  2.8 / 0               +1.844      +2.737      +1.027     +0.342
-AHB inputs           46 of 52    hclk      5 / 0                 +3.965      +5.870      +0.345     +0.106
-AHB outputs          34 of 34    hclk      5 / 0                 +6.184      +6.748      +0.508     +0.175
-fabric reset inputs  1 of 1      hclk      5 / 0                 +5.387      +6.427      +0.619     +0.208
-core reset inputs    1 of 1      none      max delay 6.25        +4.822      +5.682      none       none
-BIST inputs          144 of 144  clk_core  2.5 / 0               +1.794      +2.865      +0.308     +0.058
-BIST outputs         64 of 64    clk_core  2.5 / 0               +2.177      +3.053      +0.809     +0.257
-scan data inputs     15 of 15    clk_core  2.5 / 0               +1.534      +2.857      +0.513     +0.142
-scan data inputs     1 of 1      hclk      5 / 0                 +5.812      +6.643      +0.939     +0.290
-scan data outputs    15 of 15    clk_core  2.5 / 0               +1.593      +2.853      +1.045     +0.359
-scan data outputs    1 of 1      hclk      5 / 0                 +5.982      +6.679      +0.909     +0.312
+ADC inputs           49 of 49    clk_core  3.1 / 0               +1.607      +2.409      +0.560     +0.188
+demapper outputs     52 of 52    clk_core  2.2 / 0               +2.497      +3.366      +0.746     +0.256
+MAC outputs          12 of 12    clk_core  2.8 / 0               +2.117      +2.827      +0.818     +0.281
+AHB inputs           47 of 52    hclk      5 / 0                 +4.309      +6.017      +0.566     +0.203
+AHB outputs          34 of 34    hclk      5 / 0                 +6.102      +6.719      +0.622     +0.210
+fabric reset inputs  1 of 1      hclk      5 / 0                 +5.505      +6.479      +0.628     +0.201
+core reset inputs    1 of 1      none      max delay 6.25        +5.530      +5.954      none       none
+BIST inputs          144 of 144  clk_core  2.5 / 0               +1.973      +2.941      +0.418     +0.106
+BIST outputs         64 of 64    clk_core  2.5 / 0               +2.141      +3.026      +0.765     +0.264
+scan data inputs     15 of 15    clk_core  2.5 / 0               +1.706      +2.890      +0.607     +0.185
+scan data inputs     1 of 1      hclk      5 / 0                 +5.810      +6.628      +0.979     +0.323
+scan data outputs    15 of 15    clk_core  2.5 / 0               +1.080      +2.536      +0.881     +0.303
+scan data outputs    1 of 1      hclk      5 / 0                 +5.944      +6.664      +0.938     +0.327
 scan control inputs  0 of 2      clk_core  2.5 / 0               held at 0   held        held       held
 ===================  ==========  ========  ====================  ==========  ==========  =========  =========
 
@@ -208,19 +205,19 @@ Mode ``shift``:
 ===================  ==========  ========  ====================  ==========  ==========  =========  =========
 Ports                Timed       Clock     Max / min delay (ns)  Setup slow  Setup fast  Hold slow  Hold fast
 ===================  ==========  ========  ====================  ==========  ==========  =========  =========
-ADC inputs           49 of 49    clk_core  16 / 0                +22.358     +23.198     +0.543     +0.203
-demapper outputs     52 of 52    clk_core  16 / 0                +22.395     +23.292     +0.803     +0.275
-MAC outputs          12 of 12    clk_core  16 / 0                +22.394     +23.286     +1.027     +0.342
-AHB inputs           46 of 52    hclk      16 / 0                +20.465     +22.370     +0.345     +0.106
-AHB outputs          34 of 34    hclk      16 / 0                +22.684     +23.248     +0.508     +0.175
-fabric reset inputs  1 of 1      hclk      16 / 0                +18.853     +21.784     +0.619     +0.208
-core reset inputs    1 of 1      none      max delay 6.25        +1.502      +4.390      none       none
-BIST inputs          144 of 144  clk_core  16 / 0                +22.044     +23.115     +0.308     +0.058
-BIST outputs         64 of 64    clk_core  16 / 0                +22.427     +23.303     +0.809     +0.257
-scan data inputs     15 of 15    clk_core  16 / 0                +21.784     +23.107     +0.513     +0.142
-scan data inputs     1 of 1      hclk      16 / 0                +22.312     +23.143     +0.939     +0.290
-scan data outputs    15 of 15    clk_core  16 / 0                +21.843     +23.103     +1.045     +0.359
-scan data outputs    1 of 1      hclk      16 / 0                +22.482     +23.179     +0.909     +0.312
+ADC inputs           49 of 49    clk_core  16 / 0                +22.457     +23.260     +0.560     +0.188
+demapper outputs     52 of 52    clk_core  16 / 0                +22.446     +23.316     +0.746     +0.256
+MAC outputs          12 of 12    clk_core  16 / 0                +22.667     +23.377     +0.818     +0.281
+AHB inputs           47 of 52    hclk      16 / 0                +20.809     +22.517     +0.566     +0.203
+AHB outputs          34 of 34    hclk      16 / 0                +22.602     +23.219     +0.622     +0.210
+fabric reset inputs  1 of 1      hclk      16 / 0                +18.935     +21.796     +0.628     +0.201
+core reset inputs    1 of 1      none      max delay 6.25        +2.666      +4.810      none       none
+BIST inputs          144 of 144  clk_core  16 / 0                +22.223     +23.191     +0.418     +0.106
+BIST outputs         64 of 64    clk_core  16 / 0                +22.391     +23.276     +0.765     +0.264
+scan data inputs     15 of 15    clk_core  16 / 0                +21.956     +23.140     +0.607     +0.185
+scan data inputs     1 of 1      hclk      16 / 0                +22.310     +23.128     +0.979     +0.323
+scan data outputs    15 of 15    clk_core  16 / 0                +21.330     +22.786     +0.881     +0.303
+scan data outputs    1 of 1      hclk      16 / 0                +22.444     +23.164     +0.938     +0.327
 scan control inputs  0 of 2      clk_core  16 / 0                held at 1   held        held       held
 ===================  ==========  ========  ====================  ==========  ==========  =========  =========
 
@@ -253,33 +250,33 @@ Feed the stripes from horizontal TopMetal2 straps 10 um wide, with each net's st
      - 420
      - ``scripts/supply_sources.py`` on the routed DEF
    * - Static drop, ideal supply at the crossings
-     - 0.133% (1.60 mV)
-     - 0.172% (2.06 mV)
+     - 0.182% (2.18 mV)
+     - 0.138% (1.66 mV)
      - whole sign-off run
    * - Worst point (um)
-     - (471.32, 543.87)
-     - (1042.80, 782.07)
+     - (11.01, 695.35)
+     - (1244.31, 857.79)
      - whole sign-off run
    * - Average current
-     - 44.4 mA
-     - 44.4 mA
-     - 53.30 mW at 1.2 V
+     - 51.2 mA
+     - 51.2 mA
+     - 61.45 mW at 1.2 V
    * - Average current per crossing
-     - 0.109 mA
-     - 0.106 mA
-     - 44.4 mA over the crossings
+     - 0.126 mA
+     - 0.122 mA
+     - 51.2 mA over the crossings
    * - DC current density, worst layer
-     - 0.229 of the limit (Metal1)
-     - 0.239 of the limit (Metal1)
+     - 0.196 of the limit (Metal1)
+     - 0.197 of the limit (Metal1)
      - ``make check_current`` on the whole sign-off run
    * - DC current density on TopMetal1
-     - 0.008 of the limit
+     - 0.009 of the limit
      - 0.008 of the limit
      - ``make check_current`` on the whole sign-off run
 
-Sign-off's power and IR checks in the whole sign-off run fed each supply only at these crossings. The workload took 53.30 mW at the typical corner (1.2 V, 25 C), of which 20.40 mW is the clock and 0.024 mW leakage (release 1.1: 59.70 mW and 26.33 mW). ``runs/power-breakdown-1.2.rst`` splits it by part of the clock network, clock gate, register group and logic. The limits are 3% static drop per rail and DC current density within the technology LEF's limits.
+Sign-off's power and IR checks in the whole sign-off run fed each supply only at these crossings. The workload took 61.45 mW at the typical corner (1.2 V, 25 C), of which 28.08 mW is the clock network and 0.027 mW leakage. The limits are 3% static drop per rail and DC current density within the technology LEF's limits.
 
-Static drops add across the levels of a hierarchy. The 3% per rail holds from the chip's supply to every cell, so the chip's own drop down to the TopMetal2 straps over the block adds to the block's drop, which was measured with an ideal supply at every crossing. With the block taking 0.133% on VDD and 0.172% on VSS, the chip's grid may drop at most 2.87% (34.4 mV of 1.2 V) on VDD and 2.83% (33.9 mV) on VSS at the worst crossing over the block.
+Static drops add across the levels of a hierarchy. The 3% per rail holds from the chip's supply to every cell, so the chip's own drop down to the TopMetal2 straps over the block adds to the block's drop, which was measured with an ideal supply at every crossing. With the block taking 0.182% on VDD and 0.138% on VSS, the chip's grid may drop at most 2.82% (33.8 mV of 1.2 V) on VDD and 2.86% (34.3 mV) on VSS at the worst crossing over the block.
 
 Over the block
 --------------
@@ -318,7 +315,7 @@ Hand-off views
 
 Each Liberty view is written in a session that reads its corner alone. The kit's extraction rules are nominal only, so the wires are scaled as sign-off scales them for its slow and fast corners. Clocks are propagated, so the block's insertion delay is in every arc. Setup and hold carry the block's 5% timing derate, because the model writer leaves derates out and the script measures those checks again with it; the delay arcs are nominal at their corner, for your own derate to scale. The inputs are driven with the slews that ``sg13g2_buf_2`` gives at the corner. The clock pins have no driving cell, because its delay would appear in every arc and the chip drives the pins itself. The views model the functional mode (``scan_en`` and ``scan_mode`` low), so for scan timing use the netlist, the SPEF and the shift SDC. The kit has no memory view at -40 C, so the fast view pairs cells at -40 C with memories at -55 C, as sign-off's fast corner does.
 
-``make check_views`` compares each Liberty view with the block's own routed timing at its corner and fails where they differ by more than 20 ps. In the whole sign-off run none of the 1,752 figures of each view differed by more than 2 ps from the routed timing at its corner, and the slow view read at the fast corner failed 1,748 of them, as it must.
+``make check_views`` compares each Liberty view with the block's own routed timing at its corner and fails where they differ by more than 20 ps. In the whole sign-off run none of the 1,752 figures of each view differed by more than 2 ps from the routed timing at its corner, and the slow view read at the fast corner failed all 1,752, as it must.
 
 Test access
 -----------
@@ -332,7 +329,7 @@ Chains   Ports                                Clock         Flip-flops
 15       ``scan_in[15]`` to ``scan_out[15]``  ``hclk``      378
 =======  ===================================  ============  ===================
 
-Hold ``scan_mode`` high for every scan test, because it bypasses both reset synchronizers. ``scan_en`` shifts every chain, and the clock gates pass the clock while it is high. Shift at 25 MHz on both clocks, the rate at which sign-off timed the shift mode. ``make scan_shift`` shifts a pattern through every chain of the placed netlist in simulation, and ``make scan_shift_routed`` through every chain of the routed netlist that ``make views`` writes, with the clock tree, repair buffers and hold cells in it. Both passed in the release's ``make signoff`` run.
+Hold ``scan_mode`` high for every scan test, because it bypasses both reset synchronizers. ``scan_en`` shifts every chain, and the clock gates pass the clock while it is high. Shift at 25 MHz on both clocks, the rate at which sign-off timed the shift mode. ``make scan_shift`` shifts a pattern through every chain of the placed netlist in simulation, and ``make scan_shift_routed`` through every chain of the routed netlist that ``make views`` writes, with the clock tree, repair buffers and hold cells in it. Both passed in the whole sign-off run.
 
 The memories are tested through the ``bist_`` port, which drives their own BIST pins. ``bist_sel`` names memory ``4c + k``, with k = 0 for ``u_pbuf0``, 1 for ``u_pbuf1``, 2 for ``u_chest`` and 3 for ``u_fftbuf``, so 0 to 3 at one channel. The inputs are registered at the south edge and once more beside each memory. A read on the ports in cycle t reaches ``bist_dout`` in cycle t + 5, and ``bist_dout`` reads 0 for a ``bist_sel`` that names no memory. ``bist_en`` reaches the macros two cycles after the port, and a BIST access in the cycle before or after that change is dropped. While BIST is on, every channel is held idle and a packet in flight ends with END/CUT. The ``bist_`` ports are timed on ``clk_core`` with 2.5 ns each way in the functional mode.
 
@@ -350,7 +347,7 @@ The table gives every known limit of the hand-off, with what was run and what wa
    * - Memories
      - DRC and LVS treat the four macros as black boxes, and nothing inside them was checked. Their timing and power rest on the kit's Liberty, and their function in simulation on the kit's Verilog model.
    * - Size
-     - The block is built and signed off at one channel. Two and three channels were synthesized only.
+     - The block is built and passed sign-off at one channel. Two channels are built as the derivative below. Three channels were synthesized, and simulated in the mended faults' cases, but not laid out.
    * - Density
      - Sign-off's DRC did not check density, and the block holds no metal fill.
    * - Routing rules
@@ -360,7 +357,9 @@ The table gives every known limit of the hand-off, with what was run and what wa
    * - Equivalence
      - Sign-off's equivalence checks against the synthesized netlist and against the RTL ran with ``scan_en`` low only, and the ``scan_out`` ports were not compared.
    * - RTL compare points
-     - In sign-off's register check, 1,388 of 49,064 compare points (derotator outputs) are not proved and rest on random simulation, which found no difference in 64 runs of 20,000 cycles. The project's equivalence run on the routed netlist proves all 162 outputs and 1,124 memory pins equal to the RTL with registers unpaired, so those registers are covered through what they reach, not point by point.
+     - In sign-off's register check, 1,387 of 49,067 compare points (derotator outputs) are not proved and rest on random simulation, which found no difference in 64 runs of 20,000 cycles. Sign-off's netlist check proves the routed netlist equal to the synthesized one at all 15,931 registers and 162 outputs.
+   * - Routed equivalence
+     - The project's own proof of the routed netlist against the RTL (``make equiv_routed``), with registers unpaired, did not decide. It stopped at its 30-minute budget with 436 compare points open (INCONCLUSIVE), as it did in CI with 438, because the tree by regions copies the clock gates.
    * - Scan chains
      - The shift simulations, of the placed and of the routed netlist, have no cell delays. They show each chain's order and connection; shift timing is left to sign-off's shift mode.
    * - Clock-domain crossings
@@ -376,27 +375,27 @@ The table gives every known limit of the hand-off, with what was run and what wa
    * - Current density
      - DC (average) current only.
    * - Clock check on scaled wires
-     - Every item passes. The closest clock tree pin is 11 ps inside the 0.15 ns slew limit at the slow corner, at ``clk_core_tap_1_1/A``, an input of the H-tree's second level.
+     - Every item passes but the clock-path slew at the slow corner, where 5 pins of the tree are over the 0.15 ns limit, 0.181 ns at worst (under "Clock entry and latency"). Sign-off's own clock check holds only the register clock pins to 150 ps, at the typical corner, where they reach 50.3 ps.
    * - Views check
      - ``make check_views`` compares four port kinds and all other ports at their setup, hold and clock-to-output; it does not check the views' power data or their arcs in the shift mode, which the views do not model.
    * - Testbench
-     - Three mutants survive (28, 94 and 98, on registers without reset), and 11 coverage points in code that constants switch off are not counted.
+     - Four mutants survive (23, 28, 94 and 98, on registers without reset), and sign-off's mutant check caught 28 of 30 over all modules and 18 of 20 in control logic. Coverage leaves out 11 points in code that constants switch off.
 
 Two-channel derivative
 ----------------------
 
-``bbrx_2ch`` builds the function of release 1.4 at ``CHANNELS`` = 2 as a flat block of its own, for a chip that takes both radios into one block. Its layout cell and every hand-off view are named ``bbrx_2ch``, so that they are never mistaken for those of ``bbrx``. The clocks, resets, modes and port names are those of ``bbrx``, and every port that the interface specification sizes by ``CHANNELS`` is two channels wide (for example ``adc_valid[1:0]`` and ``adc_data[95:0]``). The block holds eight memories, and ``bist_sel`` numbers them 0 to 7 by the rule under "Test access". Its outline is derived in the specification (Floorplan and clocking plan).
+``bbrx_2ch`` builds the function of ``bbrx`` release 1.5 at ``CHANNELS`` = 2 as a flat block of its own, for a chip that takes both radios into one block. Its layout cell and every hand-off view are named ``bbrx_2ch``, so that they are never mistaken for those of ``bbrx``. The clocks, resets, modes and port names are those of ``bbrx``, and every port that the interface specification sizes by ``CHANNELS`` is two channels wide (for example ``adc_valid[1:0]`` and ``adc_data[95:0]``). The block holds eight memories, and ``bist_sel`` numbers them 0 to 7 by the rule under "Test access". Its outline is derived in the specification (Floorplan and clocking plan).
 
 The derivative has no spare cells. A spare flip-flop would be a register outside the scan chains of a full-scan block and an endpoint with no clock, so a change after hand-off is made as a functional ECO on all layers, as release 1.4's was.
 
-Release 2.0 hands off the derivative. Its layout is built by the flow of commit af23fbf, and the figures below come from the release run, a clean clone of af23fbf moved to 1bd57f7 once its views were committed (run record "Release 2.0 of the two-channel derivative"), unless a row names another run. The pointer load of its replay takes the back-off of the decision's cycle, as the interface specification states, where release 1.4's takes that of the live strobe (section Release 1.4).
+Release 2.1 hands off the derivative laid out anew from the same RTL, with the mends of release 1.5 (section Release 1.5), of which the read-pointer load was already in release 2.0. Its flow ends with the clock skew repair ``route_skew``, and its views are those of commit 6107a94 (flow of 919c8fb). Its whole sign-off has not run yet. The pin map and the clock and timing rows below come from the routed layout (``build/2ch/results/route_skew.def``), the flow's routed timing report and the project's clock check on that layout (run record "Mended faults of releases 1.4 and 2.0"). The power and static drop rows are still those of release 2.0's sign-off run on its earlier layout (run record "Release 2.0 of the two-channel derivative").
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Item
-     - Release 2.0, ``bbrx_2ch``
+     - Release 2.1, ``bbrx_2ch``
    * - Outline
      - 3167.04 um by 1980.72 um, core 3146.88 um by 1958.04 um; supply stripes, grid and pin layers as ``bbrx``
    * - Views
@@ -404,73 +403,74 @@ Release 2.0 hands off the derivative. Its layout is built by the flow of commit 
    * - Clocks
      - ``clk_core`` on the north edge, 60 um from the north-east corner (x = 3107.04 um); ``hclk`` on the south edge beside the AHB pins
    * - Clock latency at the port registers
-     - ``clk_core``: 2.350 ns (channel 0's band) and 2.476 ns (channel 1's band) at the slow corner, 1.111 ns and 1.183 ns at the fast corner, every port register within 0.188 ns of its band's mean (the project's clock check on ``route_eco.def``); insertion 2.721 ns at worst at the slow corner, 21 ps over the specification's 2.7 ns (listed in ``signoff/pending``), skew 0.479 ns.
+     - ``clk_core``: 2.349 ns (channel 0's band) and 2.424 ns (channel 1's band) at the slow corner, 1.110 ns and 1.145 ns at the fast corner, every port register within 0.116 ns of its band's mean in both modes (the project's clock check on ``route_skew.def``). Insertion is 2.622 ns at worst (mean 2.388 ns) and skew 0.387 ns at the slow corner, within the specification's 2.7 and 0.6 ns. Clock-path slew is 0.227 ns at worst with 8 pins over the 0.15 ns limit at the slow corner and 0.176 ns with 2 over at the fast, an open item in ``signoff/pending``.
    * - Timing inside the block
-     - setup +0.066 ns at the slow corner, hold +0.118 ns at the fast corner, both capture loops single-cycle
-   * - Power at the workload
+     - setup +0.004 ns at the slow corner, hold +0.099 ns at the fast corner, both capture loops single-cycle (+0.221 ns of setup at the slow corner, +0.145 ns of hold at the fast), from the flow's routed timing (``build/2ch/reports/timing_routed.rpt``)
+   * - Power at the workload (release 2.0)
      - 130.81 mW, clock network 66.41 mW (sign-off's power check)
-   * - Static IR drop
+   * - Static IR drop (release 2.0)
      - 0.171% (2.05 mV) of the block's own, with the supply fed at the 779 VDD and 840 VSS points where the chip's TopMetal2 straps cross its stripes; current density at most 0.238 of the technology LEF's limit
    * - Spare cells
      - none; a change after hand-off is a functional ECO on all layers
 
 The pins by edge, from the routed DEF:
 
-.. Generated by scripts/pin_map.py from build/2ch/results/route_close.def; do not edit by hand.
+.. Generated by scripts/pin_map.py from build/2ch/results/route_skew.def; do not edit by hand.
 
 =====  ===========================  =========  ======  ====  ====================
 Edge   Port                         Direction  Layer   Pins  Span (um)
 =====  ===========================  =========  ======  ====  ====================
 North  ``clk_core``                 input      Metal2  1     x 3107.04
-East   ``dm_carrier[0..5]``         output     Metal3  6     y 1303.26 to 1311.66
-East   ``dm_last[0]``               output     Metal3  1     y 1309.14
-East   ``dm_valid[0]``              output     Metal3  1     y 1213.38
-East   ``mac_event_code[0..2]``     output     Metal3  3     y 1190.70 to 1200.78
-East   ``mac_event_metric[0..7]``   output     Metal3  8     y 1175.58 to 1199.10
-East   ``mac_event_valid[0]``       output     Metal3  1     y 1197.42
-East   ``dm_q[0..31]``              output     Metal3  32    y 968.10 to 1076.46
-East   ``dm_weight[0..23]``         output     Metal3  24    y 964.74 to 1052.94
-East   ``dm_i[0..31]``              output     Metal3  32    y 952.14 to 1037.82
-East   ``mac_event_metric[8..15]``  output     Metal3  8     y 809.34 to 821.10
-East   ``mac_event_valid[1]``       output     Metal3  1     y 817.74
-East   ``mac_event_code[3..5]``     output     Metal3  3     y 801.78 to 803.46
-East   ``dm_valid[1]``              output     Metal3  1     y 796.74
-East   ``dm_carrier[6..11]``        output     Metal3  6     y 697.62 to 702.66
-East   ``dm_last[1]``               output     Metal3  1     y 701.82
+East   ``dm_last[0]``               output     Metal3  1     y 1351.98
+East   ``dm_carrier[0..5]``         output     Metal3  6     y 1346.10 to 1351.14
+East   ``dm_i[0..15]``              output     Metal3  16    y 1130.22 to 1158.78
+East   ``dm_q[0..15]``              output     Metal3  16    y 1089.90 to 1134.42
+East   ``dm_valid[0]``              output     Metal3  1     y 1099.98
+East   ``mac_event_code[0..2]``     output     Metal3  3     y 1048.74 to 1056.30
+East   ``mac_event_metric[0..7]``   output     Metal3  8     y 1033.62 to 1055.46
+East   ``mac_event_valid[0]``       output     Metal3  1     y 1039.50
+East   ``dm_weight[0..23]``         output     Metal3  24    y 743.82 to 1007.58
+East   ``dm_i[16..31]``             output     Metal3  16    y 805.98 to 834.54
+East   ``dm_q[16..31]``             output     Metal3  16    y 760.62 to 778.26
+East   ``dm_carrier[6..11]``        output     Metal3  6     y 707.70 to 714.42
+East   ``dm_last[1]``               output     Metal3  1     y 713.58
+East   ``dm_valid[1]``              output     Metal3  1     y 706.86
+East   ``mac_event_metric[8..15]``  output     Metal3  8     y 651.42 to 667.38
+East   ``mac_event_valid[1]``       output     Metal3  1     y 657.30
+East   ``mac_event_code[3..5]``     output     Metal3  3     y 649.74 to 654.78
 South  ``scan_in[0,10..15]``        input      Metal2  7     x 20.64 to 26.40
-South  ``bist_din[0..63]``          input      Metal2  64    x 617.76 to 2715.36
-South  ``bist_bm[0..63]``           input      Metal2  64    x 650.40 to 2717.28
-South  ``bist_addr[0,2,6,7]``       input      Metal2  4     x 955.68 to 1157.28
-South  ``bist_wen``                 input      Metal2  1     x 1005.60
-South  ``bist_men``                 input      Metal2  1     x 1188.00
-South  ``ahb_hrdata[0..31]``        output     Metal2  32    x 1204.32 to 1429.92
-South  ``ahb_hwdata[0..31]``        input      Metal2  32    x 1208.16 to 1381.92
-South  ``ahb_haddr[0..11]``         input      Metal2  12    x 1218.72 to 1239.84
-South  ``ahb_hreadyout``            output     Metal2  1     x 1225.44
-South  ``ahb_hresp``                output     Metal2  1     x 1226.40
-South  ``ahb_hsize[0..2]``          input      Metal2  3     x 1238.88 to 1248.48
-South  ``scan_out[0..15]``          output     Metal2  16    x 1240.80 to 1273.44
-South  ``ahb_hready``               input      Metal2  1     x 1244.64
-South  ``ahb_hsel``                 input      Metal2  1     x 1246.56
-South  ``ahb_htrans[1]``            input      Metal2  1     x 1252.32
-South  ``ahb_hwrite``               input      Metal2  1     x 1268.64
-South  ``rst_core_n``               input      Metal2  1     x 1272.48
-South  ``scan_mode``                input      Metal2  1     x 1274.40
-South  ``hclk``                     input      Metal2  1     x 1275.36
-South  ``hresetn``                  input      Metal2  1     x 1356.96
-South  ``scan_en``                  input      Metal2  1     x 1357.92
-South  ``bist_addr[5]``             input      Metal2  1     x 1428.00
-South  ``bist_sel[0..3]``           input      Metal2  4     x 1589.28 to 1644.00
-South  ``bist_dout[0..63]``         output     Metal2  64    x 1599.84 to 2092.32
+South  ``bist_din[0..63]``          input      Metal2  64    x 635.04 to 2695.20
+South  ``bist_bm[0..63]``           input      Metal2  64    x 659.04 to 2686.56
+South  ``bist_addr[2,3,6,7]``       input      Metal2  4     x 950.88 to 979.68
+South  ``bist_wen``                 input      Metal2  1     x 966.24
+South  ``bist_ren``                 input      Metal2  1     x 1021.92
+South  ``bist_men``                 input      Metal2  1     x 1068.96
+South  ``scan_out[0..15]``          output     Metal2  16    x 1152.48 to 1170.72
+South  ``rst_core_n``               input      Metal2  1     x 1219.68
+South  ``scan_mode``                input      Metal2  1     x 1222.56
+South  ``ahb_hwdata[0..31]``        input      Metal2  32    x 1236.00 to 1360.80
+South  ``hresetn``                  input      Metal2  1     x 1331.04
+South  ``ahb_haddr[0..11]``         input      Metal2  12    x 1332.96 to 1364.64
+South  ``ahb_hsize[0..2]``          input      Metal2  3     x 1334.88 to 1338.72
+South  ``ahb_hready``               input      Metal2  1     x 1345.44
+South  ``ahb_hwrite``               input      Metal2  1     x 1346.40
+South  ``ahb_hsel``                 input      Metal2  1     x 1347.36
+South  ``ahb_htrans[1]``            input      Metal2  1     x 1350.24
+South  ``ahb_hresp``                output     Metal2  1     x 1366.56
+South  ``ahb_hreadyout``            output     Metal2  1     x 1367.52
+South  ``ahb_hrdata[0..31]``        output     Metal2  32    x 1380.00 to 1554.72
+South  ``hclk``                     input      Metal2  1     x 1391.52
+South  ``scan_en``                  input      Metal2  1     x 1398.24
+South  ``bist_addr[0,1,4,5]``       input      Metal2  4     x 1522.08 to 1630.56
+South  ``bist_sel[0..3]``           input      Metal2  4     x 1627.68 to 1633.44
+South  ``bist_dout[0..63]``         output     Metal2  64    x 1685.28 to 1894.56
 South  ``ahb_htrans[0]``            input      Metal2  1     x 1961.76
-South  ``bist_addr[1,3,4]``         input      Metal2  3     x 2224.80 to 2314.08
-South  ``bist_en``                  input      Metal2  1     x 2250.72
-South  ``bist_ren``                 input      Metal2  1     x 2334.24
+South  ``bist_en``                  input      Metal2  1     x 2331.36
 South  ``scan_in[1..9]``            input      Metal2  9     x 3130.08 to 3146.40
-West   ``adc_data[0..47]``          input      Metal3  48    y 1183.14 to 1582.14
-West   ``adc_valid[0]``             input      Metal3  1     y 1492.26
-West   ``adc_valid[1]``             input      Metal3  1     y 516.18
-West   ``adc_data[48..95]``         input      Metal3  48    y 147.42 to 515.34
+West   ``adc_data[0..47]``          input      Metal3  48    y 1309.14 to 1661.94
+West   ``adc_valid[0]``             input      Metal3  1     y 1486.38
+West   ``adc_data[48..95]``         input      Metal3  48    y 114.66 to 549.78
+West   ``adc_valid[1]``             input      Metal3  1     y 543.90
 =====  ===========================  =========  ======  ====  ====================
 
 Each channel's ADC pins sit on the west edge of its band and its demapper and MAC pins on the east edge of its band, channel 0 in the north band. Port timing is in the Liberty views, counted from the mean clock arrival at each band's port registers as for ``bbrx``.

@@ -110,4 +110,4 @@ Its first version took only the worst path into each endpoint, moved ``phase[3]`
 Surviving mutants
 -----------------
 
-Sign-off's mutants on ``bbrx`` left four survivors (the check passes at 28 of 30 and 9 of 10): 23, ``u_timing_search.best_found`` never reset; 28, ``u_cfg_cross.u_ack_sync.stage1_q`` never reset; 94, ``u_derotator.out_valid`` never reset; 98, ``u_cfo_estimator.sample_count_q`` never reset. No test was added for them. ``best_found`` is written in the cycle that closes every search window, before the evaluation that reads it, and ``sample_count_q`` is cleared by every decision before the estimator is armed, so neither reset can reach a port; 28 and 94 were not analysed.
+Sign-off's mutants on ``bbrx`` left four survivors (the check passes at 28 of 30 and 18 of 20, with 2 and 1 mutants proved equivalent by sign-off): 23, ``u_timing_search.best_found`` never reset; 28, ``u_cfg_cross.u_ack_sync.stage1_q`` never reset; 94, ``u_derotator.out_valid`` never reset; 98, ``u_cfo_estimator.sample_count_q`` never reset. No test was added for them. ``best_found`` is written in the cycle that closes every search window, before the evaluation that reads it, and ``sample_count_q`` is cleared by every decision before the estimator is armed, so neither reset can reach a port; 28 and 94 were not analysed.
