@@ -388,14 +388,14 @@ Two-channel derivative
 
 The derivative has no spare cells. A spare flip-flop would be a register outside the scan chains of a full-scan block and an endpoint with no clock, so a change after hand-off is made as a functional ECO on all layers, as release 1.4's was.
 
-Release 2.1 hands off the derivative laid out anew from the same RTL, with the mends of release 1.5 (section Release 1.5), of which the read-pointer load was already in release 2.0. Its flow ends with the clock skew repair ``route_skew``, and its views are those of commit 6107a94 (flow of 919c8fb). Its whole sign-off has not run yet. The pin map and the clock and timing rows below come from the routed layout (``build/2ch/results/route_skew.def``), the flow's routed timing report and the project's clock check on that layout (run record "Mended faults of releases 1.4 and 2.0"). The power and static drop rows are still those of release 2.0's sign-off run on its earlier layout (run record "Release 2.0 of the two-channel derivative").
+The derivative is laid out anew from the same RTL, with the mends of release 1.5 (section Release 1.5), of which the read-pointer load was already in release 2.0. Its flow ends with the clock skew repair ``route_skew``, and its views are those of commit 6107a94 (flow of 919c8fb). This layout is not signed off and not yet a release: its whole sign-off run was killed when the machine ran out of memory, and sign-off's electrical check failed on one clock net's fanout before that (10 loads against 8, from the clock skew repair). Release 2.0 stays the derivative's signed-off release, without the mends. The pin map and the clock and timing rows below come from the routed layout (``build/2ch/results/route_skew.def``), the flow's routed timing report and the project's clock check on that layout (run record "Mended faults of releases 1.4 and 2.0"). The power and static drop rows are still those of release 2.0's sign-off run on its earlier layout (run record "Release 2.0 of the two-channel derivative").
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Item
-     - Release 2.1, ``bbrx_2ch``
+     - New layout of ``bbrx_2ch``
    * - Outline
      - 3167.04 um by 1980.72 um, core 3146.88 um by 1958.04 um; supply stripes, grid and pin layers as ``bbrx``
    * - Views

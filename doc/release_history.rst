@@ -1,7 +1,7 @@
 Release history
 ===============
 
-Releases 1.0 to 1.4 are ``bbrx``, the flat block at one channel, built from the RTL frozen at 2fd5406. Release 2.0 is ``bbrx_2ch``, the flat block at two channels (section below). Releases 1.3 and 1.4 apply the functional ECO ``eco/cordic_scale_up.patch`` to that RTL and make it on release 1.2's routed layout. A release is the commit that added its section to the README. Its figures come from a whole sign-off run in a clean clone with an empty ``build/``: ``make signoff SIGNOFF_FLAGS=--record``, then ``make views`` and the release run, ``signoff run`` with ``--release`` on the same configuration. The README gives the current release and its targets, and the runs table (``runs/README.rst``) lists the runs before release 1.0.
+Releases 1.0 to 1.5 are ``bbrx``, the flat block at one channel, and release 2.0 is ``bbrx_2ch``, the flat block at two channels. Releases 1.0 to 1.4 were built from the RTL frozen at 2fd5406, and releases 1.3 and 1.4 applied the functional ECO ``eco/cordic_scale_up.patch`` to it on release 1.2's routed layout. Release 1.5 and the derivative's next layout are built from ``rtl/``, which holds that function, the decision's own back-off for the read pointer and the mends of four faults, and were laid out anew. A release is the commit that added its section to the README. Its figures come from a whole sign-off run, named in its row. The README gives the current releases and their targets, and the runs table (``runs/README.rst``) lists the runs before release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -14,6 +14,13 @@ Releases 1.0 to 1.4 are ``bbrx``, the flat block at one channel, built from the 
      - Release run
      - Own checks
      - Signed off
+   * - 1.5
+     - the commit that adds this row
+     - flow of 5b82404, views of 0706e1e
+     - SIGNOFF PASS, 30 passed (``--record``, in the development build at b83a1ba)
+     - not run with ``--release``
+     - 20 of 22; clock slew fails, the routed netlist's own proof undecided
+     - yes, with the project's clock-slew and routed-equivalence checks open
    * - 2.0 (``bbrx_2ch``)
      - the commit that adds this row
      - flow of af23fbf, views of 1bd57f7
@@ -56,6 +63,13 @@ Releases 1.0 to 1.4 are ``bbrx``, the flat block at one channel, built from the 
      - SIGNOFF PASS, 31 passed
      - 13 of 14
      - no, clock-path slew open
+
+Release 1.5
+-----------
+
+Release 1.5 (``bbrx``) and the derivative's new layout mend four faults found at the ports of releases 2.0 and 1.4: a search window of zero scores synced when the sync threshold was 0, ``GSTATUS[0]`` rose four ``hclk`` edges after a core reset that fell just after a fabric reset, the carrier-offset estimate of a restart 10 us into a packet was measured partly over the earlier short training, and release 1.4's read pointer missed a ``backoff`` loaded in cycles ``s`` to ``s + 5`` of a deciding strobe. Each has a directed bench case that fails with its fault put back. Both blocks were laid out anew from ``rtl/`` with their handed-off outlines. ``bbrx`` now builds its clock tree by regions, as the derivative does, and the derivative's flow ends with a clock skew repair. The run record "Mended faults of releases 1.4 and 2.0" (``runs/faults-mend.rst``) gives the faults, the cases before and after, both layouts and what went unchecked.
+
+Release 1.5 is signed off by SIGNOFF PASS (30 passed) from ``make signoff SIGNOFF_FLAGS="--record -j 6"`` in the development build at b83a1ba on the layout of 5b82404 (views of 0706e1e), 5,714 s with the project's checks, of which 20 of 22 passed: the clock check fails on slew (5 pins over, 0.181 ns) and the routed netlist's own proof did not decide in 30 minutes. A clean clone of ab8c7a7 had rebuilt the same flow's first layout of the mended RTL (with the designed tree) and its committed views exactly. No ``--release`` run was made. The new layout of ``bbrx_2ch`` (flow of 919c8fb, views of 6107a94) has no finished whole sign-off run; release 2.0 stays its last signed-off release, with the faults.
 
 Release 2.0
 -----------

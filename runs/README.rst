@@ -456,3 +456,53 @@ One row per run that decided something. ``signoff.csv`` holds the main figures o
      - 0
      - 3,765,477
      - release-2.0.rst
+   * - mended faults, directed cases at one to three channels, weak-packet runs
+     - 1d4aefe
+     - bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - faults-mend.rst
+   * - bbrx on the mended RTL, designed tree, clean-clone ``make signoff``
+     - ab8c7a7
+     - routed, whole sign-off, SIGNOFF PASS; clock check failed
+     - +0.144 (sign-off)
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 1,792,934
+     - faults-mend.rst
+   * - bbrx_2ch on the mended RTL, closing repair, then the clock skew repair
+     - 28c1a4c, 919c8fb
+     - routed
+     - -0.093, +0.004
+     - -0.886, 0
+     - +0.099 (fast)
+     - 0
+     - 0
+     - -
+     - faults-mend.rst
+   * - release 1.5 of bbrx, tree by regions, ``make signoff`` in the development build
+     - 5b82404 (flow), b83a1ba (sign-off)
+     - routed, whole sign-off, SIGNOFF PASS
+     - +0.073 (sign-off)
+     - 0
+     - +0.024
+     - 0
+     - 0
+     - 1,915,335
+     - faults-mend.rst
+   * - derivative on the mended RTL, whole sign-off in the development build, killed out of memory at 1,314 s
+     - 919c8fb (flow), d048738 (sign-off)
+     - routed; sign-off stopped, electrical failed (fanout)
+     - +0.004 (routed timing)
+     - 0
+     - +0.099
+     - 0
+     - -
+     - -
+     - faults-mend.rst

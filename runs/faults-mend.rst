@@ -111,3 +111,20 @@ Surviving mutants
 -----------------
 
 Sign-off's mutants on ``bbrx`` left four survivors (the check passes at 28 of 30 and 18 of 20, with 2 and 1 mutants proved equivalent by sign-off): 23, ``u_timing_search.best_found`` never reset; 28, ``u_cfg_cross.u_ack_sync.stage1_q`` never reset; 94, ``u_derotator.out_valid`` never reset; 98, ``u_cfo_estimator.sample_count_q`` never reset. No test was added for them. ``best_found`` is written in the cycle that closes every search window, before the evaluation that reads it, and ``sample_count_q`` is cleared by every decision before the estimator is armed, so neither reset can reach a port; 28 and 94 were not analysed.
+
+The project's own checks
+------------------------
+
+On ``bbrx`` (``make signoff`` in the development build at b83a1ba, 5,714 s), 20 of the 22 check steps passed: current density (worst 0.197 of the limit) with its failing run, the clock check's failing run, the layout check placed and routed with its failing run, scan shift on the placed and the routed netlist (0 mismatches over 16 chains) with their failing runs, the routed check with its failing run, the four-state check with its failing run, the views check (0 of 1,752 figures off at each corner) with its failing run, the CORDIC check with its failing run, and the mended faults' 12 runs with their 4 failing runs. The clock check failed on slew alone, and the routed netlist's proof ended INCONCLUSIVE with 436 compare points open after 30 minutes.
+
+On ``bbrx_2ch`` (in the development build, one at a time beside its sign-off run): the routed check, the routed layout check (16 chains holding all 31,526 flip-flops), the four-state check, the views check (0 of 2,204 figures off at each corner) and the routed scan shift (0 mismatches over 16 chains) passed; the clock check failed on slew alone (above); the routed netlist's proof ended INCONCLUSIVE with 900 compare points open after 30 minutes. Their failing runs on bad inputs were not run on this layout.
+
+Sign-off of the derivative's new layout
+---------------------------------------
+
+``signoff run signoff/bbrx_2ch.toml --record -j 6`` in the development build at d048738 was killed by the kernel when the machine ran out of memory, 1,314 s in (47.8 GB in use at the last sample before, with a CI run, the project's checks of ``bbrx`` and its routed equivalence proof running beside it); its DRC subprocess ran on alone and was left to end. Before that it reported lock, rebuilt (3 of 3), design, size, bench (16 of 16), structure, placement, antenna, coverage, equiv (6 of 6), grid, parasitics, corners, slack (42 of 42) and crossings as passed, and electrical as failed::
+
+    FAIL  electrical   13 of 19 items passed, 745 s
+            fail fanout/func/slow_1p08V_125C: 1 pins over; worst clk_core_g1151_l1_1/X 10 (at most 8)
+
+``clk_core_g1151_l1_1`` is the parent of the leaf that the clock skew repair bypassed: it drove eight leaves, and the two moved registers made ten loads. The stage checks setup and hold margins but not the fanout limit, and the project's clock check does not count fanout. No finished whole run exists for this layout, so ``runs/signoff.csv`` keeps release 2.0's rows for ``bbrx_2ch``. Running it again alone, with a skew repair that keeps the fanout limit, is the next step.

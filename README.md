@@ -2,55 +2,79 @@
 
 Changde-BBRX is the receive baseband of a DSRC chip: an 802.11p receiver for radios with two antennas each, sampled at 20 MS/s. For each radio (channel) it finds packets, keeps correlating during a packet so that it can restart on a later packet that is stronger by a programmable margin, and delivers the 52 used subcarriers of every OFDM symbol to the demapper, combined over both antennas by maximal-ratio combining.
 
-The block at its planned size is `bbrx_2ch`: two channels and eight SRAM macros, about 150,000 synthesized cells, hardened as one flat block in IHP SG13G2 at 160 MHz. Release 2.0 hands it off. Its RTL is release 1.4's with `derivative/pointer_backoff.patch` (a decision takes the back-off of its own cycle for its read pointer, as the interface specification states) and `derivative/bbrx_2ch.patch` (top renamed, `CHANNELS` = 2), applied to a copy; `rtl/` stays frozen. Release 1.4, the one-channel block `bbrx` with four macros, stays buildable and signed off (section below).
+Two blocks are built from the same RTL in `rtl/`, each hardened flat in IHP SG13G2 at 160 MHz. `bbrx_2ch`, the block at its planned size, has two channels and eight SRAM macros, about 155,000 synthesized cells; its new layout is built but not yet signed off (below), so release 2.0 stays its last signed-off release. `bbrx` has one channel and four macros; release 1.5 hands it off. The new RTL mends four faults of releases 1.4 and 2.0 (a search window of zero scores synced, `GSTATUS[0]` rose late after a fabric reset, the carrier-offset estimate of a restart 10 us into a packet was measured partly over the earlier short training, and release 1.4's read pointer missed a back-off loaded just before a decision), and both layouts were made anew. The derivative's sources are `rtl/` with `derivative/bbrx_2ch.patch` (top renamed, `CHANNELS` = 2) applied to a copy.
 
 ![Routed layout of bbrx_2ch](doc/layout_2ch.png)
 
-The routed layout of release 2.0 (signal wires shown, supplies hidden): channel 0's band to the north and channel 1's to the south, each with its preamble buffers in the west and its reorder buffer and channel-estimate store in the east, ADC pins on the west edge and demapper and MAC pins on the east edge beside each band, AHB, BIST, scan, `hclk` and resets on the south edge, and `clk_core` at the north-east corner.
+The new routed layout of `bbrx_2ch` (signal wires shown, supplies hidden): channel 0's band to the north and channel 1's to the south, each with its preamble buffers in the west and its reorder buffer and channel-estimate store in the east, ADC pins on the west edge and demapper and MAC pins on the east edge beside each band, AHB, BIST, scan, `hclk` and resets on the south edge, and `clk_core` at the north-east corner.
 
-## Release 2.0: targets and results
+## `bbrx_2ch` on the mended RTL: targets and results, not signed off
 
-The layout is built by the flow of af23fbf. The figures come from the release run in a clean clone of 1bd57f7 with an empty `build/` (`make 2ch_route 2ch_gds 2ch_timing_routed 2ch_views`, then `signoff run signoff/bbrx_2ch.toml --record -j 6` alone on the machine, then the project's own checks), recorded in `runs/release-2.0.rst` and `runs/signoff.csv` (rows `bbrx_2ch`), unless a row names another run. 1bd57f7 differs from af23fbf only in the committed views and the pending list, so the clone's flow ran on af23fbf's sources and the views were committed from it before sign-off.
+The layout is built by the flow of 919c8fb, and its views were committed as 6107a94. Its whole sign-off run (`signoff run signoff/bbrx_2ch.toml --record -j 6` in the development build at d048738) was killed by the machine running out of memory 1,314 s in, while a CI run and the project's checks of `bbrx` ran beside it; the checks that had reported by then are in the table, and a run with `--only` for some of the others was started after it. No whole run of this layout has finished, so it is not signed off and `runs/signoff.csv` keeps release 2.0's rows. The run record is "Mended faults of releases 1.4 and 2.0" (`runs/faults-mend.rst`).
 
-| Target | Specification | Release 2.0, release run of 1bd57f7 |
+| Target | Specification | New layout (flow of 919c8fb) |
 |---|---|---|
-| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS**, 30 passed (frozen, levels, faults, record not applicable), 2 h 1 min at six jobs, peak 44.8 GB of the machine's 47 GB (`runs/release-2.0.rst`) |
-| Project's own checks | all pass | current density, routed check, layout check and four-state check pass; the clock check fails at the slow corner (insertion, slew; below); the routed equivalence run did not decide in 15 minutes and the views check and routed scan shift were not run on this layout (open items) |
-| Core clock, setup | 6.25 ns, WNS >= 0 | +0.066 ns slow, +1.824 ns typical, +2.274 ns fast; shift mode +2.474 ns slow |
-| Hold | >= 0 | +0.118 ns fast, +0.350 ns slow, the same in shift mode |
-| Capture loop of each channel | single-cycle at both corners | setup +0.306 ns into the controller and +0.318 ns from it at the slow corner, hold +0.133 ns at the fast, worst over both channels (`make 2ch_timing_routed` in the release run, `runs/clock-tree-2ch.rst`) |
-| Clock insertion | <= 2.7 ns (aim 2.5 ns) at every corner and mode | 2.721 ns at worst, 2.402 ns on average at the slow corner (**over by 21 ps**), 1.345 ns at the fast; the first pass had 3.202 ns (`make 2ch_check_clocks` on the development build's identical layout) |
-| Clock skew, port registers, memories | skew <= 0.6 ns; port registers within 0.5 ns of their band's mean; every `A_CLK` ahead of its read registers | 0.480 ns slow, 0.290 ns fast; port registers within 0.188 ns; every `A_CLK` 0.563 ns or more ahead at the slow corner, 0.225 ns at the fast |
-| Clock-path slew | <= 0.15 ns at every tree pin | 0.185 ns at worst at the slow corner, **14 pins over** on seven nets; 0.140 ns at the fast corner; sign-off's clock-pin slew 57 ps at the typical corner |
-| Back-off of the pointer load | one back-off per decision (interface, Configuration and commands) | the directed case loads a new `backoff` in each cycle from s-1 to s+6, at one and two channels, bit-exact with the model; `reset_min` passes seeds 1 to 40 at both channel counts (`runs/bench-backoff.rst`) |
-| Bench, coverage, mutants | every run BENCH PASS; 90% of lines and branches; 26 of 30 and 14 of 20 | 12 of 12 runs, `symbol_cycles` 1280; 97.65% and 93.94%; 29 of 30 and 16 of 20 (five survivors, open items); gate-level runs 24 of 24 |
-| Equivalence | routed netlist equal to the RTL | sign-off's `equiv` 6 of 6 and `rtl` 7 of 7 (2,749 of 97,206 compare points on random cycles) |
-| Power of the workload | measured | 130.81 mW, clock network 66.41 mW (first pass 90.25 mW) |
-| Static IR drop, current density | <= 3% per rail; the technology LEF's DC limits | 0.171% (2.05 mV); worst 0.238 of the current limit (`make 2ch_check_current`) |
-| Cells, area | about 150,000 synthesized | 154,022 synthesized with the back-off fix, 31,524 flip-flops; 202,198 placed; cell area 3,765,477 um², 71.8% of the core |
-| Outline | 6,241,600 to 6,274,000 um² (locked goal) | 3167.04 x 1980.72 um, 6,273,019 um², held by fixed rows and sites |
-| DRC, LVS, antennas, router | clean | 0 DRC violations, LVS clean (memories as black boxes), antennas clean, 0 router violations |
+| Sign-off verdict | SIGNOFF PASS | **none**: the whole run was killed at 1,314 s (out of memory). Reported before that: lock, rebuilt (3 of 3), design, size, bench (16 of 16), structure, placement, antenna, coverage, equiv (6 of 6), grid, parasitics, corners, slack (42 of 42) and crossings passed; **electrical failed** on fanout, `clk_core_g1151_l1_1/X` driving 10 loads against 8, at every corner and mode (pending). Not reported: clocks, constrained, sdc, exceptions, lvs, power, macros, ir, rtl, routing, gatesim, mutants, drc, goals. A run with `--only` for clocks, constrained, sdc, exceptions, routing, lvs and power was started after it (`runs/faults-mend.rst`). |
+| Project's own checks | all pass | routed check, routed layout check, four-state check, views check (0 of 2,204 figures off at each corner) and routed scan shift pass; the clock check fails on slew; the routed netlist's own proof ended INCONCLUSIVE (900 compare points open after 30 minutes); current density not run (it reads the sign-off run's drop analysis) |
+| Core clock, setup | 6.25 ns, WNS >= 0 | +0.004 ns slow, +2.387 ns fast (`make 2ch_timing_routed`); sign-off's slack check passed its 42 items |
+| Hold | >= 0 | +0.099 ns fast, +0.362 ns slow (`make 2ch_timing_routed`) |
+| Capture loop of each channel | single-cycle at both corners | setup +0.221 ns into and from the controller at the slow corner, hold +0.145 ns at the fast |
+| Clock insertion | <= 2.7 ns (aim 2.5 ns) at every corner and mode | 2.622 ns at worst, 2.388 ns on average at the slow corner (`make 2ch_check_clocks`) |
+| Clock skew, port registers | skew <= 0.6 ns; port registers within 0.5 ns of their band's mean | 0.387 ns slow; port registers within 0.116 ns of their band's mean |
+| Clock-path slew | <= 0.15 ns at every tree pin | 0.227 ns at worst at the slow corner, **8 pins over**; 0.176 ns at the fast corner, **2 pins over** (design review C18) |
+| Mended faults | each case fails with its fault put back and passes on the RTL | the 4 cases pass at two channels (`make faults`), as at one and three |
+| Cells, outline | about 150,000 synthesized; 6,241,600 to 6,274,000 um² | 155,304 synthesized, 31,526 flip-flops; 3167.04 x 1980.72 um, held by fixed rows and sites |
 | Hand-off views | rebuilt equal to the committed ones | `views/2ch` (LEF, slow and fast Liberty), sign-off's `rebuilt` 3 of 3 |
-| Scan, spares | 16 chains; no spare cells | 16 chains with every flip-flop on one in the routed layout; no spare cells (`doc/integration.rst`) |
+
+## Release 1.5 (`bbrx`): targets and results
+
+![Routed layout of bbrx](doc/layout.png)
+
+The routed layout of release 1.5: the preamble strip in the west of the channel band and the FFT buffer and channel-estimate store in the east, ADC pins on the west edge, demapper and MAC pins on the east edge, AHB, BIST, scan, `hclk` and resets on the south edge, and `clk_core` at the north-east corner.
+
+The layout is built by the flow of 5b82404, and its views were committed as 0706e1e. The figures come from `make signoff SIGNOFF_FLAGS="--record -j 6"` on that layout in the development build at 4c7c2c1 (`runs/signoff.csv`, rows `bbrx`), which ran the sign-off command and then the project's own checks, unless a row names another run.
+
+| Target | Specification | Release 1.5, `make signoff` of b83a1ba |
+|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS**, 30 passed (frozen, levels, faults, record not applicable), 3,408 s at six jobs beside other runs |
+| Project's own checks | all pass | 20 of the 22 check steps of `make signoff` pass: current density, layout (placed and routed), scan shift (placed and routed netlists), routed check, four-state check, views check, CORDIC and mended faults, each with its failing run; the clock check fails on slew alone (below), and the routed netlist's own proof did not decide in its 30 minutes (436 compare points open) |
+| Core clock, setup | 6.25 ns, WNS >= 0 | +0.073 ns slow, +2.012 ns typical, +2.409 ns fast; shift mode +2.666 ns slow |
+| Hold | >= 0 | +0.024 ns fast, +0.192 ns slow, the same in shift mode |
+| Capture loop | single-cycle at both corners | setup +0.337 ns into the controller and +0.498 ns from it at the slow corner, hold +0.187 ns at the fast (`make timing_routed`) |
+| Clock insertion | <= 2.7 ns (aim 2.5 ns) at every corner and mode | 2.194 ns at worst, 2.031 ns on average at the slow corner, 1.038 ns at the fast (`make check_clocks`) |
+| Clock skew, port registers, memories | skew <= 0.6 ns; port registers within 0.5 ns of the mean; every `A_CLK` ahead of its read registers | 0.312 ns slow, 0.165 ns fast; port registers within 0.149 ns; every `A_CLK` 0.392 ns or more ahead at the slow corner, 0.150 ns at the fast |
+| Clock-path slew | <= 0.15 ns at every tree pin | 0.181 ns at worst at the slow corner, **5 pins over** where leaf nets go round the estimator channel's memories (design review C18); 0.136 ns at the fast corner; sign-off's clock-pin slew 50 ps at the typical corner |
+| Mended faults | each case fails with its fault put back and passes on the RTL | 4 cases at one, two and three channels pass (`make faults`), each fails with its fault put back (`make faults_before_fail`) |
+| Bench, coverage, mutants | every run BENCH PASS; 90% of lines and branches; 26 of 30 and 14 of 20 | 12 of 12 runs, `symbol_cycles` 1280; 97.65% and 94.20%; 28 of 30 and 18 of 20 (four survivors, open items); gate-level runs 24 of 24 |
+| Equivalence | routed netlist equal to the RTL | sign-off's `equiv` 6 of 6 and `rtl` 7 of 7; the project's own proof INCONCLUSIVE (open item) |
+| Power of the workload | measured | 61.45 mW, clock network 28.08 mW (release 1.4: 53.30 mW and 20.40 mW) |
+| Static IR drop, current density | <= 3% per rail; the technology LEF's DC limits | 0.182% (2.18 mV); worst 0.197 of the current limit (`make check_current`) |
+| Cells, area | about 75,000 synthesized at one channel | 75,241 synthesized, 15,931 flip-flops; 104,871 placed; cell area 1,915,335 um², 72.8% of the core |
+| Outline | 3,149,000 to 3,165,000 um² (locked goal) | 2250.72 x 1406.16 um, 3,164,872 um², as release 1.4, held by fixed rows and sites |
+| DRC, LVS, antennas, router | clean | 0 DRC violations, LVS clean (memories as black boxes), antennas clean, 0 router violations |
+| Hand-off views | rebuilt equal to the committed ones | `views/` (LEF, slow and fast Liberty), sign-off's `rebuilt` 3 of 3 |
+
 
 ## Open items
 
-* Clock insertion is 2.721 ns at the slow corner, 21 ps over the limit, and 14 clock pins on seven nets are up to 35 ps over the slew limit, at region leaves whose stage buffers straddle the second memory strip and on two H-tree branches. The ladders are set on estimated wires; a pass on extracted wires and twin drivers for those leaves were not tried. Both are listed in `signoff/pending` (`runs/clock-tree-2ch.rst`).
-* The project's routed equivalence (`make 2ch_equiv_routed`) did not decide within 15 minutes on this layout, since the tree copies the clock gates (826 copies); sign-off's equivalence checks passed. CI leaves it and the derivative's mutants to the release run.
-* The views check and the routed scan shift were not run on the released layout.
-* Five mutants survive at two channels (7, 99, 104, 106 and 107); none got a new test, and the reasons are in `runs/bench-backoff.rst`.
-* The workload power rose to 130.81 mW with the tree by regions (clock network 66.41 mW); it was not cut.
-* Release 1.4's RTL keeps the back-off difference (section below and `doc/integration.rst`).
+* Clock-path slew misses the 0.15 ns limit at a few tree pins in both blocks: `bbrx_2ch` 0.227 ns with 8 pins over at the slow corner and 0.176 ns with 2 over at the fast, `bbrx` 0.181 ns with 5 pins over at the slow corner. The leaf and stage nets of regions whose centre lies by a memory strip go round the strip's end, and the tree by regions does not repeat them (design review C18). Both are listed in `signoff/pending`. Insertion, skew, port registers and memory clocks meet their limits in both blocks.
+* The derivative's placed design misses setup by 0.154 ns with estimated wires and an ideal clock (listed in `signoff/pending` as `timing_placed:bbrx_2ch`); its routed layout meets after the closing repair and the clock skew repair, by 4 ps at the slow corner.
+* The project's own proof of each routed netlist against the RTL (`make equiv_routed`, `make 2ch_equiv_routed`) does not decide within its 30 minutes, because the tree copies the clock gates (438 compare points undecided for `bbrx` in CI). Sign-off's `equiv` and `rtl` checks pass on both blocks. CI leaves these proofs to the whole sign-off.
+* Surviving mutants: four at one channel (23, 28, 94, 98; `runs/faults-mend.rst`) and five at two channels from release 2.0 (7, 99, 104, 106, 107; `runs/bench-backoff.rst`); none got a new test. Two of the four at one channel are resets of registers written before they are read.
+* The workload power of `bbrx` rose from 53.30 to 61.45 mW (clock network 20.40 to 28.08 mW) with the tree by regions; it was not cut.
+* `bbrx_2ch`'s new layout has no finished whole sign-off run: the run was killed when the machine ran out of memory with other runs beside it. It must run again alone at six jobs (about two hours).
+* The clock skew repair of `bbrx_2ch` moved two registers onto a net that then drives 10 loads, over the fanout limit of 8, which sign-off's electrical check fails (listed in `signoff/pending`). The stage must keep the limit, for example with a leaf of their own on a parent that has room; that was not tried.
+* The pins of `bbrx` were placed afresh for the new netlist (418 of 445 signal pins moved along their edges), so the chip must take every pin position from the new LEF (`doc/integration.rst`).
 * The memory clock lead is modelled in the placed timing only, the routed timing and the hand-off views run in OpenROAD (`tools/README.rst`), and the shift simulations have no cell delays.
 
-## Release 1.4 (one channel)
+## Earlier releases
 
-Release 1.4 is the block `bbrx` at one channel with four macros, a functional ECO of release 1.2's routed layout that makes the carrier-offset estimator's vectoring CORDIC scale a weak vector up to 14 bits. Its release run (clean clone of f15e09f) gave SIGNOFF PASS with 31 checks passed, and every one of its 22 own check steps passed: setup +0.050 ns at the slow corner, hold +0.043 ns at the fast, insertion 2.502 ns, skew 0.407 ns, 53.30 mW at the workload, views in `views/` and `views/eco/` (`runs/signoff-seventh.rst`). Its layout still rebuilds byte for byte (`make check_base`, and the ECO's DEF at SHA-256 c36449952bad... after every flow change of release 2.0). One difference from the interface specification is open in it: a core load of a new `backoff` from the live strobe to five cycles later reaches the window bounds but not the read pointer (`make backoff_before_fails`; `reset_min` fails at 5 to 6 of 40 seeds, not at seed 1, which sign-off runs). `doc/release_history.rst` gives every release with its commit, verdict and run record, and `doc/integration.rst` the hand-off notes of both blocks.
+Releases 1.0 to 1.4 of `bbrx` and 2.0 of `bbrx_2ch` are in `doc/release_history.rst`, each with its commit, verdict and run record. Releases 1.3 and 1.4 were functional ECOs on the routed layout of release 1.2. Their scripts and patches (`eco.mk`, `eco/`, `flow/eco_*.tcl`, `scripts/eco_*`, `signoff/bbrx_eco.toml`) and the derivative's back-off patch (`derivative/pointer_backoff.patch`) stay in the tree outside the build and CI; they run at commit 7f11e1c, the last commit that built them.
 
 ## Building and testing
 
 You need the tools named in `tools/README.rst` (synthesis, place and route, simulation, equivalence), OpenROAD and KLayout, Python 3 with NumPy, and the sign-off command `signoff`, which is the project's sign-off. Only its SIGNOFF PASS signs a block off. `tools/README.rst` also gives the tools' versions and which tool runs each step.
 
-The test command is `make ci`. It runs sign-off's source checks, the CORDIC, back-off and reset checks, release 1.4's flow at full size through routing with its timing and layout checks and the ECO with its routed check and equivalence; beside them, on cores of its own, the derivative through routing and its closing repair with its early sign-off, routed checks and source checks (bench and coverage). A clean-clone `.ci/run` of 25a29d5 with an empty home, alone on the machine, passed 35 of 35 steps in 50 minutes (3,005 s), over the 30-minute aim: the derivative's side, with its closing repair and its bench and coverage now running in full, sets the time; later commits change only records and documents.
+The test command is `make ci`. It runs sign-off's source checks, the CORDIC check, the mended faults' cases at one to three channels with their failing runs, the four-state check, and `bbrx`'s flow at full size through routing with its early sign-off and its timing, layout, scan and routing checks; beside them, on cores of its own, the derivative through routing and its closing repairs with its early sign-off, routed checks and source checks (bench and coverage). The routed netlists' own equivalence runs and the derivative's mutants are left to the whole sign-off. A clean-clone `.ci/run` of d048738 with an empty home passed 27 of 27 steps in 44 minutes (2,665 s), run beside the derivative's sign-off run, over the 30-minute aim; later commits change only records, documents and the pending list.
 
-`make 2ch_<target>` runs a target on the derivative in `build/2ch`; the release run's commands are in *Building and checking the block* (`doc/building.rst`), which also gives the CI steps, the own checks, every make target and the repository layout. Release 1.4's whole sign-off is `make signoff`.
+`make signoff` is `bbrx`'s whole sign-off with the project's own checks. `make 2ch_<target>` runs a target on the derivative in `build/2ch`; its release commands are in *Building and checking the block* (`doc/building.rst`), which also gives the CI steps, the own checks, every make target and the repository layout.
