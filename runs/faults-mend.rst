@@ -129,4 +129,4 @@ Sign-off of the derivative's new layout
 
 ``clk_core_g1151_l1_1`` is the parent of the leaf that the clock skew repair bypassed: it drove eight leaves, and the two moved registers made ten loads. The stage checks setup and hold margins but not the fanout limit, and the project's clock check does not count fanout. No finished whole run exists for this layout, so ``runs/signoff.csv`` keeps release 2.0's rows for ``bbrx_2ch``. Running it again alone, with a skew repair that keeps the fanout limit, is the next step.
 
-A second run, ``signoff run signoff/bbrx_2ch.toml --only clocks,constrained,sdc,exceptions,routing,lvs,power -j 6 --out build/signoff/bbrx_2ch-part``, alone on the machine, passed power (4 of 4, 846 s), exceptions (3 of 3), clocks (16 of 16), constrained (19 of 19) and sdc (23 of 23, 903 s). Its routing and lvs checks had not reported when these records were committed. Macros, ir, rtl, gatesim, mutants, drc and goals were not run on this layout.
+A second run, ``signoff run signoff/bbrx_2ch.toml --only clocks,constrained,sdc,exceptions,routing,lvs,power -j 6 --out build/signoff/bbrx_2ch-part``, alone on the machine, passed power (4 of 4, 846 s), exceptions (3 of 3), clocks (16 of 16), constrained (19 of 19) and sdc (23 of 23, 903 s). It also passed lvs (11 of 11, 984 s) and routing (6 of 6, 1,283 s), and ended SIGNOFF PARTIAL with 7 passed in 1,286 s. Macros, ir, rtl, gatesim, mutants, drc and goals were not run on this layout.

@@ -14,7 +14,7 @@ The layout is built by the flow of 919c8fb, and its views were committed as 6107
 
 | Target | Specification | New layout (flow of 919c8fb) |
 |---|---|---|
-| Sign-off verdict | SIGNOFF PASS | **none**: the whole run was killed at 1,314 s (out of memory). Reported before that: lock, rebuilt (3 of 3), design, size, bench (16 of 16), structure, placement, antenna, coverage, equiv (6 of 6), grid, parasitics, corners, slack (42 of 42) and crossings passed; **electrical failed** on fanout, `clk_core_g1151_l1_1/X` driving 10 loads against 8, at every corner and mode (pending). Not reported in that run: clocks, constrained, sdc, exceptions, lvs, power, macros, ir, rtl, routing, gatesim, mutants, drc, goals. A run with `--only` after it, alone on the machine (`build/signoff/bbrx_2ch-part`), passed power (4 of 4), exceptions (3 of 3), clocks (16 of 16), constrained (19 of 19) and sdc (23 of 23); its routing and lvs had not reported when this landed, and macros, ir, rtl, gatesim, mutants, drc and goals were not run. |
+| Sign-off verdict | SIGNOFF PASS | **none**: the whole run was killed at 1,314 s (out of memory). Reported before that: lock, rebuilt (3 of 3), design, size, bench (16 of 16), structure, placement, antenna, coverage, equiv (6 of 6), grid, parasitics, corners, slack (42 of 42) and crossings passed; **electrical failed** on fanout, `clk_core_g1151_l1_1/X` driving 10 loads against 8, at every corner and mode (pending). Not reported in that run: clocks, constrained, sdc, exceptions, lvs, power, macros, ir, rtl, routing, gatesim, mutants, drc, goals. A run with `--only` after it, alone on the machine (`build/signoff/bbrx_2ch-part`), passed power (4 of 4), exceptions (3 of 3), clocks (16 of 16), constrained (19 of 19), sdc (23 of 23), lvs (11 of 11) and routing (6 of 6), SIGNOFF PARTIAL with 7 passed in 1,286 s; macros, ir, rtl, gatesim, mutants, drc and goals were not run on this layout. |
 | Project's own checks | all pass | routed check, routed layout check, four-state check, views check (0 of 2,204 figures off at each corner) and routed scan shift pass; the clock check fails on slew; the routed netlist's own proof ended INCONCLUSIVE (900 compare points open after 30 minutes); current density not run (it reads the sign-off run's drop analysis) |
 | Core clock, setup | 6.25 ns, WNS >= 0 | +0.004 ns slow, +2.387 ns fast (`make 2ch_timing_routed`); sign-off's slack check passed its 42 items |
 | Hold | >= 0 | +0.099 ns fast, +0.362 ns slow (`make 2ch_timing_routed`) |
