@@ -155,7 +155,7 @@ $(RESULTS)/route_close.odb: $(STAMPS)/route_close
 	@cat $(REPORTS)/route_close.rpt
 
 # Clock skew repair on the closing repair's extracted wires: registers that launch the last setup misses take their
-# clock one level up the tree where their margins allow; the derivative ends its flow here
+# clock one level up the tree where their margins allow, within the fanout limit; the derivative ends its flow here
 $(STAMPS)/route_skew: $(RESULTS)/route_close.odb FORCE
 	$(call stamp,route_skew,flow/route_skew.tcl $(TIMING_SCRIPTS) $(FLOW_COMMON) $(RESULTS)/route_close.odb,$(LAYOUT) $(TIME_STAGE) $(KIT_VIEWS))
 $(RESULTS)/route_skew.odb: $(STAMPS)/route_skew
