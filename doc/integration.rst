@@ -388,14 +388,16 @@ Two-channel derivative
 
 The derivative has no spare cells. A spare flip-flop would be a register outside the scan chains of a full-scan block and an endpoint with no clock, so a change after hand-off is made as a functional ECO on all layers, as release 1.4's was.
 
-The derivative is laid out anew from the same RTL, with the mends of release 1.5 (section Release 1.5), of which the read-pointer load was already in release 2.0. Its flow ends with the clock skew repair ``route_skew``, and its views are those of commit 6107a94 (flow of 919c8fb). This layout is not signed off and not yet a release: its whole sign-off run was killed when the machine ran out of memory, and sign-off's electrical check failed on one clock net's fanout before that (10 loads against 8, from the clock skew repair). Release 2.0 stays the derivative's signed-off release, without the mends. The pin map and the clock and timing rows below come from the routed layout (``build/2ch/results/route_skew.def``), the flow's routed timing report and the project's clock check on that layout (run record "Mended faults of releases 1.4 and 2.0"). The power and static drop rows are still those of release 2.0's sign-off run on its earlier layout (run record "Release 2.0 of the two-channel derivative").
+Release 2.1 hands off the derivative laid out anew from the same RTL, with the mends of release 1.5 (section Release 1.5), of which the read-pointer load was already in release 2.0. Its flow ends with the clock skew repair ``route_skew``, and its views are those of commit 6ba08d2 (flow of f370ab8). Unless a row names another run, its figures come from the release's whole sign-off run, ``signoff run signoff/bbrx_2ch.toml --record -j 6`` in the development build at 6ba08d2 (SIGNOFF PASS, 30 passed), on the routed layout ``build/2ch/results/route_skew.def``. The clock rows come from the project's clock check on that layout, and the pin map from the routed DEF (run record "Mended faults of releases 1.4 and 2.0").
+
+For a chip that took release 2.0: the outline, and each port's edge, layer and pin shape, are unchanged, but the floorplan placed the pins afresh for the new netlist. Against release 2.0's LEF abstract (commit 1bd57f7), 523 of the 558 signal pins moved along their edge, 283 of them by more than 100 um and ``bist_din[48]`` by 1,390 um; ``clk_core``, the 16 ``scan_in`` pins and 18 others kept their places. Take every position from the new LEF abstract, and read the chip's timing again with the new Liberty views.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Item
-     - New layout of ``bbrx_2ch``
+     - Release 2.1 of ``bbrx_2ch``
    * - Outline
      - 3167.04 um by 1980.72 um, core 3146.88 um by 1958.04 um; supply stripes, grid and pin layers as ``bbrx``
    * - Views
@@ -405,11 +407,11 @@ The derivative is laid out anew from the same RTL, with the mends of release 1.5
    * - Clock latency at the port registers
      - ``clk_core``: 2.349 ns (channel 0's band) and 2.424 ns (channel 1's band) at the slow corner, 1.110 ns and 1.145 ns at the fast corner, every port register within 0.116 ns of its band's mean in both modes (the project's clock check on ``route_skew.def``). Insertion is 2.622 ns at worst (mean 2.388 ns) and skew 0.387 ns at the slow corner, within the specification's 2.7 and 0.6 ns. Clock-path slew is 0.227 ns at worst with 8 pins over the 0.15 ns limit at the slow corner and 0.176 ns with 2 over at the fast, an open item in ``signoff/pending``.
    * - Timing inside the block
-     - setup +0.004 ns at the slow corner, hold +0.099 ns at the fast corner, both capture loops single-cycle (+0.221 ns of setup at the slow corner, +0.145 ns of hold at the fast), from the flow's routed timing (``build/2ch/reports/timing_routed.rpt``)
-   * - Power at the workload (release 2.0)
-     - 130.81 mW, clock network 66.41 mW (sign-off's power check)
-   * - Static IR drop (release 2.0)
-     - 0.171% (2.05 mV) of the block's own, with the supply fed at the 779 VDD and 840 VSS points where the chip's TopMetal2 straps cross its stripes; current density at most 0.238 of the technology LEF's limit
+     - setup +0.015 ns at the slow corner, hold +0.099 ns at the fast corner (sign-off's slack check); both capture loops single-cycle (+0.221 ns of setup at the slow corner, +0.145 ns of hold at the fast), from the flow's routed timing (``build/2ch/reports/timing_routed.rpt``)
+   * - Power at the workload
+     - 130.45 mW, clock network 65.80 mW (sign-off's power check)
+   * - Static IR drop
+     - 0.133% (1.59 mV) of the block's own, with the supply fed at the points where the chip's TopMetal2 straps cross its stripes; current density at most 0.227 of the technology LEF's limit (``make 2ch_check_current`` on the run's drop analysis)
    * - Spare cells
      - none; a change after hand-off is a functional ECO on all layers
 

@@ -1,7 +1,7 @@
 Release history
 ===============
 
-Releases 1.0 to 1.5 are ``bbrx``, the flat block at one channel, and release 2.0 is ``bbrx_2ch``, the flat block at two channels. Releases 1.0 to 1.4 were built from the RTL frozen at 2fd5406, and releases 1.3 and 1.4 applied the functional ECO ``eco/cordic_scale_up.patch`` to it on release 1.2's routed layout. Release 1.5 and the derivative's next layout are built from ``rtl/``, which holds that function, the decision's own back-off for the read pointer and the mends of four faults, and were laid out anew. A release is the commit that added its section to the README. Its figures come from a whole sign-off run, named in its row. The README gives the current releases and their targets, and the runs table (``runs/README.rst``) lists the runs before release 1.0.
+Releases 1.0 to 1.5 are ``bbrx``, the flat block at one channel, and releases 2.0 and 2.1 are ``bbrx_2ch``, the flat block at two channels. Releases 1.0 to 1.4 were built from the RTL frozen at 2fd5406, and releases 1.3 and 1.4 applied the functional ECO ``eco/cordic_scale_up.patch`` to it on release 1.2's routed layout. Releases 1.5 and 2.1 are built from ``rtl/``, which holds that function, the decision's own back-off for the read pointer and the mends of four faults, and were laid out anew. A release is the commit that added its section to the README. Its figures come from a whole sign-off run, named in its row. The README gives the current releases and their targets, and the runs table (``runs/README.rst``) lists the runs before release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -14,6 +14,13 @@ Releases 1.0 to 1.5 are ``bbrx``, the flat block at one channel, and release 2.0
      - Release run
      - Own checks
      - Signed off
+   * - 2.1 (``bbrx_2ch``)
+     - the commit that adds this row
+     - flow of f370ab8, views of 6ba08d2
+     - SIGNOFF PASS, 30 passed (``--record``, in the development build at 6ba08d2)
+     - not run with ``--release``
+     - 6 pass; clock slew fails, the routed netlist's own proof not run
+     - yes, with the project's clock-slew check open
    * - 1.5
      - the commit that adds this row
      - flow of 5b82404, views of 0706e1e
@@ -64,12 +71,17 @@ Releases 1.0 to 1.5 are ``bbrx``, the flat block at one channel, and release 2.0
      - 13 of 14
      - no, clock-path slew open
 
+Release 2.1
+-----------
+
+Release 2.1 hands off ``bbrx_2ch`` laid out anew from ``rtl/`` with the mends of release 1.5, on release 2.0's outline with its pins placed afresh. Its layout is built by the flow of f370ab8, whose last stage, the clock skew repair, moves the four registers that launch the derivative's last setup misses behind a new buffer one level up their gated branch, within the fanout limit. ``signoff run signoff/bbrx_2ch.toml --record -j 6`` in the development build at 6ba08d2, alone on the machine, gave **SIGNOFF PASS**, 30 passed, in 6,310 s; its ``rebuilt`` check found the committed views equal to those rebuilt from the layout. No ``--release`` run was made, and the run was not made in a clean clone. Of the project's own checks, the routed check, the routed layout check, the four-state check, the views check, the routed scan shift and current density pass; the clock check fails on slew alone (8 pins over at the slow corner, 0.227 ns), and the routed netlist's own proof was not run on this layout. An earlier whole run, with the first skew repair, was killed out of memory after electrical had failed on fanout; a whole run at 36cf754 on the final layout also passed (30 passed) but compared the views of the earlier layout. The run record "Mended faults of releases 1.4 and 2.0" (``runs/faults-mend.rst``) gives the runs, and the hand-off notes are in ``doc/integration.rst``, section Two-channel derivative.
+
 Release 1.5
 -----------
 
 Release 1.5 (``bbrx``) and the derivative's new layout mend four faults found at the ports of releases 2.0 and 1.4: a search window of zero scores synced when the sync threshold was 0, ``GSTATUS[0]`` rose four ``hclk`` edges after a core reset that fell just after a fabric reset, the carrier-offset estimate of a restart 10 us into a packet was measured partly over the earlier short training, and release 1.4's read pointer missed a ``backoff`` loaded in cycles ``s`` to ``s + 5`` of a deciding strobe. Each has a directed bench case that fails with its fault put back. Both blocks were laid out anew from ``rtl/`` with their handed-off outlines. ``bbrx`` now builds its clock tree by regions, as the derivative does, and the derivative's flow ends with a clock skew repair. The run record "Mended faults of releases 1.4 and 2.0" (``runs/faults-mend.rst``) gives the faults, the cases before and after, both layouts and what went unchecked.
 
-Release 1.5 is signed off by SIGNOFF PASS (30 passed) from ``make signoff SIGNOFF_FLAGS="--record -j 6"`` in the development build at b83a1ba on the layout of 5b82404 (views of 0706e1e), 5,714 s with the project's checks, of which 20 of 22 passed: the clock check fails on slew (5 pins over, 0.181 ns) and the routed netlist's own proof did not decide in 30 minutes. A clean clone of ab8c7a7 had rebuilt the same flow's first layout of the mended RTL (with the designed tree) and its committed views exactly. No ``--release`` run was made. The new layout of ``bbrx_2ch`` (flow of 919c8fb, views of 6107a94) has no finished whole sign-off run; release 2.0 stays its last signed-off release, with the faults.
+Release 1.5 is signed off by SIGNOFF PASS (30 passed) from ``make signoff SIGNOFF_FLAGS="--record -j 6"`` in the development build at b83a1ba on the layout of 5b82404 (views of 0706e1e), 5,714 s with the project's checks, of which 20 of 22 passed: the clock check fails on slew (5 pins over, 0.181 ns) and the routed netlist's own proof did not decide in 30 minutes. A clean clone of ab8c7a7 had rebuilt the same flow's first layout of the mended RTL (with the designed tree) and its committed views exactly. No ``--release`` run was made. The derivative's layout of the mended RTL is release 2.1.
 
 Release 2.0
 -----------

@@ -506,3 +506,33 @@ One row per run that decided something. ``signoff.csv`` holds the main figures o
      - -
      - -
      - faults-mend.rst
+   * - derivative, clock skew repair within the fanout limit (one new buffer for four registers)
+     - f370ab8
+     - routed
+     - +0.015
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - -
+     - faults-mend.rst
+   * - derivative, whole sign-off in the development build, alone; views of the earlier layout compared
+     - f370ab8 (flow), 36cf754 (sign-off)
+     - routed, whole sign-off, SIGNOFF PASS
+     - +0.015 (sign-off)
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 3,782,627
+     - faults-mend.rst
+   * - release 2.1 of the derivative, whole sign-off in the development build, alone
+     - f370ab8 (flow), 6ba08d2 (sign-off)
+     - routed, whole sign-off, SIGNOFF PASS
+     - +0.015 (sign-off)
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 3,782,627
+     - faults-mend.rst

@@ -107,6 +107,39 @@ Setup / hold (fast)        +0.144 / +0.038 ns    +0.072 / +0.024 ns
 
 Its first version took only the worst path into each endpoint, moved ``phase[3]`` alone and left -0.078 ns from ``phase[2]``; it now takes up to 32 paths into each. The derivative's clock check on that layout gives 2.622 ns of insertion (mean 2.388 ns) and 0.387 ns of skew at the slow corner, within the limits that release 2.0 missed by 21 ps, and 8 pins over the slew limit (0.227 ns) at the slow corner and 2 (0.176 ns) at the fast.
 
+Clock skew repair within the fanout limit
+-----------------------------------------
+
+The first skew repair put ``phase[2]`` and ``phase[3]`` on the input net of their leaf ``clk_core_g1151_l0_12``, which already drove eight leaves, so ``clk_core_g1151_l1_1`` drove 10 loads against the limit of 8 and sign-off's electrical check failed (section Sign-off of the derivative's new layout). The tree under that clock gate, on the closing repair's layout (slow corner, arrival at each driver's output)::
+
+    clk_core_g1151_l2_0   2.146 ns   2 loads (clk_core_g1151_l1_0, clk_core_g1151_l1_1)
+    clk_core_g1151_l1_0   2.276 ns   8 loads (leaves)
+    clk_core_g1151_l1_1   2.279 ns   8 loads (leaves)
+    clk_core_g1151_l0_*   2.407 to 2.420 ns, 4 or 5 registers each
+
+The stage of f370ab8 moves a register onto its leaf's input net only where that net has room; otherwise it puts the registers behind a new buffer of the leaf's cell on the nearest net higher up the same gated branch with room, here ``clk_core_g1151_l2_0``. Runs of the stage, each from the same closing-repair layout, then ``make 2ch_timing_routed``:
+
+=================================================  ==================================  ================  ===================
+Stage                                              Moved                               Slow setup WNS    Fanout
+=================================================  ==================================  ================  ===================
+919c8fb: onto the leaf's input net                 ``phase[2]``, ``phase[3]``          +0.004 ns         10 on ``l1_1``
+new buffer, worst 32 paths an endpoint             ``phase[2]``, ``phase[3]``          -0.002 ns (1)     3 on ``l2_0``
+same, paths within 0.03 ns of failing              ``phase[2]``, ``phase[3]``          -0.002 ns (1)     3 on ``l2_0``
+f370ab8: every register in the endpoints' fan-in   ``phase[0]`` to ``phase[3]``        +0.015 ns         3 on ``l2_0``
+=================================================  ==================================  ================  ===================
+
+With the new buffer the branch's other leaves came 0.010 to 0.017 ns later (``clk_core_g1151_l1_1`` at 2.289 ns, ``l1_0`` at 2.293 ns), the rerouted ``l2_0`` net being longer, and ``phase[1]``, at +0.007 ns before, missed by 0.002 ns into the same combiner register. Taking paths within 0.03 ns of failing found no more launchers, since the 32 worst paths into each endpoint all started at ``phase[2]`` or ``phase[3]``; the stage now takes the worst path from each register in the fan-in of each such endpoint, which found ``phase[0]`` (+0.020 ns) and ``phase[1]`` (+0.007 ns) as well::
+
+    Skew moved g_chan[1].u_channel.u_chan_est.phase[0]$_DFF_PN0_: worst launch 0.020 ns, from leaf clk_core_g1151_l0_14 to a buffer on clk_core_g1151_l2_0_net, gain 0.146 ns, setup into it 1.911 ns, hold out of it 0.365 ns
+    Skew moved g_chan[1].u_channel.u_chan_est.phase[1]$_DFF_PN0_: worst launch 0.007 ns, from leaf clk_core_g1151_l0_13 to a buffer on clk_core_g1151_l2_0_net, gain 0.143 ns, setup into it 1.623 ns, hold out of it 0.316 ns
+    Skew moved g_chan[1].u_channel.u_chan_est.phase[2]$_DFF_PN0_: worst launch -0.082 ns, from leaf clk_core_g1151_l0_12 to a buffer on clk_core_g1151_l2_0_net, gain 0.144 ns, setup into it 1.610 ns, hold out of it 0.349 ns
+    Skew moved g_chan[1].u_channel.u_chan_est.phase[3]$_DFF_PN0_: worst launch -0.094 ns, from leaf clk_core_g1151_l0_12 to a buffer on clk_core_g1151_l2_0_net, gain 0.144 ns, setup into it 1.670 ns, hold out of it 0.346 ns
+    Skew buffer clk_core_skew_0 on clk_core_g1151_l2_0_net drives 4 registers
+    slow  Setup WNS    0.015 ns  TNS      0.000 ns  0 failing endpoints
+    fast  Hold  WNS    0.099 ns  TNS      0.000 ns  0 failing endpoints
+
+The gain is estimated from the slow corner's arrivals before the move, with the leaf's own delay for the new buffer's. With the other cells held in place, legalization put ``clk_core_skew_0`` 44 um south and 29 um east of its registers' middle. The three leaves keep 2, 4 and 3 registers.
+
 Surviving mutants
 -----------------
 
@@ -117,7 +150,7 @@ The project's own checks
 
 On ``bbrx`` (``make signoff`` in the development build at b83a1ba, 5,714 s), 20 of the 22 check steps passed: current density (worst 0.197 of the limit) with its failing run, the clock check's failing run, the layout check placed and routed with its failing run, scan shift on the placed and the routed netlist (0 mismatches over 16 chains) with their failing runs, the routed check with its failing run, the four-state check with its failing run, the views check (0 of 1,752 figures off at each corner) with its failing run, the CORDIC check with its failing run, and the mended faults' 12 runs with their 4 failing runs. The clock check failed on slew alone, and the routed netlist's proof ended INCONCLUSIVE with 436 compare points open after 30 minutes.
 
-On ``bbrx_2ch`` (in the development build, one at a time beside its sign-off run): the routed check, the routed layout check (16 chains holding all 31,526 flip-flops), the four-state check, the views check (0 of 2,204 figures off at each corner) and the routed scan shift (0 mismatches over 16 chains) passed; the clock check failed on slew alone (above); the routed netlist's proof ended INCONCLUSIVE with 900 compare points open after 30 minutes. Their failing runs on bad inputs were not run on this layout.
+On ``bbrx_2ch``'s layout of 919c8fb (in the development build, one at a time beside its sign-off run): the routed check, the routed layout check (16 chains holding all 31,526 flip-flops), the four-state check, the views check (0 of 2,204 figures off at each corner) and the routed scan shift (0 mismatches over 16 chains) passed; the clock check failed on slew alone (above); the routed netlist's proof ended INCONCLUSIVE with 900 compare points open after 30 minutes. Their failing runs on bad inputs were not run on this layout.
 
 Sign-off of the derivative's new layout
 ---------------------------------------
@@ -130,3 +163,28 @@ Sign-off of the derivative's new layout
 ``clk_core_g1151_l1_1`` is the parent of the leaf that the clock skew repair bypassed: it drove eight leaves, and the two moved registers made ten loads. The stage checks setup and hold margins but not the fanout limit, and the project's clock check does not count fanout. No finished whole run exists for this layout, so ``runs/signoff.csv`` keeps release 2.0's rows for ``bbrx_2ch``. Running it again alone, with a skew repair that keeps the fanout limit, is the next step.
 
 A second run, ``signoff run signoff/bbrx_2ch.toml --only clocks,constrained,sdc,exceptions,routing,lvs,power -j 6 --out build/signoff/bbrx_2ch-part``, alone on the machine, passed power (4 of 4, 846 s), exceptions (3 of 3), clocks (16 of 16), constrained (19 of 19) and sdc (23 of 23, 903 s). It also passed lvs (11 of 11, 984 s) and routing (6 of 6, 1,283 s), and ended SIGNOFF PARTIAL with 7 passed in 1,286 s. Macros, ir, rtl, gatesim, mutants, drc and goals were not run on this layout.
+
+Then the stage of f370ab8 rebuilt the layout (section Clock skew repair within the fanout limit), and the pending row for the fanout was removed (36cf754). A whole run, ``signoff run signoff/bbrx_2ch.toml --record -j 6`` in the development build at 36cf754, alone on the machine, gave SIGNOFF PASS, 30 passed, in 7,231 s (peak 45.1 GB in use, about 37 minutes in). Its ``rebuilt`` check compared the views of the 919c8fb layout, since ``make 2ch_views`` had not been run on the new layout yet. The views were then rebuilt from the new layout (LEF unchanged, Liberty figures within 0.08 ps of the earlier ones) and committed as 6ba08d2, and the whole run was made again at 6ba08d2, alone: SIGNOFF PASS, 30 passed, in 6,310 s (peak 42.1 GB in use), with ``rebuilt`` 3 of 3 on the new views (the LEF equal, 0 entries of either Liberty view different) and the same figures as the first run to the last digit::
+
+    PASS  slack        42 of 42 items passed, 654 s
+    PASS  electrical   19 of 19 items passed, 648 s
+    PASS  routing      6 of 6 items passed, 5036 s
+    PASS  mutants      2 of 2 items passed, 5965 s
+    PASS  drc          3 of 3 items passed, 6288 s
+    SIGNOFF PASS bbrx_2ch: 30 passed; not applicable: frozen, levels, faults, record
+
+This run is release 2.1's.
+
+The figures of both runs (``runs/signoff.csv`` holds those of the run at 6ba08d2)::
+
+    setup_slack_func_slow_1p08V_125C_ns 0.015087     hold_slack_func_fast_1p32V_m40C_ns 0.099214
+    setup_slack_func_typ_1p20V_25C_ns 2.012896       hold_slack_func_slow_1p08V_125C_ns 0.361627
+    setup_slack_func_fast_1p32V_m40C_ns 2.347856     hold_slack_shift_fast_1p32V_m40C_ns 0.099224
+    setup_slack_shift_slow_1p08V_125C_ns 3.01594     power_mw 130.45, clock_power_mw 65.80
+    ir_drop_pct 0.1327 (1.59 mV)                     clock_skew_ns 0.368, port_skew_ns 0.132, clock_slew_ps 51.9
+    synth_cells 155296, placed_cells 203852          cell_area_um2 3782627, utilisation 72.1%
+    lines 97.65%, branches 94.07%                    mutants 29 of 30 and 16 of 20
+
+The mutants left the five survivors of release 2.0's run: 7 (bit 1 of a sum in ``u_lts_xcorr.term_imag`` of channel 1, antenna 0, stuck at 0), 99 (``u_derotator.out_valid`` never reset), 104 (``u_cfo_estimator.sample_count_q`` never reset), 106 (``u_pbuf1.capture_q`` of channel 1 stuck at 1 as the read-data load's condition) and 107 (``u_symbol_framer.drop`` of channel 1 stuck at 0); one control mutant was set aside by sign-off's rule. No test was added.
+
+Own checks on the layout of f370ab8, one at a time after or beside the first run: the routed check (0 router violations, setup +0.015 ns slow, hold +0.099 ns fast), the routed layout check, the four-state check, the views check (0 of 2,204 figures off at each corner), the routed scan shift (0 mismatches over 16 chains) and current density (worst 0.227 of the limit, VSS on Metal1, on the drop analysis of each run) passed. The clock check failed on slew alone, with the same figures as on the 919c8fb layout: insertion 2.622 ns (mean 2.388 ns), skew 0.387 ns, 8 pins over the slew limit at the slow corner (0.227 ns) and 2 at the fast (0.176 ns); every ``A_CLK`` 0.538 ns or more ahead of its first read register at the slow corner and 0.187 ns at the fast. The routed netlist's own proof and the failing runs of these checks on bad inputs were not run on this layout.

@@ -2,28 +2,34 @@
 
 Changde-BBRX is the receive baseband of a DSRC chip: an 802.11p receiver for radios with two antennas each, sampled at 20 MS/s. For each radio (channel) it finds packets, keeps correlating during a packet so that it can restart on a later packet that is stronger by a programmable margin, and delivers the 52 used subcarriers of every OFDM symbol to the demapper, combined over both antennas by maximal-ratio combining.
 
-Two blocks are built from the same RTL in `rtl/`, each hardened flat in IHP SG13G2 at 160 MHz. `bbrx_2ch`, the block at its planned size, has two channels and eight SRAM macros, about 155,000 synthesized cells; its new layout is built but not yet signed off (below), so release 2.0 stays its last signed-off release. `bbrx` has one channel and four macros; release 1.5 hands it off. The new RTL mends four faults of releases 1.4 and 2.0 (a search window of zero scores synced, `GSTATUS[0]` rose late after a fabric reset, the carrier-offset estimate of a restart 10 us into a packet was measured partly over the earlier short training, and release 1.4's read pointer missed a back-off loaded just before a decision), and both layouts were made anew. The derivative's sources are `rtl/` with `derivative/bbrx_2ch.patch` (top renamed, `CHANNELS` = 2) applied to a copy.
+Two blocks are built from the same RTL in `rtl/`, each hardened flat in IHP SG13G2 at 160 MHz. `bbrx_2ch`, the block at its planned size, has two channels and eight SRAM macros, about 155,000 synthesized cells; release 2.1 hands it off. `bbrx` has one channel and four macros; release 1.5 hands it off. The new RTL mends four faults of releases 1.4 and 2.0 (a search window of zero scores synced, `GSTATUS[0]` rose late after a fabric reset, the carrier-offset estimate of a restart 10 us into a packet was measured partly over the earlier short training, and release 1.4's read pointer missed a back-off loaded just before a decision), and both layouts were made anew. The derivative's sources are `rtl/` with `derivative/bbrx_2ch.patch` (top renamed, `CHANNELS` = 2) applied to a copy.
 
 ![Routed layout of bbrx_2ch](doc/layout_2ch.png)
 
-The new routed layout of `bbrx_2ch` (signal wires shown, supplies hidden): channel 0's band to the north and channel 1's to the south, each with its preamble buffers in the west and its reorder buffer and channel-estimate store in the east, ADC pins on the west edge and demapper and MAC pins on the east edge beside each band, AHB, BIST, scan, `hclk` and resets on the south edge, and `clk_core` at the north-east corner.
+The routed layout of release 2.1 of `bbrx_2ch` (signal wires shown, supplies hidden): channel 0's band to the north and channel 1's to the south, each with its preamble buffers in the west and its reorder buffer and channel-estimate store in the east, ADC pins on the west edge and demapper and MAC pins on the east edge beside each band, AHB, BIST, scan, `hclk` and resets on the south edge, and `clk_core` at the north-east corner.
 
-## `bbrx_2ch` on the mended RTL: targets and results, not signed off
+## Release 2.1 (`bbrx_2ch`): targets and results
 
-The layout is built by the flow of 919c8fb, and its views were committed as 6107a94. Its whole sign-off run (`signoff run signoff/bbrx_2ch.toml --record -j 6` in the development build at d048738) was killed by the machine running out of memory 1,314 s in, while a CI run and the project's checks of `bbrx` ran beside it; the checks that had reported by then are in the table, and a run with `--only` for some of the others was started after it. No whole run of this layout has finished, so it is not signed off and `runs/signoff.csv` keeps release 2.0's rows. The run record is "Mended faults of releases 1.4 and 2.0" (`runs/faults-mend.rst`).
+The layout is built by the flow of f370ab8, whose last stage, the clock skew repair, keeps the fanout limit, and its views were committed as 6ba08d2. The figures come from `signoff run signoff/bbrx_2ch.toml --record -j 6` in the development build at 6ba08d2, alone on the machine (`runs/signoff.csv`, rows `bbrx_2ch`), unless a row names another run. The run record is "Mended faults of releases 1.4 and 2.0" (`runs/faults-mend.rst`).
 
-| Target | Specification | New layout (flow of 919c8fb) |
+| Target | Specification | Release 2.1, sign-off run at 6ba08d2 |
 |---|---|---|
-| Sign-off verdict | SIGNOFF PASS | **none**: the whole run was killed at 1,314 s (out of memory). Reported before that: lock, rebuilt (3 of 3), design, size, bench (16 of 16), structure, placement, antenna, coverage, equiv (6 of 6), grid, parasitics, corners, slack (42 of 42) and crossings passed; **electrical failed** on fanout, `clk_core_g1151_l1_1/X` driving 10 loads against 8, at every corner and mode (pending). Not reported in that run: clocks, constrained, sdc, exceptions, lvs, power, macros, ir, rtl, routing, gatesim, mutants, drc, goals. A run with `--only` after it, alone on the machine (`build/signoff/bbrx_2ch-part`), passed power (4 of 4), exceptions (3 of 3), clocks (16 of 16), constrained (19 of 19), sdc (23 of 23), lvs (11 of 11) and routing (6 of 6), SIGNOFF PARTIAL with 7 passed in 1,286 s; macros, ir, rtl, gatesim, mutants, drc and goals were not run on this layout. |
-| Project's own checks | all pass | routed check, routed layout check, four-state check, views check (0 of 2,204 figures off at each corner) and routed scan shift pass; the clock check fails on slew; the routed netlist's own proof ended INCONCLUSIVE (900 compare points open after 30 minutes); current density not run (it reads the sign-off run's drop analysis) |
-| Core clock, setup | 6.25 ns, WNS >= 0 | +0.004 ns slow, +2.387 ns fast (`make 2ch_timing_routed`); sign-off's slack check passed its 42 items |
-| Hold | >= 0 | +0.099 ns fast, +0.362 ns slow (`make 2ch_timing_routed`) |
-| Capture loop of each channel | single-cycle at both corners | setup +0.221 ns into and from the controller at the slow corner, hold +0.145 ns at the fast |
-| Clock insertion | <= 2.7 ns (aim 2.5 ns) at every corner and mode | 2.622 ns at worst, 2.388 ns on average at the slow corner (`make 2ch_check_clocks`) |
-| Clock skew, port registers | skew <= 0.6 ns; port registers within 0.5 ns of their band's mean | 0.387 ns slow; port registers within 0.116 ns of their band's mean |
-| Clock-path slew | <= 0.15 ns at every tree pin | 0.227 ns at worst at the slow corner, **8 pins over**; 0.176 ns at the fast corner, **2 pins over** (design review C18) |
-| Mended faults | each case fails with its fault put back and passes on the RTL | the 4 cases pass at two channels (`make faults`), as at one and three |
-| Cells, outline | about 150,000 synthesized; 6,241,600 to 6,274,000 um² | 155,304 synthesized, 31,526 flip-flops; 3167.04 x 1980.72 um, held by fixed rows and sites |
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS**, 30 passed (frozen, levels, faults, record not applicable), 6,310 s at six jobs alone on the machine (peak 42.1 GB in use) |
+| Project's own checks | all pass | routed check, routed layout check, four-state check, views check (0 of 2,204 figures off at each corner), routed scan shift (0 mismatches over 16 chains) and current density (worst 0.227 of the limit, `make 2ch_check_current` on this run's drop analysis) pass; the clock check fails on slew alone (below); the routed netlist's own proof was not run on this layout (open item); the failing runs of these checks on bad inputs were not run at two channels |
+| Core clock, setup | 6.25 ns, WNS >= 0 | +0.015 ns slow, +2.013 ns typical, +2.348 ns fast; shift mode +3.016 ns slow |
+| Hold | >= 0 | +0.099 ns fast, +0.362 ns slow, +0.099 ns fast in shift mode |
+| Capture loop of each channel | single-cycle at both corners | setup +0.221 ns into and from the controller at the slow corner, hold +0.145 ns at the fast (`make 2ch_timing_routed`) |
+| Clock insertion | <= 2.7 ns (aim 2.5 ns) at every corner and mode | 2.622 ns at worst, 2.388 ns on average at the slow corner, 1.276 ns at the fast (`make 2ch_check_clocks`) |
+| Clock skew, port registers, memories | skew <= 0.6 ns; port registers within 0.5 ns of their band's mean; every `A_CLK` ahead of its read registers | 0.387 ns slow, 0.223 ns fast; port registers within 0.116 ns of their band's mean in both modes; every `A_CLK` 0.538 ns or more ahead at the slow corner, 0.187 ns at the fast |
+| Clock-path slew | <= 0.15 ns at every tree pin | 0.227 ns at worst at the slow corner, **8 pins over**; 0.176 ns at the fast corner, **2 pins over** (design review C18); sign-off's clock-pin slew 52 ps at the typical corner |
+| Mended faults | each case fails with its fault put back and passes on the RTL | the 4 cases pass at two channels (`make faults`), as at one and three, and each fails with its fault put back (`make faults_before_fail`, at one channel) |
+| Bench, coverage, mutants | every run BENCH PASS; 90% of lines and branches; 26 of 30 and 14 of 20 | 16 of 16 bench items; 97.65% and 94.07%; 29 of 30 and 16 of 20 (five survivors, open item); gate-level runs 24 of 24 |
+| Equivalence | routed netlist equal to the RTL | sign-off's `equiv` 6 of 6 and `rtl` 7 of 7 |
+| Power of the workload | measured | 130.45 mW, clock network 65.80 mW (release 2.0: 130.81 mW) |
+| Static IR drop, current density | <= 3% per rail; the technology LEF's DC limits | 0.133% (1.59 mV); worst 0.227 of the current limit (`make 2ch_check_current` on this run's drop analysis) |
+| Cells, area | about 150,000 synthesized | 155,296 synthesized, 31,526 flip-flops; 203,852 placed; cell area 3,782,627 um², 72.1% of the core |
+| Outline | 6,241,600 to 6,274,000 um² | 3167.04 x 1980.72 um, 6,273,019 um², as release 2.0, held by fixed rows and sites |
+| DRC, LVS, antennas, router | clean | 0 DRC violations, LVS clean (memories as black boxes), antennas clean, 0 router violations |
 | Hand-off views | rebuilt equal to the committed ones | `views/2ch` (LEF, slow and fast Liberty), sign-off's `rebuilt` 3 of 3 |
 
 ## Release 1.5 (`bbrx`): targets and results
@@ -58,13 +64,11 @@ The layout is built by the flow of 5b82404, and its views were committed as 0706
 ## Open items
 
 * Clock-path slew misses the 0.15 ns limit at a few tree pins in both blocks: `bbrx_2ch` 0.227 ns with 8 pins over at the slow corner and 0.176 ns with 2 over at the fast, `bbrx` 0.181 ns with 5 pins over at the slow corner. The leaf and stage nets of regions whose centre lies by a memory strip go round the strip's end, and the tree by regions does not repeat them (design review C18). Both are listed in `signoff/pending`. Insertion, skew, port registers and memory clocks meet their limits in both blocks.
-* The derivative's placed design misses setup by 0.154 ns with estimated wires and an ideal clock (listed in `signoff/pending` as `timing_placed:bbrx_2ch`); its routed layout meets after the closing repair and the clock skew repair, by 4 ps at the slow corner.
-* The project's own proof of each routed netlist against the RTL (`make equiv_routed`, `make 2ch_equiv_routed`) does not decide within its 30 minutes, because the tree copies the clock gates (438 compare points undecided for `bbrx` in CI). Sign-off's `equiv` and `rtl` checks pass on both blocks. CI leaves these proofs to the whole sign-off.
-* Surviving mutants: four at one channel (23, 28, 94, 98; `runs/faults-mend.rst`) and five at two channels from release 2.0 (7, 99, 104, 106, 107; `runs/bench-backoff.rst`); none got a new test. Two of the four at one channel are resets of registers written before they are read.
+* The derivative's placed design misses setup by 0.154 ns with estimated wires and an ideal clock (listed in `signoff/pending` as `timing_placed:bbrx_2ch`); its routed layout meets after the closing repair and the clock skew repair, by 15 ps at the slow corner.
+* The project's own proof of each routed netlist against the RTL (`make equiv_routed`, `make 2ch_equiv_routed`) does not decide within its 30 minutes, because the tree copies the clock gates (438 compare points undecided for `bbrx` in CI, 900 for `bbrx_2ch` on its layout before the skew repair's last change; it was not run on release 2.1's layout). Sign-off's `equiv` and `rtl` checks pass on both blocks. CI leaves these proofs to the whole sign-off.
+* Surviving mutants: four at one channel (23, 28, 94, 98; `runs/faults-mend.rst`) and five at two channels (7, 99, 104, 106, 107), the same five in release 2.0's run (`runs/bench-backoff.rst`) and in release 2.1's; none got a new test. Two of the four at one channel and 104 at two channels are resets of registers written before they are read.
 * The workload power of `bbrx` rose from 53.30 to 61.45 mW (clock network 20.40 to 28.08 mW) with the tree by regions; it was not cut.
-* `bbrx_2ch`'s new layout has no finished whole sign-off run: the run was killed when the machine ran out of memory with other runs beside it. It must run again alone at six jobs (about two hours).
-* The clock skew repair of `bbrx_2ch` moved two registers onto a net that then drives 10 loads, over the fanout limit of 8, which sign-off's electrical check fails (listed in `signoff/pending`). The stage must keep the limit, for example with a leaf of their own on a parent that has room; that was not tried.
-* The pins of `bbrx` were placed afresh for the new netlist (418 of 445 signal pins moved along their edges), so the chip must take every pin position from the new LEF (`doc/integration.rst`).
+* The pins of both blocks were placed afresh for the new netlist (`bbrx`: 418 of 445 signal pins moved along their edges against release 1.2; `bbrx_2ch`: 523 of 558 against release 2.0), so the chip must take every pin position from the new LEF (`doc/integration.rst`).
 * The memory clock lead is modelled in the placed timing only, the routed timing and the hand-off views run in OpenROAD (`tools/README.rst`), and the shift simulations have no cell delays.
 
 ## Earlier releases
