@@ -243,4 +243,6 @@ The derivative's tree by regions (specification, Floorplan and clocking plan) wa
      - The notes take the new layout's figures from its sign-off run and clock check.
      - the integration notes, Clock entry and latency
 
-On the released layout (run record "Release 2.0 of the two-channel derivative"): C1 is missed by 21 ps (2.721 ns of insertion at the slow corner, 2.402 ns on average); C2, C3 and C4 leave 14 clock pins on seven nets over the slew limit at the slow corner, five region leaves whose stage buffers straddle the second memory strip and two H-tree branches; C5 and C6 show no gate output or cluster net among the misses; C7 holds (0.480 ns of skew); C8 holds (port registers within 0.188 ns, the latency per band in the integration notes); C9 holds (every ``A_CLK`` 0.563 ns or more ahead at the slow corner); C10 is in the tree stage's log; C11: the tree is judged on the extracted wires; C12 and C14 pass in sign-off's electrical and timing checks; C13: sign-off's equivalence checks and gate-level runs pass, and the project's own routed equivalence did not decide within 15 minutes; C15: hold is +0.118 ns at the fast corner in both modes; C16: the workload takes 130.81 mW, 66.41 mW of it in the clock network; C17: the global route had no overflow and the router no violation.
+On release 2.0's layout (run record "Release 2.0 of the two-channel derivative"): C1 is missed by 21 ps (2.721 ns of insertion at the slow corner, 2.402 ns on average); C2, C3 and C4 leave 14 clock pins on seven nets over the slew limit at the slow corner, five region leaves whose stage buffers straddle the second memory strip and two H-tree branches; C5 and C6 show no gate output or cluster net among the misses; C7 holds (0.480 ns of skew); C8 holds (port registers within 0.188 ns, the latency per band in the integration notes); C9 holds (every ``A_CLK`` 0.563 ns or more ahead at the slow corner); C10 is in the tree stage's log; C11: the tree is judged on the extracted wires; C12 and C14 pass in sign-off's electrical and timing checks; C13: sign-off's equivalence checks and gate-level runs pass, and the project's own routed equivalence did not decide within 15 minutes; C15: hold is +0.118 ns at the fast corner in both modes; C16: the workload takes 130.81 mW, 66.41 mW of it in the clock network; C17: the global route had no overflow and the router no violation.
+
+On release 2.1's layout (run record "Mended faults of releases 1.4 and 2.0"): C1 holds (2.622 ns of insertion at the slow corner, 2.388 ns on average); C2, C3 and C4 leave 8 clock pins over the slew limit at the slow corner (0.227 ns) and 2 at the fast (0.176 ns); C7 holds (0.387 ns of skew); C8 holds (port registers within 0.116 ns of their band's mean); C9 holds (every ``A_CLK`` 0.538 ns or more ahead at the slow corner); C12 and C14 pass in sign-off's electrical and timing checks, with the clock skew repair's new buffer within the fanout limit; C13: sign-off's equivalence checks and gate-level runs pass, and the project's own routed equivalence was not run on this layout; C15: hold is +0.099 ns at the fast corner in both modes; C16: the workload takes 130.45 mW, 65.80 mW of it in the clock network.
