@@ -79,6 +79,6 @@ Releases 1.0 to 1.4 of `bbrx` and 2.0 of `bbrx_2ch` are in `doc/release_history.
 
 You need the tools named in `tools/README.rst` (synthesis, place and route, simulation, equivalence), OpenROAD and KLayout, Python 3 with NumPy, and the sign-off command `signoff`, which is the project's sign-off. Only its SIGNOFF PASS signs a block off. `tools/README.rst` also gives the tools' versions and which tool runs each step.
 
-The test command is `make ci`. It runs sign-off's source checks, the CORDIC check, the mended faults' cases at one to three channels with their failing runs, the four-state check, and `bbrx`'s flow at full size through routing with its early sign-off and its timing, layout, scan and routing checks; beside them, on cores of its own, the derivative through routing and its closing repairs with its early sign-off, routed checks and source checks (bench and coverage). The routed netlists' own equivalence runs and the derivative's mutants are left to the whole sign-off. A clean-clone `.ci/run` of d048738 with an empty home passed 27 of 27 steps in 44 minutes (2,665 s), run beside the derivative's sign-off run, over the 30-minute aim; later commits change only records, documents and the pending list.
+The test command is `make ci`. It runs sign-off's source checks, the CORDIC check, the mended faults' cases at one to three channels with their failing runs, the four-state check, and `bbrx`'s flow at full size through routing with its early sign-off and its timing, layout, scan and routing checks; beside them, on cores of its own, the derivative through routing and its closing repairs with its early sign-off, routed checks and source checks (bench and coverage). The routed netlists' own equivalence runs and the derivative's mutants are left to the whole sign-off. A clean-clone `.ci/run` of 6ba08d2 with an empty home, alone on the machine, passed 27 of 27 steps in 33 minutes (1,962 s), over the 30-minute aim; its derivative side reached the same routed timing as the release (+0.015 ns slow setup, +0.099 ns fast hold). Later commits change only records and documents.
 
 `make signoff` is `bbrx`'s whole sign-off with the project's own checks. `make 2ch_<target>` runs a target on the derivative in `build/2ch`; its release commands are in *Building and checking the block* (`doc/building.rst`), which also gives the CI steps, the own checks, every make target and the repository layout.
