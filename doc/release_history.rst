@@ -20,21 +20,21 @@ Releases 1.0 to 1.5 are ``bbrx``, the flat block at one channel, and releases 2.
      - SIGNOFF PASS, 30 passed (``--record``, in the development build at 6ba08d2)
      - not run with ``--release``
      - 6 pass; clock slew fails, the routed netlist's own proof not run
-     - yes, with the project's clock-slew check open
+     - no: misses the clock-path slew limit of 0.15 ns
    * - 1.5
      - the commit that adds this row
      - flow of 5b82404, views of 0706e1e
      - SIGNOFF PASS, 30 passed (``--record``, in the development build at b83a1ba)
      - not run with ``--release``
      - 20 of 22; clock slew fails, the routed netlist's own proof undecided
-     - yes, with the project's clock-slew and routed-equivalence checks open
+     - no: misses the clock-path slew limit of 0.15 ns
    * - 2.0 (``bbrx_2ch``)
      - the commit that adds this row
      - flow of af23fbf, views of 1bd57f7
      - SIGNOFF PASS, 30 passed (``--record``)
      - not run with ``--release``; the run above was made in a clean clone
      - 4 pass; clocks fail, equivalence undecided, views check and scan shift not run
-     - yes, with the project's clock check open
+     - no: misses the clock insertion limit of 2.7 ns and the clock-path slew limit of 0.15 ns
    * - 1.4
      - 72c2a0a
      - flow and ECO stage of f15e09f
@@ -81,7 +81,7 @@ Release 1.5
 
 Release 1.5 (``bbrx``) and the derivative's new layout mend four faults found at the ports of releases 2.0 and 1.4: a search window of zero scores synced when the sync threshold was 0, ``GSTATUS[0]`` rose four ``hclk`` edges after a core reset that fell just after a fabric reset, the carrier-offset estimate of a restart 10 us into a packet was measured partly over the earlier short training, and release 1.4's read pointer missed a ``backoff`` loaded in cycles ``s`` to ``s + 5`` of a deciding strobe. Each has a directed bench case that fails with its fault put back. Both blocks were laid out anew from ``rtl/`` with their handed-off outlines. ``bbrx`` now builds its clock tree by regions, as the derivative does, and the derivative's flow ends with a clock skew repair. The run record "Mended faults of releases 1.4 and 2.0" (``runs/faults-mend.rst``) gives the faults, the cases before and after, both layouts and what went unchecked.
 
-Release 1.5 is signed off by SIGNOFF PASS (30 passed) from ``make signoff SIGNOFF_FLAGS="--record -j 6"`` in the development build at b83a1ba on the layout of 5b82404 (views of 0706e1e), 5,714 s with the project's checks, of which 20 of 22 passed: the clock check fails on slew (5 pins over, 0.181 ns) and the routed netlist's own proof did not decide in 30 minutes. A clean clone of ab8c7a7 had rebuilt the same flow's first layout of the mended RTL (with the designed tree) and its committed views exactly. No ``--release`` run was made. The derivative's layout of the mended RTL is release 2.1.
+Release 1.5's whole sign-off run gave SIGNOFF PASS (30 passed) from ``make signoff SIGNOFF_FLAGS="--record -j 6"`` in the development build at b83a1ba on the layout of 5b82404 (views of 0706e1e), 5,714 s with the project's checks, of which 20 of 22 passed: the clock check fails on slew (5 pins over, 0.181 ns) and the routed netlist's own proof did not decide in 30 minutes. A clean clone of ab8c7a7 had rebuilt the same flow's first layout of the mended RTL (with the designed tree) and its committed views exactly. No ``--release`` run was made. The derivative's layout of the mended RTL is release 2.1.
 
 Release 2.0
 -----------

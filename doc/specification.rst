@@ -33,13 +33,13 @@ The receive path runs on sample enables, not on derived clocks. Each register gr
 
 ``rst_core_n`` is asserted asynchronously and released through a two-flop synchronizer on ``clk_core``. It resets the whole core domain: the receive pipeline of every channel, the core side of both crossings, the BIST registers and the core copy of the configuration, which takes the register file's reset values. While it is asserted the ADC inputs are ignored, ``dm_valid`` and ``mac_event_valid`` are low, and AHB accesses to channel registers end with an ERROR response (see the interface specification). After it ends the register file sends its whole configuration again.
 
-``hresetn`` is released on an ``hclk`` edge by the chip and resets the AHB slave and register file directly, so the slave answers the first transfer after release. Its copy through a two-flop synchronizer on ``hclk`` resets the fabric side of the crossings. A fabric reset returns the register file to its reset values, and these are then sent to the core. The core keeps running on its last configuration until that transfer arrives.
+``hresetn`` is released on an ``hclk`` edge by the chip and resets the AHB slave and register file directly, so the slave answers the first transfer after release. Its copy through a reset synchronizer on ``hclk`` resets the fabric side of the crossings: the copy asserts with ``hresetn`` and is released two ``hclk`` edges after it, so the fabric side starts no transfer while ``hresetn`` is low. A fabric reset returns the register file to its reset values, and these are then sent to the core. The core keeps running on its last configuration until that transfer arrives.
 
 ==============  ===================================  ==================================================================
 Reset           Minimum assertion                    Reason
 ==============  ===================================  ==================================================================
 ``rst_core_n``  50 ns (4 ``hclk`` or 8 core cycles)  The fabric side must sample the core reset through its synchronizer (two ``hclk`` edges plus one for the asynchronous arrival) to raise the ERROR responses and queue the configuration resend; the core side clears asynchronously.
-``hresetn``     4 ``hclk`` cycles                    AMBA minimum is one cycle; the synchronized copy needs two edges to assert and one more to reach the crossing's request register.
+``hresetn``     4 ``hclk`` cycles                    AMBA minimum is one cycle; the synchronized copy asserts with ``hresetn``, so the length lets a transfer in flight end (the core side sees the request fall and drops its acknowledge within three core edges) before the copy's release lets the fabric side start the resend.
 ==============  ===================================  ==================================================================
 
 A shorter reset is outside the specification. Both resets may overlap in any order.

@@ -10,6 +10,8 @@ The routed layout of release 2.1 of `bbrx_2ch` (signal wires shown, supplies hid
 
 ## Release 2.1 (`bbrx_2ch`): targets and results
 
+Release 2.1 is not signed off: it misses the clock-path slew limit (below), so the project's clock check fails although the sign-off command gives SIGNOFF PASS.
+
 The layout is built by the flow of f370ab8, whose last stage, the clock skew repair, keeps the fanout limit, and its views were committed as 6ba08d2. The figures come from `signoff run signoff/bbrx_2ch.toml --record -j 6` in the development build at 6ba08d2, alone on the machine (`runs/signoff.csv`, rows `bbrx_2ch`), unless a row names another run. The run record is "Mended faults of releases 1.4 and 2.0" (`runs/faults-mend.rst`).
 
 | Target | Specification | Release 2.1, sign-off run at 6ba08d2 |
@@ -37,6 +39,8 @@ The layout is built by the flow of f370ab8, whose last stage, the clock skew rep
 ![Routed layout of bbrx](doc/layout.png)
 
 The routed layout of release 1.5: the preamble strip in the west of the channel band and the FFT buffer and channel-estimate store in the east, ADC pins on the west edge, demapper and MAC pins on the east edge, AHB, BIST, scan, `hclk` and resets on the south edge, and `clk_core` at the north-east corner.
+
+Release 1.5 is not signed off: it misses the clock-path slew limit (below), so the project's clock check fails although the sign-off command gives SIGNOFF PASS.
 
 The layout is built by the flow of 5b82404, and its views were committed as 0706e1e. The figures come from `make signoff SIGNOFF_FLAGS="--record -j 6"` on that layout in the development build at 4c7c2c1 (`runs/signoff.csv`, rows `bbrx`), which ran the sign-off command and then the project's own checks, unless a row names another run.
 
@@ -73,7 +77,7 @@ The layout is built by the flow of 5b82404, and its views were committed as 0706
 
 ## Earlier releases
 
-Releases 1.0 to 1.4 of `bbrx` and 2.0 of `bbrx_2ch` are in `doc/release_history.rst`, each with its commit, verdict and run record. Releases 1.3 and 1.4 were functional ECOs on the routed layout of release 1.2. Their scripts and patches (`eco.mk`, `eco/`, `flow/eco_*.tcl`, `scripts/eco_*`, `signoff/bbrx_eco.toml`) and the derivative's back-off patch (`derivative/pointer_backoff.patch`) stay in the tree outside the build and CI; they run at commit 7f11e1c, the last commit that built them.
+Releases 1.0 to 1.4 of `bbrx` and 2.0 of `bbrx_2ch` are in `doc/release_history.rst`, each with its commit, verdict and run record. Release 2.0 is not signed off: it misses the clock insertion and clock-path slew limits. Releases 1.3 and 1.4 were functional ECOs on the routed layout of release 1.2. Their scripts and patches (`eco.mk`, `eco/`, `flow/eco_*.tcl`, `scripts/eco_*`, `signoff/bbrx_eco.toml`) and the derivative's back-off patch (`derivative/pointer_backoff.patch`) stay in the tree outside the build and CI; they run at commit 7f11e1c, the last commit that built them.
 
 ## Building and testing
 
