@@ -365,9 +365,11 @@ proc detour_middle {x1 y1 x2 y2 edge} {
     set left [expr {$left - abs($y1 - $y2)}]
     return [list [expr {$edge + ($x2 > $edge ? $left : -$left)}] $y2]
 }
-proc repeat_detours {tree_nets} {
+# Repeaters take the prefix's name and a number counted on from its last call; the list of new repeaters is returned
+proc repeat_detours {tree_nets {prefix clk_detour_}} {
     set detour_master [$::db findMaster $::detour_buffer]
-    set detours 0
+    if {![info exists ::detour_counts($prefix)]} { set ::detour_counts($prefix) 0 }
+    set repeaters {}
     foreach net $tree_nets {
         lassign [[driver_of $net] getLocation] x1 y1
         set groups {}
@@ -382,14 +384,17 @@ proc repeat_detours {tree_nets} {
             set ys [lmap pin $pins {lindex [[$pin getInst] getLocation] 1}]
             set x2 [mean $xs]
             set y2 [mean $ys]
-            set repeater [odb::dbInst_create $::block $detour_master clk_detour_[incr detours]]
+            set name $prefix[incr ::detour_counts($prefix)]
+            set repeater [odb::dbInst_create $::block $detour_master $name]
+            lappend repeaters $repeater
             place_in_rows $repeater {*}[detour_middle $x1 $y1 $x2 $y2 [lindex $key 0]]
             foreach pin $pins { $pin disconnect }
-            set output [drive $repeater $net clk_detour_${detours}_net]
+            set output [drive $repeater $net ${name}_net]
             foreach pin $pins { $pin connect $output }
             puts [format "Detour: %s repeats %d loads of %s, %.0f um apart, at %.0f %.0f" [$repeater getName] [llength $pins] \
                 [$net getName] [expr {(abs($x2 - $x1) + abs($y2 - $y1)) / $::dbu}] {*}[lmap value [$repeater getLocation] {expr {$value / $::dbu}}]]
         }
     }
-    puts "Detour: $detours repeaters"
+    puts "Detour: [llength $repeaters] repeaters named $prefix"
+    return $repeaters
 }

@@ -29,8 +29,13 @@ proc median_of {values} {
 
 # Rows of memories: a wire between points on either side of a row goes round the row's end
 set zone_edges {}
+set memory_rects {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} { lappend zone_edges [[$inst getBBox] yMin] [[$inst getBBox] yMax] }
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend zone_edges [$box yMin] [$box yMax]
+        lappend memory_rects [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
 }
 set zone_edges [lsort -integer -unique $zone_edges]
 proc zone_of {y} {
@@ -285,10 +290,63 @@ foreach axis $region_splits {
 set leaves [lmap box $boxes {lindex $box 4}]
 puts "Trunk: [expr {$count + 1}] buffers, H-tree: [llength $leaves] leaves"
 
+# Repeat an H-tree branch whose load stands farther than trunk_spacing from its driver once both are legal, as the
+# trunk is repeated, with a buffer midway along an L-shaped path that runs clear of the memories where one does
+# A node whose centre falls between two memory rows is moved off them: one such branch of 923 um at two channels
+# was routed 1,150 um long and left 0.180 ns of slew at the slow corner.
+proc inside_memory {x y} {
+    foreach box $::memory_rects {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { return 1 }
+    }
+    return 0
+}
+proc repeat_long_branches {} {
+    set count 0
+    foreach inst [$::block getInsts] {
+        if {![regexp {^clk_core_h[0-9]+_[0-9]+(_twin)?$} [$inst getName]]} continue
+        set net [output_net $inst]
+        lassign [$inst getLocation] x1 y1
+        set index 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [[$iterm getInst] getLocation] x2 y2
+            set half [expr {(abs($x2 - $x1) + abs($y2 - $y1)) / 2}]
+            if {2 * $half <= $::trunk_spacing * $::dbu} continue
+            set dx [expr {$x2 > $x1 ? 1 : -1}]
+            set dy [expr {$y2 > $y1 ? 1 : -1}]
+            set points {}
+            if {$half <= abs($y2 - $y1)} {
+                lappend points [list $x1 [expr {$y1 + $dy * $half}]]
+            } else {
+                lappend points [list [expr {$x1 + $dx * ($half - abs($y2 - $y1))}] $y2]
+            }
+            if {$half <= abs($x2 - $x1)} {
+                lappend points [list [expr {$x1 + $dx * $half}] $y1]
+            } else {
+                lappend points [list $x2 [expr {$y1 + $dy * ($half - abs($x2 - $x1))}]]
+            }
+            set point [lindex $points 0]
+            foreach candidate $points {
+                if {![inside_memory {*}$candidate]} { set point $candidate; break }
+            }
+            set repeater [tree_cell $::trunk_master {*}$point [$inst getName]_rep[incr index]]
+            $iterm disconnect
+            $iterm connect [drive $repeater $net [$repeater getName]_net]
+            puts [format "Long branch: %s repeats %s/%s, %.0f um apart, at %.0f %.0f" [$repeater getName] \
+                [[$iterm getInst] getName] [[$iterm getMTerm] getName] [expr {2.0 * $half / $::dbu}] \
+                {*}[lmap value [$repeater getLocation] {expr {$value / $::dbu}}]]
+            incr count
+        }
+    }
+    puts "Long branch: $count repeaters"
+}
+
 # Repeat the trunk's and H-tree's wires that must go round a memory row, once their buffers stand in legal places
 # The band-level nodes fall on the memory rows, and a branch from one to a leaf across the row left 0.24 ns of slew
 # at the slow corner on the first routed layout with this tree (design review C3).
 detailed_placement
+repeat_long_branches
 set tree_nets {}
 foreach inst [$block getInsts] {
     if {[regexp {^clk_core_(trunk_|h[0-9])} [$inst getName]]} { lappend tree_nets [output_net $inst] }
@@ -300,6 +358,10 @@ repeat_detours $tree_nets
 # own loads beyond leaf_stage_loads go to twins beside the leaf, driven from the leaf's input, since the leaf's
 # loads spread over the region and five of them left up to 0.18 ns of slew on the first routed layout. The leaf's input
 # net holds two leaves, so each takes at most leaf_twins twins, and a crowded leaf takes up to max_fanout loads.
+# The loads of the leaf, its twins and the stages that lie across a memory row from their driver are then repeated
+# at the row's end, in every pass, so that the passes time the repeaters too: a region whose leaf stood south of a
+# memory strip and whose stage buffers stood north of it had its leaf net routed round the strip's end, 1,201 um of
+# wire at two channels, and 0.227 ns of slew at the slow corner (design review C18).
 proc build_ladders {stages_of} {
     set count 0
     for {set region 0} {$region < [llength $::leaves]} {incr region} {
@@ -310,6 +372,7 @@ proc build_ladders {stages_of} {
         }
         if {[llength $members] == 0} continue
         set carried {}
+        set region_nets {}
         for {set stage [tcl::mathfunc::max {*}[lmap m $members {lindex $m 0}]]} {$stage >= 0} {incr stage -1} {
             set loads $carried
             foreach member $members {
@@ -337,17 +400,20 @@ proc build_ladders {stages_of} {
                     [$twin findITerm A] connect [[[driver_of [lindex $::leaves $region]] findITerm A] getNet]
                 }
                 foreach point $part { [lindex $point 2] connect $net }
+                lappend region_nets $net
                 incr count
                 incr index
             }
         }
+        incr count [llength [repeat_detours [lsort -unique $region_nets] clk_core_r${region}_d]]
     }
     return $count
 }
 proc clear_ladders {} {
     foreach group $::groups { [lindex $group 0] disconnect }
+    array unset ::detour_counts clk_core_r*
     foreach inst [$::block getInsts] {
-        if {![regexp {^clk_core_r[0-9]+_(s[0-9]+_[0-9]+|t[0-9]+)$} [$inst getName]]} continue
+        if {![regexp {^clk_core_r[0-9]+_(s[0-9]+_[0-9]+|t[0-9]+|d[0-9]+)$} [$inst getName]]} continue
         set net [output_net $inst]
         foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { $iterm disconnect } }
         odb::dbInst_destroy $inst
@@ -472,6 +538,7 @@ while {[llength $queue]} {
 }
 set ::gate_reach $memory_reach
 set buffers 0
+set memory_nets {}
 foreach iterm $memories { dict lappend memory_pins [$iterm getInst] $iterm }
 dict for {macro pins} $memory_pins {
     set box [[$macro findITerm A_CLK] getBBox]
@@ -479,8 +546,14 @@ dict for {macro pins} $memory_pins {
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set wanted [memory_wanted $macro]
     set chosen [hang $pins $x $y $wanted clk_core_tmem_[incr buffers] middle]
+    lappend memory_nets [load_net $chosen]
     puts [format "Memory %s: wants %.3f ns, onto %s" [$macro getName] $wanted $chosen]
 }
+
+# Repeat a memory's buffer that lies across a memory row from its net's driver, as the ladders are: one hung on a
+# leaf net north of two memory strips was routed round their west end and had 0.170 ns of slew at the slow corner
+foreach repeater [repeat_detours [lsort -unique $memory_nets] clk_core_tmem_d] { $repeater setDoNotTouch 1 }
+detailed_placement
 
 # Stitch the core clock's chains again along the tree
 estimate_parasitics -placement
