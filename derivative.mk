@@ -36,7 +36,7 @@ DERIV_MAKE = $(MAKE) --no-print-directory BUILD=$(DERIV_BUILD) TOP=$(DERIV_TOP) 
 	SIGNOFF_NAME=bbrx_2ch FLOW_SETTINGS=flow/settings_2ch.tcl EARLY_CONFIG=signoff/bbrx_2ch.toml \
 	BENCH_DEFINES='BBRX_CHANNELS=$(DERIV_CHANNELS) BBRX_TOP=$(DERIV_TOP)'
 DERIV_TARGETS := synth floorplan scan_swap pdn place_global scan_stitch place_detail place timing_placed early cts check_clocks_trial \
-	route_global route_detail route gds timing_routed check_routed check_layout check_layout_routed check_clocks \
+	route_global route_detail route gds timing_routed check_routed check_layout check_layout_routed check_clocks check_clocks_fails \
 	check_current equiv_routed xcheck scan_shift scan_shift_routed views check_views picture
 .PHONY: $(addprefix 2ch_,$(DERIV_TARGETS))
 $(addprefix 2ch_,$(DERIV_TARGETS)): 2ch_%: 2ch_src
