@@ -230,7 +230,7 @@ The derivative's tree by regions (specification, Floorplan and clocking plan) wa
    * - C18
      - ``bbrx`` takes the tree by regions with the derivative's settings. At one channel the first halving falls in the channel between ``u_fftbuf`` and ``u_chest``, so both macros cross regions 11, 14, 25 and 28 from edge to edge; the leaf of region 11 at (1533.5, 518.8) reaches a stage buffer near (1533, 661) round the west end of ``u_fftbuf``, about 678 um of wire against 142 um direct. The leaf's own loads are not split by memory row, and detours are repeated before the ladders are built, so no leaf, twin or stage net is repeated.
      - high
-     - Not fixed in this release: split the leaf's loads by memory row and repeat the leaf, twin and stage nets that go round a row after each ladder pass. The same cause leaves the derivative's slew misses (C2 to C4). Both stay in the pending list.
+     - Each load of a leaf, twin or stage net that lies across a memory row from its driver hangs on a repeater at the row's end, built in every ladder pass so that the passes time it; a memory's buffer across a row from its net's driver is repeated the same way, and an H-tree branch over 850 um once its nodes are legal gets a buffer midway. The same cause left the derivative's slew misses (C2 to C4).
      - the clock check's slew at every tree pin on the routed layout (``make check_clocks``)
    * - C19
      - Comments in ``flow/cts_regions.tcl`` cite review items R5 and R2 for the buffer beside each gate copy and the driver per long branch, which are C5 and C2.
@@ -244,5 +244,7 @@ The derivative's tree by regions (specification, Floorplan and clocking plan) wa
      - the integration notes, Clock entry and latency
 
 On release 2.0's layout (run record "Release 2.0 of the two-channel derivative"): C1 is missed by 21 ps (2.721 ns of insertion at the slow corner, 2.402 ns on average); C2, C3 and C4 leave 14 clock pins on seven nets over the slew limit at the slow corner, five region leaves whose stage buffers straddle the second memory strip and two H-tree branches; C5 and C6 show no gate output or cluster net among the misses; C7 holds (0.480 ns of skew); C8 holds (port registers within 0.188 ns, the latency per band in the integration notes); C9 holds (every ``A_CLK`` 0.563 ns or more ahead at the slow corner); C10 is in the tree stage's log; C11: the tree is judged on the extracted wires; C12 and C14 pass in sign-off's electrical and timing checks; C13: sign-off's equivalence checks and gate-level runs pass, and the project's own routed equivalence did not decide within 15 minutes; C15: hold is +0.118 ns at the fast corner in both modes; C16: the workload takes 130.81 mW, 66.41 mW of it in the clock network; C17: the global route had no overflow and the router no violation.
+
+On the layouts of the flow of d771592 (run record "Clock-path slew round the memory rows"): C18 holds for both blocks, with 0.106 ns of clock-path slew at worst in ``bbrx`` and 0.127 ns in the derivative at the slow corner, and no pin over the limit at either corner in either mode; in the derivative C1 holds (2.561 ns of insertion at the slow corner, 2.398 ns on average), C2 to C4 leave no pin over the slew limit, C7 holds (0.365 ns of skew), C8 holds (port registers within 0.158 ns of their band's mean) and C9 holds (every ``A_CLK`` 0.543 ns or more ahead at the slow corner).
 
 On release 2.1's layout (run record "Mended faults of releases 1.4 and 2.0"): C1 holds (2.622 ns of insertion at the slow corner, 2.388 ns on average); C2, C3 and C4 leave 8 clock pins over the slew limit at the slow corner (0.227 ns) and 2 at the fast (0.176 ns); C7 holds (0.387 ns of skew); C8 holds (port registers within 0.116 ns of their band's mean); C9 holds (every ``A_CLK`` 0.538 ns or more ahead at the slow corner); C12 and C14 pass in sign-off's electrical and timing checks, with the clock skew repair's new buffer within the fanout limit; C13: sign-off's equivalence checks and gate-level runs pass, and the project's own routed equivalence was not run on this layout; C15: hold is +0.099 ns at the fast corner in both modes; C16: the workload takes 130.45 mW, 65.80 mW of it in the clock network.

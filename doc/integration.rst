@@ -3,7 +3,29 @@ Integrating Changde-BBRX
 
 ``bbrx`` is the dual-antenna 802.11p receive baseband, hardened flat in IHP SG13G2 as one block. You place it whole, feed its supply stripes from TopMetal2, and connect its pins on three edges and its core clock at one corner. It is built with ``CHANNELS`` = 1, one radio with two antennas, and holds four SRAM macros. What the block does at its ports is in the interface specification, and the behaviour behind them in the specification.
 
-Unless a figure names another run, it comes from the whole sign-off run of release 1.5, ``make signoff SIGNOFF_FLAGS="--record -j 6"`` in the development checkout on the layout that commit 0706e1e hands off (flow of 5b82404), not in a clean clone. It gave SIGNOFF PASS (30 passed) on the routed and repaired layout (``route_eco.def``, SHA-256 85d46f89efcf...). Of the project's 22 own check steps, 20 passed. The clock check failed on clock-path slew at the slow corner (under "Clock entry and latency"), and the routed netlist's equivalence with the RTL left 436 compare points undecided after its 30 minutes (under "What was not checked"). ``make signoff`` therefore failed, and release 1.5 is not signed off. The run record "Mended faults of releases 1.4 and 2.0" describes the layout.
+Unless a figure names another run, it comes from the whole sign-off run of release 1.6, ``make signoff SIGNOFF_FLAGS="--record -j 6"`` in the development checkout at bbb1927 on the layout of the flow of d771592 (views of a32302d), not in a clean clone. It gave SIGNOFF PASS (30 passed) on the routed and repaired layout (``route_eco.def``, SHA-256 7781129a2750...). Of the project's 22 own check steps, 21 passed; the routed netlist's equivalence with the RTL left 404 compare points undecided after its 30 minutes (under "What was not checked"). ``make signoff`` therefore failed, and release 1.6 is not signed off. The run record "Clock-path slew round the memory rows" describes the layout.
+
+Release 1.6
+-----------
+
+Release 1.6 is a new layout of release 1.5's RTL and synthesized netlist whose clock tree repeats the wires that went round the memory rows (run record "Clock-path slew round the memory rows"). For a chip that took release 1.5:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - In release 1.6
+   * - Outline, pins, supply stripes
+     - unchanged: every pin keeps its position (the pin map below, generated from the new DEF, is release 1.5's), and the stripes under "Supply connection" stand
+   * - Netlist, Liberty, LEF, SPEF, GDS, SDC
+     - all new. The LEF abstract changes only in the antenna figures of the pins, and the Liberty views in their timing. Read the chip's timing again with the new views.
+   * - Clock tree
+     - the same tree by regions, with six repeaters where region leaf and twin nets crossed the estimator channel's memories. The mean clock arrival at the registers is 1.943 ns at the slow corner (release 1.5: 1.934 ns), so balance the chip's tree with the figures under "Clock entry and latency"
+   * - Timing
+     - setup +0.301 ns at the slow corner and hold +0.074 ns at the fast corner, the worst of both modes, with the port budgets under "Port budgets"
+   * - Power
+     - 62.72 mW at the workload, 29.39 mW of it in the clock network (release 1.5: 61.45 and 28.08 mW)
 
 Release 1.5
 -----------
@@ -23,13 +45,9 @@ Release 1.5 is a new layout of ``bbrx`` from the RTL in ``rtl/``, which holds th
    * - Netlist, Liberty, LEF, SPEF, GDS, SDC
      - all new. ``views/bbrx.lef``, ``views/bbrx_slow.lib`` and ``views/bbrx_fast.lib`` are in the repository, and ``make views`` writes the rest under ``build/views``. The ECO views of releases 1.3 and 1.4 (``views/eco/``) no longer exist.
    * - Clock tree
-     - built by regions, as the derivative's, with 32 regions of 279 by 346 um (specification, Floorplan and clocking plan). The mean clock arrival at the registers is 1.934 ns at the slow corner, against 2.167 ns in release 1.2, so balance the chip's tree again with the figures under "Clock entry and latency"
+     - built by regions, as the derivative's, with 32 regions of 279 by 346 um (specification, Floorplan and clocking plan), in place of release 1.2's designed tree
    * - Scan chains
      - 16 chains of the same lengths, in a new order that follows the new tree
-   * - Timing
-     - setup +0.073 ns at the slow corner and hold +0.024 ns at the fast corner, the worst of both modes, with the port budgets under "Port budgets"
-   * - Power
-     - 61.45 mW at the workload, 28.08 mW of it in the clock network (release 1.2: 53.30 and 20.40 mW)
 
 The function is that of release 1.4, with its CORDIC that scales a weak vector up to 14 bits. The four mends show at the ports as follows.
 
@@ -130,19 +148,17 @@ The block's tree delivers the clock to its registers some time after it reaches 
 Clock     Corner   Mean arrival at the   Largest offset of a port register
                    registers (ns)        from the mean (ns)
 ========  =======  ====================  ===================================
-clk_core  slow     1.934                 0.142 (limit 0.5)
-clk_core  typical  1.267                 0.091
-clk_core  fast     0.895                 0.064
-hclk      slow     0.468                 0.126
-hclk      typical  0.295                 0.081
-hclk      fast     0.199                 0.056
+clk_core  slow     1.943                 0.120 (limit 0.5)
+clk_core  typical  1.274                 0.077
+clk_core  fast     0.900                 0.056
+hclk      slow     0.503                 0.008
+hclk      typical  0.318                 0.005
+hclk      fast     0.214                 0.006
 ========  =======  ====================  ===================================
 
 These figures are from sign-off's clock check in the functional mode of the whole sign-off run, and the shift mode gives the same arrivals.
 
-The project's clock check (``make check_clocks``) reads the routed layout with the extracted wires scaled for each corner as sign-off scales them, in both modes. On this layout it gives ``clk_core`` 2.194 ns of insertion (mean 2.031 ns) and 0.312 ns of skew at the slow corner, 1.038 ns (mean 0.939 ns) and 0.165 ns at the fast corner, and ``hclk`` 0.524 ns and 0.165 ns at the slow corner. With the early derate on the earliest register, ``clk_core`` skew at the slow corner is 0.491 ns. Every memory clock pin arrives 0.392 to 0.429 ns ahead of its first read register at the slow corner and 0.150 to 0.189 ns at the fast. Sign-off's own clock check reports 0.297 ns of skew on ``clk_core`` at the slow corner, over the 15,553 register clock pins.
-
-Clock-path slew misses its 0.15 ns limit at the slow corner on 5 pins, 0.181 ns at worst (``clk_core_r11_s1_2/A``), at the first ladder stages and one gate of regions 11 and 14, whose leaf nets run round the memories of the estimator channel (design review C18). The fast corner has 0.136 ns at worst and no pin over. This is an open item in ``signoff/pending``, and the clock check fails on it.
+The project's clock check (``make check_clocks``) reads the routed layout with the extracted wires scaled for each corner as sign-off scales them, in both modes. On this layout it gives ``clk_core`` 2.169 ns of insertion (mean 2.040 ns) and 0.204 ns of skew at the slow corner, 1.006 ns (mean 0.945 ns) and 0.102 ns at the fast corner, and ``hclk`` 0.536 ns and 0.017 ns at the slow corner. With the early derate on the earliest register, ``clk_core`` skew at the slow corner is 0.391 ns. Every memory clock pin arrives 0.481 to 0.539 ns ahead of its first read register at the slow corner and 0.213 to 0.232 ns at the fast. Clock-path slew is 0.106 ns at worst at the slow corner and 0.064 ns at the fast, within the 0.15 ns limit at every tree pin in both modes. Sign-off's own clock check reports 0.194 ns of skew on ``clk_core`` at the slow corner, over the 15,553 register clock pins.
 
 Resets
 ------
@@ -177,26 +193,26 @@ Every budget is an input or output delay counted from the mean clock arrival at 
 
 The tables were generated by ``scripts/port_budgets.py`` from the output folder of the whole sign-off run. Slack is in ns at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners. A port counts as timed when a path from or to it was the worst path at one of its endpoints, so that the report gives its slack. Of the AHB inputs, ``ahb_haddr[0]``, ``ahb_hready``, ``ahb_hsize[1]`` and ``ahb_hsize[2]`` reach only endpoints where another path is worst, so their slack is at least that of those endpoints, all of which passed; ``ahb_htrans[0]`` is not read at all. For the resets, setup includes recovery and hold includes removal. "none" means that no path of that kind is timed (``rst_core_n`` has no hold check), and "held" that the mode holds the pin constant. After a whole sign-off run you can renew the tables with ``python3 scripts/port_budgets.py build/signoff/bbrx``.
 
-.. Generated by scripts/port_budgets.py from build/signoff/bbrx (verdict PASS, routed DEF 85d46f89efcf); do not edit by hand.
+.. Generated by scripts/port_budgets.py from build/signoff/bbrx (verdict PASS, routed DEF 7781129a2750); do not edit by hand.
 
 Mode ``func``:
 
 ===================  ==========  ========  ====================  ==========  ==========  =========  =========
 Ports                Timed       Clock     Max / min delay (ns)  Setup slow  Setup fast  Hold slow  Hold fast
 ===================  ==========  ========  ====================  ==========  ==========  =========  =========
-ADC inputs           49 of 49    clk_core  3.1 / 0               +1.607      +2.409      +0.560     +0.188
-demapper outputs     52 of 52    clk_core  2.2 / 0               +2.497      +3.366      +0.746     +0.256
-MAC outputs          12 of 12    clk_core  2.8 / 0               +2.117      +2.827      +0.818     +0.281
-AHB inputs           47 of 52    hclk      5 / 0                 +4.309      +6.017      +0.566     +0.203
-AHB outputs          34 of 34    hclk      5 / 0                 +6.102      +6.719      +0.622     +0.210
-fabric reset inputs  1 of 1      hclk      5 / 0                 +5.505      +6.479      +0.628     +0.201
-core reset inputs    1 of 1      none      max delay 6.25        +5.530      +5.954      none       none
-BIST inputs          144 of 144  clk_core  2.5 / 0               +1.973      +2.941      +0.418     +0.106
-BIST outputs         64 of 64    clk_core  2.5 / 0               +2.141      +3.026      +0.765     +0.264
-scan data inputs     15 of 15    clk_core  2.5 / 0               +1.706      +2.890      +0.607     +0.185
-scan data inputs     1 of 1      hclk      5 / 0                 +5.810      +6.628      +0.979     +0.323
-scan data outputs    15 of 15    clk_core  2.5 / 0               +1.080      +2.536      +0.881     +0.303
-scan data outputs    1 of 1      hclk      5 / 0                 +5.944      +6.664      +0.938     +0.327
+ADC inputs           49 of 49    clk_core  3.1 / 0               +1.408      +2.334      +0.533     +0.175
+demapper outputs     52 of 52    clk_core  2.2 / 0               +2.559      +3.389      +0.754     +0.259
+MAC outputs          12 of 12    clk_core  2.8 / 0               +1.989      +2.777      +0.863     +0.302
+AHB inputs           48 of 52    hclk      5 / 0                 +4.345      +6.033      +0.301     +0.097
+AHB outputs          34 of 34    hclk      5 / 0                 +6.141      +6.724      +0.646     +0.214
+fabric reset inputs  1 of 1      hclk      5 / 0                 +5.615      +6.527      +0.606     +0.198
+core reset inputs    1 of 1      none      max delay 6.25        +5.665      +6.014      none       none
+BIST inputs          144 of 144  clk_core  2.5 / 0               +1.886      +2.909      +0.331     +0.074
+BIST outputs         64 of 64    clk_core  2.5 / 0               +2.102      +3.017      +0.828     +0.279
+scan data inputs     15 of 15    clk_core  2.5 / 0               +1.762      +2.899      +0.631     +0.161
+scan data inputs     1 of 1      hclk      5 / 0                 +5.912      +6.670      +0.857     +0.273
+scan data outputs    15 of 15    clk_core  2.5 / 0               +1.315      +2.692      +0.863     +0.294
+scan data outputs    1 of 1      hclk      5 / 0                 +6.003      +6.688      +0.892     +0.306
 scan control inputs  0 of 2      clk_core  2.5 / 0               held at 0   held        held       held
 ===================  ==========  ========  ====================  ==========  ==========  =========  =========
 
@@ -205,19 +221,19 @@ Mode ``shift``:
 ===================  ==========  ========  ====================  ==========  ==========  =========  =========
 Ports                Timed       Clock     Max / min delay (ns)  Setup slow  Setup fast  Hold slow  Hold fast
 ===================  ==========  ========  ====================  ==========  ==========  =========  =========
-ADC inputs           49 of 49    clk_core  16 / 0                +22.457     +23.260     +0.560     +0.188
-demapper outputs     52 of 52    clk_core  16 / 0                +22.446     +23.316     +0.746     +0.256
-MAC outputs          12 of 12    clk_core  16 / 0                +22.667     +23.377     +0.818     +0.281
-AHB inputs           47 of 52    hclk      16 / 0                +20.809     +22.517     +0.566     +0.203
-AHB outputs          34 of 34    hclk      16 / 0                +22.602     +23.219     +0.622     +0.210
-fabric reset inputs  1 of 1      hclk      16 / 0                +18.935     +21.796     +0.628     +0.201
-core reset inputs    1 of 1      none      max delay 6.25        +2.666      +4.810      none       none
-BIST inputs          144 of 144  clk_core  16 / 0                +22.223     +23.191     +0.418     +0.106
-BIST outputs         64 of 64    clk_core  16 / 0                +22.391     +23.276     +0.765     +0.264
-scan data inputs     15 of 15    clk_core  16 / 0                +21.956     +23.140     +0.607     +0.185
-scan data inputs     1 of 1      hclk      16 / 0                +22.310     +23.128     +0.979     +0.323
-scan data outputs    15 of 15    clk_core  16 / 0                +21.330     +22.786     +0.881     +0.303
-scan data outputs    1 of 1      hclk      16 / 0                +22.444     +23.164     +0.938     +0.327
+ADC inputs           49 of 49    clk_core  16 / 0                +22.258     +23.184     +0.533     +0.175
+demapper outputs     52 of 52    clk_core  16 / 0                +22.509     +23.339     +0.754     +0.259
+MAC outputs          12 of 12    clk_core  16 / 0                +22.539     +23.327     +0.863     +0.302
+AHB inputs           48 of 52    hclk      16 / 0                +20.845     +22.533     +0.301     +0.097
+AHB outputs          34 of 34    hclk      16 / 0                +22.641     +23.224     +0.647     +0.214
+fabric reset inputs  1 of 1      hclk      16 / 0                +19.433     +21.995     +0.606     +0.198
+core reset inputs    1 of 1      none      max delay 6.25        +2.820      +4.887      none       none
+BIST inputs          144 of 144  clk_core  16 / 0                +22.136     +23.159     +0.331     +0.074
+BIST outputs         64 of 64    clk_core  16 / 0                +22.352     +23.267     +0.828     +0.279
+scan data inputs     15 of 15    clk_core  16 / 0                +22.012     +23.149     +0.631     +0.161
+scan data inputs     1 of 1      hclk      16 / 0                +22.412     +23.170     +0.857     +0.273
+scan data outputs    15 of 15    clk_core  16 / 0                +21.565     +22.942     +0.863     +0.293
+scan data outputs    1 of 1      hclk      16 / 0                +22.503     +23.188     +0.892     +0.306
 scan control inputs  0 of 2      clk_core  16 / 0                held at 1   held        held       held
 ===================  ==========  ========  ====================  ==========  ==========  =========  =========
 
@@ -250,33 +266,33 @@ Feed the stripes from horizontal TopMetal2 straps 10 um wide, with each net's st
      - 420
      - ``scripts/supply_sources.py`` on the routed DEF
    * - Static drop, ideal supply at the crossings
-     - 0.182% (2.18 mV)
-     - 0.138% (1.66 mV)
+     - 0.123% (1.47 mV)
+     - 0.144% (1.73 mV)
      - whole sign-off run
    * - Worst point (um)
-     - (11.01, 695.35)
-     - (1244.31, 857.79)
+     - (986.99, 869.73)
+     - (1280.27, 865.87)
      - whole sign-off run
    * - Average current
-     - 51.2 mA
-     - 51.2 mA
-     - 61.45 mW at 1.2 V
+     - 52.3 mA
+     - 52.3 mA
+     - 62.72 mW at 1.2 V
    * - Average current per crossing
-     - 0.126 mA
-     - 0.122 mA
-     - 51.2 mA over the crossings
+     - 0.129 mA
+     - 0.124 mA
+     - 52.3 mA over the crossings
    * - DC current density, worst layer
-     - 0.196 of the limit (Metal1)
-     - 0.197 of the limit (Metal1)
+     - 0.211 of the limit (Metal1)
+     - 0.206 of the limit (Metal1)
      - ``make check_current`` on the whole sign-off run
    * - DC current density on TopMetal1
      - 0.009 of the limit
-     - 0.008 of the limit
+     - 0.009 of the limit
      - ``make check_current`` on the whole sign-off run
 
-Sign-off's power and IR checks in the whole sign-off run fed each supply only at these crossings. The workload took 61.45 mW at the typical corner (1.2 V, 25 C), of which 28.08 mW is the clock network and 0.027 mW leakage. The limits are 3% static drop per rail and DC current density within the technology LEF's limits.
+Sign-off's power and IR checks in the whole sign-off run fed each supply only at these crossings. The workload took 62.72 mW at the typical corner (1.2 V, 25 C), of which 29.39 mW is the clock network and 0.027 mW leakage. The limits are 3% static drop per rail and DC current density within the technology LEF's limits.
 
-Static drops add across the levels of a hierarchy. The 3% per rail holds from the chip's supply to every cell, so the chip's own drop down to the TopMetal2 straps over the block adds to the block's drop, which was measured with an ideal supply at every crossing. With the block taking 0.182% on VDD and 0.138% on VSS, the chip's grid may drop at most 2.82% (33.8 mV of 1.2 V) on VDD and 2.86% (34.3 mV) on VSS at the worst crossing over the block.
+Static drops add across the levels of a hierarchy. The 3% per rail holds from the chip's supply to every cell, so the chip's own drop down to the TopMetal2 straps over the block adds to the block's drop, which was measured with an ideal supply at every crossing. With the block taking 0.123% on VDD and 0.144% on VSS, the chip's grid may drop at most 2.877% (34.5 mV of 1.2 V) on VDD and 2.856% (34.3 mV) on VSS at the worst crossing over the block.
 
 Over the block
 --------------
@@ -315,7 +331,7 @@ Hand-off views
 
 Each Liberty view is written in a session that reads its corner alone. The kit's extraction rules are nominal only, so the wires are scaled as sign-off scales them for its slow and fast corners. Clocks are propagated, so the block's insertion delay is in every arc. Setup and hold carry the block's 5% timing derate, because the model writer leaves derates out and the script measures those checks again with it; the delay arcs are nominal at their corner, for your own derate to scale. The inputs are driven with the slews that ``sg13g2_buf_2`` gives at the corner. The clock pins have no driving cell, because its delay would appear in every arc and the chip drives the pins itself. The views model the functional mode (``scan_en`` and ``scan_mode`` low), so for scan timing use the netlist, the SPEF and the shift SDC. The kit has no memory view at -40 C, so the fast view pairs cells at -40 C with memories at -55 C, as sign-off's fast corner does.
 
-``make check_views`` compares each Liberty view with the block's own routed timing at its corner and fails where they differ by more than 20 ps. In the whole sign-off run none of the 1,752 figures of each view differed by more than 2 ps from the routed timing at its corner, and the slow view read at the fast corner failed all 1,752, as it must.
+``make check_views`` compares each Liberty view with the block's own routed timing at its corner and fails where they differ by more than 20 ps. In the whole sign-off run none of the 1,752 figures of each view differed by more than 1 ps from the routed timing at its corner, and the slow view read at the fast corner failed 1,710 of the 1,752, as it must.
 
 Test access
 -----------
@@ -357,9 +373,9 @@ The table gives every known limit of the hand-off, with what was run and what wa
    * - Equivalence
      - Sign-off's equivalence checks against the synthesized netlist and against the RTL ran with ``scan_en`` low only, and the ``scan_out`` ports were not compared.
    * - RTL compare points
-     - In sign-off's register check, 1,387 of 49,067 compare points (derotator outputs) are not proved and rest on random simulation, which found no difference in 64 runs of 20,000 cycles. Sign-off's netlist check proves the routed netlist equal to the synthesized one at all 15,931 registers and 162 outputs.
+     - In sign-off's register check, 1,399 of 49,068 compare points (derotator outputs) are not proved and rest on random simulation of 20,000 cycles, which found no difference. Sign-off's netlist check proves the routed netlist equal to the synthesized one at all 15,931 registers and 162 outputs.
    * - Routed equivalence
-     - The project's own proof of the routed netlist against the RTL (``make equiv_routed``), with registers unpaired, did not decide. It stopped at its 30-minute budget with 436 compare points open (INCONCLUSIVE), as it did in CI with 438, because the tree by regions copies the clock gates.
+     - The project's own proof of the routed netlist against the RTL (``make equiv_routed``), with registers unpaired, did not decide. It stopped at its 30-minute budget with 404 compare points open (INCONCLUSIVE), because the tree by regions copies the clock gates.
    * - Scan chains
      - The shift simulations, of the placed and of the routed netlist, have no cell delays. They show each chain's order and connection; shift timing is left to sign-off's shift mode.
    * - Clock-domain crossings
@@ -375,7 +391,7 @@ The table gives every known limit of the hand-off, with what was run and what wa
    * - Current density
      - DC (average) current only.
    * - Clock check on scaled wires
-     - Every item passes but the clock-path slew at the slow corner, where 5 pins of the tree are over the 0.15 ns limit, 0.181 ns at worst (under "Clock entry and latency"). Sign-off's own clock check holds only the register clock pins to 150 ps, at the typical corner, where they reach 50.3 ps.
+     - Every item passes at both corners in both modes (under "Clock entry and latency"). Sign-off's own clock check holds only the register clock pins to 150 ps, at the typical corner, where they reach 46.8 ps.
    * - Views check
      - ``make check_views`` compares four port kinds and all other ports at their setup, hold and clock-to-output; it does not check the views' power data or their arcs in the shift mode, which the views do not model.
    * - Testbench
@@ -384,7 +400,7 @@ The table gives every known limit of the hand-off, with what was run and what wa
 Two-channel derivative
 ----------------------
 
-``bbrx_2ch`` builds the function of ``bbrx`` release 1.5 at ``CHANNELS`` = 2 as a flat block of its own, for a chip that takes both radios into one block. Its layout cell and every hand-off view are named ``bbrx_2ch``, so that they are never mistaken for those of ``bbrx``. The clocks, resets, modes and port names are those of ``bbrx``, and every port that the interface specification sizes by ``CHANNELS`` is two channels wide (for example ``adc_valid[1:0]`` and ``adc_data[95:0]``). The block holds eight memories, and ``bist_sel`` numbers them 0 to 7 by the rule under "Test access". Its outline is derived in the specification (Floorplan and clocking plan).
+``bbrx_2ch`` builds the function of ``bbrx`` (release 1.6) at ``CHANNELS`` = 2 as a flat block of its own, for a chip that takes both radios into one block. Its layout cell and every hand-off view are named ``bbrx_2ch``, so that they are never mistaken for those of ``bbrx``. The clocks, resets, modes and port names are those of ``bbrx``, and every port that the interface specification sizes by ``CHANNELS`` is two channels wide (for example ``adc_valid[1:0]`` and ``adc_data[95:0]``). The block holds eight memories, and ``bist_sel`` numbers them 0 to 7 by the rule under "Test access". Its outline is derived in the specification (Floorplan and clocking plan).
 
 The derivative has no spare cells. A spare flip-flop would be a register outside the scan chains of a full-scan block and an endpoint with no clock, so a change after hand-off is made as a functional ECO on all layers, as release 1.4's was.
 

@@ -1,7 +1,7 @@
 Release history
 ===============
 
-Releases 1.0 to 1.5 are ``bbrx``, the flat block at one channel, and releases 2.0 and 2.1 are ``bbrx_2ch``, the flat block at two channels. Releases 1.0 to 1.4 were built from the RTL frozen at 2fd5406, and releases 1.3 and 1.4 applied the functional ECO ``eco/cordic_scale_up.patch`` to it on release 1.2's routed layout. Releases 1.5 and 2.1 are built from ``rtl/``, which holds that function, the decision's own back-off for the read pointer and the mends of four faults, and were laid out anew. A release is the commit that added its section to the README. Its figures come from a whole sign-off run, named in its row. The README gives the current releases and their targets, and the runs table (``runs/README.rst``) lists the runs before release 1.0.
+Releases 1.0 to 1.6 are ``bbrx``, the flat block at one channel, and releases 2.0 to 2.2 are ``bbrx_2ch``, the flat block at two channels. Releases 1.0 to 1.4 were built from the RTL frozen at 2fd5406, and releases 1.3 and 1.4 applied the functional ECO ``eco/cordic_scale_up.patch`` to it on release 1.2's routed layout. Releases 1.5, 1.6, 2.1 and 2.2 are built from ``rtl/``, which holds that function, the decision's own back-off for the read pointer and the mends of four faults, and were laid out anew; releases 1.6 and 2.2 again, with the clock tree's repeaters round the memory rows. A release is the commit that added its section to the README. Its figures come from a whole sign-off run, named in its row. The README gives the current releases and their targets, and the runs table (``runs/README.rst``) lists the runs before release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -14,6 +14,13 @@ Releases 1.0 to 1.5 are ``bbrx``, the flat block at one channel, and releases 2.
      - Release run
      - Own checks
      - Signed off
+   * - 1.6
+     - the commit that adds this row
+     - flow of d771592, views of a32302d
+     - SIGNOFF PASS, 30 passed (``--record``, in the development build at bbb1927)
+     - not run with ``--release``
+     - 21 of 22; the routed netlist's own proof undecided
+     - no: every target is met, but the project's own proof of the routed netlist is undecided
    * - 2.1 (``bbrx_2ch``)
      - the commit that adds this row
      - flow of f370ab8, views of 6ba08d2
@@ -75,6 +82,11 @@ Release 2.1
 -----------
 
 Release 2.1 hands off ``bbrx_2ch`` laid out anew from ``rtl/`` with the mends of release 1.5, on release 2.0's outline with its pins placed afresh. Its layout is built by the flow of f370ab8, whose last stage, the clock skew repair, moves the four registers that launch the derivative's last setup misses behind a new buffer one level up their gated branch, within the fanout limit. ``signoff run signoff/bbrx_2ch.toml --record -j 6`` in the development build at 6ba08d2, alone on the machine, gave **SIGNOFF PASS**, 30 passed, in 6,310 s; its ``rebuilt`` check found the committed views equal to those rebuilt from the layout. No ``--release`` run was made, and the run was not made in a clean clone. Of the project's own checks, the routed check, the routed layout check, the four-state check, the views check, the routed scan shift and current density pass; the clock check fails on slew alone (8 pins over at the slow corner, 0.227 ns), and the routed netlist's own proof was not run on this layout. An earlier whole run, with the first skew repair, was killed out of memory after electrical had failed on fanout; a whole run at 36cf754 on the final layout also passed (30 passed) but compared the views of the earlier layout. The run record "Mended faults of releases 1.4 and 2.0" (``runs/faults-mend.rst``) gives the runs, and the hand-off notes are in ``doc/integration.rst``, section Two-channel derivative.
+
+Release 1.6
+-----------
+
+Release 1.6 (``bbrx``) lays out release 1.5's RTL again with the clock tree by regions mended: loads of a leaf, twin or stage net that lie across a memory row from their driver hang on a repeater at the row's end, so the clock-path slew that release 1.5 missed (0.181 ns, 5 pins over) is 0.106 ns at worst. Pins and outline are unchanged. ``make signoff SIGNOFF_FLAGS="--record -j 6"`` in the development build at bbb1927 on the layout of d771592 (views of a32302d) gave **SIGNOFF PASS** (30 passed) in 3,493 s, and 21 of the project's 22 own check steps passed in 5,846 s in all: the routed netlist's own proof did not decide in 30 minutes (404 compare points open). The run was not made in a clean clone, and no ``--release`` run was made. The run record "Clock-path slew round the memory rows" (``runs/clock-slew.rst``) gives the mend and the runs.
 
 Release 1.5
 -----------

@@ -430,10 +430,10 @@ The derivative's clock tree is built by regions, because the tree builder's own 
 
 1. Regions. The core is halved five times, north and south first, then across x twice, y and x, into 32 regions of 393 um by 489 um.
 2. Parts. Each clock gate's registers are split by region and by the rows of memories between them, since the memories block the vertical layer and a wire across a row goes round its end, and each share is halved across its longer side while it holds more than 128 registers or spans more than 300 um across and up, down to parts of two. Each part gets its own copy of the gate at the median of its registers, with the gate's enable and scan enable, and an ``sg13g2_buf_8`` beside it, since the gate comes in one size and its output slew nears the limit with more than a buffer's pin and a few microns of wire. The ungated registers of each region are split the same way, and each part gets a head buffer at its median. Under each part, clusters of at most eight registers, split by memory rows too, hang on an ``sg13g2_buf_8`` at their middle, and those buffers are grouped by eight up to the part's buffer. A part of 128 registers is thus reached through the gate, its buffer and two levels.
-3. Trunk and H-tree. A buffer at the pin starts the trunk, which runs south and then west to the core's centre with a buffer every 850 um. An H-tree then halves the core as the regions were halved, with a buffer at the centre of each half, and its last level ends at the 32 region centres (the leaves). Where a half's centre lies more than 400 um from its parent's, the half gets a driver of its own beside the parent, driven from the parent's input, so no driver takes two long branches. The fourth level has no buffers: its halves take the third level's net and a twin of its driver, and the leaves hang straight on them.
-4. Ladders. Each part hangs below its region's leaf through as many stages as it needs to arrive with the latest part. A stage net takes at most six loads on one side of any memory row, and each stage buffer stands at the middle of its loads. The leaf's own loads beyond six go to at most three twins beside the leaf, driven from the leaf's input, and a crowded leaf takes up to eight. The flow first times every part one stage below its leaf and gives it the stages by which it leads the latest part, at 0.14 ns a stage. It then rebuilds and times the ladders five more times, moves each part that misses the latest part hung straight on its leaf by more than 0.6 of the measured stage delay, and keeps the pass whose latest part came earliest.
+3. Trunk and H-tree. A buffer at the pin starts the trunk, which runs south and then west to the core's centre with a buffer every 850 um. An H-tree then halves the core as the regions were halved, with a buffer at the centre of each half, and its last level ends at the 32 region centres (the leaves). Where a half's centre lies more than 400 um from its parent's, the half gets a driver of its own beside the parent, driven from the parent's input, so no driver takes two long branches. The fourth level has no buffers: its halves take the third level's net and a twin of its driver, and the leaves hang straight on them. Once the nodes stand in legal places, a branch whose load stands more than 850 um from its driver gets a buffer midway, as the trunk does, on an L-shaped path clear of the memories where one is; a node whose centre falls between two memory rows is moved off them, which lengthens its branch.
+4. Ladders. Each part hangs below its region's leaf through as many stages as it needs to arrive with the latest part. A stage net takes at most six loads on one side of any memory row, and each stage buffer stands at the middle of its loads. The leaf's own loads beyond six go to at most three twins beside the leaf, driven from the leaf's input, and a crowded leaf takes up to eight. Each load of the leaf, its twins and its stages that lies across a memory row from its driver hangs on a repeater at the row's end, one for the loads that share a detour, since a wire across a row goes round its end. The flow first times every part one stage below its leaf and gives it the stages by which it leads the latest part, at 0.14 ns a stage. It then rebuilds and times the ladders, with their repeaters, five more times, moves each part that misses the latest part hung straight on its leaf by more than 0.6 of the measured stage delay, and keeps the pass whose latest part came earliest.
 
-The trunk, H-tree, ladder, head, part and upper cluster nets are routed at twice the width and spacing, the leaf nets at the default. The memories hang after the ladders, each on a buffer of its own midway to the net above the parts whose time puts its ``A_CLK`` 0.5 ns ahead of its earliest read register, within 600 um. ``hclk`` keeps the tree builder. The parts copy about 590 gates, so the equivalence check and the gate-level runs must see the copies. With estimated wires on the placement of the fixed RTL this tree gave 2.596 ns of insertion at worst and 2.451 ns on average at the slow corner, 0.355 ns of skew and 0.146 ns of clock-path slew at worst (run record "Clock tree of the two-channel derivative"). After the review, repeaters round the memory rows on the trunk's and H-tree's wires, four loads a leaf and parts, clusters and stages split by memory rows took the clock-path slew of the second routed layout from 0.239 to 0.157 ns. On the released layout, held to the outline above, the tree has 2.721 ns of insertion at worst and 2.402 ns on average, 0.479 ns of skew and 14 clock pins up to 0.184 ns of slew at the slow corner, so the insertion limit is missed by 21 ps and the slew limit on seven nets (run record "Clock tree of the two-channel derivative"). A first version of this plan, with one driver for both branches at each level, a ``sg13g2_buf_16`` beside each gate copy and a buffered fourth level (2.840 ns on the first pass's placement), was reviewed before any layout was routed with it. The drivers per long branch, the ``sg13g2_buf_8`` beside the gate, the unbuffered fourth level and the kept pass came from that review, and every finding with the run that covers it is in the design review (items C1 to C17).
+The trunk, H-tree, ladder, head, part and upper cluster nets are routed at twice the width and spacing, the leaf nets at the default. The memories hang after the ladders, each on a buffer of its own midway to the net above the parts whose time puts its ``A_CLK`` 0.5 ns ahead of its earliest read register, within 600 um, and a buffer that lies across a memory row from its net's driver is repeated as the ladders are. ``hclk`` keeps the tree builder. The parts copy about 590 gates, so the equivalence check and the gate-level runs must see the copies. With estimated wires on the placement of the fixed RTL this tree gave 2.596 ns of insertion at worst and 2.451 ns on average at the slow corner, 0.355 ns of skew and 0.146 ns of clock-path slew at worst (run record "Clock tree of the two-channel derivative"). After the review, repeaters round the memory rows on the trunk's and H-tree's wires, four loads a leaf and parts, clusters and stages split by memory rows took the clock-path slew of the second routed layout from 0.239 to 0.157 ns. On the current layout, held to the outline above, the tree has 2.561 ns of insertion at worst and 2.398 ns on average, 0.365 ns of skew and 0.127 ns of clock-path slew at worst at the slow corner (run record "Clock-path slew round the memory rows"). A first version of this plan, with one driver for both branches at each level, a ``sg13g2_buf_16`` beside each gate copy and a buffered fourth level (2.840 ns on the first pass's placement), was reviewed before any layout was routed with it. The drivers per long branch, the ``sg13g2_buf_8`` beside the gate, the unbuffered fourth level and the kept pass came from that review, and every finding with the run that covers it is in the design review (items C1 to C17).
 
 Channel 0 fills the north band and channel 1 the south band. The AHB slave, the register file and the BIST mux sit along the south edge near its center. In each band the data flow runs west to east:
 

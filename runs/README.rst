@@ -536,3 +536,33 @@ One row per run that decided something. ``signoff.csv`` holds the main figures o
      - 0
      - 3,782,627
      - faults-mend.rst
+   * - both blocks, clock tree with repeaters round the memory rows: ``bbrx``
+     - d771592
+     - routed
+     - +0.301
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - -
+     - clock-slew.rst
+   * - both blocks, clock tree with repeaters round the memory rows: derivative
+     - d771592
+     - routed
+     - +0.155
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - -
+     - clock-slew.rst
+   * - release 1.6 of bbrx, ``make signoff`` in the development build
+     - d771592 (flow), bbb1927 (sign-off)
+     - routed, whole sign-off, SIGNOFF PASS
+     - +0.301 (sign-off)
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 1,908,462
+     - clock-slew.rst

@@ -1,18 +1,18 @@
 name,figure,value
 bbrx,bench_symbol_cycles,1280
-bbrx,cell_area_um2,1.91534e+06
+bbrx,cell_area_um2,1.90846e+06
 bbrx,core_area_um2,3.08594e+06
 bbrx,die_area_um2,3.16487e+06
 bbrx,excepted_endpoints,31716
 bbrx,exceptions,12
-bbrx,hold_slack_ns,0.024133
+bbrx,hold_slack_ns,0.073772
 bbrx,max_delays_ns,6.25
 bbrx,period_ns,6.25
-bbrx,power_mw,61.4466
-bbrx,setup_slack_ns,0.072689
+bbrx,power_mw,62.7248
+bbrx,setup_slack_ns,0.300851
 bbrx,synth_cells,75241
 bbrx,timed_endpoints,98555
-bbrx,wire_length_um,4.61015e+06
+bbrx,wire_length_um,4.5372e+06
 bbrx_2ch,bench_symbol_cycles,1280
 bbrx_2ch,cell_area_um2,3.78263e+06
 bbrx_2ch,core_area_um2,6.16172e+06

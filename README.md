@@ -2,11 +2,11 @@
 
 Changde-BBRX is the receive baseband of a DSRC chip: an 802.11p receiver for radios with two antennas each, sampled at 20 MS/s. For each radio (channel) it finds packets, keeps correlating during a packet so that it can restart on a later packet that is stronger by a programmable margin, and delivers the 52 used subcarriers of every OFDM symbol to the demapper, combined over both antennas by maximal-ratio combining.
 
-Two blocks are built from the same RTL in `rtl/`, each hardened flat in IHP SG13G2 at 160 MHz. `bbrx_2ch`, the block at its planned size, has two channels and eight SRAM macros, about 155,000 synthesized cells; release 2.1 hands it off. `bbrx` has one channel and four macros; release 1.5 hands it off. The new RTL mends four faults of releases 1.4 and 2.0 (a search window of zero scores synced, `GSTATUS[0]` rose late after a fabric reset, the carrier-offset estimate of a restart 10 us into a packet was measured partly over the earlier short training, and release 1.4's read pointer missed a back-off loaded just before a decision), and both layouts were made anew. The derivative's sources are `rtl/` with `derivative/bbrx_2ch.patch` (top renamed, `CHANNELS` = 2) applied to a copy.
+Two blocks are built from the same RTL in `rtl/`, each hardened flat in IHP SG13G2 at 160 MHz. `bbrx_2ch`, the block at its planned size, has two channels and eight SRAM macros, about 155,000 synthesized cells; release 2.1 hands it off. `bbrx` has one channel and four macros; release 1.6 hands it off. The RTL mends four faults of releases 1.4 and 2.0 (a search window of zero scores synced, `GSTATUS[0]` rose late after a fabric reset, the carrier-offset estimate of a restart 10 us into a packet was measured partly over the earlier short training, and release 1.4's read pointer missed a back-off loaded just before a decision). The derivative's sources are `rtl/` with `derivative/bbrx_2ch.patch` (top renamed, `CHANNELS` = 2) applied to a copy.
 
 ![Routed layout of bbrx_2ch](doc/layout_2ch.png)
 
-The routed layout of release 2.1 of `bbrx_2ch` (signal wires shown, supplies hidden): channel 0's band to the north and channel 1's to the south, each with its preamble buffers in the west and its reorder buffer and channel-estimate store in the east, ADC pins on the west edge and demapper and MAC pins on the east edge beside each band, AHB, BIST, scan, `hclk` and resets on the south edge, and `clk_core` at the north-east corner.
+The routed layout of `bbrx_2ch` from the flow of d771592 (signal wires shown, supplies hidden): channel 0's band to the north and channel 1's to the south, each with its preamble buffers in the west and its reorder buffer and channel-estimate store in the east, ADC pins on the west edge and demapper and MAC pins on the east edge beside each band, AHB, BIST, scan, `hclk` and resets on the south edge, and `clk_core` at the north-east corner.
 
 ## Release 2.1 (`bbrx_2ch`): targets and results
 
@@ -34,32 +34,32 @@ The layout is built by the flow of f370ab8, whose last stage, the clock skew rep
 | DRC, LVS, antennas, router | clean | 0 DRC violations, LVS clean (memories as black boxes), antennas clean, 0 router violations |
 | Hand-off views | rebuilt equal to the committed ones | `views/2ch` (LEF, slow and fast Liberty), sign-off's `rebuilt` 3 of 3 |
 
-## Release 1.5 (`bbrx`): targets and results
+## Release 1.6 (`bbrx`): targets and results
 
 ![Routed layout of bbrx](doc/layout.png)
 
-The routed layout of release 1.5: the preamble strip in the west of the channel band and the FFT buffer and channel-estimate store in the east, ADC pins on the west edge, demapper and MAC pins on the east edge, AHB, BIST, scan, `hclk` and resets on the south edge, and `clk_core` at the north-east corner.
+The routed layout of release 1.6: the preamble strip in the west of the channel band and the FFT buffer and channel-estimate store in the east, ADC pins on the west edge, demapper and MAC pins on the east edge, AHB, BIST, scan, `hclk` and resets on the south edge, and `clk_core` at the north-east corner.
 
-Release 1.5 is not signed off: it misses the clock-path slew limit (below), so the project's clock check fails although the sign-off command gives SIGNOFF PASS.
+Release 1.6 is not signed off: sign-off gives SIGNOFF PASS and every target below is met, but the project's own proof of the routed netlist against the RTL stops undecided, so `make signoff` fails (open items).
 
-The layout is built by the flow of 5b82404, and its views were committed as 0706e1e. The figures come from `make signoff SIGNOFF_FLAGS="--record -j 6"` on that layout in the development build at 4c7c2c1 (`runs/signoff.csv`, rows `bbrx`), which ran the sign-off command and then the project's own checks, unless a row names another run.
+The layout is built by the flow of d771592, and its views were committed as a32302d. The figures come from `make signoff SIGNOFF_FLAGS="--record -j 6"` on that layout in the development build at bbb1927 (`runs/signoff.csv`, rows `bbrx`), which ran the sign-off command and then the project's own checks, unless a row names another run. The run record is "Clock-path slew round the memory rows" (`runs/clock-slew.rst`).
 
-| Target | Specification | Release 1.5, `make signoff` of b83a1ba |
+| Target | Specification | Release 1.6, `make signoff` at bbb1927 |
 |---|---|---|
-| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS**, 30 passed (frozen, levels, faults, record not applicable), 3,408 s at six jobs beside other runs |
-| Project's own checks | all pass | 20 of the 22 check steps of `make signoff` pass: current density, layout (placed and routed), scan shift (placed and routed netlists), routed check, four-state check, views check, CORDIC and mended faults, each with its failing run; the clock check fails on slew alone (below), and the routed netlist's own proof did not decide in its 30 minutes (436 compare points open) |
-| Core clock, setup | 6.25 ns, WNS >= 0 | +0.073 ns slow, +2.012 ns typical, +2.409 ns fast; shift mode +2.666 ns slow |
-| Hold | >= 0 | +0.024 ns fast, +0.192 ns slow, the same in shift mode |
-| Capture loop | single-cycle at both corners | setup +0.337 ns into the controller and +0.498 ns from it at the slow corner, hold +0.187 ns at the fast (`make timing_routed`) |
-| Clock insertion | <= 2.7 ns (aim 2.5 ns) at every corner and mode | 2.194 ns at worst, 2.031 ns on average at the slow corner, 1.038 ns at the fast (`make check_clocks`) |
-| Clock skew, port registers, memories | skew <= 0.6 ns; port registers within 0.5 ns of the mean; every `A_CLK` ahead of its read registers | 0.312 ns slow, 0.165 ns fast; port registers within 0.149 ns; every `A_CLK` 0.392 ns or more ahead at the slow corner, 0.150 ns at the fast |
-| Clock-path slew | <= 0.15 ns at every tree pin | 0.181 ns at worst at the slow corner, **5 pins over** where leaf nets go round the estimator channel's memories (design review C18); 0.136 ns at the fast corner; sign-off's clock-pin slew 50 ps at the typical corner |
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS**, 30 passed (frozen, levels, faults, record not applicable), 3,493 s at six jobs beside the derivative's routing, views and own checks; `make signoff` 5,846 s |
+| Project's own checks | all pass | 21 of the 22 check steps of `make signoff` pass: current density, clocks, layout (placed and routed), scan shift (placed and routed netlists), routed check, four-state check, views check, CORDIC and mended faults, each with its failing run; the routed netlist's own proof did not decide in its 30 minutes (404 compare points open; open item) |
+| Core clock, setup | 6.25 ns, WNS >= 0 | +0.301 ns slow, +1.996 ns typical, +2.334 ns fast; shift mode +2.820 ns slow |
+| Hold | >= 0 | +0.074 ns fast, +0.250 ns slow, +0.074 ns fast in shift mode |
+| Capture loop | single-cycle at both corners | setup +0.580 ns into the controller and +0.569 ns from it at the slow corner, hold +0.176 ns at the fast (`make timing_routed`) |
+| Clock insertion | <= 2.7 ns (aim 2.5 ns) at every corner and mode | 2.169 ns at worst, 2.040 ns on average at the slow corner, 1.006 ns at the fast (`make check_clocks`) |
+| Clock skew, port registers, memories | skew <= 0.6 ns; port registers within 0.5 ns of the mean; every `A_CLK` ahead of its read registers | 0.204 ns slow, 0.102 ns fast; port registers within 0.126 ns; every `A_CLK` 0.481 ns or more ahead at the slow corner, 0.213 ns at the fast |
+| Clock-path slew | <= 0.15 ns at every tree pin | 0.106 ns at worst at the slow corner and 0.064 ns at the fast, no pin over in either mode (`make check_clocks`); sign-off's clock-pin slew 46.8 ps at the typical corner |
 | Mended faults | each case fails with its fault put back and passes on the RTL | 4 cases at one, two and three channels pass (`make faults`), each fails with its fault put back (`make faults_before_fail`) |
-| Bench, coverage, mutants | every run BENCH PASS; 90% of lines and branches; 26 of 30 and 14 of 20 | 12 of 12 runs, `symbol_cycles` 1280; 97.65% and 94.20%; 28 of 30 and 18 of 20 (four survivors, open items); gate-level runs 24 of 24 |
+| Bench, coverage, mutants | every run BENCH PASS; 90% of lines and branches; 26 of 30 and 14 of 20 | 16 of 16 bench items, `symbol_cycles` 1280; 97.65% and 94.20%; 28 of 30 and 18 of 20 (four survivors, open item); gate-level runs 24 of 24 |
 | Equivalence | routed netlist equal to the RTL | sign-off's `equiv` 6 of 6 and `rtl` 7 of 7; the project's own proof INCONCLUSIVE (open item) |
-| Power of the workload | measured | 61.45 mW, clock network 28.08 mW (release 1.4: 53.30 mW and 20.40 mW) |
-| Static IR drop, current density | <= 3% per rail; the technology LEF's DC limits | 0.182% (2.18 mV); worst 0.197 of the current limit (`make check_current`) |
-| Cells, area | about 75,000 synthesized at one channel | 75,241 synthesized, 15,931 flip-flops; 104,871 placed; cell area 1,915,335 um², 72.8% of the core |
+| Power of the workload | measured | 62.72 mW, clock network 29.39 mW (release 1.5: 61.45 mW and 28.08 mW) |
+| Static IR drop, current density | <= 3% per rail; the technology LEF's DC limits | 0.144% (1.73 mV); worst 0.211 of the current limit (`make check_current`) |
+| Cells, area | about 75,000 synthesized at one channel | 75,241 synthesized, 15,931 flip-flops; 103,356 placed; cell area 1,908,462 um², 72.5% of the core |
 | Outline | 3,149,000 to 3,165,000 um² (locked goal) | 2250.72 x 1406.16 um, 3,164,872 um², as release 1.4, held by fixed rows and sites |
 | DRC, LVS, antennas, router | clean | 0 DRC violations, LVS clean (memories as black boxes), antennas clean, 0 router violations |
 | Hand-off views | rebuilt equal to the committed ones | `views/` (LEF, slow and fast Liberty), sign-off's `rebuilt` 3 of 3 |
@@ -67,17 +67,17 @@ The layout is built by the flow of 5b82404, and its views were committed as 0706
 
 ## Open items
 
-* Clock-path slew misses the 0.15 ns limit at a few tree pins in both blocks: `bbrx_2ch` 0.227 ns with 8 pins over at the slow corner and 0.176 ns with 2 over at the fast, `bbrx` 0.181 ns with 5 pins over at the slow corner. The leaf and stage nets of regions whose centre lies by a memory strip go round the strip's end, and the tree by regions does not repeat them (design review C18). Both are listed in `signoff/pending`. Insertion, skew, port registers and memory clocks meet their limits in both blocks.
-* The derivative's placed design misses setup by 0.154 ns with estimated wires and an ideal clock (listed in `signoff/pending` as `timing_placed:bbrx_2ch`); its routed layout meets after the closing repair and the clock skew repair, by 15 ps at the slow corner.
-* The project's own proof of each routed netlist against the RTL (`make equiv_routed`, `make 2ch_equiv_routed`) does not decide within its 30 minutes, because the tree copies the clock gates (438 compare points undecided for `bbrx` in CI, 900 for `bbrx_2ch` on its layout before the skew repair's last change; it was not run on release 2.1's layout). Sign-off's `equiv` and `rtl` checks pass on both blocks. CI leaves these proofs to the whole sign-off.
+* Release 2.1 of `bbrx_2ch` misses the clock-path slew limit (0.227 ns with 8 pins over at the slow corner, 0.176 ns with 2 over at the fast). The derivative laid out with the mended tree (flow of d771592) meets it, 0.127 ns at worst (`make 2ch_check_clocks`); that layout's whole sign-off run is not recorded here yet.
+* The derivative's placed design misses setup by 0.154 ns with estimated wires and an ideal clock (listed in `signoff/pending` as `timing_placed:bbrx_2ch`); its routed layouts meet after the closing repairs, release 2.1 by 15 ps and the layout of d771592 by 155 ps at the slow corner.
+* The project's own proof of each routed netlist against the RTL (`make equiv_routed`, `make 2ch_equiv_routed`) does not decide within its 30 minutes, because the tree copies the clock gates (404 compare points undecided for `bbrx` release 1.6, 931 for `bbrx_2ch` on the layout of d771592), so neither block is signed off by the requirements' rule. Sign-off's `equiv` and `rtl` checks pass on both blocks. CI leaves these proofs to the whole sign-off.
 * Surviving mutants: four at one channel (23, 28, 94, 98; `runs/faults-mend.rst`) and five at two channels (7, 99, 104, 106, 107), the same five in release 2.0's run (`runs/bench-backoff.rst`) and in release 2.1's; none got a new test. Two of the four at one channel and 104 at two channels are resets of registers written before they are read.
-* The workload power of `bbrx` rose from 53.30 to 61.45 mW (clock network 20.40 to 28.08 mW) with the tree by regions; it was not cut.
-* The pins of both blocks were placed afresh for the new netlist (`bbrx`: 418 of 445 signal pins moved along their edges against release 1.2; `bbrx_2ch`: 523 of 558 against release 2.0), so the chip must take every pin position from the new LEF (`doc/integration.rst`).
+* The workload power of `bbrx` rose from 53.30 mW in release 1.2 to 62.72 mW in release 1.6 (clock network 20.40 to 29.39 mW) with the tree by regions; it was not cut.
+* The pins of both blocks were placed afresh for the mended RTL in releases 1.5 and 2.1 (`bbrx`: 418 of 445 signal pins moved along their edges against release 1.2; `bbrx_2ch`: 523 of 558 against release 2.0), and the later layouts keep them, so a chip that took release 1.2 or 2.0 must take every pin position from the new LEF (`doc/integration.rst`).
 * The memory clock lead is modelled in the placed timing only, the routed timing and the hand-off views run in OpenROAD (`tools/README.rst`), and the shift simulations have no cell delays.
 
 ## Earlier releases
 
-Releases 1.0 to 1.4 of `bbrx` and 2.0 of `bbrx_2ch` are in `doc/release_history.rst`, each with its commit, verdict and run record. Release 2.0 is not signed off: it misses the clock insertion and clock-path slew limits. Releases 1.3 and 1.4 were functional ECOs on the routed layout of release 1.2. Their scripts and patches (`eco.mk`, `eco/`, `flow/eco_*.tcl`, `scripts/eco_*`, `signoff/bbrx_eco.toml`) and the derivative's back-off patch (`derivative/pointer_backoff.patch`) stay in the tree outside the build and CI; they run at commit 7f11e1c, the last commit that built them.
+Releases 1.0 to 1.5 of `bbrx` and 2.0 of `bbrx_2ch` are in `doc/release_history.rst`, each with its commit, verdict and run record. Releases 1.5 and 2.0 are not signed off: 1.5 misses the clock-path slew limit, and 2.0 the clock insertion and clock-path slew limits. Releases 1.3 and 1.4 were functional ECOs on the routed layout of release 1.2. Their scripts and patches (`eco.mk`, `eco/`, `flow/eco_*.tcl`, `scripts/eco_*`, `signoff/bbrx_eco.toml`) and the derivative's back-off patch (`derivative/pointer_backoff.patch`) stay in the tree outside the build and CI; they run at commit 7f11e1c, the last commit that built them.
 
 ## Building and testing
 
