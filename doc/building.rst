@@ -64,7 +64,7 @@ The whole sign-off is ``make signoff``. It builds the layout, its GDS and hand-o
 
 The clock check judges the port registers against the mean arrival of the registers in their own channel band. A register takes the band of the channel in its name, or else the band it is placed in. The clock check takes its slew limit from the layout constraints' ``set_max_transition -clock_path`` (0.15 ns) and reads every pin of both trees. Sign-off's clock check holds only the register clock pins to 150 ps at the typical corner.
 
-``make signoff`` fails unless the verdict is SIGNOFF PASS and every own check passes. ``make signoff SIGNOFF_FLAGS=--record`` renews ``runs/signoff.csv``. For release 1.5 (in the development build at b83a1ba, with the layout built) it took 95 minutes (5,714 s) on this machine, 57 of them in the sign-off command (3,408 s to its last item, DRC) beside a CI run, and 30 in the routed netlist's own proof, which ran to its budget. Allow two hours, and 15 minutes more for the flow from an empty ``build/``.
+``make signoff`` fails unless the verdict is SIGNOFF PASS and every own check passes. ``make signoff SIGNOFF_FLAGS=--record`` renews ``runs/signoff.csv``. For release 1.6 (in the development build at bbb1927, with the layout built) it took 97 minutes (5,846 s) on this machine, 58 of them in the sign-off command (3,493 s to its last item, DRC) beside the derivative's routing and own checks, and 30 in the routed netlist's own proof, which ran to its budget. Allow two hours, and 15 minutes more for the flow from an empty ``build/``.
 
 Make targets
 ------------
