@@ -31,7 +31,7 @@ $(DERIV_DESIGN): $(DERIV_FILE_LIST)
 
 # The derivative through the block's own targets, in its build folder
 DERIV_SIGNOFF_OUT := build/signoff/bbrx_2ch
-DERIV_MAKE = $(MAKE) --no-print-directory BUILD=$(DERIV_BUILD) TOP=$(DERIV_TOP) FILE_LIST=$(DERIV_FILE_LIST) FINAL=route_skew \
+DERIV_MAKE = $(MAKE) --no-print-directory BUILD=$(DERIV_BUILD) TOP=$(DERIV_TOP) FILE_LIST=$(DERIV_FILE_LIST) FINAL=route_close \
 	VIEWS=$(DERIV_BUILD)/views SCAN_ROUTED_DIR=$(DERIV_BUILD)/scan_routed SIGNOFF_OUT=$(DERIV_SIGNOFF_OUT) \
 	SIGNOFF_NAME=bbrx_2ch FLOW_SETTINGS=flow/settings_2ch.tcl EARLY_CONFIG=signoff/bbrx_2ch.toml \
 	BENCH_DEFINES='BBRX_CHANNELS=$(DERIV_CHANNELS) BBRX_TOP=$(DERIV_TOP)'

@@ -156,7 +156,7 @@ Repository layout
 Two-channel derivative
 ----------------------
 
-``make 2ch_<target>`` runs a target of the block on the two-channel derivative ``bbrx_2ch`` in ``build/2ch``: it copies ``rtl/``, ``model/`` and ``tb/`` to ``build/2ch/src``, applies ``derivative/bbrx_2ch.patch`` (top renamed, ``CHANNELS`` = 2), writes ``build/2ch/design.json``, and calls the same Makefile with the derivative's top, build folder, settings (``flow/settings_2ch.tcl`` over ``flow/settings.tcl``) and configuration (``signoff/bbrx_2ch.toml``). The targets are those of the block's flow and checks: ``2ch_synth`` to ``2ch_route``, ``2ch_gds``, ``2ch_timing_placed``, ``2ch_timing_routed``, ``2ch_early``, ``2ch_check_layout``, ``2ch_check_layout_routed``, ``2ch_check_clocks_trial``, ``2ch_check_clocks``, ``2ch_check_clocks_fails`` (the clock check's failing runs), ``2ch_check_routed``, ``2ch_check_current`` (after a sign-off run), ``2ch_equiv_routed``, ``2ch_xcheck``, ``2ch_views``, ``2ch_check_views``, ``2ch_scan_shift_routed``, ``2ch_picture``, and ``2ch_signoff_sources``. The derivative's flow goes on after the last repair with ``route_close``, a second timing repair on the first repair's own extracted wires, and ends with ``route_skew``, which moves a register that launches a setup path within 0.03 ns of failing one level up the clock tree where the setup slack into it and the hold slack out of it allow: onto its leaf buffer's input net where that net has room under the fanout limit, or else behind a new buffer on the nearest net higher up the same gated branch that has room (``flow/route_skew.tcl``). Its routed DEF is ``build/2ch/results/route_skew.def``. Its release is built and signed off in a clean clone with an empty ``build/``, in this order::
+``make 2ch_<target>`` runs a target of the block on the two-channel derivative ``bbrx_2ch`` in ``build/2ch``: it copies ``rtl/``, ``model/`` and ``tb/`` to ``build/2ch/src``, applies ``derivative/bbrx_2ch.patch`` (top renamed, ``CHANNELS`` = 2), writes ``build/2ch/design.json``, and calls the same Makefile with the derivative's top, build folder, settings (``flow/settings_2ch.tcl`` over ``flow/settings.tcl``) and configuration (``signoff/bbrx_2ch.toml``). The targets are those of the block's flow and checks: ``2ch_synth`` to ``2ch_route``, ``2ch_gds``, ``2ch_timing_placed``, ``2ch_timing_routed``, ``2ch_early``, ``2ch_check_layout``, ``2ch_check_layout_routed``, ``2ch_check_clocks_trial``, ``2ch_check_clocks``, ``2ch_check_clocks_fails`` (the clock check's failing runs), ``2ch_check_routed``, ``2ch_check_current`` (after a sign-off run), ``2ch_equiv_routed``, ``2ch_xcheck``, ``2ch_views``, ``2ch_check_views``, ``2ch_scan_shift_routed``, ``2ch_picture``, and ``2ch_signoff_sources``. The derivative's flow goes on after the last repair with ``route_close``, a second timing repair on the first repair's own extracted wires, and ends there: its routed DEF is ``build/2ch/results/route_close.def``. The clock skew repair ``route_skew`` (``flow/route_skew.tcl``), which moved a register that launched a setup path within 0.03 ns of failing one level up the clock tree, finds no such register on the current layout, which is byte for byte the same with or without it; it stays in the tree outside the build and CI, and runs as the derivative's last stage at commit fae3244. Its release is built and signed off in a clean clone with an empty ``build/``, in this order::
 
     make 2ch_route 2ch_gds 2ch_timing_routed 2ch_views
     signoff run signoff/bbrx_2ch.toml --record -j 6
