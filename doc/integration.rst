@@ -404,16 +404,18 @@ Two-channel derivative
 
 The derivative has no spare cells. A spare flip-flop would be a register outside the scan chains of a full-scan block and an endpoint with no clock, so a change after hand-off is made as a functional ECO on all layers, as release 1.4's was.
 
-Release 2.1 hands off the derivative laid out anew from the same RTL, with the mends of release 1.5 (section Release 1.5), of which the read-pointer load was already in release 2.0. Its flow ends with the clock skew repair ``route_skew``, and its views are those of commit 6ba08d2 (flow of f370ab8). Unless a row names another run, its figures come from the release's whole sign-off run, ``signoff run signoff/bbrx_2ch.toml --record -j 6`` in the development build at 6ba08d2 (SIGNOFF PASS, 30 passed), on the routed layout ``build/2ch/results/route_skew.def``. The clock rows come from the project's clock check on that layout, and the pin map from the routed DEF (run record "Mended faults of releases 1.4 and 2.0").
+Release 2.2 hands off the derivative laid out again from release 2.1's RTL, with the clock tree's repeaters round the memory rows (run record "Clock-path slew round the memory rows"). Its flow ends with the closing repair ``route_close``, and its views are those of commit 36cfda6 (flow of d771592). Unless a row names another run, its figures come from the release's whole sign-off run, ``signoff run signoff/bbrx_2ch.toml --record -j 6`` in the development build at 620ff25 (SIGNOFF PASS, 30 passed), on the routed layout ``build/2ch/results/route_close.def``. The clock rows come from the project's clock check on that layout, and the pin map from the routed DEF. The project's own proof of the routed netlist did not decide (under "What was not checked" for ``bbrx``), so release 2.2 is not signed off.
 
-For a chip that took release 2.0: the outline, and each port's edge, layer and pin shape, are unchanged, but the floorplan placed the pins afresh for the new netlist. Against release 2.0's LEF abstract (commit 1bd57f7), 523 of the 558 signal pins moved along their edge, 283 of them by more than 100 um and ``bist_din[48]`` by 1,390 um; ``clk_core``, the 16 ``scan_in`` pins and 18 others kept their places. Take every position from the new LEF abstract, and read the chip's timing again with the new Liberty views.
+For a chip that took release 2.1: the outline and every pin are unchanged (the pin map below, generated from the new DEF, is release 2.1's); the LEF abstract changes only in the pins' antenna figures and the Liberty views in their timing, so read the chip's timing again with the new views. Release 2.1 had placed the pins afresh against release 2.0.
+
+For a chip that took release 2.0: the outline, and each port's edge, layer and pin shape, are unchanged, but release 2.1's floorplan placed the pins afresh for the new netlist. Against release 2.0's LEF abstract (commit 1bd57f7), 523 of the 558 signal pins moved along their edge, 283 of them by more than 100 um and ``bist_din[48]`` by 1,390 um; ``clk_core``, the 16 ``scan_in`` pins and 18 others kept their places. Take every position from the new LEF abstract, and read the chip's timing again with the new Liberty views.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Item
-     - Release 2.1 of ``bbrx_2ch``
+     - Release 2.2 of ``bbrx_2ch``
    * - Outline
      - 3167.04 um by 1980.72 um, core 3146.88 um by 1958.04 um; supply stripes, grid and pin layers as ``bbrx``
    * - Views
@@ -421,19 +423,19 @@ For a chip that took release 2.0: the outline, and each port's edge, layer and p
    * - Clocks
      - ``clk_core`` on the north edge, 60 um from the north-east corner (x = 3107.04 um); ``hclk`` on the south edge beside the AHB pins
    * - Clock latency at the port registers
-     - ``clk_core``: 2.349 ns (channel 0's band) and 2.424 ns (channel 1's band) at the slow corner, 1.110 ns and 1.145 ns at the fast corner, every port register within 0.116 ns of its band's mean in both modes (the project's clock check on ``route_skew.def``). Insertion is 2.622 ns at worst (mean 2.388 ns) and skew 0.387 ns at the slow corner, within the specification's 2.7 and 0.6 ns. Clock-path slew is 0.227 ns at worst with 8 pins over the 0.15 ns limit at the slow corner and 0.176 ns with 2 over at the fast, an open item in ``signoff/pending``.
+     - ``clk_core``: 2.344 ns (channel 0's band) and 2.375 ns (channel 1's band) at the slow corner, 1.106 ns and 1.115 ns at the fast corner, every port register within 0.158 ns of its band's mean in both modes (the project's clock check on ``route_close.def``). Insertion is 2.561 ns at worst (mean 2.398 ns) and skew 0.365 ns at the slow corner, within the specification's 2.7 and 0.6 ns. Clock-path slew is 0.127 ns at worst at the slow corner and 0.090 ns at the fast, within the 0.15 ns limit at every tree pin in both modes.
    * - Timing inside the block
-     - setup +0.015 ns at the slow corner, hold +0.099 ns at the fast corner (sign-off's slack check); both capture loops single-cycle (+0.221 ns of setup at the slow corner, +0.145 ns of hold at the fast), from the flow's routed timing (``build/2ch/reports/timing_routed.rpt``)
+     - setup +0.155 ns at the slow corner, hold +0.073 ns at the fast corner (sign-off's slack check); both capture loops single-cycle (+0.262 ns of setup at the slow corner, +0.160 ns of hold at the fast), from the flow's routed timing (``build/2ch/reports/timing_routed.rpt``)
    * - Power at the workload
-     - 130.45 mW, clock network 65.80 mW (sign-off's power check)
+     - 127.35 mW, clock network 62.81 mW (sign-off's power check)
    * - Static IR drop
-     - 0.133% (1.59 mV) of the block's own, with the supply fed at the points where the chip's TopMetal2 straps cross its stripes; current density at most 0.227 of the technology LEF's limit (``make 2ch_check_current`` on the run's drop analysis)
+     - 0.144% (1.73 mV) on VDD and 0.115% (1.38 mV) on VSS of the block's own, with the supply fed at the points where the chip's TopMetal2 straps cross its stripes; current density at most 0.252 of the technology LEF's limit (``make 2ch_check_current`` on the run's drop analysis)
    * - Spare cells
      - none; a change after hand-off is a functional ECO on all layers
 
 The pins by edge, from the routed DEF:
 
-.. Generated by scripts/pin_map.py from build/2ch/results/route_skew.def; do not edit by hand.
+.. Generated by scripts/pin_map.py from build/2ch/results/route_close.def; do not edit by hand.
 
 =====  ===========================  =========  ======  ====  ====================
 Edge   Port                         Direction  Layer   Pins  Span (um)

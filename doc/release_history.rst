@@ -14,6 +14,13 @@ Releases 1.0 to 1.6 are ``bbrx``, the flat block at one channel, and releases 2.
      - Release run
      - Own checks
      - Signed off
+   * - 2.2 (``bbrx_2ch``)
+     - the commit that adds this row
+     - flow of d771592 ending at the closing repair (620ff25), views of 36cfda6
+     - SIGNOFF PASS, 30 passed (``--record``, in the development build at 620ff25)
+     - not run with ``--release``
+     - 8 pass with the clock check's failing runs; the routed netlist's own proof undecided
+     - no: every target is met, but the project's own proof of the routed netlist is undecided
    * - 1.6
      - the commit that adds this row
      - flow of d771592, views of a32302d
@@ -82,6 +89,11 @@ Release 2.1
 -----------
 
 Release 2.1 hands off ``bbrx_2ch`` laid out anew from ``rtl/`` with the mends of release 1.5, on release 2.0's outline with its pins placed afresh. Its layout is built by the flow of f370ab8, whose last stage, the clock skew repair, moves the four registers that launch the derivative's last setup misses behind a new buffer one level up their gated branch, within the fanout limit. ``signoff run signoff/bbrx_2ch.toml --record -j 6`` in the development build at 6ba08d2, alone on the machine, gave **SIGNOFF PASS**, 30 passed, in 6,310 s; its ``rebuilt`` check found the committed views equal to those rebuilt from the layout. No ``--release`` run was made, and the run was not made in a clean clone. Of the project's own checks, the routed check, the routed layout check, the four-state check, the views check, the routed scan shift and current density pass; the clock check fails on slew alone (8 pins over at the slow corner, 0.227 ns), and the routed netlist's own proof was not run on this layout. An earlier whole run, with the first skew repair, was killed out of memory after electrical had failed on fanout; a whole run at 36cf754 on the final layout also passed (30 passed) but compared the views of the earlier layout. The run record "Mended faults of releases 1.4 and 2.0" (``runs/faults-mend.rst``) gives the runs, and the hand-off notes are in ``doc/integration.rst``, section Two-channel derivative.
+
+Release 2.2
+-----------
+
+Release 2.2 lays ``bbrx_2ch`` out again from release 2.1's RTL with the clock tree by regions mended as in release 1.6, with two buffers midway along second-level H-tree branches of over 850 um as well; the clock-path slew that release 2.1 missed (0.227 ns, 8 pins over at the slow corner, 2 at the fast) is 0.127 ns at worst. Pins and outline are unchanged. The clock skew repair found nothing to move and is out of the build, so the flow ends at the closing repair. ``signoff run signoff/bbrx_2ch.toml --record -j 6`` in the development build at 620ff25, alone on the machine, gave **SIGNOFF PASS**, 30 passed, in 6,632 s. The project's own checks pass on the layout but the routed netlist's own proof, which left 931 compare points undecided. No ``--release`` run was made, and the run was not made in a clean clone. The run record "Clock-path slew round the memory rows" (``runs/clock-slew.rst``) gives the runs, and the hand-off notes are in ``doc/integration.rst``, section Two-channel derivative.
 
 Release 1.6
 -----------

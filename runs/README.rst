@@ -566,3 +566,13 @@ One row per run that decided something. ``signoff.csv`` holds the main figures o
      - 0
      - 1,908,462
      - clock-slew.rst
+   * - release 2.2 of the derivative, whole sign-off in the development build, alone
+     - d771592 (flow), 620ff25 (sign-off)
+     - routed, whole sign-off, SIGNOFF PASS
+     - +0.155 (sign-off)
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 3,738,918
+     - clock-slew.rst

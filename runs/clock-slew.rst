@@ -76,3 +76,23 @@ Whole sign-off of ``bbrx``
     signoff: 1 of the project's own checks failed
 
 Sign-off's figures: setup +0.301 ns slow, +1.996 ns typical, +2.334 ns fast, +2.820 ns slow in shift mode; hold +0.074 ns fast in both modes; 62.72 mW at the workload (clock network 29.39 mW); static drop 0.144% (1.73 mV); clock-pin slew 46.8 ps and skew 0.194 ns at the slow corner; 103,356 placed cells, 72.5% of the core; mutants 28 of 30 and 18 of 20 (survivors 23, 28, 94 and 98, as in release 1.5). The project's own checks: 21 of 22 steps passed, with the clock check and its failing run among them; the routed netlist's own proof stopped at its 30-minute budget with 404 compare points open (436 on release 1.5's layout). ``make signoff`` took 5,846 s and failed on that proof. This is release 1.6.
+
+The derivative's last stage
+---------------------------
+
+On the new layout the clock skew repair ``route_skew`` found no register launching a setup path within 0.03 ns of failing (``Registers launching setup paths under 0.03 ns: 0``), and its DEF was byte for byte the closing repair's (``cmp`` of ``route_close.def`` and ``route_skew.def``). The derivative's flow therefore ends at the closing repair since 620ff25; ``flow/route_skew.tcl`` and its make rule stay in the tree and run at fae3244. The closing repair still acts on this layout: it padded 24 endpoints whose hold was narrow (6 hold buffers, 4 cells resized) and mended 2 slew misses at its margin (5 buffers). The views rebuilt from ``route_close.def`` equal those committed as 36cfda6. A first whole sign-off run at fae3244, on ``route_skew.def``, was stopped after 3 minutes for this change.
+
+Whole sign-off of the derivative
+--------------------------------
+
+``signoff run signoff/bbrx_2ch.toml --record -j 6`` in the development build at 620ff25, alone on the machine (1 h 51 min; its largest process took 15.1 GB)::
+
+    SIGNOFF PASS bbrx_2ch: 30 passed; not applicable: frozen, levels, faults, record
+    PASS  electrical   19 of 19 items passed, 723 s
+    PASS  slack        42 of 42 items passed, 734 s
+    PASS  clocks       16 of 16 items passed, 2048 s
+    PASS  drc          3 of 3 items passed, 6632 s
+
+Sign-off's figures: setup +0.155 ns slow, +1.904 ns typical, +2.265 ns fast, +2.703 ns slow in shift mode; hold +0.073 ns fast (+0.074 ns in shift mode); 127.35 mW at the workload (clock network 62.81 mW); static drop 0.144% (1.73 mV) on VDD and 0.115% on VSS; clock-pin slew 46.6 ps and skew 0.348 ns; 197,749 placed cells, 71.4% of the core; mutants 29 of 30 and 16 of 20 (survivors 7, 99, 104, 106 and 107, as in releases 2.0 and 2.1). This is release 2.2.
+
+The project's own checks on ``route_close.def`` after the run (``make 2ch_<check>``): the clock check in both modes at both corners and its failing runs, the routed check, the routed layout check (16 chains, every flip-flop on a chain), the four-state check, the views check (0 of 2,204 figures off at each corner), the routed scan shift (0 mismatches over 16 chains) and current density (worst 0.252 of the limit, VDD Metal1) all passed. The routed netlist's own proof (``make 2ch_equiv_routed``), run on ``route_skew.def`` before the flow's change (the same bytes, so the same netlist), stopped at its 30-minute budget with 931 compare points open (900 on release 2.1's earlier layout). The failing runs of the routed check, layout check, four-state check, views check and routed scan shift on bad inputs have no two-channel targets and were not run.

@@ -14,19 +14,19 @@ bbrx,synth_cells,75241
 bbrx,timed_endpoints,98555
 bbrx,wire_length_um,4.5372e+06
 bbrx_2ch,bench_symbol_cycles,1280
-bbrx_2ch,cell_area_um2,3.78263e+06
+bbrx_2ch,cell_area_um2,3.73892e+06
 bbrx_2ch,core_area_um2,6.16172e+06
 bbrx_2ch,die_area_um2,6.27302e+06
 bbrx_2ch,excepted_endpoints,62950
 bbrx_2ch,exceptions,12
-bbrx_2ch,hold_slack_ns,0.099214
+bbrx_2ch,hold_slack_ns,0.07348
 bbrx_2ch,max_delays_ns,6.25
 bbrx_2ch,period_ns,6.25
-bbrx_2ch,power_mw,130.45
-bbrx_2ch,setup_slack_ns,0.015087
+bbrx_2ch,power_mw,127.349
+bbrx_2ch,setup_slack_ns,0.15489
 bbrx_2ch,synth_cells,155296
 bbrx_2ch,timed_endpoints,195127
-bbrx_2ch,wire_length_um,1.0001e+07
+bbrx_2ch,wire_length_um,9.88141e+06
 bbrx_eco,bench_symbol_cycles,1280
 bbrx_eco,cell_area_um2,1.79916e+06
 bbrx_eco,core_area_um2,3.08594e+06
