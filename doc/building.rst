@@ -26,7 +26,7 @@ Its steps for ``bbrx`` fall into these groups, in this order:
 7. The clock tree, routing and the last timing repair, and the routed timing at both corners.
 8. The routed check (no unrouted net, no router or antenna violation, no negative slack that ``signoff/pending`` does not list), with its failing run.
 
-The routed netlist's own proof against the RTL (``make equiv_routed``) is left to the whole sign-off's own checks: with the tree by regions copying the clock gates it did not decide within its 30 minutes (438 compare points open in the CI run of 6107a94). The derivative's steps run beside them on cores of their own (below). A clean-clone ``.ci/run`` of 6ba08d2 with an empty home, alone on the machine, passed 27 of 27 steps in 33 minutes (1,962 s), over the 30-minute aim.
+The routed netlist's own proof against the RTL (``make equiv_routed``) is left to the whole sign-off's own checks: with the tree by regions copying the clock gates it did not decide within its 30 minutes (438 compare points open in the CI run of 6107a94). The derivative's steps run beside them on cores of their own (below). A clean-clone ``.ci/run`` of 937cfc2 with an empty home, alone on the machine, passed 27 of 27 steps in 35 minutes (2,070 s), over the 30-minute aim, and rebuilt both released routed DEFs byte for byte.
 
 Release 1.4's ECO on the routed layout of release 1.2 (``eco.mk``, ``eco/``, ``flow/eco_*.tcl``, ``scripts/eco_*``, ``signoff/bbrx_eco.toml``) is not part of the build, since ``rtl/`` holds its function and both blocks are laid out anew. It runs at commit 7f11e1c.
 

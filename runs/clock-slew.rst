@@ -96,3 +96,8 @@ Whole sign-off of the derivative
 Sign-off's figures: setup +0.155 ns slow, +1.904 ns typical, +2.265 ns fast, +2.703 ns slow in shift mode; hold +0.073 ns fast (+0.074 ns in shift mode); 127.35 mW at the workload (clock network 62.81 mW); static drop 0.144% (1.73 mV) on VDD and 0.115% on VSS; clock-pin slew 46.6 ps and skew 0.348 ns; 197,749 placed cells, 71.4% of the core; mutants 29 of 30 and 16 of 20 (survivors 7, 99, 104, 106 and 107, as in releases 2.0 and 2.1). This is release 2.2.
 
 The project's own checks on ``route_close.def`` after the run (``make 2ch_<check>``): the clock check in both modes at both corners and its failing runs, the routed check, the routed layout check (16 chains, every flip-flop on a chain), the four-state check, the views check (0 of 2,204 figures off at each corner), the routed scan shift (0 mismatches over 16 chains) and current density (worst 0.252 of the limit, VDD Metal1) all passed. The routed netlist's own proof (``make 2ch_equiv_routed``), run on ``route_skew.def`` before the flow's change (the same bytes, so the same netlist), stopped at its 30-minute budget with 931 compare points open (900 on release 2.1's earlier layout). The failing runs of the routed check, layout check, four-state check, views check and routed scan shift on bad inputs have no two-channel targets and were not run.
+
+Clean-clone CI
+--------------
+
+``.ci/run`` in a clean clone of 937cfc2 with an empty home, alone on the machine, passed 27 of 27 steps in 2,070 s. Its layouts were byte for byte those signed off: ``route_eco.def`` of ``bbrx`` has SHA-256 7781129a2750... and ``route_close.def`` of ``bbrx_2ch`` ed68151690d7..., as in the development build (routed setup +0.301 and +0.155 ns at the slow corner, hold +0.065 and +0.073 ns at the fast).

@@ -76,12 +76,12 @@ The layout is built by the flow of d771592, and its views were committed as a323
 
 ## Earlier releases
 
-Releases 1.0 to 1.5 of `bbrx` and 2.0 and 2.1 of `bbrx_2ch` are in `doc/release_history.rst`, each with its commit, verdict and run record. Releases 1.5, 2.0 and 2.1 are not signed off: 1.5 and 2.1 miss the clock-path slew limit, and 2.0 the clock insertion and clock-path slew limits. Releases 1.3 and 1.4 were functional ECOs on the routed layout of release 1.2. Their scripts and patches (`eco.mk`, `eco/`, `flow/eco_*.tcl`, `scripts/eco_*`, `signoff/bbrx_eco.toml`) and the derivative's back-off patch (`derivative/pointer_backoff.patch`) stay in the tree outside the build and CI; they run at commit 7f11e1c, the last commit that built them.
+Releases 1.0 to 1.5 of `bbrx` and 2.0 and 2.1 of `bbrx_2ch` are in `doc/release_history.rst`, each with its commit, verdict and run record. Releases 1.5, 2.0 and 2.1 are not signed off: 1.5 and 2.1 miss the clock-path slew limit, and 2.0 the clock insertion and clock-path slew limits. Releases 1.3 and 1.4 were functional ECOs on the routed layout of release 1.2. Their scripts and patches (`eco.mk`, `eco/`, `flow/eco_*.tcl`, `scripts/eco_*`, `signoff/bbrx_eco.toml`) and the derivative's back-off patch (`derivative/pointer_backoff.patch`) stay in the tree outside the build and CI; they run at commit 7f11e1c, the last commit that built them. The derivative's clock skew repair (`flow/route_skew.tcl`, release 2.1's last stage), which finds nothing to move on release 2.2's layout, stays in the tree outside the build and CI; it runs at commit fae3244.
 
 ## Building and testing
 
 You need the tools named in `tools/README.rst` (synthesis, place and route, simulation, equivalence), OpenROAD and KLayout, Python 3 with NumPy, and the sign-off command `signoff`, which is the project's sign-off. Only its SIGNOFF PASS signs a block off. `tools/README.rst` also gives the tools' versions and which tool runs each step.
 
-The test command is `make ci`. It runs sign-off's source checks, the CORDIC check, the mended faults' cases at one to three channels with their failing runs, the four-state check, and `bbrx`'s flow at full size through routing with its early sign-off and its timing, layout, scan and routing checks; beside them, on cores of its own, the derivative through routing and its closing repairs with its early sign-off, routed checks and source checks (bench and coverage). The routed netlists' own equivalence runs and the derivative's mutants are left to the whole sign-off. A clean-clone `.ci/run` of 6ba08d2 with an empty home, alone on the machine, passed 27 of 27 steps in 33 minutes (1,962 s), over the 30-minute aim; its derivative side reached the same routed timing as the release (+0.015 ns slow setup, +0.099 ns fast hold). Later commits change only records and documents.
+The test command is `make ci`. It runs sign-off's source checks, the CORDIC check, the mended faults' cases at one to three channels with their failing runs, the four-state check, and `bbrx`'s flow at full size through routing with its early sign-off and its timing, layout, scan and routing checks; beside them, on cores of its own, the derivative through routing and its closing repairs with its early sign-off, routed checks and source checks (bench and coverage). The routed netlists' own equivalence runs and the derivative's mutants are left to the whole sign-off. A clean-clone `.ci/run` of 937cfc2 with an empty home, alone on the machine, passed 27 of 27 steps in 35 minutes (2,070 s), over the 30-minute aim; it rebuilt both released routed DEFs byte for byte (`route_eco.def` of `bbrx`, SHA-256 7781129a2750..., and `route_close.def` of `bbrx_2ch`, SHA-256 ed68151690d7...). Later commits change only records and documents.
 
 `make signoff` is `bbrx`'s whole sign-off with the project's own checks. `make 2ch_<target>` runs a target on the derivative in `build/2ch`; its release commands are in *Building and checking the block* (`doc/building.rst`), which also gives the CI steps, the own checks, every make target and the repository layout.
