@@ -51,15 +51,17 @@ Result
 
 ``make check_clocks`` and ``make 2ch_check_clocks`` on the new layouts, flow of d771592 (in the development build; the same figures in both modes):
 
-=====================================  ============================  ============================  ============================  ============================
-Slow corner unless stated              ``bbrx`` release 1.5          ``bbrx`` new                  ``bbrx_2ch`` release 2.1      ``bbrx_2ch`` new
-=====================================  ============================  ============================  ============================  ============================
-Clock-path slew, worst                 0.181 ns, 5 pins over         0.106 ns (``clk_core_g45_root/A``)  0.227 ns, 8 pins over    0.127 ns (``clk_core_tmem_3/A``)
-Clock-path slew, fast corner           0.136 ns                      0.064 ns                      0.176 ns, 2 pins over         0.090 ns
-Insertion, max / mean                  2.194 / 2.031 ns              2.169 / 2.040 ns              2.622 / 2.388 ns              2.561 / 2.398 ns
-Skew                                   0.312 ns                      0.204 ns                      0.387 ns                      0.365 ns
-Routed setup slow / hold fast          +0.072 / +0.024 ns            +0.301 / +0.065 ns            +0.015 / +0.099 ns            +0.155 / +0.073 ns
-=====================================  ============================  ============================  ============================  ============================
+================================  =====================  ==================================  ========================  ================================
+Slow corner unless stated         ``bbrx`` release 1.5   ``bbrx`` new                        ``bbrx_2ch`` release 2.1  ``bbrx_2ch`` new
+================================  =====================  ==================================  ========================  ================================
+Clock-path slew, worst            0.181 ns, 5 pins over  0.106 ns (``clk_core_g45_root/A``)  0.227 ns, 8 pins over     0.127 ns (``clk_core_tmem_3/A``)
+Clock-path slew, fast corner      0.136 ns               0.064 ns                            0.176 ns, 2 pins over     0.090 ns
+Insertion, max / mean             2.194 / 2.031 ns       2.169 / 2.040 ns                    2.622 / 2.388 ns          2.561 / 2.398 ns
+Skew                              0.312 ns               0.204 ns                            0.387 ns                  0.365 ns
+Port registers, within            0.149 ns               0.126 ns                            0.116 ns                  0.158 ns
+Memory clocks, ahead by at least  0.392 ns               0.481 ns                            0.538 ns                  0.543 ns
+Routed setup slow / hold fast     +0.072 / +0.024 ns     +0.301 / +0.065 ns                  +0.015 / +0.099 ns        +0.155 / +0.073 ns
+================================  =====================  ==================================  ========================  ================================
 
 Insertion, skew, port registers and memory clocks pass in both blocks at both corners and in both modes. In the derivative the closing repair changed 18 cells and the clock skew repair found no register to move (no setup path within 0.03 ns of failing), so its stage ``route_skew`` leaves the layout as it was.
 
